@@ -44,7 +44,8 @@ Top-level ports
      - 1
      - in
      - ``clk_core``
-     - high in the core cycle that ends at a rising edge of the SoC's AXI clock
+     - high in each core cycle that starts at a rising edge of the SoC's AXI
+       clock
    * - ``rst_core_n``
      - 1
      - in
@@ -102,12 +103,14 @@ Clocks and resets
 -----------------
 
 ``clk_axi`` is made inside the block by a clock gate on the core clock. The gate
-is enabled by ``clk_axi_en`` after one register stage with no reset, so a
-rising edge of ``clk_axi`` occurs at the core edge that follows the core cycle
-after the one in which ``clk_axi_en`` was sampled high. The SoC must drive
-``clk_axi_en`` high in every second core cycle, and its phase is the SoC's
-choice. The AXI4-Lite ports are timed against ``clk_axi``. The gate is forced
-open while ``scan_mode`` is high.
+is enabled by ``clk_axi_en`` after one register stage with no reset. When the
+strobe is high in the core cycle that starts at core edge ``n``, the register
+takes it at edge ``n+1`` and the gate passes edge ``n+2``. The SoC's AXI clock
+rises at edges ``n`` and ``n+2``, so the strobe is a copy of the SoC's AXI
+clock level, retimed to ``clk_core``, and ``clk_axi`` keeps the SoC's phase.
+The strobe must be high in every second core cycle. The AXI4-Lite ports are
+timed against ``clk_axi``. The gate is forced open while ``scan_mode`` is
+high.
 
 Each reset input is synchronized by two flops in its own domain. Every register
 resets synchronously. The core reset reaches the tiles as ``rst_n``, and a tile
@@ -171,7 +174,10 @@ Modes
 
 ``scan_mode`` and ``scan_en`` are static. They may change only while
 ``scan_clk`` and ``clk_core`` are stopped, and must then settle for the time
-given in the integration notes before a clock edge.
+given in the integration notes before a clock edge. Every flop, the context
+stores included, holds test data after scan, so leaving test mode must be
+followed by a core reset and a load of every tile. A clock edge that the tile
+clock muxes make while ``scan_mode`` changes is harmless for the same reason.
 
 The four shift phases ``scan_ph0`` to ``scan_ph3`` come from a two-flop Johnson
 counter (``q1 q0``) on ``scan_clk`` that is held at ``00`` while
