@@ -1,0 +1,131 @@
+Finkel-CGRA design review
+=========================
+
+Each row is a fault in the plan, shown by a failing case and fixed before
+design work. Rows 1 to 7 changed the plan. Rows 8 to 13 came from a second
+review of the fixed plan and are settled in the Finkel-CGRA interface
+specification. Runs named in the last column are the testbench's runs (see
+the verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``clk_axi`` was gated from a toggle started at core reset release, so
+       after about half of all resets it rose on the SoC's odd core edges.
+       AXI inputs valid 1,000 ps after the master's edge then had -13 ps of
+       setup, and a core reset either stopped ``clk_axi`` or passed every
+       core edge.
+     - high
+     - The SoC drives ``clk_axi_en``, timed against ``clk_core``. It is
+       registered once with no reset and enables the gate, so ``clk_axi``
+       keeps the SoC's phase and runs through a core reset.
+     - ``core_reset``, ``axi_reset``, AXI ports timed against ``clk_axi``
+       in every sign-off run
+   * - 2
+     - The kit's SRAM model ORs each write into the old word. March C- fails
+       its first read-zero pass in every bank, and an image loaded over an
+       older one stops on a parity error.
+     - high
+     - Own model of the macro with plain writes and the kit's ports and
+       read timing, used by the testbench, sign-off and netlist simulations.
+     - ``load`` (different image over the same words), ``bist``, BIST
+       simulation of the final top netlist
+   * - 3
+     - One pop slot and one push slot per lane give 1/II words per cycle. At
+       II = 8 four lanes move 0.5 words per cycle against 4, and at II = 1
+       an accumulate-in-place MAC can never be cleared, so the 32-MAC filter
+       cannot run.
+     - medium
+     - Pop and push masks of ``CONTEXT_DEPTH`` bits per lane, and ``MADD``,
+       which adds an operand to the product.
+     - ``workload`` (``FIGURE macs_per_cycle`` 32 at II = 1), ``ii``
+       (several pops per pass)
+   * - 4
+     - The scan phase counter had no reset. A four-state netlist simulation
+       starts it at X and no phase toggles, and the tester cannot know which
+       phase strobes which ``scan_out`` bit.
+     - medium
+     - The counter is cleared while ``scan_mode`` is low, and phase 0 rises
+       on the first ``scan_clk`` edge after ``scan_mode`` rises.
+     - ``scan_shift``, scan flush simulation of each final netlist
+   * - 5
+     - Every mode holds ``scan_en`` by case analysis, so a slow ``scan_en``
+       network would give the later phases one shift too few with sign-off
+       passing.
+     - medium
+     - ``scan_mode`` and ``scan_en`` are static and change only with the
+       clocks stopped, followed by a 20 ns settle time.
+     - ``scan_en`` arrival report
+   * - 6
+     - Same-rail bumps 71 to 100 um apart each feed about 5,000 um2. Fed at a
+       point, the top's drop is 2.7 to 4.3% (est.) against a 1.8% share,
+       while the tile needs about 0.2% of its 0.6%.
+     - medium
+     - Tile 0.4% and top 2.0% at 1x power. Each bump is modeled as its pad
+       footprint on the M9 straps, and the M8 and M9 mesh is sized for it.
+     - sign-off IR check of both levels and workloads, IR sum script
+   * - 7
+     - At 45% of the period, the far PE's output register, mux, isolation
+       gate, 60 um of wire and port buffer leave almost no margin in RVT.
+     - medium
+     - Tile link outputs valid at 60% and inputs arriving at 50%, so the
+       spine keeps at least 40% on either side of its hop register.
+     - tile port paths at placement, flat timing script
+   * - 8
+     - A core reset during an accepted AXI4-Lite access hangs the bus. After
+       an AXI reset alone, a late core answer could be taken for the next
+       access.
+     - high
+     - The access ends with ``SLVERR``. After an AXI reset the old answer is
+       discarded, and a write that reached the core domain takes effect.
+     - ``core_reset``, ``axi_reset``
+   * - 9
+     - A synchronous reset cannot reach tile registers behind closed clock
+       gates, so a stopped tile keeps old accumulators.
+     - medium
+     - The tile opens its clock gates while ``rst_n`` is low, and the core
+       reset lasts at least 16 core cycles. The context store is not reset,
+       and a region needs a load before it runs.
+     - ``core_reset``
+   * - 10
+     - The relocated routing offsets had no defined meaning.
+     - medium
+     - They are ``pos_row`` (2 bits) and ``pos_col`` (3 bits) of the ``LDC``
+       word, in PE units from the region's north-west PE. The relocator adds
+       twice the origin's tile row and column, modulo 4 and 8. Neighbor
+       selects are not relocated. The PE writes the position to ``alu_q``
+       and, with ``wr``, to the register file.
+     - ``regions`` (origin not 0)
+   * - 11
+     - The 40-bit MAC result had no defined mapping to the 16-bit links.
+     - medium
+     - Q15: ``mac_q = sat16((acc + 2^14) >> 15)``, and ``MADD`` adds its
+       addend at weight 2^15.
+     - ``workload`` (large samples)
+   * - 12
+     - A BIST start during a load could corrupt a tile's context, and AXI
+       accesses could hold a load past its limit.
+     - medium
+     - A BIST start is refused while a load or an AXI access to that bank
+       is in progress. Loads go before AXI, which waits.
+     - ``bist``
+   * - 13
+     - Filter coefficients live in PE state that a restart might clear.
+     - medium
+     - A restart keeps register files and context stores, and clears
+       accumulators, link, pipeline and output registers. A setup image sets
+       the coefficients with ``LDI``, then the region is stopped, the filter
+       image loaded and the region restarted.
+     - ``workload``, ``restart``
+
+The first review also checked these items and found them sound: the 312 tile
+pins on one edge, the image load at 36 of 40 cycles, the relocation add
+after the 218 ps SRAM read, the spine hops, the stream budgets with FIFOs at
+the ports, the cell count, and chains that never leave their phase.

@@ -1,0 +1,215 @@
+Finkel-CGRA verification plan
+=============================
+
+The block is verified at its ports against the Finkel-CGRA interface
+specification. A step-level reference model predicts every stream word and
+register read, and one self-checking testbench drives ``finkel_top`` and
+compares it with the model. The same testbench runs on the RTL, on the
+synthesized netlists and on the final netlists. Checks that the testbench
+cannot make are covered by sign-off and by a few project scripts.
+
+Reference model
+---------------
+
+The model is written in SystemVerilog in ``model/``, from the interface
+specification alone. It advances one region step at a time and holds the
+state the specification defines: context stores, pointers, PE registers,
+hop registers, lane registers and FIFOs, the region and lane tables, the
+load channels, the BIST status and the register map. Because a region's
+results do not depend on when it stalls, the model has no cycle timing. The
+testbench compares the order and value of every output word, every register
+read and every response code. Cycle counts, such as load time and
+throughput, are checked against their limits rather than against the model.
+
+Testbench
+---------
+
+The testbench instantiates the block once as ``dut`` and reaches it only
+through its ports. It drives ``clk_core`` at 1.017 ns and ``clk_axi_en`` in
+every second core cycle, and contains an AXI4-Lite master, four stream
+sources and four stream sinks. Sources and sinks insert random gaps and
+back-pressure from the run's seed. Each run is chosen by ``+test=NAME``,
+ends with ``BENCH PASS`` or ``BENCH FAIL``, and is stopped by a watchdog. The
+twelve runs take under 40 seconds together. The testbench runs in Verilator
+for sign-off and in the four-state simulator for our own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - Every tile runs a systolic filter at II = 1 with all four lanes
+       streaming both ways. Coefficients are set by a setup image with
+       ``LDI``, then each region is stopped, loaded with the filter image
+       and restarted. Large samples reach the Q15 rounding and saturation.
+       This run gives the functional activity for power and IR.
+   * - ``load``
+     - Loads of every bank, including a different image over the same
+       words, base addresses that wrap at 256, a load refused while its
+       region runs, a load of one region while others run, and an AXI access
+       that waits for a load.
+   * - ``regions``
+     - Several regions at once, with origins other than 0, widths 1 to 4 and
+       heights 1 and 2. ``LDC`` relocation, isolation at region edges,
+       clipping, and the lowest-numbered rule for overlapping regions.
+   * - ``axil``
+     - The register map, reserved bits, ``SLVERR`` for a partial ``wstrb``,
+       ``DECERR`` outside every window, the SRAM and parity windows, and a
+       read and a write presented together.
+   * - ``bist``
+     - March C- on every bank, a start refused during a load or an AXI
+       access to the bank, a load refused and an SRAM access ending with
+       ``SLVERR`` during BIST, and a bank left all zeros.
+   * - ``parity``
+     - Words written through the parity-invert window. The load stops at the
+       bad word and reports its address, and the words before it are loaded.
+   * - ``stalls``
+     - Heavy random gaps and back-pressure on every lane. Output words and
+       step counts match the model, and the drop counts hold.
+   * - ``ii``
+     - II from 1 to D, several pops and pushes per pass, the slot rule for
+       step 0, and an II field above D-1 clamped to D-1.
+   * - ``restart``
+     - Restart of a running and of a stopped region. Register files and
+       context stores are kept, everything else in the region is cleared,
+       and the drop counts are reloaded.
+   * - ``core_reset``
+     - Core reset alone in mid traffic. The streams stop, an accepted access
+       ends with ``SLVERR``, ``ID`` and ``AXI_STATUS`` stay readable, a
+       stopped tile is cleared, and an access in the first cycle after the
+       reset ends is served.
+   * - ``axi_reset``
+     - AXI reset alone in mid traffic. The array keeps streaming, the answer
+       in flight is discarded, a write that reached the core domain takes
+       effect, and an access in the first cycle after the reset ends is
+       served.
+   * - ``scan_shift``
+     - Random patterns in ``shift`` mode following the test procedure of the
+       integration notes, then a core reset and a workload. SRAM contents
+       survive the shift. On a netlist this run gives the shift activity for
+       power and IR.
+
+The RTL has no scan chains, so ``scan_shift`` cannot check chain contents.
+The chains are checked by the scan flush script below.
+
+Figures
+-------
+
+The ``workload`` run prints three figures that sign-off reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - source
+     - limit
+   * - ``FIGURE macs_per_cycle``
+     - output words counted at the ports over the steady part of the run,
+       times the filter's MACs per word, per core cycle
+     - at least 32
+   * - ``FIGURE load_cycles``
+     - the worst single-tile load seen, from ``LOAD_STATUS``
+     - at most ``4 D + 8``
+   * - ``FIGURE context_depth``
+     - D, from the ``ID`` register
+     - 
+
+The ``load`` run also prints ``load_cycles``, so sign-off reports the worst
+load over all runs as well.
+
+Sign-off function checks
+------------------------
+
+The sign-off command (``signoff``) runs these checks from the configurations
+in ``signoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - check
+     - what passes
+   * - bench
+     - Every run ends with ``BENCH PASS`` on the RTL.
+   * - gatesim
+     - Every run passes on the synthesized and on the final netlist, from
+       three random start states and from all ones.
+   * - coverage
+     - All runs together reach 90% of the RTL's lines and branches.
+   * - mutants
+     - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20
+       in control logic.
+
+Project scripts
+---------------
+
+These checks are not made by the sign-off command. Each script fails when it
+cannot run or finds a report section missing, and each must be seen to fail
+once on the bad input listed. None has been run yet. Results and logs of
+every run go in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 24 16
+
+   * - script
+     - passes when
+     - bad input
+     - status
+   * - scan flush
+     - A pattern shifted through every chain of each final netlist, from an
+       unknown start, comes out with the chain's length, inversion and bit
+       order.
+     - chain description with one length off
+     - to be run
+   * - BIST simulation
+     - All eight banks of the final top netlist pass March C- and read back
+       zeros.
+     - the kit's SRAM model
+     - to be run
+   * - reset X check
+     - In a short four-state simulation of the RTL and the final netlists,
+       no valid, ready or response output is unknown after reset.
+     - a register with its reset removed
+     - to be run
+   * - flat timing
+     - Setup and hold are met across both levels in ``func``, ``shift`` and
+       ``capture``, with every tile's parasitics.
+     - a shortened core period
+     - to be run
+   * - shift skew
+     - Skew within each phase, across both levels, is at most 100 ps.
+     - limit of 1 ps
+     - to be run
+   * - SLVT share
+     - SLVT cells are at most 32% of the cells at each level.
+     - an SLVT-only netlist
+     - to be run
+   * - tile utilization
+     - The placed tile is at 54% utilization and 1.6:1, with every pin on
+       the spine edge.
+     - a tile DEF with a changed outline
+     - to be run
+   * - IR sum
+     - The tile's and the top's static drops add to at most 3% per rail at
+       1.25 times the power, for both workloads.
+     - an IR report without the tile's drop
+     - to be run
+   * - ``scan_en`` arrival
+     - The latest arrival on the ``scan_en`` network is inside the 20 ns
+       settle time.
+     - a settle time of 0.1 ns
+     - to be run
+
+Known gaps
+----------
+
+- The BIST fail flag and failing address need a faulty memory, which the
+  testbench cannot make. Only the passing case is simulated.
+- ``FIGURE load_cycles`` is the count that the block reports. The testbench
+  bounds it by the cycles between the command and the done flag, which
+  include the AXI crossing.
+- SRAM timing comes from the kit's abstract model, which has one read time
+  for every corner. Timing figures that rest on it are estimates.
