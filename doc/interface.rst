@@ -439,8 +439,9 @@ values (register reads see the values before the step):
      - 
      - as ``NOP``
 
-For ops 1 to 8, 12 and 13, ``wr`` set also writes the new ``alu_q`` value into
-``rf[rd]`` at the same step. For the MAC ops ``wr`` is ignored and ``alu_q``
+For ops 1 to 8, ``wr`` set also writes the new ``alu_q`` value into
+``rf[rd]`` at the same step. ``LDI`` and ``LDC`` always write ``rf[rd]``,
+because their bit 24 holds data. For the MAC ops ``wr`` is ignored and ``alu_q``
 is kept.
 
 MAC timing. The product ``a * b`` is exact (32 bits signed), and ``acc`` is 40
