@@ -1,0 +1,21 @@
+// One context SRAM bank, disabled while the scan chains shift.
+module finkel_ctx_sram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [33:0] wdata,
+  output logic [33:0] rdata
+);
+
+  fakeram7_256x34 u_ram (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
