@@ -1,0 +1,59 @@
+# ASAP7 PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_site asap7sc7p5t
+set platform_vts {R L SL}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $platform_vts {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Slow corner only. The SEQ views are plain files, the rest are compressed.
+set slow_libs {}
+foreach vt $platform_vts {
+  set lib_dir $platform_dir/lib/NLDM
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+
+# Repairs stay off the fractional drives, scan and gating cells and the leaky SLVT set.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
+
+proc read_platform {} {
+  global tech_lef cell_lefs slow_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Wire values from the platform, then the clock on M5, whose resistance is a third of the platform's clock estimate.
+proc set_platform_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# A stage opens the previous stage's database with the slow views and the flow SDC.
+proc open_stage {db_file sdc_file} {
+  global repair_dont_use
+  read_platform
+  read_db $db_file
+  read_sdc $sdc_file
+  set_platform_rc
+  set_dont_use $repair_dont_use
+}
+
+proc write_stage {stage_dir name} {
+  file mkdir $stage_dir
+  write_db $stage_dir/$name.odb
+  write_def $stage_dir/$name.def
+}

@@ -1,0 +1,46 @@
+set design_name finkel_tile
+set build_dir $::env(TILE_BUILD)
+set sdc_file $::env(TILE_SDC)
+set_thread_count 4
+
+# FLOORPLAN
+set target_utilization 0.54       ;# cells after the scan swap, over the core
+set target_aspect 1.6             ;# width over height
+set core_margin 1.08              ;# 20 sites, 4 rows
+# The width step holds whole sites and M3, M5 and M7 tracks, and the height step
+# 16 rows and whole M4 tracks, so that R0 and MX copies land on the same grids.
+set width_step 1.728
+set height_step 4.32
+# Fixed outline in um, once the RTL is frozen. Empty: derived from the netlist.
+set die_width [expr {[info exists ::env(TILE_DIE_WIDTH)] ? $::env(TILE_DIE_WIDTH) : ""}]
+set die_height [expr {[info exists ::env(TILE_DIE_HEIGHT)] ? $::env(TILE_DIE_HEIGHT) : ""}]
+set tap_distance 25               ;# checkerboard, so no cell is more than 12.5 um from a tap
+
+# PINS
+set pin_order_file [file dirname [info script]]/../spine_bit_order.txt
+set pin_layers {M3 M5}
+set pin_length 0.4
+
+# POWER
+# Rails on M1 and M2 follow the rows. Strap pitches are whole numbers of their
+# own layer's tracks (M5 108, M6 72, M7 108) and M6 and M7 are the block pins.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.184}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.608}
+set m7_strap {width 0.544 spacing 0.128 pitch 6.912}
+set supply_pin_layers {M6 M7}
+set upper_via_pitch 0.078         ;# V6 cuts 45 nm apart for the deck, not pdngen's 34
+
+# SCAN
+set scan_chains 2
+set scan_place_density 0.60
+
+# PLACEMENT
+# PE p starts in quadrant row p / 2 (0 at the spine edge) and column p % 2.
+set pe_seeds 1
+set pe_instance_pattern {^g_pe\\?\[([0-3])\\?\]\.}   ;# brackets may come escaped
+set place_density 0.60
+
+# ROUTING
+set min_routing_layer M1
+set max_routing_layer M5
