@@ -1,0 +1,27 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_lef $tile_lef
+read_def $build_dir/place/$design_name.def
+
+# PICTURE
+# Supply nets are hidden, because the M8 and M9 mesh would cover the whole die.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/names" visible true
+
+# At this scale a row is under one pixel, so the spine's cells are shown as a density map.
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# The offscreen window has no size, so the die is given as the area.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -width 800 \
+  -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  $::env(TOP_IMAGE)

@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+MAX_CHANNEL_UM = 10.0
+TOP_SIGNAL_LAYER = 7
+SUPPLY_NETS = {"VDD", "VSS"}
+ROTATED = {"E", "W", "FE", "FW"}
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as lef:
+            text = lef.read()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    if not found:
+        raise SystemExit(f"error: the DEF has no {name} section")
+    return [item.strip() for item in found.group(1).split(";") if item.strip().startswith("-")]
+
+
+def read_def(path, sizes):
+    with open(path) as handle:
+        text = handle.read()
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / scale for value in
+           re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    macros = {}
+    for item in section(text, "COMPONENTS"):
+        name, master = item.split()[1:3]
+        if master not in sizes:
+            continue
+        place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
+        if not place:
+            macros[name] = {"master": master, "placed": False}
+            continue
+        width, height = sizes[master]
+        if place.group(4) in ROTATED:
+            width, height = height, width
+        x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
+        macros[name.replace("\\", "")] = {"master": master, "placed": True, "orient": place.group(4),
+                                          "box": (x, y, x + width, y + height),
+                                          "raw": (int(place.group(2)), int(place.group(3)))}
+
+    pins = {}
+    for item in section(text, "PINS"):
+        name = item.split()[1]
+        layer = re.search(r"\bLAYER\s+M(\d+)", item)
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        special = re.search(r"\+\s*SPECIAL\b", item) or re.search(r"\+\s*USE\s+(POWER|GROUND)", item)
+        pins[name] = {"layer": int(layer.group(1)) if layer else None, "special": bool(special),
+                      "at": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None}
+
+    wire_layers = {}
+    for item in section(text, "NETS"):
+        name = item.split()[1]
+        wire_layers[name] = {int(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", item)}
+    return die, macros, pins, wire_layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lef_files", nargs="+")
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef_files)
+    for master in ("finkel_tile", "fakeram7_256x34"):
+        if master not in sizes:
+            raise SystemExit(f"error: no LEF gives the size of {master}")
+    die, macros, pins, wire_layers = read_def(args.def_file, sizes)
+    failures = []
+    checks = 0
+
+    def check(condition, message):
+        nonlocal checks
+        checks += 1
+        if not condition:
+            failures.append(message)
+        return condition
+
+    # MACROS PRESENT AND PLACED
+    tiles = [macros.get(f"u_tile_{tile}") for tile in range(8)]
+    srams = {int(re.search(r"u_ctx_sram_(\d+)", name).group(1)): macro
+             for name, macro in macros.items() if macro["master"] == "fakeram7_256x34"}
+    check(all(tile and tile["master"] == "finkel_tile" for tile in tiles), "u_tile_0 to u_tile_7 are not all finkel_tile")
+    check(sorted(srams) == list(range(8)), f"context SRAM banks found: {sorted(srams)}")
+    check(all(macro["placed"] for macro in macros.values()), "a macro is not placed")
+    if failures:
+        return report(checks, failures)
+
+    # LEGAL AND APART
+    for name, macro in macros.items():
+        left, bottom, right, top = macro["box"]
+        check(left >= die[0] and bottom >= die[1] and right <= die[2] and top <= die[3], f"{name} leaves the die")
+        check(all(value % 1 == 0 for value in macro["raw"]), f"{name} is off the manufacturing grid")
+    names = sorted(macros)
+    for first, name in enumerate(names):
+        for other in names[first + 1:]:
+            a, b = macros[name]["box"], macros[other]["box"]
+            overlap = min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+            check(not overlap, f"{name} overlaps {other}")
+
+    # TILE ROWS
+    north, south = tiles[:4], tiles[4:]
+    check(all(tile["orient"] == "N" for tile in north), "tiles 0 to 3 are not all R0")
+    check(all(tile["orient"] == "FS" for tile in south), "tiles 4 to 7 are not all MX")
+    check(len({round(tile["box"][1], 3) for tile in north}) == 1, "tiles 0 to 3 are not in one row")
+    check(len({round(tile["box"][1], 3) for tile in south}) == 1, "tiles 4 to 7 are not in one row")
+    spine_bottom = max(tile["box"][3] for tile in south)
+    spine_top = min(tile["box"][1] for tile in north)
+    check(spine_top > spine_bottom, "the tile rows leave no spine between them")
+    axis = (spine_top + spine_bottom) / 2
+    for column in range(4):
+        upper, lower = north[column]["box"], south[column]["box"]
+        check(abs(upper[0] - lower[0]) < 1e-6 and abs((upper[1] - axis) - (axis - lower[3])) < 1e-6,
+              f"tiles {column} and {column + 4} are not mirror images across the spine")
+    for row in (north, south):
+        for column in range(3):
+            channel = row[column + 1]["box"][0] - row[column]["box"][2]
+            check(0 <= channel <= MAX_CHANNEL_UM + 1e-6,
+                  f"channel of {channel:.3f} um east of tile {tiles.index(row[column])}")
+
+    # CONTEXT SRAMS
+    for bank, sram in sorted(srams.items()):
+        left, bottom, right, top = sram["box"]
+        column = tiles[bank % 4]["box"]
+        check(bottom >= spine_bottom and top <= spine_top, f"SRAM bank {bank} is not inside the spine")
+        check(top - bottom > right - left, f"SRAM bank {bank} is not upright")
+        check(column[0] <= (left + right) / 2 <= column[2], f"SRAM bank {bank} is not under tile column {bank % 4}")
+        facing = ("N", "FS") if bank < 4 else ("FN", "S")
+        check(sram["orient"] in facing,
+              f"SRAM bank {bank} ({sram['orient']}) does not face its pins {'west' if bank < 4 else 'east'}")
+
+    # LAYERS
+    for name, layers in wire_layers.items():
+        if name not in SUPPLY_NETS:
+            highest = max(layers, default=0)
+            check(highest <= TOP_SIGNAL_LAYER, f"signal net {name} is routed on M{highest}")
+    for name, pin in pins.items():
+        if pin["special"] or name in SUPPLY_NETS:
+            continue
+        check(pin["layer"] is not None and pin["layer"] <= TOP_SIGNAL_LAYER, f"pin {name} is on M{pin['layer']}")
+
+    # PORTS ON THE SHORT ENDS
+    for name, pin in pins.items():
+        if pin["special"] or name in SUPPLY_NETS:
+            continue
+        if not check(pin["at"] is not None, f"pin {name} is not placed"):
+            continue
+        x, y = pin["at"]
+        west = abs(x - die[0]) < 1.0
+        east = abs(x - die[2]) < 1.0
+        check((west or east) and spine_bottom <= y <= spine_top, f"pin {name} is not on a short end of the spine")
+        lane = re.match(r"([sm]_axis_t(?:data|valid|ready))\[(\d+)\]", name)
+        if lane:
+            index = int(lane.group(2)) // (32 if lane.group(1).endswith("tdata") else 1)
+            check(west if index < 2 else east, f"pin {name} of lane {index} is on the wrong end")
+
+    return report(checks, failures)
+
+
+def report(checks, failures):
+    for message in failures:
+        print(f"FAIL: {message}")
+    print(f"{checks - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures or checks == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
