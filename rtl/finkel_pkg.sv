@@ -2,7 +2,7 @@
 package finkel_pkg;
 
   // SIZES
-  localparam int CONTEXT_DEPTH = 8;
+  localparam int CONTEXT_DEPTH = 12;
   localparam int PTR_WIDTH = 4;
   localparam int LINK_WIDTH = 16;
   localparam int ACC_WIDTH = 40;
