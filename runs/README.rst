@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Times are at the slow corner (SS,
+0.63 V, 100 C) against 1017 ps with 30 ps setup uncertainty and 5% OCV.
+Placement runs use ideal clocks. Area is standard-cell area without taps.
+The records beside this file give the paths and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - ``tile_depth``
+     - ``9b73669``
+     - tile
+     - synthesis, depths 4, 8, 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1806, 2001, 2177
+     - 12,897, 13,692, 14,346
+   * - ``tile_place_d8``
+     - ``d49c38e``
+     - tile
+     - placement, global route
+     - -10.5 (-12.2 at global route)
+     - -14.0
+     - +6.5
+     - 0
+     - 
+     - 
+     - 14,191
+   * - ``tile_place_d12``
+     - ``ecfe08c``
+     - tile
+     - placement, global route
+     - +32.1 (+31.6 at global route)
+     - 0
+     - +7.2
+     - 0
+     - 
+     - 2494
+     - 15,134
+   * - ``top_place_d8``
+     - ``8211d03``
+     - top
+     - placement
+     - +73.4
+     - 0
+     - -19.5
+     - 
+     - 
+     - 3732
+     - 
+   * - ``top_place_d12``
+     - ``ecfe08c``
+     - top
+     - placement
+     - +65.2
+     - 0
+     - 
+     - 
+     - 
+     - 3700
+     - 21,555 synthesized
