@@ -13,6 +13,7 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 
 # SIMULATION
 SIMULATE = poppy sim
+SIMULATE_OPTIONS = --threads 4 --seed 1
 
 # EQUIVALENCE
 CHECK_EQUIVALENCE = eqcheck --config
