@@ -1,0 +1,203 @@
+# PROJECT CHECKS
+# Each check reads the final views unless its variables name other files. checks-placed runs the same
+# checks on the placed layouts, with parasitics estimated from the placement.
+CHECK_BUILD ?= build/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+CHECK_TILE_NETLIST ?= build/tile/final/finkel_tile.v
+CHECK_TILE_SPEF ?= build/tile/final/finkel_tile.spef
+CHECK_TILE_DEF ?= build/tile/final/finkel_tile.def
+CHECK_TILE_CHAINS ?= build/tile/scan/scan_chains.txt
+CHECK_TOP_NETLIST ?= build/top/final/finkel_top.v
+CHECK_TOP_SPEF ?= build/top/final/finkel_top.spef
+CHECK_TOP_CHAINS ?= build/top/place/scan_chains.txt
+CHECK_SRAM_MODEL ?= models/fakeram7_256x34.v
+CHECK_RTL ?= rtl/finkel_pkg.sv $(filter-out rtl/finkel_pkg.sv,$(wildcard rtl/*.sv))
+export CHECK_TILE_NETLIST CHECK_TILE_SPEF CHECK_TOP_NETLIST CHECK_TOP_SPEF
+
+# Sign-off reports for the IR sum, as WORKLOAD:TILE_REPORT:TOP_REPORT
+CHECK_IR_RUNS ?= workload:build/signoff/finkel_tile/report.json:build/signoff/finkel_top/report.json \
+  scan_shift:build/signoff/finkel_tile-scan_shift/report.json:build/signoff/finkel_top-scan_shift/report.json
+
+# LIMITS
+CHECK_SKEW_LIMIT_PS ?= 100
+CHECK_SLVT_LIMIT_PCT ?= 32
+CHECK_UTILIZATION_PCT ?= 54
+CHECK_UTILIZATION_POINTS ?= 5
+CHECK_IR_LIMIT_PCT ?= 2.4
+CHECK_SETTLE_NS ?= 20
+
+# Checks that run others call make again with the file that included this one.
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECK_TIMING_RUNS := func.slow func.fast shift.slow shift.fast capture.slow capture.fast
+CHECKS := check-timing check-skew check-scan-en check-slvt check-utilization check-ir check-scan-flush \
+  check-bist check-control-x
+
+.PHONY: checks checks-placed checks-bad $(CHECKS) check-scan-flush-tile check-scan-flush-top \
+  check-control-x-rtl check-control-x-netlist check-placed-views
+
+# ALL CHECKS
+# Every check runs even after one fails, and the list of failures comes last.
+checks:
+	@failed=""; for check in $(CHECKS); do \
+	  echo "== $$check"; $(CHECK_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all checks passed"
+
+# FLAT TIMING
+# One session for each mode and corner: setup and hold at the slow corner, hold at the fast one.
+check-timing:
+	@failed=""; for run in $(CHECK_TIMING_RUNS); do \
+	  $(CHECK_MAKE) check-timing-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+check-timing-%:
+	@mkdir -p $(CHECK_BUILD)/timing
+	@CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) SDC=constraints/finkel_top.$(basename $*).sdc \
+	  REPORT_DIR=$(CHECK_BUILD)/timing $(TIME_NETLIST) scripts/flat_timing.tcl > $(CHECK_BUILD)/timing/$*.log 2>&1 \
+	  || { grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log; grep -h '^Error' $(CHECK_BUILD)/timing/$*.log; exit 1; }
+	@grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log
+
+# SHIFT SKEW AND SCAN_EN
+check-skew:
+	@mkdir -p $(CHECK_BUILD)
+	@CORNER=slow SDC=constraints/finkel_top.shift.sdc SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT_PS) \
+	  $(TIME_NETLIST) scripts/shift_skew.tcl > $(CHECK_BUILD)/skew.log 2>&1 \
+	  || { grep -h '^RESULT' $(CHECK_BUILD)/skew.log; grep -h '^Error' $(CHECK_BUILD)/skew.log; exit 1; }
+	@grep -h '^RESULT' $(CHECK_BUILD)/skew.log
+
+check-scan-en:
+	@mkdir -p $(CHECK_BUILD)
+	@CORNER=slow SETTLE_NS=$(CHECK_SETTLE_NS) $(TIME_NETLIST) scripts/scan_en_arrival.tcl > $(CHECK_BUILD)/scan_en.log 2>&1 \
+	  || { grep -h '^RESULT' $(CHECK_BUILD)/scan_en.log; grep -h '^Error' $(CHECK_BUILD)/scan_en.log; exit 1; }
+	@grep -h '^RESULT' $(CHECK_BUILD)/scan_en.log
+
+# CELLS, AREA AND IR
+check-slvt:
+	@$(PYTHON) scripts/slvt_share.py --limit $(CHECK_SLVT_LIMIT_PCT) \
+	  finkel_tile=$(CHECK_TILE_NETLIST) finkel_top=$(CHECK_TOP_NETLIST)
+
+check-utilization:
+	@$(PYTHON) scripts/tile_utilization.py --def $(CHECK_TILE_DEF) \
+	  --target $(CHECK_UTILIZATION_PCT) --tolerance $(CHECK_UTILIZATION_POINTS) \
+	  --lef $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-ir:
+	@$(PYTHON) scripts/ir_sum.py --limit $(CHECK_IR_LIMIT_PCT) \
+	  $(foreach run,$(CHECK_IR_RUNS),--workload $(subst :, ,$(run)))
+
+# SIMULATION
+# The kit's RVT models are read where they lie, with generated shells for the LVT and SLVT cells.
+CHECK_SIM := $(CHECK_BUILD)/sim
+CHECK_CELL_MODELS := $(addprefix $(CHECK_PLATFORM)/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SIMULATE_OPTIONS ?=
+
+$(CHECK_SIM)/cells.f: scripts/vt_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/vt_models.py --out $(@D)/vt_models.v $(CHECK_CELL_MODELS)
+	printf -- '-v %s\n' $(CHECK_CELL_MODELS) $(@D)/vt_models.v > $@
+
+# simulate: name, then sources and plusargs; the log is $(CHECK_SIM)/NAME.log
+define simulate
+	@mkdir -p $(CHECK_SIM)
+	@$(SIMULATE) $(SIMULATE_OPTIONS) +nospecify -f $(CHECK_SIM)/cells.f $(2) > $(CHECK_SIM)/$(1).log 2>&1 \
+	  || { grep -h '^RESULT\|^bist\|^scan flush\|^control_x' $(CHECK_SIM)/$(1).log | tail -n 20; tail -n 3 $(CHECK_SIM)/$(1).log; exit 1; }
+	@grep -h '^RESULT' $(CHECK_SIM)/$(1).log
+endef
+
+check-scan-flush: check-scan-flush-tile check-scan-flush-top
+
+check-scan-flush-tile: $(CHECK_SIM)/cells.f
+	@$(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --out $(CHECK_SIM)/chains_tile.f > /dev/null
+	$(call simulate,scan_flush_tile,+define+TILE $(CHECK_TILE_NETLIST) scripts/sim/scan_flush_tb.sv -f $(CHECK_SIM)/chains_tile.f)
+
+check-scan-flush-top: $(CHECK_SIM)/cells.f
+	@$(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --top $(CHECK_TOP_CHAINS) \
+	  --out $(CHECK_SIM)/chains_top.f > /dev/null
+	$(call simulate,scan_flush_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
+	  scripts/sim/scan_flush_tb.sv -f $(CHECK_SIM)/chains_top.f)
+
+check-bist: $(CHECK_SIM)/cells.f
+	$(call simulate,bist,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
+	  scripts/sim/top_checks_tb.sv +test=bist)
+
+# The netlist is checked too once it exists.
+check-control-x: check-control-x-rtl $(if $(wildcard $(CHECK_TOP_NETLIST)),check-control-x-netlist)
+
+check-control-x-rtl: $(CHECK_SIM)/cells.f
+	$(call simulate,control_x_rtl,$(CHECK_RTL) $(CHECK_SRAM_MODEL) scripts/sim/top_checks_tb.sv +test=control_x)
+
+check-control-x-netlist: $(CHECK_SIM)/cells.f
+	$(call simulate,control_x_netlist,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
+	  scripts/sim/top_checks_tb.sv +test=control_x)
+
+# PLACED LAYOUTS
+# Netlists and placement parasitics of the placed levels, for the checks before the final views exist.
+# The placed databases are read as they stand and never remade from here, because their own rules
+# would run the layout flow.
+CHECK_PLACED := $(CHECK_BUILD)/place
+
+$(CHECK_PLACED)/finkel_tile.v: scripts/placed_views.tcl
+	@mkdir -p $(@D)
+	VIEW_DIR=$(@D) DESIGN=finkel_tile PLACED_DB=build/tile/place/finkel_tile.odb $(PNR) scripts/placed_views.tcl > $(@D)/finkel_tile.log 2>&1 \
+	  || { tail -n 5 $(@D)/finkel_tile.log; exit 1; }
+
+$(CHECK_PLACED)/finkel_top.v: scripts/placed_views.tcl
+	@mkdir -p $(@D)
+	VIEW_DIR=$(@D) DESIGN=finkel_top PLACED_DB=build/top/place/finkel_top.odb MACRO_LEFS="$(CHECK_PLATFORM)/lef/fakeram7_256x34.lef \
+	  build/tile/abstract/finkel_tile.lef" $(PNR) scripts/placed_views.tcl > $(@D)/finkel_top.log 2>&1 \
+	  || { tail -n 5 $(@D)/finkel_top.log; exit 1; }
+
+check-placed-views: $(CHECK_PLACED)/finkel_tile.v $(CHECK_PLACED)/finkel_top.v
+
+checks-placed: check-placed-views
+	@$(CHECK_MAKE) checks CHECK_BUILD=$(CHECK_BUILD)/placed \
+	  CHECK_TILE_NETLIST=$(CHECK_PLACED)/finkel_tile.v CHECK_TILE_SPEF=$(CHECK_PLACED)/finkel_tile.spef \
+	  CHECK_TOP_NETLIST=$(CHECK_PLACED)/finkel_top.v CHECK_TOP_SPEF=$(CHECK_PLACED)/finkel_top.spef \
+	  CHECK_TILE_DEF=build/tile/place/finkel_tile.def CHECK_TILE_CHAINS=build/tile/scan/scan_chains.txt \
+	  CHECK_TOP_CHAINS=build/top/place/scan_chains.txt
+
+# BAD INPUTS
+# Each check is run once on an input that it must refuse, and the run must fail for that reason.
+CHECK_BAD := $(CHECK_BUILD)/bad
+
+# expect_failure: target, variables, text that the failing run must print
+define expect_failure
+	@mkdir -p $(CHECK_BAD)
+	@if $(CHECK_MAKE) $(1) CHECK_BUILD=$(CHECK_BAD)/$(1) $(2) > $(CHECK_BAD)/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input"; exit 1; \
+	elif grep -q '$(3)' $(CHECK_BAD)/$(1).log; then \
+	  echo "$(1): fails as it should: $$(grep -m 1 '$(3)' $(CHECK_BAD)/$(1).log)"; \
+	else \
+	  tail -n 5 $(CHECK_BAD)/$(1).log; echo "$(1): failed for another reason"; exit 1; \
+	fi
+endef
+
+CHECK_PLACED_VARS := CHECK_TILE_NETLIST=$(CHECK_PLACED)/finkel_tile.v CHECK_TILE_SPEF=$(CHECK_PLACED)/finkel_tile.spef \
+  CHECK_TOP_NETLIST=$(CHECK_PLACED)/finkel_top.v CHECK_TOP_SPEF=$(CHECK_PLACED)/finkel_top.spef
+
+checks-bad: check-placed-views $(CHECK_SIM)/cells.f
+	$(call expect_failure,check-timing-func.slow,$(CHECK_PLACED_VARS) CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,cannot read)
+	$(call expect_failure,check-skew,$(CHECK_PLACED_VARS) CHECK_SKEW_LIMIT_PS=0,exceeds 0 ps)
+	$(call expect_failure,check-scan-en,$(CHECK_PLACED_VARS) CHECK_SETTLE_NS=1,settles after)
+	$(call expect_failure,check-slvt,CHECK_TILE_NETLIST=tests/cases/slvt/finkel_tile.v \
+	  CHECK_TOP_NETLIST=$(CHECK_PLACED)/finkel_top.v,SLVT share exceeds)
+	$(call expect_failure,check-utilization,CHECK_TILE_DEF=tests/cases/utilization/finkel_tile.def,is outside)
+	$(call expect_failure,check-ir,CHECK_IR_RUNS="workload:tests/cases/ir_sum/tile_workload.json:tests/cases/ir_sum/top_workload.json \
+	  scan_shift:tests/cases/ir_sum/tile_workload.json:tests/cases/ir_sum/top_scan_shift_high.json",sum exceeds)
+	$(call expect_failure,check-ir,CHECK_IR_RUNS="workload:tests/cases/ir_sum/tile_no_ir.json:tests/cases/ir_sum/top_workload.json",no ir_drop_pct)
+	$(call expect_failure,check-scan-flush-tile,CHECK_TILE_NETLIST=$(CHECK_PLACED)/finkel_tile.v \
+	  CHECK_TILE_CHAINS=tests/cases/scan_chains/finkel_tile.txt,scan flush failed)
+	@mkdir -p $(CHECK_BAD)
+	$(PYTHON) scripts/stuck_sram.py --bank 3 --bit 5 $(CHECK_SRAM_MODEL) $(CHECK_BAD)/fakeram7_256x34_stuck.v
+	$(call expect_failure,check-bist,$(CHECK_PLACED_VARS) CHECK_SRAM_MODEL=$(CHECK_BAD)/fakeram7_256x34_stuck.v,bank 3 status)
+	sed '0,/axil_bvalid <= 1.b0;/{/axil_bvalid <= 1.b0;/d}' rtl/finkel_axil_slave.sv > $(CHECK_BAD)/finkel_axil_slave.sv
+	! cmp -s rtl/finkel_axil_slave.sv $(CHECK_BAD)/finkel_axil_slave.sv
+	$(call expect_failure,check-control-x-rtl,CHECK_RTL="$(filter-out rtl/finkel_axil_slave.sv,$(CHECK_RTL)) \
+	  $(CHECK_BAD)/finkel_axil_slave.sv",control_x failed)
