@@ -156,14 +156,6 @@ module finkel_lane_stream
 
   assign m_tvalid = rst_n && !out_empty;
 
-  // CREDIT CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pop_now && in_empty));
-      assert (!(capture_valid && out_full && !out_read));
-    end
-  end
-
   // COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin

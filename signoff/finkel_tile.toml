@@ -6,6 +6,31 @@ synth = "build/tile/synth/finkel_tile.v"
 def = "build/tile/final/finkel_tile.def"
 gds = "build/tile/final/finkel_tile.gds"
 
+# TILE PORT BUDGETS
+# The plan gives the tile half a period on every input and 60% of a period
+# to its link outputs, so the spine keeps 40% on either side of its hop
+# registers. Scan ports take the top's 4 ns against their phase.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/finkel_tile.func.sdc"]
