@@ -6,9 +6,7 @@ read_platform
 read_lef $sram_lef
 read_lef $tile_lef
 read_liberty $sram_lib
-if {[file exists $tile_lib]} {
-  read_liberty $tile_lib
-}
+read_liberty $tile_lib
 read_verilog $::env(TOP_NETLIST)
 link_design $design_name
 read_sdc $sdc_file
@@ -40,14 +38,15 @@ proc snap_up {value step} {
 }
 
 # SPINE
-# The spine is as wide as the tile row. Its height is the SRAM's plus halos, unless the logic needs more
-# at the target utilization beside the four SRAM pairs.
+# The spine is as wide as the tile row. Its height is the SRAM's plus halos and a routing channel above
+# and below, unless the logic needs more at the target utilization beside the four SRAM pairs. The SRAMs
+# block M2 to M4, and without the channels every wire along the spine has to pass them on M6 alone.
 set channel [snap_up $channel_width $x_step]
 set column_pitch [expr {[snap_up $tile_width $x_step] + $channel}]
 set spine_width [expr {3 * $column_pitch + $tile_width}]
 set sram_columns_width [expr {4 * (2 * $sram_width + 2 * $sram_halo_x)}]
 set logic_height [expr {$cell_growth * $cell_area / $spine_utilization / ($spine_width - $sram_columns_width)}]
-set spine_height [snap_up [expr {max($sram_height + 2 * $sram_halo_y, $logic_height)}] $y_step]
+set spine_height [snap_up [expr {max($sram_height + 2 * ($sram_halo_y + $sram_channel), $logic_height)}] $y_step]
 
 # DIE
 set spine_bottom [snap_up [expr {$die_margin + $tile_height}] $y_step]
@@ -82,7 +81,8 @@ for {set index 0} {$index < 8} {incr index} {
 # CONTEXT SRAMS
 # Banks k and k+4 stand back to back under tile column k. Bank k faces its pins west and bank k+4,
 # mirrored, east, each toward its own load channel.
-set sram_y [expr {$spine_bottom + floor(($spine_height - $sram_height) / 2 / 0.048) * 0.048}]
+# The SRAM pins lie on M4 tracks only when the macro's origin is a whole number of M4 pitches from the die's.
+set sram_y [expr {floor(($spine_bottom + ($spine_height - $sram_height) / 2) / 0.048) * 0.048}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue

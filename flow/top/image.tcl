@@ -7,7 +7,8 @@ foreach lef $cell_lefs {
 }
 read_lef $sram_lef
 read_lef $tile_lef
-read_def $build_dir/place/$design_name.def
+set stage [expr {[info exists ::env(TOP_IMAGE_STAGE)] ? $::env(TOP_IMAGE_STAGE) : "place"}]
+read_def $build_dir/$stage/$design_name.def
 
 # PICTURE
 # Supply nets are hidden, because the M8 and M9 mesh would cover the whole die.
@@ -15,8 +16,13 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/names" visible true
 
-# At this scale a row is under one pixel, so the spine's cells are shown as a density map.
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# At this scale a row is under one pixel, so the placed spine's cells are shown as a density map.
+if {$stage eq "place"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
+# Fillers are hidden on the routed top, to keep the picture small.
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
 # The offscreen window has no size, so the die is given as the area.
 set block [ord::get_db_block]

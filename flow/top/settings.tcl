@@ -5,7 +5,8 @@ set_thread_count 4
 
 # MACROS
 set tile_lef $::env(TOP_TILE_LEF)
-set tile_lib $::env(TOP_TILE_LIB)   ;# the placed tile's slow view, once it exists
+set tile_lib $::env(TOP_TILE_LIB)   ;# slow view, once it exists
+set tile_lib_fast $::env(TOP_TILE_LIB_FAST)
 set sram_master fakeram7_256x34
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
@@ -17,6 +18,7 @@ set x_step 1.728
 set channel_width 5.0             ;# before snapping, 10 at most
 set die_margin 3.456
 set sram_halo {2.16 1.08}         ;# rows kept clear of the SRAM edges, x and y
+set sram_channel 7.0              ;# rows above and below the SRAMs for wires along the spine
 set spine_utilization 0.55
 set cell_growth 1.25              ;# scan flops, taps and repair buffers over the synthesized area
 set tap_distance 25
@@ -46,28 +48,122 @@ proc first_bump {length} {
   return [expr {($length - ($count - 1) * $bump_pitch) / 2}]
 }
 
+# CORNERS
+# The fast corner takes the FF files of the same cell groups as the slow one. The SRAM has one view,
+# which the SDC derates.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 # PLACEMENT
 set place_density 0.60
-set signal_layers M2-M7
 
-# Stages read the previous database with the slow views of the cells, the SRAM and the tile.
-proc open_top_stage {db_file} {
-  global tile_lef tile_lib sram_lef sram_lib sdc_file repair_dont_use
-  read_platform
+# ROUTING
+# Clock nets keep to M4 and above, where the wires are wider apart.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+# Each threshold voltage has its own implant, so every flavour's fillers are offered.
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# CLOCK TREE
+# The tree is built of LVT buffers, as the synthesized flops are mostly LVT.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+set delay_buffer BUFx2_ASAP7_75t_L
+set balance_tolerance 8
+
+# REPAIR
+set setup_margin 20
+set hold_margin 20
+
+# Stages read the previous database with the views of the cells, the SRAM and the tile, at the slow corner
+# up to placement and at both corners from the clock tree on.
+proc open_top_stage {db_file {corners slow}} {
+  global tech_lef cell_lefs slow_libs fast_libs tile_lef tile_lib tile_lib_fast sram_lef sram_lib sdc_file \
+    repair_dont_use
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
   read_lef $sram_lef
   read_lef $tile_lef
-  read_liberty $sram_lib
-  if {[file exists $tile_lib]} {
-    read_liberty $tile_lib
-  } else {
-    puts "WARNING: no timing view of finkel_tile, the tiles are black boxes"
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? [list {*}$slow_libs $sram_lib $tile_lib] \
+      : [list {*}$fast_libs $sram_lib $tile_lib_fast]}]
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   read_db $db_file
   read_sdc $sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_platform_rc
   set_dont_use $repair_dont_use
 
   # The platform gives M8 and M9 no resistance, which stops any analysis of the grid.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Slack and limits at each corner, into the stage's folder
+proc report_top_timing {out} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $out/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -digits 1 > $out/hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+  report_clock_latency -digits 1 > $out/latency.rpt
+  report_clock_skew -digits 1 > $out/skew.rpt
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Insertion delay of a block's clock pin from its Liberty view, at the first table entry, in ps
+proc max_clock_tree_path {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0} {
+    error "$lib_file has no max_clock_tree_path"
+  }
+  regexp -start $start {values\s*\(\s*"\s*([-0-9.eE]+)} $text -> value
+  regexp {time_unit\s*:\s*"?1(ps|ns)} $text -> unit
+  return [expr {$unit eq "ns" ? $value * 1000.0 : double($value)}]
+}
+
+# Case analysis on the clock muxes' select pins picks the functional clock or the scan phases. It is
+# kept off the scan_mode port, because a constant on the AXI clock gate's test enable stops the timer
+# from passing rising edges through the gate.
+proc select_clocks {which} {
+  set muxes [get_cells -hierarchical *clock_mux*.u_mux]
+  set func_pins [get_pins -of_objects $muxes -filter "name == A2"]
+  set test_pins [get_pins -of_objects $muxes -filter "name == B2"]
+  unset_case_analysis $func_pins
+  unset_case_analysis $test_pins
+  switch $which {
+    functional {
+      set_case_analysis 1 $func_pins
+      set_case_analysis 0 $test_pins
+    }
+    test {
+      set_case_analysis 0 $func_pins
+      set_case_analysis 1 $test_pins
+    }
+  }
 }

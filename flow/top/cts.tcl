@@ -1,0 +1,24 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/settings.tcl
+
+# Port delays count from the mean clock arrival at the registers, so the SDC is read with the tree in place.
+set ::clock_tree_built 1
+open_top_stage $build_dir/tree/$design_name.odb {slow fast}
+set_routing_layers -signal $signal_layers
+set out $build_dir/cts
+file mkdir $out
+estimate_parasitics -placement
+
+# REPAIR
+# The tree and its balance buffers are kept as built, so that repairs do not shift the tiles' clocks.
+set_dont_touch [get_cells {clkbuf_* balance*}]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_top_timing $out
+write_stage $out $design_name

@@ -1,0 +1,39 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/settings.tcl
+
+set ::clock_tree_built 1
+open_top_stage $build_dir/cts/$design_name.odb {slow fast}
+set out $build_dir/route
+file mkdir $out
+
+# GLOBAL ROUTE
+# M8 and M9 carry only the supply mesh.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR AT GLOBAL ROUTE
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_top_timing $out
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $out/antenna.rpt
+
+# FILLERS
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_stage $out $design_name

@@ -1,0 +1,152 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/settings.tcl
+
+open_top_stage $build_dir/place/$design_name.odb {slow fast}
+set_routing_layers -signal $signal_layers
+set out $build_dir/tree
+file mkdir $out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops
+# around them. Their clock pins are taken off here and hung on the nearest leaf of the register tree
+# once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# SRAMS ON THE REGISTER TREE
+proc leaf_nets {net} {
+  set leaves {}
+  set below {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend leaves $net
+    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [$master getType] eq "CORE"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend below [$output getNet]
+        }
+      }
+    }
+  }
+  set leaves [lsort -unique $leaves]
+  foreach next $below {
+    lappend leaves {*}[leaf_nets $next]
+  }
+  return $leaves
+}
+
+foreach entry $srams {
+  lassign $entry inst root
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance 1e12
+  foreach leaf [leaf_nets $root] {
+    foreach term [$leaf getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $pin connect $best
+  puts [format "%s clock on %s, driver %.1f um away" [$inst getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# TILE BRANCHES
+# The tree builder sees a tile as one clock pin behind its mux. Delay buffers go ahead of each tile pin
+# until the tile's own registers, reached through the insertion delay that its view gives, line up
+# with the mean of the top's registers. This is done at the slow corner without derates, once for the
+# functional clock and once for each shift phase, where the buffers go on the mux's test input.
+estimate_parasitics -placement
+unset_timing_derate
+set tile_insertion [max_clock_tree_path $tile_lib]
+puts [format "tile insertion delay %.1f ps" $tile_insertion]
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc top_register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[string match u_tile_* [get_full_name $pin]] || [string match u_ctx_sram_* [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Adds buffers ahead of the pin while the sink arrives more than the tolerance before the target.
+proc delay_pin {pin sink offset target} {
+  global delay_buffer balance_tolerance
+  set added 0
+  while {[arrival $sink] + $offset < $target - $balance_tolerance && $added < 40} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $pin] -buffer_name balance
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%-26s %2d buffers, %7.1f ps against %7.1f ps" $pin $added \
+    [expr {[arrival $sink] + $offset}] $target]
+}
+
+select_clocks functional
+set target [top_register_mean clk_core]
+for {set tile 0} {$tile < 8} {incr tile} {
+  delay_pin u_tile_$tile/clk u_tile_$tile/clk $tile_insertion $target
+}
+select_clocks both
+
+# Each phase n drives the tiles t with t % 4 == n, and phase 0 the top's registers too. The phase's
+# registers are brought to the latest of its sinks, relative to the phase's own edge.
+select_clocks test
+for {set phase 0} {$phase < 4} {incr phase} {
+  set sinks {}
+  foreach tile [list $phase [expr {$phase + 4}]] {
+    lappend sinks [list u_tile_clock_mux_$tile.u_mux/B1 u_tile_$tile/clk $tile_insertion]
+  }
+  if {$phase == 0} {
+    set mean [top_register_mean scan_ph0]
+    set reference [arrival u_top_clock_mux.u_mux/Y]
+    lappend sinks [list u_top_clock_mux.u_mux/B1 u_top_clock_mux.u_mux/Y [expr {$mean - $reference}]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {expr {[arrival [lindex $sink 1]] + [lindex $sink 2]}}]]
+  foreach sink $sinks {
+    delay_pin {*}$sink $latest
+  }
+}
+select_clocks both
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $out/latency.rpt
+report_clock_skew -digits 1 > $out/skew.rpt
+
+write_stage $out $design_name
