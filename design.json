@@ -49,6 +49,8 @@
     "top": "finkel_top_tb",
     "files": [
       "model/finkel_model_pkg.sv",
+      "tb/finkel_tb_if.sv",
+      "tb/finkel_tb_pkg.sv",
       "tb/finkel_top_tb.sv"
     ],
     "inc": [],
@@ -67,7 +69,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=scan_shift"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/finkel_model_pkg.sv",
@@ -77,6 +80,9 @@
       "model": [
         "models/fakeram7_256x34.v"
       ]
+    },
+    {
+      "name": "finkel_tile"
     }
   ],
   "platform": "asap7",

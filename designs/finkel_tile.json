@@ -38,6 +38,8 @@
       "rtl/finkel_top.sv",
       "models/fakeram7_256x34.v",
       "model/finkel_model_pkg.sv",
+      "tb/finkel_tb_if.sv",
+      "tb/finkel_tb_pkg.sv",
       "tb/finkel_top_tb.sv"
     ],
     "inc": [],
@@ -57,7 +59,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=scan_shift"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/finkel_model_pkg.sv",

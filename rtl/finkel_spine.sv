@@ -294,8 +294,9 @@ module finkel_spine
     end
 
     assign lanes_ready[r] = &(~owned | lane_can_step);
-    assign step_decide[r] = region_enable_q[r] && region_run[r] && !restart_issue[r]
-                         && lanes_ready[r];
+    // A write of run and restart together must not step once more on the old slot
+    assign step_decide[r] = region_enable_q[r] && region_run[r] && !restart_wait[r]
+                         && !restart_issue[r] && lanes_ready[r];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
