@@ -16,4 +16,14 @@ SIMULATE = poppy sim
 SIMULATE_OPTIONS = --threads 4 --seed 1
 
 # EQUIVALENCE
-CHECK_EQUIVALENCE = eqcheck --config
+# Writes the reference and the job, and runs eqcheck; the proofs are in tools/equiv.mk.
+EQUIV = python3 tools/equiv.py --threads 4 --budget 1200
+
+# CHECK
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
