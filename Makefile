@@ -71,3 +71,53 @@ check-sdc-tile: build/tile/synth/finkel_tile.v
 
 check-sdc-top: build/tile/synth/finkel_tile.v build/top/synth/finkel_top.v
 	$(call check_sdc,finkel_top,build/tile/synth/finkel_tile.v build/top/synth/finkel_top.v)
+
+include tools/equiv.mk
+
+# PLACEMENT CHECKS
+# Each placed level is read once with the flow SDC and once with each mode's SDC. A run fails on a name
+# that matches nothing, an unconstrained endpoint (in the modes), a misplaced macro or an open supply pin.
+CI_BUILD := build/ci
+CELL_LIBS = $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS))
+
+define place_check
+	@mkdir -p $(CI_BUILD)
+	@for mode in flow func shift capture; do \
+	  sdc=constraints/$(1)$$( [ $$mode = flow ] || echo .$$mode ).sdc; \
+	  log=$(CI_BUILD)/$(1).$$mode.place_check.log; \
+	  CHECK_DB=$(2) CHECK_SDC=$$sdc CHECK_ENDPOINTS=$$( [ $$mode = flow ] && echo 0 || echo 1 ) CHECK_LIBS="$(3)" \
+	    $(PNR) scripts/ci_place_check.tcl > $$log 2>&1 || { grep '^FAIL' $$log; echo "$$sdc: see $$log"; exit 1; }; \
+	  echo "$$sdc: placement checks passed"; \
+	done
+endef
+
+.PHONY: place-check-tile place-check-top ci
+
+place-check-tile: $(call TILE_DB,place) | $(LIBS)
+	$(call place_check,finkel_tile,$(call TILE_DB,place),$(CELL_LIBS))
+
+place-check-top: $(call TOP_DB,place) $(TOP_TILE_LIB) | $(LIBS)
+	$(call place_check,finkel_top,$(call TOP_DB,place),$(CELL_LIBS) $(LIB_DIR)/fakeram7_256x34.lib $(TOP_TILE_LIB))
+
+# CI
+# Steps run in order and stop at the first failure. Each step's result goes to build/ci/steps.txt.
+CI_STEPS := bench tile top floorplan equiv early-tile early-top
+ci-bench = signoff run signoff/finkel_top.toml --only lock,design,bench --out $(CI_BUILD)/bench -j 4
+ci-tile = $(MAKE) synth-tile tile-place place-check-tile tile-views
+ci-top = $(MAKE) synth-top top-views top-place place-check-top
+ci-floorplan = $(MAKE) tile-check top-check
+ci-equiv = $(MAKE) equiv-tile equiv-top
+ci-early-tile = signoff run signoff/finkel_tile.toml --early $(TILE_BUILD)/place/finkel_tile.def \
+  --out $(CI_BUILD)/early_tile -j 4
+ci-early-top = signoff run signoff/finkel_top.toml --early $(TOP_BUILD)/place/finkel_top.def \
+  --out $(CI_BUILD)/early_top -j 4
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/steps.txt
+	@$(foreach step,$(CI_STEPS),\
+	  start=$$(date +%s); echo "== $(step): $(ci-$(step))"; \
+	  if $(ci-$(step)) > $(CI_BUILD)/$(step).log 2>&1; then result=pass; else result=fail; fi; \
+	  tail -n 15 $(CI_BUILD)/$(step).log; \
+	  echo "$$result $(step) $$(( $$(date +%s) - start )) s" | tee -a $(CI_BUILD)/steps.txt; \
+	  [ $$result = pass ] || exit 1;)

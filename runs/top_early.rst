@@ -43,28 +43,55 @@ Trial
 
 The entries below were tried in copies of the configurations under
 ``build/ci/trial``. Budgets are the plan's and the locked limits' values, so
-none is looser than the SDC.
+none is looser than the SDC. The tile's entries are now in its configuration.
 
-Tile::
+Top, beside the locked entries and the tile's ``[[macro]]``::
+
+    [[timing.port]]
+    name = "clk_axi_en"
+    modes = ["func"]
+    input_pct = [0, 50]
 
     [[timing.port]]
     name = "scan_in*"
+    modes = ["func"]
+    input_pct = [0, 50]
+
+    [[timing.port]]
+    name = "scan_out*"
+    modes = ["func"]
+    output_pct = [0, 40]
+    load_ff = 10
+
+    [[timing.port]]
+    name = "s_axis_*"
     modes = ["shift", "capture"]
     input_ns = [0.0, 4.0]
-    driver = "BUFx4_ASAP7_75t_R"
+    output_ns = [0.0, 4.0]
+    load_ff = 5
+
+    [[timing.port]]
+    name = "m_axis_*"
+    modes = ["shift", "capture"]
+    input_ns = [0.0, 4.0]
+    output_ns = [0.0, 4.0]
+    load_ff = 5
+
+    [[timing.port]]
+    name = "axil_*"
+    modes = ["shift", "capture"]
+    input_ns = [0.0, 4.0]
+    output_ns = [0.0, 4.0]
+    load_ff = 10
+
+    [[timing.port]]
+    name = "clk_axi_en"
+    modes = ["shift", "capture"]
+    input_ns = [0.0, 4.0]
 
     [[timing.port]]
     name = "*"
-    input_pct = [0, 50]
-    output_pct = [0, 40]
     driver = "BUFx4_ASAP7_75t_R"
-    load_ff = 5
-
-Top: a ``[[macro]]`` for ``finkel_tile`` with ``lef``, ``gds`` and ``lib`` by
-role (slow, typical, fast), ``clk_axi_en`` and ``scan_in*`` at 50% and
-``scan_out*`` at 40% (10 fF) in func, the streams (5 fF), AXI4-Lite (10 fF)
-and ``clk_axi_en`` at 4 ns in shift and capture, and a ``"*"`` entry that gives
-only the driver.
 
 .. list-table::
    :header-rows: 1
@@ -74,32 +101,40 @@ only the driver.
      - sdc items
      - verdict
    * - tile
-     - committed
+     - first committed
      - 17 of 29
      - FAIL
    * - tile
-     - trial
+     - trial, then committed
      - 29 of 29
      - PARTIAL
    * - top
-     - committed
+     - first committed
      - not run (no tile view)
      - FAIL
    * - top
      - trial, slow view as typical
      - 27 of 30 (derate of the tiles)
      - FAIL
+   * - top
+     - committed, routed tile views
+     - 18 of 30 (port entries only)
+     - FAIL
+
+The checker takes a macro for typical-only where its slow and typical views
+give equal speeds, which the trial's stand-in did. The committed
+configuration now names the routed tile's own SS, TT and FF views.
 
 Constrained and exceptions passed at both levels in every mode. In func the SDC
 holds ``scan_clk`` at 0 by case analysis and ``scan_mode`` clears the scan
-phase counter, so the checker counts no unclocked register. Both resets are bounded by
-one ``set_max_delay`` of 1017 ps with hold cut, and the checker notes them as
-timed by that bound alone.
+phase counter, so the checker counts no unclocked register. Both resets are
+bounded by one ``set_max_delay`` of 1017 ps with hold cut, and the checker
+notes them as timed by that bound alone.
 
 Open
 ----
 
-- The top needs a typical view of the tile beside the slow and fast ones,
-  before its ``derate`` items can pass.
+- The top's configuration still lacks the port entries above, so its ``sdc``
+  check fails on the ports that the locked limits do not cover.
 - Slack, latencies and what port delays count from are judged only in a whole
   run after the clock tree.
