@@ -10,7 +10,8 @@ UTILIZATION_TOLERANCE = 0.05      # placed cells, port and repair buffers includ
 TARGET_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
 PIN_LAYERS = {"M3", "M5"}
-ROUTING_LAYERS = ("M1", "M5")
+BOTTOM_ROUTING_LAYERS = {"M1", "M2"}   # M1 is mostly cell pins, so the router may start at M2
+TOP_ROUTING_LAYER = "M5"
 SCAN_CHAINS = 2
 SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_CELLS = re.compile(r"^(BUF|HB\d|INV|CKINV)")
@@ -210,7 +211,8 @@ def run_checks(args):
     check("settings aspect", float(setting("target_aspect")[0]) == TARGET_ASPECT,
           f"target_aspect {setting('target_aspect')[0]}")
     layers = (setting("min_routing_layer")[0], setting("max_routing_layer")[0])
-    check("settings routing layers", layers == ROUTING_LAYERS, "-".join(layers))
+    check("settings routing layers", layers[0] in BOTTOM_ROUTING_LAYERS and layers[1] == TOP_ROUTING_LAYER,
+          "-".join(layers))
     check("settings pin layers", set(setting("pin_layers")) == PIN_LAYERS, " ".join(setting("pin_layers")))
     check("settings scan chains", int(setting("scan_chains")[0]) == SCAN_CHAINS, setting("scan_chains")[0])
 

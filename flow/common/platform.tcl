@@ -9,17 +9,23 @@ foreach vt $platform_vts {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Slow corner only. The SEQ views are plain files, the rest are compressed.
-set slow_libs {}
-foreach vt $platform_vts {
+# Liberty of one corner (SS, TT or FF) in every flavour. The SEQ views are plain
+# files, the rest are compressed.
+proc corner_libs {corner} {
+  global platform_dir platform_vts
   set lib_dir $platform_dir/lib/NLDM
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  set libs {}
+  foreach vt $platform_vts {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $libs
 }
+set slow_libs [corner_libs SS]
 
 # Repairs stay off the fractional drives, scan and gating cells and the leaky SLVT set.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_SL}
@@ -35,6 +41,22 @@ proc read_platform {} {
   }
 }
 
+# Several corners in one session, for repair only. Views and reports that
+# need one corner's delays are written with read_platform or one corner.
+proc read_platform_corners {corners} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Wire values from the platform, then the clock on M5, whose resistance is a third of the platform's clock estimate.
 proc set_platform_rc {} {
   global platform_dir
@@ -42,10 +64,15 @@ proc set_platform_rc {} {
   set_wire_rc -clock -layer M5
 }
 
-# A stage opens the previous stage's database with the slow views and the flow SDC.
-proc open_stage {db_file sdc_file} {
+# A stage opens the previous stage's database with the flow SDC, and with the
+# slow views unless corners are named.
+proc open_stage {db_file sdc_file {corners {}}} {
   global repair_dont_use
-  read_platform
+  if {[llength $corners]} {
+    read_platform_corners $corners
+  } else {
+    read_platform
+  }
   read_db $db_file
   read_sdc $sdc_file
   set_platform_rc

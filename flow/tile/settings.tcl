@@ -42,5 +42,22 @@ set pe_instance_pattern {^g_pe\\?\[([0-3])\\?\]\.}   ;# brackets may come escape
 set place_density 0.60
 
 # ROUTING
-set min_routing_layer M1
+set min_routing_layer M2
 set max_routing_layer M5
+
+# CLOCK TREE
+# Repair sees the slow and the fast corner together. Hold keeps a margin over
+# sign-off because flat timing at the top reads it 4 to 6 ps worse.
+set repair_corners {SS FF}
+set cts_buffers {BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_max_skew 20
+set setup_margin 10
+set hold_margin 12
+
+# ROUTE
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# FINAL
+set final_corners {SS TT FF}
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

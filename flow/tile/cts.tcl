@@ -1,0 +1,39 @@
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/reports.tcl
+
+open_stage $build_dir/place/$design_name.odb $sdc_file $repair_corners
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS
+# The SDC is read again once the tree stands, so that at_mean_arrival puts
+# every port delay on the registers' mean clock arrival. The old port delays
+# go first, since those added with -add_delay would stay on the ideal clock.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_stage $build_dir/cts $design_name
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $build_dir/cts/clock_tree.rpt
+report_stage $build_dir/cts/reports $repair_corners
