@@ -7,6 +7,56 @@ synth = "build/top/synth/finkel_top.v"
 def = "build/top/final/finkel_top.def"
 gds = "build/top/final/finkel_top.gds"
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The specification budgets the streams and AXI4-Lite in func and the scan
+# ports in shift and capture. In the other modes those ports are static or
+# ignored, and they take the budgets below so that every port stays timed.
+[[timing.port]]
+name = "clk_axi_en"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk_axi_en"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/finkel_top.func.sdc"]
