@@ -12,7 +12,7 @@ eight times the 122.88 MHz sample rate. Every target is met at SS (0.63 V,
 
 What is seen at the ports and registers is defined in the Finkel-CGRA
 interface specification. The delivered context depth is ``CONTEXT_DEPTH`` =
-8, fixed at the first synthesis.
+12, fixed at the first synthesis.
 
 Design
 ------
@@ -275,38 +275,42 @@ results table.
 Tile cells and area
 ~~~~~~~~~~~~~~~~~~~
 
-At ``CONTEXT_DEPTH`` = 8 a PE holds about 690 flops:
+A PE holds 256 bits of context store at a depth of 8, plus the instruction,
+input, result and register-file registers, the MAC pipeline and the 40-bit
+accumulator. Each further context word adds 32 flops and a leg of the read
+mux to every PE. We counted the tile at the first synthesis (slow corner,
+RVT and LVT, registers kept) at three depths:
 
-=========================================================  ====
-register                                                   bits
-=========================================================  ====
-context store (8 x 32)                                     256
-``instr``                                                  32
-input registers (4 x 16)                                   64
-register file (8 x 16)                                     128
-``alu_q``, ``mac_q``                                       32
-MAC pipeline (operands, carry-save pair, op codes) (est.)  140
-``acc``                                                    40
-total                                                      692
-=========================================================  ====
+=========  ======  =========  ===========
+depth      cells   registers  area (um2)
+=========  ======  =========  ===========
+4          12,897  2,252      1,806
+8          13,692  2,765      2,001
+12         14,346  3,278      2,177
+=========  ======  =========  ===========
 
-Four PEs and the tile-edge registers (49 load and control bits and the
-pointer) give about 2,820 flops per tile, of which 1,024 are context store.
-The cell estimate is 26,000 per tile, so about 23,200 are combinational or
-buffers. Each context word adds 32 flops and a leg of the read mux to every PE,
-so the context depth sets most of the tile's area.
+Depth 12 comes nearest the estimate of 26,000 placed cells per tile, so
+``CONTEXT_DEPTH`` is 12. The tile still reaches only 17,171 placed cells
+after scan, the clock tree and hold repair, about 35% under the estimate.
+No logic was added to close the gap. The whole design is therefore about
+8 x 17,200 + 37,100 = 175,000 placed cells (the top's figure is from its
+first route) against the estimate of 222,000.
+
+The outline was frozen with the RTL. At an outline derived from the
+synthesized area, the routed tile held 2,707 um2 of cells at 61%
+utilization, because the clock tree and hold repair add about 12% after
+placement (1,191 of the 1,559 hold cells sit on scan paths). The frozen core
+is sized for 54% of that routed area, on a height grid of 16 rows (4.32 um)
+so that the unrotated and mirrored copies land on the same tracks:
 
 =====================================  ===============================
 item                                   figure
 =====================================  ===============================
-flops, 2,820 x 0.365 um2 (SDFHx1)      1,030 um2
-other cells, 23,200 x 0.10 um2 (est.)  2,320 um2
-cell area                              3,350 um2
-core area at 54% utilization           6,200 um2
-outline at 1.6:1                       about 100 um x 62 um (230 rows)
+routed cell area (first outline)       2,707 um2
+core at 54%                            92.88 um x 54.00 um, 5,016 um2
+die                                    95.04 um x 56.16 um, 5,337 um2
+aspect                                 1.69:1
 =====================================  ===============================
-
-The whole design is 8 x 26,000 + 14,000 = 222,000 placed cells.
 
 Tile pins
 ~~~~~~~~~
@@ -323,7 +327,7 @@ link outputs, four sides of 32                         128
 total                                                  312
 =====================================================  ====
 
-The spine edge is about 100 um long. Both pin layers are vertical, with a
+The spine edge is 95 um long. Both pin layers are vertical, with a
 36 nm pitch on M3 and 48 nm on M5, which gives about 2,770 and 2,080 tracks
 along the edge. With each side's pins in front of its own PEs, each half of
 the edge takes about 156 pins, one per 0.32 um (nine M3 tracks). Placed on
@@ -390,8 +394,8 @@ A load passes the command register, the SRAM address register, the SRAM
 read with check and relocation, the tile-edge register and the context store
 write. The first word is written four cycles after the command is taken,
 and the rest follow one per cycle, so a load of one tile takes about
-``4 D + 4`` cycles, 36 at D = 8 (52 at D = 12). The specification's limit
-is ``4 D + 8``, 40 cycles at D = 8. Loads have priority over AXI accesses,
+``4 D + 4`` cycles, 52 at D = 12. The specification's limit is ``4 D + 8``,
+56 cycles at D = 12. Loads have priority over AXI accesses,
 and BIST cannot start during a load, so nothing can stretch it.
 
 Throughput

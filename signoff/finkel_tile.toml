@@ -1,5 +1,19 @@
 include = "signoff/finkel_tile.limits.toml"
 design = "designs/finkel_tile.json"
+name = "finkel_tile$variant"
+
+# IR WORKLOADS
+# The base run takes its power from the bench's workload run in func. The
+# shift workload is the variant -D variant=-scan_shift -D workload=scan_shift
+# -D power_mode=shift.
+[vars]
+variant = ""
+workload = "workload"
+power_mode = "func"
+
+[power]
+workload = "test=$workload"
+mode = "$power_mode"
 
 [files]
 synth = "build/tile/synth/finkel_tile.v"
