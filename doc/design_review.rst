@@ -101,7 +101,7 @@ the verification plan).
        word, in PE units from the region's north-west PE. The relocator adds
        twice the origin's tile row and column, modulo 4 and 8. Neighbor
        selects are not relocated. The PE writes the position to ``alu_q``
-       and, with ``wr``, to the register file.
+       and always to ``rf[rd]``, since bit 24 of an ``LDC`` word is data.
      - ``regions`` (origin not 0)
    * - 11
      - The 40-bit MAC result had no defined mapping to the 16-bit links.
@@ -114,7 +114,9 @@ the verification plan).
        accesses could hold a load past its limit.
      - medium
      - A BIST start is refused while a load or an AXI access to that bank
-       is in progress. Loads go before AXI, which waits.
+       is in progress. Loads go before AXI, which waits. The core register
+       decoder serves one AXI access at a time, and BIST is started by an
+       AXI write, so a start can never meet an AXI access to its bank.
      - ``bist``
    * - 13
      - Filter coefficients live in PE state that a restart might clear.
@@ -126,6 +128,36 @@ the verification plan).
      - ``workload``, ``restart``
 
 The first review also checked these items and found them sound: the 312 tile
-pins on one edge, the image load at 36 of 40 cycles, the relocation add
+pins on one edge, the image load at 36 of 40 cycles at a context depth of
+8 (52 of 56 at the delivered depth of 12), the relocation add
 after the 218 ps SRAM read, the spine hops, the stream budgets with FIFOs at
 the ports, the cell count, and chains that never leave their phase.
+
+Found while building
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - Writing ``enable``, ``run`` and ``restart`` together to a stopped
+       region let the spine decide one more step on the old slot before the
+       restart. A pop at that slot lost an input word, and the lane's output
+       shifted by one word.
+     - high
+     - The step decision waits while a restart is pending.
+     - ``regions``, ``load``
+   * - 15
+     - Immediate assertions in the stream lane fired at time zero in
+       gate-level simulation, which starts from random register states
+       before reset.
+     - low
+     - The assertions were removed. The bench's comparison with the model
+       checks what they checked.
+     - sign-off gate simulation
