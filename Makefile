@@ -102,7 +102,7 @@ place-check-top: $(call TOP_DB,place) $(TOP_TILE_LIB) | $(LIBS)
 # CI
 # Steps run in order and stop at the first failure. Each step's result goes to build/ci/steps.txt.
 CI_STEPS := bench tile top floorplan equiv early-tile early-top
-ci-bench = signoff run signoff/finkel_top.toml --only lock,design,bench --out $(CI_BUILD)/bench -j 4
+ci-bench = signoff run signoff/finkel_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench -j 8
 ci-tile = $(MAKE) synth-tile tile-place place-check-tile tile-views
 ci-top = $(MAKE) synth-top top-views top-place place-check-top
 ci-floorplan = $(MAKE) tile-check top-check
