@@ -53,23 +53,9 @@ driver and load::
    fail input_delay/func: cfg_ii[0], cfg_ii[1], cfg_ii[2] and 177 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.5085] ns against the mean clock arrival at SS)
    fail driver/func: cfg_ii[0], cfg_ii[1], cfg_ii[2] and 178 more: driven by BUFx4_ASAP7_75t_R, and no [[timing.port]] gives its driver
 
-The configuration has no ``[[timing.port]]`` entry. A copy of it with the
-budgets of the SDC (inputs 50% and outputs 40% of the period, ``scan_in`` 40%
-of the scan period, BUFx4 drivers and 5 fF loads) passed all 29 ``sdc``
-items in a separate ``--only sdc`` run. The entries are::
-
-   [[timing.port]]
-   name = "scan_in*"
-   input_pct = [0, 40]
-   driver = "BUFx4_ASAP7_75t_R"
-   load_ff = 5
-
-   [[timing.port]]
-   name = "*"
-   input_pct = [0, 50]
-   output_pct = [0, 40]
-   driver = "BUFx4_ASAP7_75t_R"
-   load_ff = 5
+The configuration had no ``[[timing.port]]`` entry then. Port budgets have
+since been added to it, and a rerun of ``sdc`` on the same layout passed all
+29 items (see below).
 
 The bench fails on the RTL in eleven of its twelve tests (only ``axil``
 passes), for example::
@@ -84,6 +70,37 @@ alike, at an assertion in the lane stream of the spine::
 
 Since the synthesized netlist fails the same way, the layout is not the cause.
 ``record`` fails because ``runs/signoff.csv`` has no row for the tile yet.
+
+Rerun
+-----
+
+The DEF and the synthesized netlist were rebuilt afterwards from the same
+inputs and came out byte for byte the same. The GDS differed only in its
+timestamps, which the stream script no longer writes. The groups that had
+failed, and the decks on the new GDS, were run again with ``--only
+sdc,gatesim,bench,drc,lvs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full run
+     - rerun
+   * - sdc
+     - FAIL, 17 of 29
+     - PASS, 29 of 29
+   * - lvs
+     - PASS
+     - PASS
+   * - drc
+     - PASS
+     - PASS (0 beyond 17,667 stock markers)
+   * - bench, gatesim
+     - FAIL (workload, lane assertion)
+     - ERROR, the bench does not build
+
+The bench error is ``tb/finkel_top_tb.sv:79:5: Reference to 'finkel_bench'
+before declaration``, from a bench that was being edited during the run.
 
 Unchecked
 ---------
