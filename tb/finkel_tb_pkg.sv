@@ -481,6 +481,69 @@ package finkel_tb_pkg;
       for (int i = 0; i < WORDS; i++) image[i] = random_word(i / CONTEXT_DEPTH);
     endfunction
 
+    function void shuffle(ref int values [$]);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int held = values[i];
+        values[i] = values[j];
+        values[j] = held;
+      end
+    endfunction
+
+    function logic [2:0] random_source();
+      return ($urandom_range(2) == 0) ? 3'($urandom_range(3)) : 3'($urandom_range(7));
+    endfunction
+
+    // Full-depth kernel in which every PE runs a different word in each slot. Kernel 0 holds each
+    // ALU and MAC operation once and an LDC, kernel 1 the ALU operations again with LDI, NOP and
+    // the unused codes. Every out-link select appears on every side in the words that carry selects.
+    function void kernel_image(int kernel, output logic [31:0] image [WORDS]);
+      int forward_select [4] = '{OUT_EAST, OUT_WEST, OUT_FAR, OUT_NEAR};
+      for (int p = 0; p < PES; p++) begin
+        int ops [$] = '{OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR, OP_SHL, OP_SRA, OP_MOV};
+        int selects [4][$];
+        int carriers = 0;
+        int c = 0;
+        if (kernel == 0) begin
+          ops.push_back(OP_MUL);
+          ops.push_back(OP_MACC);
+          ops.push_back(OP_MADD);
+          ops.push_back(OP_LDC);
+        end else begin
+          ops.push_back(OP_MUL + $urandom_range(2));
+          ops.push_back(OP_LDI);
+          ops.push_back(OP_NOP);
+          ops.push_back(14 + $urandom_range(1));
+        end
+        while (ops.size() < CONTEXT_DEPTH) ops.push_back(OP_ADD + $urandom_range(10));
+        while (ops.size() > CONTEXT_DEPTH) ops.pop_back();
+        shuffle(ops);
+        foreach (ops[w]) if (ops[w] != OP_LDI) carriers++;
+        // the spare words pass on what came in on the opposite side, so that values travel
+        for (int side = 0; side < 4; side++) begin
+          for (int choice = 0; choice < carriers; choice++)
+            selects[side].push_back(choice < 8 ? choice : forward_select[side]);
+          shuffle(selects[side]);
+        end
+        for (int w = 0; w < CONTEXT_DEPTH; w++) begin
+          logic [3:0] op = ops[w];
+          // the select fields of an LDI word read as zero whatever they hold
+          if (op == OP_LDI) begin
+            image[p * CONTEXT_DEPTH + w] = encode_ldi($urandom_range(7), $urandom()) | 32'($urandom_range(511));
+            continue;
+          end
+          if (op == OP_LDC)
+            image[p * CONTEXT_DEPTH + w] = encode_ldc($urandom_range(7), $urandom_range(3), $urandom_range(7),
+                                                      selects[0][c], selects[1][c], selects[2][c], selects[3][c]);
+          else
+            image[p * CONTEXT_DEPTH + w] = encode(op, $urandom_range(7), $urandom_range(1), random_source(),
+                                                  random_source(), random_source(), selects[0][c], selects[1][c],
+                                                  selects[2][c], selects[3][c]);
+          c++;
+        end
+      end
+    endfunction
+
     // Filter coefficients in Q15, one per PE of a column region
     function logic [15:0] coefficient(int t, int p);
       logic [15:0] table_values [8] = '{16'h6000, 16'hB000, 16'h7FFF, 16'h4000, 16'hA000, 16'h2AAB,
@@ -749,6 +812,91 @@ package finkel_tb_pkg;
       start_region(2);
       wait_drained(20000, "regions, tiles 3 and 7");
       check_steps(2);
+
+      test_kernels(40);
+    endtask
+
+    // Runs the kernels at base on the regions set up by the caller. Each lane pops on random slots
+    // and pushes on every slot, with back-pressure on both halves, so that a region waits on each
+    // lane that it owns.
+    task kernel_pass(int base, int owners [LANES], bit rows [LANES], int iterations);
+      int regions [$];
+      logic [DEPTH-1:0] pop;
+      for (int b = 0; b < TILES; b++) load_start(b, base);
+      for (int b = 0; b < TILES; b++) load_finish(b);
+      for (int k = 0; k < LANES; k++) begin
+        pop = $urandom();
+        pop[$urandom_range(DEPTH - 1)] = 1'b1;
+        set_lane(k, owners[k], 1, 1, rows[k], $urandom_range(3), pop, '1);
+        queue_words(k, iterations * $countones(pop), 1000 + $urandom_range(31000));
+        in_hold_percent[k] = $urandom_range(20, 70);
+        out_hold_percent[k] = $urandom_range(10, 50);
+        if (!(owners[k] inside {regions})) regions.push_back(owners[k]);
+      end
+      foreach (regions[i]) start_region(regions[i]);
+      wait_drained(20000, $sformatf("kernel at %0d on regions %p", base, regions));
+      foreach (regions[i]) begin
+        check_steps(regions[i]);
+        region_ctrl(regions[i], 1, 0, 0);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d]", k));
+        in_hold_percent[k] = 0;
+        out_hold_percent[k] = 0;
+      end
+    endtask
+
+    task clear_regions();
+      for (int r = 0; r < REGIONS; r++) region_ctrl(r, 0, 0, 0);
+    endtask
+
+    // Both kernels, and then images cut from them at other bases, on column, row and whole-array
+    // regions. Every region number owns lanes, every tile is pushed from both rows, and values
+    // cross every hop register in both directions.
+    task test_kernels(int passes);
+      logic [31:0] image [WORDS];
+      int iterations = 6;
+      int last = CONTEXT_DEPTH - 1;
+      for (int b = 0; b < TILES; b++) begin
+        kernel_image(0, image);
+        write_image(b, 0, image);
+        kernel_image(1, image);
+        write_image(b, WORDS, image);
+      end
+
+      for (int pass = 0; pass < passes; pass++) begin
+        int shape = pass % 5;
+        bit other = (pass / 5) % 2;
+        int base = (pass < 10) ? WORDS * (pass / 5) : $urandom_range(1, WORDS - 1);
+        int top = shape == 2 ? (other ? 1 : 3) : (other ? 4 : 6);
+        int bottom = shape == 2 ? (other ? 7 : 5) : (other ? 0 : 2);
+        int whole = other ? 0 : 7;
+        clear_regions();
+        case (shape)
+          0, 1: begin
+            int first = (shape == other) ? 4 : 0;
+            for (int k = 0; k < 4; k++) begin
+              set_region(first + k, 0, k, 2, 1, last);
+              region_ctrl(first + k, 1, 0, 0);
+            end
+            kernel_pass(base, '{first, first + 1, first + 2, first + 3}, '{shape, shape, shape, shape}, iterations);
+          end
+          2, 3: begin
+            set_region(top, 0, 0, 1, 4, last);
+            set_region(bottom, 1, 0, 1, 4, last);
+            region_ctrl(top, 1, 0, 0);
+            region_ctrl(bottom, 1, 0, 0);
+            if (shape == 2) kernel_pass(base, '{bottom, bottom, top, top}, '{1, 1, 0, 0}, iterations);
+            else kernel_pass(base, '{top, top, bottom, bottom}, '{0, 0, 1, 1}, iterations);
+          end
+          default: begin
+            set_region(whole, 0, 0, 2, 4, last);
+            region_ctrl(whole, 1, 0, 0);
+            kernel_pass(base, '{whole, whole, whole, whole}, '{other, !other, other, !other}, iterations);
+          end
+        endcase
+      end
+      clear_regions();
     endtask
 
     task test_axil();
@@ -844,11 +992,13 @@ package finkel_tb_pkg;
       logic [31:0] image [WORDS];
       logic [31:0] status;
       int waited;
+      int probe_words [] = '{1, 2, 4, 8, 16, 32, 64, 128, 127, 85, 170, 254};
 
-      // non-zero contents, so that the cleared bank shows
+      // non-zero contents on every address bit, so that the cleared bank shows
       for (int b = 0; b < TILES; b++) begin
         write(sram_addr(b, 0), 32'hA5A5_0000 + b);
         write(sram_addr(b, 255), 32'h0F0F_F0F0 ^ b);
+        foreach (probe_words[i]) write(sram_parity_addr(b, probe_words[i]), $urandom() | 32'h1);
       end
 
       for (int b = 0; b < TILES; b++) write_expect(bist_cmd_addr(b), 32'd1, 4'hF, RESP_OKAY);
@@ -877,7 +1027,11 @@ package finkel_tb_pkg;
       for (int b = 0; b < TILES; b++) begin
         check_model_reg(sram_addr(b, 0), $sformatf("SRAM[%0d][0] after BIST", b));
         check_model_reg(sram_addr(b, 255), $sformatf("SRAM[%0d][255] after BIST", b));
-        check_model_reg(sram_parity_addr(b, 128), $sformatf("SRAM_PARITY[%0d][128] after BIST", b));
+        foreach (probe_words[i]) begin
+          check_model_reg(sram_addr(b, probe_words[i]), $sformatf("SRAM[%0d][%0d] after BIST", b, probe_words[i]));
+          check_model_reg(sram_parity_addr(b, probe_words[i]),
+                          $sformatf("SRAM_PARITY[%0d][%0d] after BIST", b, probe_words[i]));
+        end
       end
 
       // a BIST start during a load is refused, and the load goes on
@@ -951,6 +1105,21 @@ package finkel_tb_pkg;
     task test_stalls();
       random_columns(0);
       start_columns(0, 3, 500, 30000);
+
+      // every output FIFO fills to its depth and then drains in order
+      for (int k = 0; k < LANES; k++) out_hold[k] = 1;
+      cycles(400);
+      for (int k = 0; k < LANES; k++) begin
+        logic [31:0] count;
+        int held = model.out_words[k].size() - receive_index[k];
+        if (held > FIFO_DEPTH) held = FIFO_DEPTH;
+        read(lane_count_addr(k), count);
+        if (count[15:0] !== 16'(receive_index[k] + held))
+          fail($sformatf("lane %0d: %0d words pushed with %0d taken, expected a full FIFO of %0d", k, count[15:0],
+                         receive_index[k], held));
+        out_hold[k] = 0;
+      end
+
       for (int k = 0; k < LANES; k++) begin
         in_hold_percent[k] = 10 + 20 * k;
         out_hold_percent[k] = 70 - 20 * k;
@@ -998,6 +1167,8 @@ package finkel_tb_pkg;
       wait_drained(20000, "ii");
       for (int r = 0; r < 5; r++) if (r != 1 && r != 2) check_steps(r);
       for (int k = 0; k < 4; k++) check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d]", k));
+
+      test_kernels(40);
     endtask
 
     // Accumulate-in-place kernel on tile 0: PE 2 sums squares in acc, PE 3 keeps a running sum in rf[1].
@@ -1146,6 +1317,37 @@ package finkel_tb_pkg;
       end
       wait_drained(20000, "after the core reset");
       for (int k = 0; k < 4; k++) check_steps(k);
+
+      // every table field set and every region stepping, then a core reset clears them all
+      stream_check_on = 0;
+      for (int r = 0; r < REGIONS; r++) write(region_shape_addr(r), 32'hFFFF_FFFF);
+      for (int k = 0; k < LANES; k++) begin
+        write(lane_ctrl_addr(k), 32'hFFFF_FFFF);
+        write(lane_masks_addr(k), 32'hFFFF_FFFF);
+      end
+      for (int r = 0; r < REGIONS; r++) write(region_ctrl_addr(r), 32'h3);
+      cycles(40);
+      vif.rst_core_n = 0;
+      cycles(24);
+      vif.rst_core_n = 1;
+      cycles(8);
+      model.core_reset();
+      flush_streams();
+      stream_check_on = 1;
+      for (int r = 0; r < REGIONS; r++) begin
+        check_model_reg(region_ctrl_addr(r), $sformatf("REGION_CTRL[%0d] after reset", r));
+        check_model_reg(region_shape_addr(r), $sformatf("REGION_SHAPE[%0d] after reset", r));
+        check_model_reg(region_steps_addr(r), $sformatf("REGION_STEPS[%0d] after reset", r));
+      end
+      for (int k = 0; k < LANES; k++) begin
+        check_model_reg(lane_ctrl_addr(k), $sformatf("LANE_CTRL[%0d] after reset", k));
+        check_model_reg(lane_masks_addr(k), $sformatf("LANE_MASKS[%0d] after reset", k));
+        check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d] after reset", k));
+      end
+      for (int b = 0; b < TILES; b++) begin
+        check_read(load_status_addr(b), 32'd0, $sformatf("LOAD_STATUS[%0d] after reset", b));
+        check_read(bist_status_addr(b), 32'd0, $sformatf("BIST_STATUS[%0d] after reset", b));
+      end
     endtask
 
     task test_axi_reset();
@@ -1207,9 +1409,92 @@ package finkel_tb_pkg;
       for (int k = 0; k < 2; k++) check_steps(k);
     endtask
 
+    // SCAN CLOCK
+    // In test mode the top runs on scan phase 0, which rises on the first of every four scan_clk
+    // edges after scan_mode rises. Each call starts just before such an edge.
+    real scan_half_ns = 1.25;
+
+    task scan_clock(int count);
+      repeat (count) begin
+        #(scan_half_ns);
+        vif.scan_clk = 1;
+        #(scan_half_ns);
+        vif.scan_clk = 0;
+      end
+    endtask
+
+    // AXI4-Lite accesses timed by phase 0, with the core clock stopped
+    task scan_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
+      bit aw_fire, w_fire, b_fire;
+      logic [1:0] b_resp;
+      int waited = 0;
+      resp = 2'bxx;
+      vif.axil_awaddr = addr;
+      vif.axil_awvalid = 1;
+      vif.axil_wdata = data;
+      vif.axil_wstrb = 4'hF;
+      vif.axil_wvalid = 1;
+      vif.axil_bready = 1;
+      do begin
+        aw_fire = vif.axil_awvalid && vif.axil_awready;
+        w_fire = vif.axil_wvalid && vif.axil_wready;
+        b_fire = vif.axil_bvalid && vif.axil_bready;
+        b_resp = vif.axil_bresp;
+        scan_clock(1);
+        if (aw_fire) vif.axil_awvalid = 0;
+        if (w_fire) vif.axil_wvalid = 0;
+        if (b_fire) resp = b_resp;
+        scan_clock(3);
+        waited++;
+      end while (!b_fire && waited < 100);
+      vif.axil_awvalid = 0;
+      vif.axil_wvalid = 0;
+      vif.axil_bready = 0;
+      if (!b_fire) fail($sformatf("AXI write 0x%04h on the scan clock: no response", addr));
+    endtask
+
+    task scan_read(logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+      bit ar_fire, r_fire;
+      logic [31:0] r_data;
+      logic [1:0] r_resp;
+      int waited = 0;
+      data = 'x;
+      resp = 2'bxx;
+      vif.axil_araddr = addr;
+      vif.axil_arvalid = 1;
+      vif.axil_rready = 1;
+      do begin
+        ar_fire = vif.axil_arvalid && vif.axil_arready;
+        r_fire = vif.axil_rvalid && vif.axil_rready;
+        r_data = vif.axil_rdata;
+        r_resp = vif.axil_rresp;
+        scan_clock(1);
+        if (ar_fire) vif.axil_arvalid = 0;
+        if (r_fire) begin
+          data = r_data;
+          resp = r_resp;
+        end
+        scan_clock(3);
+        waited++;
+      end while (!r_fire && waited < 100);
+      vif.axil_arvalid = 0;
+      vif.axil_rready = 0;
+      if (!r_fire) fail($sformatf("AXI read 0x%04h on the scan clock: no response", addr));
+    endtask
+
+    task scan_check_read(logic [15:0] addr, logic [31:0] expected, string what);
+      logic [31:0] data;
+      logic [1:0] resp;
+      scan_read(addr, data, resp);
+      if (resp !== RESP_OKAY || data !== expected)
+        fail($sformatf("%s (0x%04h) in capture mode: %s 0x%08h, expected 0x%08h", what, addr, resp_name(resp), data,
+                       expected));
+    endtask
+
     task test_scan_shift();
       logic [31:0] image [WORDS];
-      real scan_half_ns = 1.25;
+      logic [31:0] expected;
+      logic [1:0] resp;
 
       random_image(image);
       write_image(0, 16, image);
@@ -1230,6 +1515,30 @@ package finkel_tb_pkg;
         vif.scan_in = {$urandom(), $urandom()};
         #(scan_half_ns);
       end
+
+      // capture mode: both domains run on phase 0 through the open AXI clock gate, so the slave
+      // and the core registers answer on scan_clk alone once the resets have acted
+      #(5.0);
+      vif.scan_en = 0;
+      vif.scan_in = '0;
+      #(5.0);
+      vif.rst_core_n = 0;
+      vif.rst_axil_n = 0;
+      scan_clock(4 * 24);
+      vif.rst_core_n = 1;
+      vif.rst_axil_n = 1;
+      scan_clock(4 * 8);
+      scan_check_read(ADDR_ID, 32'h464B0000 | CONTEXT_DEPTH, "ID");
+      scan_check_read(ADDR_AXI_STATUS, 32'd0, "AXI_STATUS");
+      model.core_reset();
+      model.write_reg(region_shape_addr(2), 32'h0003_1102);
+      void'(model.read_reg(region_shape_addr(2), expected));
+      scan_write(region_shape_addr(2), 32'h0003_1102, resp);
+      if (resp !== RESP_OKAY) fail($sformatf("REGION_SHAPE[2] write in capture mode: %s", resp_name(resp)));
+      scan_check_read(region_shape_addr(2), expected, "REGION_SHAPE[2]");
+      scan_check_read(region_ctrl_addr(2), 32'd0, "REGION_CTRL[2]");
+
+      // leave test mode with the clocks stopped; the core reset and loads below follow
       #(5.0);
       vif.scan_mode = 0;
       vif.scan_en = 0;
