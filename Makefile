@@ -121,3 +121,31 @@ ci:
 	  tail -n 15 $(CI_BUILD)/$(step).log; \
 	  echo "$$result $(step) $$(( $$(date +%s) - start )) s" | tee -a $(CI_BUILD)/steps.txt; \
 	  [ $$result = pass ] || exit 1;)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each level and on its shift workload, then the
+# project's own checks. Steps go on after a failure, so that one run shows every miss; the target fails at the
+# end if any step failed.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks
+signoff-tile = signoff run signoff/finkel_tile.toml -j 4 --out $(SIGNOFF_OUT)/finkel_tile
+signoff-tile-shift = signoff run signoff/finkel_tile.toml -D variant=-scan_shift -D workload=scan_shift \
+  --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_tile-scan_shift
+signoff-top = signoff run signoff/finkel_top.toml -j 4 --out $(SIGNOFF_OUT)/finkel_top
+signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -D workload=scan_shift \
+  --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_top-scan_shift
+signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
+signoff-step-top = $(MAKE) synth-top top-final top-check
+signoff-step-own-checks = $(MAKE) checks
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/steps.txt
+	@status=0; \
+	$(foreach step,$(SIGNOFF_STEPS),\
+	  command='$(or $(signoff-step-$(step)),$($(step)))'; echo "== $(step): $$command"; \
+	  if $$command > $(SIGNOFF_OUT)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
+	  tail -n 5 $(SIGNOFF_OUT)/$(step).log; \
+	  echo "$$result $(step)" | tee -a $(SIGNOFF_OUT)/steps.txt;) \
+	exit $$status

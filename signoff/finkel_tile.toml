@@ -1,19 +1,13 @@
-include = "signoff/finkel_tile.limits.toml"
+include = ["signoff/finkel_tile.limits.toml", "signoff/power_$workload.toml"]
 design = "designs/finkel_tile.json"
 name = "finkel_tile$variant"
 
 # IR WORKLOADS
-# The base run takes its power from the bench's workload run in func. The
-# shift workload is the variant -D variant=-scan_shift -D workload=scan_shift
-# -D power_mode=shift.
+# The base run takes its power from the bench's workload run. The shift
+# workload is the variant -D variant=-scan_shift -D workload=scan_shift.
 [vars]
 variant = ""
 workload = "workload"
-power_mode = "func"
-
-[power]
-workload = "test=$workload"
-mode = "$power_mode"
 
 [files]
 synth = "build/tile/synth/finkel_tile.v"

@@ -1,5 +1,13 @@
 # The bump feed points are written by flow/top/power_sources.tcl (make top-power-sources).
-include = ["signoff/finkel_top.limits.toml", "signoff/finkel_top.power.toml"]
+include = ["signoff/finkel_top.limits.toml", "signoff/finkel_top.power.toml", "signoff/power_$workload.toml"]
+name = "finkel_top$variant"
+
+# IR WORKLOADS
+# The base run takes its power from the bench's workload run. The shift
+# workload is the variant -D variant=-scan_shift -D workload=scan_shift.
+[vars]
+variant = ""
+workload = "workload"
 design = "design.json"
 
 [files]

@@ -752,8 +752,21 @@ package finkel_tb_pkg;
       end
     endfunction
 
+    // Reads rf[7] of every PE out on the far side: each PE moves it into alu_q, and PEs 2 and 3
+    // pass the value of PEs 0 and 1 on in the second slot.
+    function void readback_image(output logic [31:0] image [WORDS]);
+      for (int i = 0; i < WORDS; i++) image[i] = 32'd0;
+      for (int p = 0; p < 4; p++) begin
+        image[p * CONTEXT_DEPTH] = encode(OP_MOV, 3'd7, 1'b0, SRC_RF, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                          OUT_ALU);
+        image[p * CONTEXT_DEPTH + 1] = encode(OP_NOP, 3'd7, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                              (p < 2) ? OUT_ALU : OUT_NEAR);
+      end
+    endfunction
+
     task test_regions();
       logic [31:0] image [WORDS];
+      logic [31:0] noise_steps;
       int words = 400;
 
       // region 0 on tiles 0-1, region 1 on tiles 2 and 6, region 2 on tile 7, noise on tiles 4-5
@@ -812,6 +825,27 @@ package finkel_tb_pkg;
       start_region(2);
       wait_drained(20000, "regions, tiles 3 and 7");
       check_steps(2);
+
+      // The noise region owns no lane and runs until it is stopped, so the model takes the steps
+      // that the region counted. Its LDI words leave constants in rf[7], which restart keeps.
+      region_ctrl(5, 1, 0, 0);
+      read(region_steps_addr(5), noise_steps);
+      void'(model.run(5, noise_steps));
+      check_steps(5);
+
+      // kept register files of tiles 4 and 5, after a reload and a restart
+      readback_image(image);
+      write_image(4, 0, image);
+      write_image(5, 0, image);
+      load_tile(4, 0);
+      load_tile(5, 0);
+      set_lane(0, 5, 1, 1, 1, 0, 8'h01, 8'h03);
+      set_lane(1, 5, 0, 1, 1, 0, 8'h00, 8'h03);
+      queue_words(0, 8, 1000);
+      start_region(5);
+      wait_drained(2000, "register files of tiles 4 and 5");
+      check_steps(5);
+      region_ctrl(5, 1, 0, 0);
 
       test_kernels(40);
     endtask
@@ -1508,6 +1542,8 @@ package finkel_tb_pkg;
       vif.scan_mode = 1;
       vif.scan_en = 1;
       #(5.0);
+      // window of the shift power workload
+      $display("FIGURE shift_start_ns %0d", int'($realtime));
       for (int i = 0; i < 400; i++) begin
         vif.scan_clk = 1;
         #(scan_half_ns);
@@ -1515,6 +1551,7 @@ package finkel_tb_pkg;
         vif.scan_in = {$urandom(), $urandom()};
         #(scan_half_ns);
       end
+      $display("FIGURE shift_end_ns %0d", int'($realtime));
 
       // capture mode: both domains run on phase 0 through the open AXI clock gate, so the slave
       // and the core registers answer on scan_clk alone once the resets have acted
