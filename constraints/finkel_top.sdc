@@ -115,13 +115,17 @@ if {$functional} {
 
 # SCAN CHAINS
 # Chain c belongs to tile c/2 and shifts on that tile's phase; chains 16 and 17 hold the top's flops on
-# phase 0. In func the chains are functional paths like any other port.
+# phase 0. In func every chain is timed against clk_core like any other port.
 for {set chain 0} {$chain < 18} {incr chain} {
     set scan_in [get_ports "scan_in\[$chain\]"]
     set scan_out [get_ports "scan_out\[$chain\]"]
     if {$functional} {
         set outside [at_mean_arrival clk_core]
-        set_input_delay {*}$outside -max [expr {0.5 * $core_period}] $scan_in
+
+        # In func scan_in reaches only scan-data inputs, which scan_en = 0 deselects, so the port is held
+        # like a static input and given 10% of the period. The tile views time scan_in against clk_core
+        # whatever scan_en is, and the hold buffers that shift needs would not fit in half a period.
+        set_input_delay {*}$outside -max [expr {0.1 * $core_period}] $scan_in
         set_input_delay {*}$outside -add_delay -min 0 $scan_in
         set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $scan_out
         set_output_delay {*}$outside -add_delay -min 0 $scan_out

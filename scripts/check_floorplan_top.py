@@ -5,6 +5,7 @@ import sys
 
 MAX_CHANNEL_UM = 10.0
 TOP_SIGNAL_LAYER = 7
+M7_SPACING_UM = 0.072             # wide-wire spacing of the technology LEF
 SUPPLY_NETS = {"VDD", "VSS"}
 ROTATED = {"E", "W", "FE", "FW"}
 
@@ -65,7 +66,25 @@ def read_def(path, sizes):
     for item in section(text, "NETS"):
         name = item.split()[1]
         wire_layers[name] = {int(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", item)}
-    return die, macros, pins, wire_layers
+
+    # Supply stripes on M7 as boxes; vias are written with width 0 and are left out.
+    straps = []
+    segment = re.compile(r"(?:ROUTED|NEW)\s+M7\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                         r"\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)")
+    for item in section(text, "SPECIALNETS"):
+        name = item.split()[1]
+        for width, x1, y1, x2, y2 in segment.findall(item):
+            half = int(width) / 2
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            if int(width) == 0:
+                continue
+            across_x = half if x1 == x2 else 0
+            across_y = 0 if x1 == x2 else half
+            straps.append((name, (min(x1, x2) - across_x) / scale, (min(y1, y2) - across_y) / scale,
+                           (max(x1, x2) + across_x) / scale, (max(y1, y2) + across_y) / scale))
+    return die, macros, pins, wire_layers, straps
 
 
 def main():
@@ -78,7 +97,7 @@ def main():
     for master in ("finkel_tile", "fakeram7_256x34"):
         if master not in sizes:
             raise SystemExit(f"error: no LEF gives the size of {master}")
-    die, macros, pins, wire_layers = read_def(args.def_file, sizes)
+    die, macros, pins, wire_layers, straps = read_def(args.def_file, sizes)
     failures = []
     checks = 0
 
@@ -151,6 +170,18 @@ def main():
         if pin["special"] or name in SUPPLY_NETS:
             continue
         check(pin["layer"] is not None and pin["layer"] <= TOP_SIGNAL_LAYER, f"pin {name} is on M{pin['layer']}")
+
+    # SUPPLY STRAPS CLEAR OF THE TILES
+    # The tile abstracts block all of M7, so an M7 strap of the top must end a full spacing from a tile.
+    check(len(straps) > 0, "the DEF has no M7 supply straps")
+    for net, left, bottom, right, top in straps:
+        for index, tile in enumerate(tiles):
+            t_left, t_bottom, t_right, t_top = tile["box"]
+            if right <= t_left or left >= t_right:
+                continue
+            gap = max(bottom - t_top, t_bottom - top)
+            check(gap >= M7_SPACING_UM - 1e-6,
+                  f"{net} strap on M7 at x {(left + right) / 2:.3f} um is {gap:.3f} um from u_tile_{index}")
 
     # PORTS ON THE SHORT ENDS
     for name, pin in pins.items():

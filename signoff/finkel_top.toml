@@ -24,10 +24,12 @@ name = "clk_axi_en"
 modes = ["func"]
 input_pct = [0, 50]
 
+# In func scan_en is 0 and scan_in reaches only scan-data inputs, which then
+# ignore it, so the port is held like a static input.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 10]
 
 [[timing.port]]
 name = "scan_out*"
@@ -92,3 +94,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage_n"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axil_n"]
+to = ["u_axi_reset_sync.stage_n"]
+reason = "asynchronous AXI4-Lite reset into its two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are word aligned, so the two low address bits select nothing"

@@ -28,6 +28,8 @@ gui::set_display_controls "Instances/Physical/Fill cell" visible false
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -width 800 \
+# The routed picture is drawn narrower, because its wires would take it over 200 KB at 800 pixels.
+set width [expr {$stage eq "place" ? 800 : 640}]
+save_image -width $width \
   -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   $::env(TOP_IMAGE)

@@ -57,6 +57,48 @@ define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen
+
+# M7 STRAP ENDS AT THE TILES
+# The tile abstracts block all of M7, and pdngen leaves some strap ends of the spine closer than the M7
+# spacing to the tiles below it. Those ends are pulled back to a full spacing from the tile edge.
+set m7 [[ord::get_db_tech] findLayer M7]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "finkel_tile"} {
+    lappend tiles [$inst getBBox]
+  }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} {
+        continue
+      }
+      set m7_spacing [$m7 getSpacing [expr {[$box xMax] - [$box xMin]}]]
+      set bottom [$box yMin]
+      set top [$box yMax]
+      foreach tile $tiles {
+        if {[$box xMax] <= [$tile xMin] || [$box xMin] >= [$tile xMax]} {
+          continue
+        }
+        if {$bottom >= [$tile yMax] && $bottom < [$tile yMax] + $m7_spacing} {
+          set bottom [expr {[$tile yMax] + $m7_spacing}]
+        }
+        if {$top <= [$tile yMin] && $top > [$tile yMin] - $m7_spacing} {
+          set top [expr {[$tile yMin] - $m7_spacing}]
+        }
+      }
+      if {$bottom != [$box yMin] || $top != [$box yMax]} {
+        odb::dbSBox_create $swire $m7 [$box xMin] $bottom [$box xMax] $top [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr trimmed
+      }
+    }
+  }
+}
+puts "M7 straps cut back at the tiles: $trimmed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

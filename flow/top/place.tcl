@@ -84,6 +84,96 @@ close $chains
 
 # PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
+
+# RESET GATES OF THE STREAM HANDSHAKES
+# m_axis_tvalid and s_axis_tready are gated by the synchronized core reset beside their ports at both ends
+# of the die. Left on the reset net, these gates end up at the leaves of the tree that repair builds for
+# several thousand reset loads and miss the output budget. Their reset pins are taken back to the
+# reset's inverter, and each end gets its own buffer beside it, so that repair can only add repeaters
+# along the two branches.
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "[$net getName] has no driving cell"
+}
+
+proc behind_buffers {net} {
+  while {[string match BUF* [[[net_driver $net] getMaster] getName]]} {
+    set net [[[net_driver $net] findITerm A] getNet]
+  }
+  return $net
+}
+
+set reset_flop [$block findInst {u_core_reset_sync.rst_out_n$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  error "no core reset synchronizer output flop"
+}
+set reset_source [[$reset_flop findITerm QN] getNet]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set gate_pins {west {} east {}}
+set reset_root ""
+foreach port [$block getBTerms] {
+  if {![string match {m_axis_tvalid*} [$port getName]] && ![string match {s_axis_tready*} [$port getName]]} {
+    continue
+  }
+  set gate [net_driver [behind_buffers [$port getNet]]]
+  set found 0
+  foreach term [$gate getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set root [behind_buffers [$term getNet]]
+    set root_driver [net_driver $root]
+    if {![string match INV* [[$root_driver getMaster] getName]]
+        || [[$root_driver findITerm A] getNet] ne $reset_source} {
+      continue
+    }
+    if {$reset_root ne "" && $root ne $reset_root} {
+      error "reset gates of the stream ports lie behind more than one inverter"
+    }
+    set reset_root $root
+    lassign [$gate getLocation] x y
+    dict lappend gate_pins [expr {$x < $die_middle ? "west" : "east"}] $term
+    incr found
+  }
+  if {$found != 1} {
+    error "[$port getName] has no gate on the core reset"
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+lassign [[net_driver $reset_root] getLocation] driver_x driver_y
+foreach side {west east} {
+  set names {}
+  foreach term [dict get $gate_pins $side] {
+    set unread [$term getNet]
+    $term disconnect
+    $term connect $reset_root
+    lappend names [$term getName]
+
+    # Buffers that fed only the gates go.
+    while {$unread ne $reset_root && [llength [$unread getITerms]] == 1 && [llength [$unread getBTerms]] == 0} {
+      set buffer [net_driver $unread]
+      set upstream [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $unread
+      set unread $upstream
+    }
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $names] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name stream_reset_$side -net_name stream_reset_$side
+  puts "stream reset $side: [llength $names] gates behind [[[net_driver $reset_root] getMaster] getName]"
+}
+
+# INPUT BUFFERS
+# Each input gets a buffer beside its pin, so that no port meets logic directly. The outputs already
+# end in a driving cell that repair keeps.
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -100,7 +190,6 @@ report_worst_slack -max
 report_tns
 
 # The core spans the tiles, so the spine's utilization is counted over its rows alone.
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

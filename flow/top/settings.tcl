@@ -71,6 +71,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 8
 

@@ -73,6 +73,12 @@ foreach entry $srams {
   $pin connect $best
   puts [format "%s clock on %s, driver %.1f um away" [$inst getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
+
+  # The SRAM's clock pin is 25 fF. Hung straight on a leaf, it took that leaf's flops to 81 ps of clock
+  # slew at TT, so each SRAM gets a buffer of its own on the leaf.
+  regexp {u_ctx_sram_([0-9]+)} [$inst getName] -> bank
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -buffer_name clkbuf_sram_$bank -net_name clknet_sram_$bank
 }
 
 # TILE BRANCHES
