@@ -563,6 +563,9 @@ origin_col`` modulo 8. Other words pass unchanged. A tile in no region is
 loaded with origin (0, 0). The check and the add happen in the cycle in which
 the SRAM's read data arrives.
 
+A load writes only the context store. The PE registers, the register files
+included, keep their values.
+
 A command is refused, with no effect but the refused flag, when the channel
 is busy, when the bank's BIST is running, or when the tile's region is enabled
 with its ``run`` bit set. A load of one tile takes at most ``4 D + 8`` cycles
