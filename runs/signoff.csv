@@ -1,0 +1,18 @@
+name,figure,value
+finkel_tile,bench_context_depth,12
+finkel_tile,bench_load_cycles,52
+finkel_tile,bench_macs_per_cycle,32
+finkel_tile,bench_shift_end_ns,2213
+finkel_tile,bench_shift_start_ns,1213
+finkel_tile,cell_area_um2,2691.32
+finkel_tile,core_area_um2,5015.52
+finkel_tile,die_area_um2,5337.45
+finkel_tile,excepted_endpoints,0
+finkel_tile,exceptions,2
+finkel_tile,hold_slack_ns,0.010928
+finkel_tile,period_ns,1.017
+finkel_tile,power_mw,1.58486
+finkel_tile,setup_slack_ns,0.050906
+finkel_tile,synth_cells,14346
+finkel_tile,timed_endpoints,20205
+finkel_tile,wire_length_um,83108.9
