@@ -75,3 +75,58 @@ The records beside this file give the paths and the reasoning.
      - 
      - 3700
      - 21,555 synthesized
+   * - ``tile_route``
+     - ``263bfb8``
+     - tile
+     - GDS, sign-off
+     - +50.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,707
+     - 17,171
+   * - ``tile_signoff_frozen``
+     - ``4f36913``
+     - tile
+     - sign-off, frozen outline
+     - +50.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 2,691
+     - 17,050
+   * - ``tile_signoff_pass``
+     - ``36f52c3``
+     - tile
+     - sign-off PASS
+     - +50.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 2,691
+     - 17,050
+   * - ``top_route``
+     - ``cd0a3b7``
+     - top
+     - GDS
+     - -26.5
+     - -156.9
+     - -19.3
+     - 0
+     - 32
+     - 
+     - 37,106
+   * - ``top_signoff``
+     - ``36f52c3``
+     - top
+     - sign-off, all but levels and record
+     - +33.4
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 4,645
+     - 34,779
