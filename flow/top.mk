@@ -8,23 +8,13 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 # TILE VIEWS
-# The routed tile's views are taken once they exist. Until then the top uses the tile's abstract and
-# timing views of the placed tile, which have no clock tree inside.
+# The top is built on the routed tile's views, which the tile's rules make first.
 TILE_VIEWS ?= build/tile/views
-ifneq ($(wildcard $(TILE_VIEWS)/finkel_tile_ss.lib),)
 TOP_TILE_LEF ?= $(TILE_VIEWS)/finkel_tile.lef
 TOP_TILE_LIB ?= $(TILE_VIEWS)/finkel_tile_ss.lib
 TOP_TILE_LIB_FAST ?= $(TILE_VIEWS)/finkel_tile_ff.lib
 TOP_TILE_GDS ?= $(TILE_VIEWS)/finkel_tile.gds
-else
-TOP_TILE_LEF ?= build/tile/abstract/finkel_tile.lef
-TOP_TILE_LIB ?= $(TOP_BUILD)/views/finkel_tile_ss.lib
-TOP_TILE_LIB_FAST ?= $(TOP_BUILD)/views/finkel_tile_ff.lib
-TOP_TILE_GDS ?=
-endif
-TOP_TILE_DB ?= build/tile/place/finkel_tile.odb
-TOP_TILE_SDC ?= constraints/finkel_tile.sdc
-export TOP_BUILD TOP_NETLIST TOP_SDC TOP_TILE_LEF TOP_TILE_DB TOP_TILE_LIB TOP_TILE_LIB_FAST TOP_TILE_GDS TOP_IMAGE
+export TOP_BUILD TOP_NETLIST TOP_SDC TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_LIB_FAST TOP_TILE_GDS TOP_IMAGE
 
 TOP_FLOW := flow/top
 TOP_SETTINGS := flow/common/platform.tcl $(TOP_FLOW)/settings.tcl
@@ -45,16 +35,6 @@ top-route: $(call TOP_DB,route)
 top-final: $(TOP_BUILD)/final/finkel_top.gds
 top-image-final: doc/images/finkel_top.png
 top-image: $(TOP_IMAGE)
-
-# TILE TIMING VIEWS OF THE PLACED TILE
-# No driving cell on the tile's inputs, which the top's own drivers replace.
-$(TOP_BUILD)/views/finkel_tile_view.sdc: $(TOP_TILE_SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(TOP_BUILD)/views/finkel_tile_%.lib: $(TOP_TILE_DB) $(TOP_BUILD)/views/finkel_tile_view.sdc $(TOP_FLOW)/views.tcl $(TOP_SETTINGS)
-	TOP_VIEW_CORNER=$* TOP_VIEW_DIR=$(@D) $(PNR) $(TOP_FLOW)/views.tcl > $(@D)/views_$*.log 2>&1 \
-	  || { tail -n 20 $(@D)/views_$*.log; exit 1; }
 
 # STAGES
 # Each stage reads the previous stage's database and keeps its own log.

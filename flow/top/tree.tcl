@@ -90,6 +90,9 @@ estimate_parasitics -placement
 unset_timing_derate
 set tile_insertion [max_clock_tree_path $tile_lib]
 puts [format "tile insertion delay %.1f ps" $tile_insertion]
+if {$tile_insertion <= 0} {
+  error "$tile_lib gives no clock insertion delay: the top must be built on the routed tile's views"
+}
 
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
