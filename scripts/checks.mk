@@ -47,17 +47,24 @@ checks:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all checks passed"
 
 # FLAT TIMING
-# One session for each mode and corner: setup and hold at the slow corner, hold at the fast one.
+# One session for each mode and corner, six at a time: setup and hold at the slow corner, hold at the fast
+# one. They run in OpenROAD's timer, as sign-off does. The layout tool's timer gives a port path no clock
+# reconvergence credit between its reference register and the capturing register, and showed hold misses
+# of up to 3.8 ps on the AXI inputs in capture mode that OpenROAD's timer passes with 11 ps or more.
+CHECK_TIMER ?= openroad -exit -no_splash -threads 2
+
 check-timing:
-	@failed=""; for run in $(CHECK_TIMING_RUNS); do \
-	  $(CHECK_MAKE) check-timing-$$run || failed="$$failed $$run"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+	@mkdir -p $(CHECK_BUILD)/timing
+	@$(CHECK_MAKE) -j 6 --keep-going $(addprefix check-timing-,$(CHECK_TIMING_RUNS)) > $(CHECK_BUILD)/timing.log 2>&1; \
+	  status=$$?; grep -h '^RESULT\|^Error' $(CHECK_BUILD)/timing.log | sort; \
+	  if [ $$status -ne 0 ]; then echo "flat timing failed"; exit 1; fi
+
+CHECK_SDC_DIR ?= constraints
 
 check-timing-%:
 	@mkdir -p $(CHECK_BUILD)/timing
-	@CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) SDC=constraints/finkel_top.$(basename $*).sdc \
-	  REPORT_DIR=$(CHECK_BUILD)/timing $(TIME_NETLIST) scripts/flat_timing.tcl > $(CHECK_BUILD)/timing/$*.log 2>&1 \
+	@CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) SDC=$(CHECK_SDC_DIR)/finkel_top.$(basename $*).sdc \
+	  REPORT_DIR=$(CHECK_BUILD)/timing $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECK_BUILD)/timing/$*.log 2>&1 \
 	  || { grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log; grep -h '^Error' $(CHECK_BUILD)/timing/$*.log; exit 1; }
 	@grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log
 
@@ -184,6 +191,7 @@ CHECK_PLACED_VARS := CHECK_TILE_NETLIST=$(CHECK_PLACED)/finkel_tile.v CHECK_TILE
 
 checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	$(call expect_failure,check-timing-func.slow,$(CHECK_PLACED_VARS) CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,cannot read)
+	$(call expect_failure,check-timing-func.slow,$(CHECK_PLACED_VARS) CHECK_SDC_DIR=tests/cases/flat_timing,is not of the form)
 	$(call expect_failure,check-skew,$(CHECK_PLACED_VARS) CHECK_SKEW_LIMIT_PS=0,exceeds 0 ps)
 	$(call expect_failure,check-scan-en,$(CHECK_PLACED_VARS) CHECK_SETTLE_NS=1,settles after)
 	$(call expect_failure,check-slvt,CHECK_TILE_NETLIST=tests/cases/slvt/finkel_tile.v \

@@ -16,7 +16,6 @@ set corner_codes {slow SS fast FF}
 if {![dict exists $corner_codes $corner]} {
   error "CORNER must be slow or fast, not $corner"
 }
-set_thread_count 4
 
 # LIBRARIES
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
