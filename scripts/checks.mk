@@ -46,11 +46,26 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all checks passed"
 
+# CLOCK GATE VIEWS
+# The kit's clock gates pass a clock edge only 'when' ENA or SE is high, which OpenROAD's timer reads as no
+# edge at all once case analysis holds SE high: the AXI clock gate in both test modes and every tile gate in
+# shift. The flat sessions read copies of the sequential libraries with that condition taken off the gates'
+# two timing arcs (ten cells), so that the registers behind them stay timed.
+CHECK_LIB := build/checks-lib
+CHECK_SEQ_LIBS := $(foreach vt,R L SL,$(foreach corner,SS FF,$(CHECK_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(CHECK_LIB)/%.lib: $(CHECK_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *timing *\(/ {timing = 1} /^ *internal_power *\(/ {timing = 0} \
+	  !(timing && /when : "\(ENA\) \+ \(!ENA \* SE\)";/)' $< > $@.tmp
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )) -eq 20
+	mv $@.tmp $@
+
 # FLAT TIMING
 # One session for each mode and corner, six at a time: setup and hold at the slow corner, hold at the fast
 # one. They run in OpenROAD's timer, as sign-off does. The layout tool's timer gives a port path no clock
-# reconvergence credit between its reference register and the capturing register, and showed hold misses
-# of up to 3.8 ps on the AXI inputs in capture mode that OpenROAD's timer passes with 11 ps or more.
+# reconvergence credit between its reference register and the capturing register, which turned the AXI
+# inputs' hold in capture mode at FF from +29.2 ps into -3.5 ps.
 CHECK_TIMER ?= openroad -exit -no_splash -threads 2
 
 check-timing:
@@ -61,24 +76,24 @@ check-timing:
 
 CHECK_SDC_DIR ?= constraints
 
-check-timing-%:
+check-timing-%: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(CHECK_BUILD)/timing
-	@CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) SDC=$(CHECK_SDC_DIR)/finkel_top.$(basename $*).sdc \
+	@CHECK_SEQ_LIB_DIR=$(CHECK_LIB) CORNER=$(subst .,,$(suffix $*)) MODE=$(basename $*) SDC=$(CHECK_SDC_DIR)/finkel_top.$(basename $*).sdc \
 	  REPORT_DIR=$(CHECK_BUILD)/timing $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECK_BUILD)/timing/$*.log 2>&1 \
 	  || { grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log; grep -h '^Error' $(CHECK_BUILD)/timing/$*.log; exit 1; }
 	@grep -h '^RESULT' $(CHECK_BUILD)/timing/$*.log
 
 # SHIFT SKEW AND SCAN_EN
-check-skew:
+check-skew: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(CHECK_BUILD)
-	@CORNER=slow SDC=constraints/finkel_top.shift.sdc SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT_PS) \
+	@CHECK_SEQ_LIB_DIR=$(CHECK_LIB) CORNER=slow SDC=constraints/finkel_top.shift.sdc SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT_PS) \
 	  $(TIME_NETLIST) scripts/shift_skew.tcl > $(CHECK_BUILD)/skew.log 2>&1 \
 	  || { grep -h '^RESULT' $(CHECK_BUILD)/skew.log; grep -h '^Error' $(CHECK_BUILD)/skew.log; exit 1; }
 	@grep -h '^RESULT' $(CHECK_BUILD)/skew.log
 
-check-scan-en:
+check-scan-en: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(CHECK_BUILD)
-	@CORNER=slow SETTLE_NS=$(CHECK_SETTLE_NS) $(TIME_NETLIST) scripts/scan_en_arrival.tcl > $(CHECK_BUILD)/scan_en.log 2>&1 \
+	@CHECK_SEQ_LIB_DIR=$(CHECK_LIB) CORNER=slow SETTLE_NS=$(CHECK_SETTLE_NS) $(TIME_NETLIST) scripts/scan_en_arrival.tcl > $(CHECK_BUILD)/scan_en.log 2>&1 \
 	  || { grep -h '^RESULT' $(CHECK_BUILD)/scan_en.log; grep -h '^Error' $(CHECK_BUILD)/scan_en.log; exit 1; }
 	@grep -h '^RESULT' $(CHECK_BUILD)/scan_en.log
 

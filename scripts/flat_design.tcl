@@ -1,7 +1,7 @@
 # FLAT DESIGN
 # The top's netlist with the tile's netlist linked in, and each level's parasitics. The tile's SPEF is read
 # once for every instance.
-foreach name {CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SPEF CHECK_TILE_SPEF CORNER} {
+foreach name {CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SPEF CHECK_TILE_SPEF CHECK_SEQ_LIB_DIR CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -25,10 +25,16 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   set lib_dir $platform_dir/lib/NLDM
   foreach group [list AO_${vt}VT_${code}_nldm_211120.lib.gz INVBUF_${vt}VT_${code}_nldm_220122.lib.gz \
-                      OA_${vt}VT_${code}_nldm_211120.lib.gz SIMPLE_${vt}VT_${code}_nldm_211120.lib.gz \
-                      SEQ_${vt}VT_${code}_nldm_220123.lib] {
+                      OA_${vt}VT_${code}_nldm_211120.lib.gz SIMPLE_${vt}VT_${code}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/asap7sc7p5t_$group
   }
+
+  # Sequential cells from the copies whose clock gates pass edges under case analysis
+  set seq_lib $::env(CHECK_SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+  if {![file readable $seq_lib]} {
+    error "CHECK_SEQ_LIB_DIR: cannot read $seq_lib"
+  }
+  read_liberty $seq_lib
 }
 # The SRAM has a typical view only, which serves both corners under the SDC's wider derate.
 read_lef $platform_dir/lef/fakeram7_256x34.lef
