@@ -16,3 +16,22 @@ finkel_tile,setup_slack_ns,0.050906
 finkel_tile,synth_cells,14346
 finkel_tile,timed_endpoints,20205
 finkel_tile,wire_length_um,83108.9
+finkel_top,bench_context_depth,12
+finkel_top,bench_load_cycles,52
+finkel_top,bench_macs_per_cycle,32
+finkel_top,bench_shift_end_ns,2213
+finkel_top,bench_shift_start_ns,1213
+finkel_top,cell_area_um2,4644.9
+finkel_top,core_area_um2,23077.9
+finkel_top,die_area_um2,71747.6
+finkel_top,excepted_endpoints,12
+finkel_top,exceptions,10
+finkel_top,hold_slack_ns,0.016954
+finkel_top,load_overhead_cycles,4
+finkel_top,max_delays_ns,1.017
+finkel_top,period_ns,1.017
+finkel_top,power_mw,57.2338
+finkel_top,setup_slack_ns,0.033438
+finkel_top,synth_cells,21451
+finkel_top,timed_endpoints,37959
+finkel_top,wire_length_um,288770
