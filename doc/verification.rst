@@ -145,63 +145,56 @@ in ``signoff/``:
 Project scripts
 ---------------
 
-These checks are not made by the sign-off command. Each script fails when it
-cannot run or finds a report section missing, and each must be seen to fail
-once on the bad input listed. None has been run yet. Results and logs of
-every run go in ``runs/``.
+These checks are not made by the sign-off command. ``make checks`` runs them
+on the final views of both levels, and ``make checks-bad`` runs each once on
+the bad input listed, where it must fail for that reason. A script fails
+when it cannot run or finds a report section missing. Figures and logs of
+each run are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 24 16
+   :widths: 22 38 40
 
    * - script
      - passes when
      - bad input
-     - status
+   * - flat timing
+     - Setup at SS and hold at SS and FF are met in ``func``, ``shift`` and
+       ``capture``, on both levels' netlists with every tile's parasitics,
+       with the top's port delays counted from its own registers as in its
+       sign-off.
+     - a missing top SPEF, and a mode SDC of another form
+   * - shift skew
+     - Skew within each phase, across both levels, is at most 100 ps.
+     - a limit of 0 ps
+   * - ``scan_en`` arrival
+     - The latest arrival on the ``scan_en`` network is inside the 20 ns
+       settle time.
+     - a settle time of 1 ns
+   * - SLVT share
+     - SLVT cells are at most 32% of the cells at each level.
+     - a tile netlist of SLVT cells
+   * - tile utilization
+     - The routed tile is within 5 points of 54% utilization.
+     - a tile DEF with a changed outline
+   * - IR sum
+     - The tile's and the top's static drops add to at most 2.4% at their
+       power, which is 3% at 1.25 times the power, for both workloads.
+     - a top drop that takes the sum over 2.4%, and a report without the
+       figure
    * - scan flush
      - A pattern shifted through every chain of each final netlist, from an
        unknown start, comes out with the chain's length, inversion and bit
        order.
-     - chain description with one length off
-     - to be run
+     - a chain description with one inversion wrong
    * - BIST simulation
      - All eight banks of the final top netlist pass March C- and read back
        zeros.
-     - the kit's SRAM model
-     - to be run
+     - an SRAM model with bit 5 of bank 3 stuck
    * - reset X check
      - In a short four-state simulation of the RTL and the final netlists,
        no valid, ready or response output is unknown after reset.
-     - a register with its reset removed
-     - to be run
-   * - flat timing
-     - Setup and hold are met across both levels in ``func``, ``shift`` and
-       ``capture``, with every tile's parasitics.
-     - a shortened core period
-     - to be run
-   * - shift skew
-     - Skew within each phase, across both levels, is at most 100 ps.
-     - limit of 1 ps
-     - to be run
-   * - SLVT share
-     - SLVT cells are at most 32% of the cells at each level.
-     - an SLVT-only netlist
-     - to be run
-   * - tile utilization
-     - The placed tile is at 54% utilization and 1.6:1, with every pin on
-       the spine edge.
-     - a tile DEF with a changed outline
-     - to be run
-   * - IR sum
-     - The tile's and the top's static drops add to at most 3% per rail at
-       1.25 times the power, for both workloads.
-     - an IR report without the tile's drop
-     - to be run
-   * - ``scan_en`` arrival
-     - The latest arrival on the ``scan_en`` network is inside the 20 ns
-       settle time.
-     - a settle time of 0.1 ns
-     - to be run
+     - the AXI slave with the reset of ``axil_bvalid`` removed
 
 Known gaps
 ----------

@@ -130,3 +130,25 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 4,645
      - 34,779
+   * - ``release_signoff``
+     - ``c54d159``
+     - both
+     - ``make signoff``, GDS and sign-off of both levels
+     - +50.9 tile, +33.4 top
+     - 0
+     - +10.9 tile, +17.0 top
+     - 0
+     - 0
+     - 2,691 tile, 4,645 top
+     - 17,050 tile, 34,779 top
+   * - ``flat_timing_reference``
+     - ``fca17a9``
+     - flat
+     - flat timing, every mode and corner
+     - +30.6
+     - 0
+     - +11.3
+     - 
+     - 
+     - 
+     - 

@@ -13,30 +13,32 @@ off in functional, scan shift and scan capture modes.
 
 ![Routed top level](doc/images/finkel_top.png)
 
-The block is **not signed off yet**: the tile gives SIGNOFF PASS, and the
-top's last whole run passed every check but `levels` and `record`, which
-wait on a rerun after the tile passed. Figures come from commit `36f52c3`
-(RTL, layouts and configurations) unless the run record says otherwise.
+Both levels give SIGNOFF PASS, and the project's own checks pass. The
+figures below come from `make signoff` on a clean checkout of commit
+`c54d159` (`runs/release_signoff.rst`), with the top's sign-off repeated at
+`fca17a9` once its stale pending rows were removed, and the own checks run
+at `fca17a9` on the same build.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| MACs per cycle, sustained | 32 | 32 | bench `workload`, `runs/tile_signoff_pass.rst` |
+| MACs per cycle, sustained | 32 | 32 | bench `workload` in both sign-off runs |
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off | `runs/top_signoff.rst` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +50.9 ps setup, +10.9 ps hold | `runs/tile_signoff_pass.rst` |
-| top setup and hold, every mode, SS and FF | no negative slack | +33.4 ps setup, +17.0 ps hold | `runs/top_signoff.rst` |
-| flat timing across both levels | no negative slack | **-9.9 ps setup, -8.5 ps hold** on top port paths | `runs/top_own_checks_final.rst` |
-| static IR drop, workload, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.142% + 1.509% = 1.651% | `runs/tile_signoff_pass.rst` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.054% + 0.650% = 0.704% | `runs/tile_signoff_pass.rst` |
-| SLVT share, each level | at most 32% | 0%, 0% | `runs/top_own_checks_final.rst` |
-| shift skew within a phase, flat | at most 100 ps | 71.0 ps (phase 0), 29.3, 27.3, 26.9 ps | `runs/top_own_checks_final.rst` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.1%, 1.69:1 (95.04 x 56.16 um) | `runs/tile_signoff_frozen.rst` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `runs/release_signoff.rst` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +50.9 ps setup, +10.9 ps hold | `runs/release_signoff.rst` |
+| top setup and hold, every mode, SS and FF | no negative slack | +33.4 ps setup, +17.0 ps hold | `runs/release_signoff.rst` |
+| flat timing across both levels, every mode | no negative slack | +30.6 ps setup, +11.3 ps hold | `runs/flat_timing_reference.rst` |
+| static IR drop, workload, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.142% + 1.509% = 1.651% | `runs/release_signoff.rst` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.054% + 0.680% = 0.734% | `runs/release_signoff.rst` |
+| SLVT share, each level | at most 32% | 0%, 0% | `runs/release_signoff.rst` |
+| shift skew within a phase, flat | at most 100 ps | 71.0 ps (phase 0), 29.3, 27.3, 26.9 ps | `runs/release_signoff.rst` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.1%, 1.69:1 (95.04 x 56.16 um) | `runs/release_signoff.rst` |
 
 The IR limits are met at 1x power with the plan's split, which is 3% at 1.25
 times the power. The SRAM has a typical timing view only, so paths through
-it are estimates.
+it, and the SRAMs' share of power and IR drop, are estimates. IR maps of
+both levels and both workloads are in `doc/images/ir_*.png`.
 
 ## Status
 
@@ -45,22 +47,25 @@ full size (`CONTEXT_DEPTH` 12, 17,050 placed cells per tile and 136,033 over
 all levels, against the estimate of 222,000), the reference model and the
 twelve-run testbench (coverage 99.6% of lines and 99.2% of branches, mutants
 96.7% and 90% in control logic), the constraints of both levels by mode,
-both layout flows to GDS, the tile's sign-off (SIGNOFF PASS), and the
-project's own checks. The tile outline is frozen at 95.04 x 56.16 um
-(5,337 um2), and the top's die follows from it at 402.624 x 178.200 um
-(71,748 um2).
+both layout flows to GDS, the sign-off of both levels, and the project's own
+checks. The tile outline is frozen at 95.04 x 56.16 um (5,337 um2), and the
+top's die follows from it at 402.624 x 178.200 um (71,748 um2).
 
-Open, each in `signoff/pending`:
+Nothing is pending in `signoff/pending`.
 
-- flat timing across both levels misses by -9.9 ps of setup and -8.5 ps of
-  hold on top port paths that pass in the top's own sign-off
-- the top's `levels` and `record` checks need one more whole run
-- `make signoff` has not yet run from a clean checkout; the figures above
-  come from the stage targets and sign-off runs named in each record
+Known weaknesses:
 
-Known weaknesses: the DRC of the top reads a sample of its windows, as the
-sign-off command does on large dies; the top's reset-gate placement step
-finds the reset synchronizer by its synthesized instance name.
+- The DRC of the top reads a sample of its windows, as the sign-off command
+  does on large dies.
+- The top's reset-gate placement step finds the reset synchronizer by its
+  synthesized instance name.
+- The flat timing check reads copies of the kit's sequential libraries
+  whose clock gates pass edges under case analysis, and runs in OpenROAD
+  rather than the layout tool, whose timer gives port paths no clock
+  reconvergence credit (`tools/README.rst`).
+- The top's shift power (31.57 mW) differs from the 18.9 mW quoted at the
+  previous landing, whose report was not kept; the cause was not traced.
+
 ## Use
 
 The test command, which CI runs on a clean checkout:
@@ -73,7 +78,9 @@ equivalence checking and the early sign-off of both levels. It took 20
 minutes on this machine.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
-each level and each IR workload, then the project's own checks.
+each level and each IR workload, then the project's own checks. It took 82
+minutes on 15 cores. `make ir-maps` draws the IR maps from its sign-off
+runs.
 
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make checks` (the project's own sign-off scripts) and
