@@ -133,7 +133,7 @@ The records beside this file give the paths and the reasoning.
    * - ``release_signoff``
      - ``c54d159``
      - both
-     - ``make signoff``, GDS and sign-off of both levels
+     - ``make signoff``: tile PASS, top all items but two stale pending rows
      - +50.9 tile, +33.4 top
      - 0
      - +10.9 tile, +17.0 top
@@ -152,3 +152,14 @@ The records beside this file give the paths and the reasoning.
      - 
      - 
      - 
+   * - ``release_signoff``, top again
+     - ``fca17a9``
+     - top
+     - sign-off PASS
+     - +33.4
+     - 0
+     - +17.0
+     - 0
+     - 0
+     - 4,645
+     - 34,779

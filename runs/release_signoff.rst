@@ -34,7 +34,18 @@ which nothing failed any more:
 Commit ``fca17a9`` removed both rows and committed the recorded figures.
 The top's sign-off was then run again in the same clone, on the same build,
 with the step's own command (``signoff run signoff/finkel_top.toml -j 4
---out build/signoff/finkel_top``). Its result is in the section below.
+--out build/signoff/finkel_top``), and passed in 49 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1854 s
+    PASS  mutants      2 of 2 items passed, 2172 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS finkel_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal those of the first run (setup +33.438 ps, hold
++16.954 ps, 57.234 mW).
 
 The lock check is not applicable in the clone, which has no lock folder
 beside it. ``signoff lock`` passes in the working checkout.

@@ -13,11 +13,12 @@ off in functional, scan shift and scan capture modes.
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both levels give SIGNOFF PASS, and the project's own checks pass. The
-figures below come from `make signoff` on a clean checkout of commit
-`c54d159` (`runs/release_signoff.rst`), with the top's sign-off repeated at
-`fca17a9` once its stale pending rows were removed, and the own checks run
-at `fca17a9` on the same build.
+The block is signed off: both levels give SIGNOFF PASS, and the project's
+own checks pass. The figures below come from `make signoff` on a clean
+checkout of commit `c54d159` (`runs/release_signoff.rst`). The top's
+sign-off was repeated at `fca17a9` on the same build, once two pending rows
+that nothing failed under were removed, and gave SIGNOFF PASS with the same
+figures. The own checks ran at `fca17a9` on the same build.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -74,8 +75,8 @@ The test command, which CI runs on a clean checkout:
 
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
-equivalence checking and the early sign-off of both levels. It took 20
-minutes on this machine.
+equivalence checking and the early sign-off of both levels. On a clean
+clone of commit `90915d0` it passed all 7 steps in 12 minutes on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level and each IR workload, then the project's own checks. It took 82
