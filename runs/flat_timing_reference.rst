@@ -47,8 +47,8 @@ same netlists and parasitics:
 
 ::
 
-    laypnr     0.0  449.0   clock reconvergence pessimism     -3.5  slack (VIOLATED)
-    openroad -32.5  416.5   clock reconvergence pessimism     29.2  slack (MET)
+    layout tool   0.0  449.0   clock reconvergence pessimism     -3.5  slack (VIOLATED)
+    OpenROAD    -32.5  416.5   clock reconvergence pessimism     29.2  slack (MET)
 
 The check now runs in OpenROAD (``CHECK_TIMER``), six sessions side by side
 with two threads each, in about 5 minutes. The reference of each clock is
