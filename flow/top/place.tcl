@@ -107,10 +107,34 @@ proc behind_buffers {net} {
   return $net
 }
 
-set reset_flop [$block findInst {u_core_reset_sync.rst_out_n$_DFF_P_}]
-if {$reset_flop eq "NULL"} {
-  error "no core reset synchronizer output flop"
+# The register whose D pin the net reaches through buffers and inverters, which must be the only load
+proc register_behind {net} {
+  while 1 {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "[$net getName] has [llength $loads] loads where the reset synchronizer should be"
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} {
+      error "[$inst getName] lies between the core reset and its synchronizer"
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
 }
+
+# The core reset's two synchronizer stages, found from the port
+set reset_stage [register_behind [[$block findBTerm rst_core_n] getNet]]
+set reset_flop [register_behind [[$reset_stage findITerm QN] getNet]]
+puts "core reset synchronizer: [$reset_stage getName], [$reset_flop getName]"
 set reset_source [[$reset_flop findITerm QN] getNet]
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set gate_pins {west {} east {}}

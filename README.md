@@ -58,8 +58,6 @@ Known weaknesses:
 
 - The DRC of the top reads a sample of its windows, as the sign-off command
   does on large dies.
-- The top's reset-gate placement step finds the reset synchronizer by its
-  synthesized instance name.
 - The flat timing check reads copies of the kit's sequential libraries
   whose clock gates pass edges under case analysis, and runs in OpenROAD
   rather than the layout tool, whose timer gives port paths no clock
