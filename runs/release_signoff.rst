@@ -182,3 +182,12 @@ equal the sign-off figures (tile 0.994 mV, 0.142%; top 10.562 mV, 1.509%).
 At the top the tiles are macros whose current enters at their M7 supply
 pins, so their areas show only those pins. The top's hot spots sit at the
 SRAMs in the spine.
+
+Later commits
+-------------
+
+Commit ``ea3b147`` changed how the top's placement finds the core reset
+synchronizer (from the ``rst_core_n`` port instead of by name). The top
+was rebuilt from placement with it: its DEF, netlist and SPEF are
+byte for byte those of this run, and its GDS differs only in time stamps.
+The sign-off results above therefore stand for that commit too.
