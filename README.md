@@ -18,7 +18,9 @@ own checks pass. The figures below come from `make signoff` on a clean
 checkout of commit `c54d159` (`runs/release_signoff.rst`). The top's
 sign-off was repeated at `fca17a9` on the same build, once two pending rows
 that nothing failed under were removed, and gave SIGNOFF PASS with the same
-figures. The own checks ran at `fca17a9` on the same build.
+figures. The own checks ran at `fca17a9` on the same build. Later commits
+change no input of the layouts or the sign-off configurations, except
+`ea3b147`, whose rebuilt top equals the signed-off one byte for byte.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -63,7 +65,8 @@ Known weaknesses:
   rather than the layout tool, whose timer gives port paths no clock
   reconvergence credit (`tools/README.rst`).
 - The top's shift power (31.57 mW) differs from the 18.9 mW quoted at the
-  previous landing, whose report was not kept; the cause was not traced.
+  previous landing. That run's report was not kept, and the cause was not
+  traced.
 
 ## Use
 
