@@ -88,3 +88,7 @@ min = 32
 figure = "load_overhead_cycles"
 value = "bench_load_cycles - 4 * bench_context_depth"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 71748
