@@ -149,13 +149,16 @@ check-bist: $(CHECK_SIM)/cells.f
 	$(call simulate,bist,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
 	  scripts/sim/top_checks_tb.sv +test=bist)
 
-# The netlist is checked too once it exists.
-check-control-x: check-control-x-rtl $(if $(wildcard $(CHECK_TOP_NETLIST)),check-control-x-netlist)
+# Both runs are part of the check, so a missing netlist fails it.
+check-control-x: check-control-x-rtl check-control-x-netlist
 
 check-control-x-rtl: $(CHECK_SIM)/cells.f
 	$(call simulate,control_x_rtl,$(CHECK_RTL) $(CHECK_SRAM_MODEL) scripts/sim/top_checks_tb.sv +test=control_x)
 
 check-control-x-netlist: $(CHECK_SIM)/cells.f
+	@for netlist in $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST); do \
+	  test -s $$netlist || { echo "control_x: netlist $$netlist is missing"; exit 1; }; \
+	done
 	$(call simulate,control_x_netlist,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
 	  scripts/sim/top_checks_tb.sv +test=control_x)
 
@@ -224,6 +227,7 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	! cmp -s rtl/finkel_axil_slave.sv $(CHECK_BAD)/finkel_axil_slave.sv
 	$(call expect_failure,check-control-x-rtl,CHECK_RTL="$(filter-out rtl/finkel_axil_slave.sv,$(CHECK_RTL)) \
 	  $(CHECK_BAD)/finkel_axil_slave.sv",control_x failed)
+	$(call expect_failure,check-control-x,CHECK_TOP_NETLIST=$(CHECK_BAD)/missing.v,netlist $(CHECK_BAD)/missing.v is missing)
 
 # IR MAPS
 # One picture for each level and workload from its sign-off run's voltage files: the VDD drop above and the
