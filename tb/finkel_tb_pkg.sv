@@ -650,11 +650,13 @@ package finkel_tb_pkg;
         start_region(k);
       end
 
-      // steady-state window
+      // steady-state window, which is also the window of the power workload
       cycles(300);
       out_start = words_out_total;
       in_start = words_in_total;
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
       cycles(window);
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
       macs = 8.0 * (words_out_total - out_start) / window;
       if (macs == $floor(macs)) $display("FIGURE macs_per_cycle %0d", int'(macs));
       else $display("FIGURE macs_per_cycle %0.2f", macs);
