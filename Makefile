@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/tile.mk
 -include flow/top.mk
 include scripts/checks.mk
+-include flow/handoff.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(wildcard rtl/*.sv)

@@ -1,0 +1,230 @@
+# Usage: tclsh flatten_sdc.tcl MODE_SDC ARRIVALS CORNER OUT
+#
+# The mode's SDC is evaluated here with each SDC command written out as it is called and object queries
+# kept as queries. at_mean_arrival is resolved to a virtual clock whose latency is the measured mean.
+lassign $argv mode_sdc arrivals_file corner out_file
+
+# MODE FILE
+# A mode file sets the mode and sources the top's SDC, and nothing else.
+set handle [open $mode_sdc]
+set mode_lines [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*(#.*)?$}]
+close $handle
+if {[llength $mode_lines] != 2 || ![regexp {^set sdc_mode (\w+)$} [lindex $mode_lines 0] -> mode]
+    || ![string match {source *finkel_top.sdc\]} [lindex $mode_lines 1]]} {
+  error "$mode_sdc is not of the form 'set sdc_mode MODE' and 'source ... finkel_top.sdc'"
+}
+set main_sdc [file join [file dirname $mode_sdc] finkel_top.sdc]
+
+# MEAN ARRIVALS
+set handle [open $arrivals_file]
+set arrival [dict create]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line clock value
+  dict set arrival $clock $value
+}
+close $handle
+if {![dict size $arrival]} {
+  error "$arrivals_file holds no clock"
+}
+
+# SECTION HEADINGS
+# The nearest comment of the source in capitals is copied ahead of the first command below it.
+set handle [open $main_sdc]
+set source_lines [split [read $handle] "\n"]
+close $handle
+set headings [dict create]
+set line_number 0
+foreach line $source_lines {
+  incr line_number
+  if {[regexp {^\s*# ([A-Z0-9_ ,]+)$} $line -> heading]} {
+    dict set headings $line_number $heading
+  }
+}
+set written_line 0
+
+set lines {}
+proc emit {text} {
+  global lines headings written_line main_sdc
+  for {set level [info frame]} {$level > 0} {incr level -1} {
+    set frame [info frame $level]
+    if {[dict get $frame type] eq "source" && [file tail [dict get $frame file]] eq [file tail $main_sdc]} {
+      set at [dict get $frame line]
+      set last ""
+      dict for {number heading} $headings {
+        if {$number > $written_line && $number < $at} {
+          set last $heading
+        }
+      }
+      if {$last ne ""} {
+        lappend lines "" "# $last"
+      }
+      set written_line [expr {max($written_line, $at)}]
+      break
+    }
+  }
+  lappend lines $text
+}
+
+# OBJECTS
+# A query returns words of the form kind:name, which are written back as one query for each kind.
+proc query {kind patterns} {
+  lmap pattern $patterns {string cat $kind: $pattern}
+}
+proc get_ports {patterns} { query ports $patterns }
+proc get_pins {patterns} { query pins $patterns }
+proc get_clocks {patterns} { query clocks $patterns }
+proc get_lib_cells {patterns} { query lib_cells $patterns }
+proc all_inputs {} { return [list all:inputs] }
+proc all_clocks {} { return [list all:clocks] }
+
+proc flatten {value} {
+  if {[llength $value] == 1 && [lindex $value 0] eq $value} {
+    return [list $value]
+  }
+  concat {*}[lmap item $value {flatten $item}]
+}
+
+proc is_object {value} {
+  set words [flatten $value]
+  expr {[llength $words] > 0 && [llength [lsearch -all -not -regexp $words {^(ports|pins|clocks|lib_cells|all):}]] == 0}
+}
+
+proc object_text {value} {
+  set kinds [dict create]
+  foreach word [flatten $value] {
+    regexp {^([a-z_]+):(.*)$} $word -> kind name
+    dict lappend kinds $kind $name
+  }
+  set parts {}
+  dict for {kind names} $kinds {
+    if {$kind eq "all"} {
+      foreach name $names {
+        lappend parts "\[all_$name\]"
+      }
+    } else {
+      set names [lsort -unique $names]
+      lappend parts [expr {[llength $names] == 1 && ![string match {*\[*} $names]
+        ? "\[get_$kind $names\]" : "\[get_$kind {[join $names]}\]"}]
+    }
+  }
+  return [join $parts " "]
+}
+
+proc command_text {command arguments} {
+  set words [list $command]
+  foreach argument $arguments {
+    if {[is_object $argument]} {
+      lappend words [object_text $argument]
+    } elseif {[llength $argument] > 1} {
+      lappend words "{$argument}"
+    } else {
+      lappend words $argument
+    }
+  }
+  return [join $words " "]
+}
+
+# SDC COMMANDS
+foreach command {set_clock_groups set_clock_uncertainty set_false_path
+                 set_case_analysis set_timing_derate set_driving_cell set_load set_max_delay set_min_delay
+                 set_multicycle_path set_clock_latency set_disable_timing} {
+  proc $command {args} "emit \[command_text $command \$args\]"
+}
+
+# CLOCKS
+# Each clock that port delays refer to gets a virtual twin with the same waveform, whose source latency
+# is the mean clock arrival at the top's registers. Only a port's own clock is read by its definition.
+set clock_waveforms [dict create]
+set port_clocks [dict create]
+set referenced [dict create]
+
+proc option {arguments name {default ""}} {
+  set at [lsearch -exact $arguments $name]
+  expr {$at < 0 ? $default : [lindex $arguments $at+1]}
+}
+
+proc number {value} {
+  regsub {\.0$} [format %.1f $value] ""
+}
+
+proc virtual_twin {name period waveform} {
+  global referenced arrival
+  if {[dict exists $referenced $name]} {
+    set edges [join [lmap edge $waveform {number $edge}]]
+    emit "create_clock -name ${name}_io -period [number $period] -waveform {$edges}"
+    emit "set_clock_latency -source [number [dict get $arrival $name]] \[get_clocks ${name}_io\]"
+  }
+}
+
+proc create_clock {args} {
+  global clock_waveforms port_clocks
+  emit [command_text create_clock $args]
+  set name [option $args -name]
+  set period [option $args -period]
+  set waveform [option $args -waveform [list 0 [expr {$period / 2.0}]]]
+  dict set clock_waveforms $name [list $period $waveform]
+  foreach word [flatten [lindex $args end]] {
+    dict set port_clocks $word $name
+  }
+  virtual_twin $name $period $waveform
+}
+
+proc create_generated_clock {args} {
+  global clock_waveforms port_clocks
+  emit [command_text create_generated_clock $args]
+  set name [option $args -name]
+  set source [flatten [option $args -source]]
+  if {![dict exists $port_clocks $source]} {
+    error "create_generated_clock $name: its source $source carries no clock of this file"
+  }
+  lassign [dict get $clock_waveforms [dict get $port_clocks $source]] master_period master_waveform
+  set edges [option $args -edges]
+  if {$edges eq "" || $master_waveform != [list 0 [expr {$master_period / 2.0}]]} {
+    error "create_generated_clock $name: only -edges on a clock of even duty cycle can be followed"
+  }
+  set times [lmap edge $edges {expr {($edge - 1) * $master_period / 2.0}}]
+  set period [expr {[lindex $times 2] - [lindex $times 0]}]
+  dict set clock_waveforms $name [list $period [lrange $times 0 1]]
+  virtual_twin $name $period [lrange $times 0 1]
+}
+
+# The sign-off command's procedure gives the clock and the register nearest the mean arrival. Here it
+# gives the clock's virtual twin.
+proc at_mean_arrival {clock} {
+  global arrival referenced
+  if {![dict exists $arrival $clock]} {
+    error "no mean arrival measured for $clock"
+  }
+  dict set referenced $clock 1
+  list -clock ${clock}_io
+}
+
+foreach command {set_input_delay set_output_delay} {
+  proc $command {args} "emit \[command_text $command \$args\]"
+}
+
+# The sign-off command's SDC procedures are not read: at_mean_arrival is replaced above.
+rename source tcl_source
+proc source {path} {
+  if {[file tail $path] ne "sdc.tcl"} {
+    uplevel #0 [list tcl_source $path]
+  }
+}
+
+# EVALUATION
+# A first pass finds the clocks that port delays refer to, so that their twins are defined with them.
+set sdc_mode $mode
+source $main_sdc
+set lines {}
+set written_line 0
+source $main_sdc
+
+set header [list \
+  "# Generated by make handoff (flow/handoff/flatten_sdc.tcl) from constraints/finkel_top.$mode.sdc, mode $mode," \
+  "# corner $corner. The sign-off SDC refers port delays to the register nearest the mean clock arrival. Here" \
+  "# each such clock has a virtual twin (CLOCK_io) whose source latency is the mean arrival at this corner," \
+  "# and the port delays refer to the twin. Times in ps." \
+  "" "set sdc_version 2.1" "current_design finkel_top"]
+set handle [open $out_file w]
+puts $handle [join [concat $header $lines] "\n"]
+close $handle
