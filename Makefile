@@ -131,16 +131,20 @@ SIGNOFF_OUT := build/signoff
 # --record renews a level's rows of runs/signoff.csv from this run; give it only where they are missing or moved
 SIGNOFF_RECORD_TILE ?=
 SIGNOFF_RECORD_TOP ?=
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks
-signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RECORD_TILE) --out $(SIGNOFF_OUT)/finkel_tile
+# The levels' whole runs take the release bars, under which nothing may be open.
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff
+signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD_TILE) --out $(SIGNOFF_OUT)/finkel_tile
 signoff-tile-shift = signoff run signoff/finkel_tile.toml -D variant=-scan_shift -D workload=scan_shift \
   --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_tile-scan_shift
-signoff-top = signoff run signoff/finkel_top.toml -j 4 $(SIGNOFF_RECORD_TOP) --out $(SIGNOFF_OUT)/finkel_top
+signoff-top = signoff run signoff/finkel_top.toml -j 4 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD_TOP) --out $(SIGNOFF_OUT)/finkel_top
 signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -D workload=scan_shift \
   --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_top-scan_shift
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
 signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
+signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown
+signoff-step-handoff = $(MAKE) handoff handoff-check
 
 .PHONY: signoff
 signoff:
