@@ -2,8 +2,8 @@ name,figure,value
 finkel_tile,bench_context_depth,12
 finkel_tile,bench_load_cycles,52
 finkel_tile,bench_macs_per_cycle,32
-finkel_tile,bench_shift_end_ns,2213
-finkel_tile,bench_shift_start_ns,1213
+finkel_tile,bench_shift_end_ns,2243
+finkel_tile,bench_shift_start_ns,1243
 finkel_tile,bench_workload_end_ns,11579
 finkel_tile,bench_workload_start_ns,10563
 finkel_tile,cell_area_um2,2691.32
@@ -21,8 +21,8 @@ finkel_tile,wire_length_um,83108.9
 finkel_top,bench_context_depth,12
 finkel_top,bench_load_cycles,52
 finkel_top,bench_macs_per_cycle,32
-finkel_top,bench_shift_end_ns,2213
-finkel_top,bench_shift_start_ns,1213
+finkel_top,bench_shift_end_ns,2243
+finkel_top,bench_shift_start_ns,1243
 finkel_top,bench_workload_end_ns,11579
 finkel_top,bench_workload_start_ns,10563
 finkel_top,cell_area_um2,4644.9

@@ -1528,6 +1528,7 @@ package finkel_tb_pkg;
     endtask
 
     task test_scan_shift();
+      real settle_ns = 20.0;                // settle time of scan_mode and scan_en
       logic [31:0] image [WORDS];
       logic [31:0] expected;
       logic [1:0] resp;
@@ -1537,13 +1538,13 @@ package finkel_tb_pkg;
       random_image(image);
       write_image(4, 16, image);
 
-      // shift with the core clock stopped
-      @(negedge vif.clk_core);
+      // shift with the core clock stopped high and scan_clk low, each change followed by the settle time
+      @(posedge vif.clk_core);
       vif.core_clock_on = 0;
-      #(5.0);
+      #(settle_ns);
       vif.scan_mode = 1;
       vif.scan_en = 1;
-      #(5.0);
+      #(settle_ns);
       // window of the shift power workload
       $display("FIGURE shift_start_ns %0d", int'($realtime));
       for (int i = 0; i < 400; i++) begin
@@ -1557,10 +1558,10 @@ package finkel_tb_pkg;
 
       // capture mode: both domains run on phase 0 through the open AXI clock gate, so the slave
       // and the core registers answer on scan_clk alone once the resets have acted
-      #(5.0);
+      #(settle_ns);
       vif.scan_en = 0;
       vif.scan_in = '0;
-      #(5.0);
+      #(settle_ns);
       vif.rst_core_n = 0;
       vif.rst_axil_n = 0;
       scan_clock(4 * 24);
@@ -1578,11 +1579,11 @@ package finkel_tb_pkg;
       scan_check_read(region_ctrl_addr(2), 32'd0, "REGION_CTRL[2]");
 
       // leave test mode with the clocks stopped; the core reset and loads below follow
-      #(5.0);
+      #(settle_ns);
       vif.scan_mode = 0;
       vif.scan_en = 0;
       vif.scan_in = '0;
-      #(5.0);
+      #(settle_ns);
       vif.core_clock_on = 1;
 
       // back to functional mode

@@ -51,13 +51,11 @@ module finkel_top_tb;
     wait (period_ns > 0.0);
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
+    // A stop holds the clock high, as the test procedure asks.
     forever begin
-      if (!bus.core_clock_on) begin
-        bus.clk_core = 0;
-        wait (bus.core_clock_on);
-      end
       bus.clk_core = 1;
       #(high_ns);
+      if (!bus.core_clock_on) wait (bus.core_clock_on);
       bus.clk_core = 0;
       #(low_ns / 2.0);
       bus.sample_tick = 1;
