@@ -176,7 +176,9 @@ Modes
 ``scan_clk`` and ``clk_core`` are stopped, and must then settle for the time
 given in the integration notes before a clock edge. Every flop, the context
 stores included, holds test data after scan, so leaving test mode must be
-followed by a core reset and a load of every tile. A clock edge that the tile
+followed by a core reset, an AXI4-Lite reset and a load of every tile. The
+AXI4-Lite slave's registers sit on the top's chains, and only
+``rst_axil_n`` clears them. A clock edge that the tile
 clock muxes make while ``scan_mode`` changes is harmless for the same reason.
 
 The four shift phases ``scan_ph0`` to ``scan_ph3`` come from a two-flop Johnson
