@@ -3,6 +3,7 @@ include tools/tools.mk
 -include flow/top.mk
 include scripts/checks.mk
 -include flow/handoff.mk
+-include flow/counts.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(wildcard rtl/*.sv)
@@ -143,7 +144,7 @@ signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
 signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
-signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown
+signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts
 signoff-step-handoff = $(MAKE) handoff handoff-check
 
 .PHONY: signoff

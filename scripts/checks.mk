@@ -228,6 +228,7 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	$(call expect_failure,check-control-x-rtl,CHECK_RTL="$(filter-out rtl/finkel_axil_slave.sv,$(CHECK_RTL)) \
 	  $(CHECK_BAD)/finkel_axil_slave.sv",control_x failed)
 	$(call expect_failure,handoff-check,HANDOFF_READBACK=$(CHECK_BAD)/handoff HANDOFF_READBACK_MODEL_ss=$(HANDOFF_DIR)/finkel_top_ff.lib,exceeds 10 ps)
+	@$(CHECK_MAKE) cell-counts-bad COUNTS_DIR=$(CHECK_BAD)/counts
 	$(call expect_failure,power-breakdown,POWER_RUNS=tests/cases/power_breakdown/finkel_tile,unparsed line)
 	$(call expect_failure,check-control-x,CHECK_TOP_NETLIST=$(CHECK_BAD)/missing.v,netlist $(CHECK_BAD)/missing.v is missing)
 

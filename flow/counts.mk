@@ -1,0 +1,26 @@
+# CELL COUNTS
+# Cells of each level's final layout by kind, against its synthesized netlist. The layouts are read as
+# they stand and never rebuilt from here.
+COUNTS_DIR ?= build/counts
+COUNTS_TILE_DEF ?= build/tile/final/finkel_tile.def
+COUNTS_TILE_NETLIST ?= build/tile/synth/finkel_tile.v
+COUNTS_TOP_DEF ?= build/top/final/finkel_top.def
+COUNTS_TOP_NETLIST ?= build/top/synth/finkel_top.v
+PYTHON ?= python3
+
+.PHONY: cell-counts cell-counts-bad
+
+cell-counts:
+	@mkdir -p $(COUNTS_DIR)
+	$(PYTHON) scripts/cell_counts.py --def $(COUNTS_TILE_DEF) --netlist $(COUNTS_TILE_NETLIST) --label finkel_tile \
+	  > $(COUNTS_DIR)/cell_counts.tsv
+	$(PYTHON) scripts/cell_counts.py --def $(COUNTS_TOP_DEF) --netlist $(COUNTS_TOP_NETLIST) --label finkel_top \
+	  >> $(COUNTS_DIR)/cell_counts.tsv
+	cat $(COUNTS_DIR)/cell_counts.tsv
+
+# A cell of no known kind must stop the count.
+cell-counts-bad:
+	@mkdir -p $(COUNTS_DIR)
+	! $(PYTHON) scripts/cell_counts.py --def tests/cases/cell_counts/unknown_kind.def > $(COUNTS_DIR)/bad.log 2>&1
+	grep -q 'split3 .* is of no known kind' $(COUNTS_DIR)/bad.log
+	@echo "cell-counts-bad: the unknown cell stopped the count"
