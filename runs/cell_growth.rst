@@ -430,8 +430,11 @@ Layout settings), and the top was run again from the route stage:
 The cures were worth 10 ps of sign-off setup slack at SS, because their
 resizes and buffers sharpened edges on paths that limit setup. The slack
 check and the electrical check of the sign-off command pass on the changed
-layout, but the recorded setup slack would move by 30%. We left the
-decision to adopt it open. With the change, all levels hold
+layout, but the recorded setup slack would move by 30%. We did not adopt
+the change. It gives away 10 ps of the top's worst setup margin, and it
+would leave crosstalk on those nets to nothing, since no check of the flow
+or of sign-off measures it. The cures stay, and the release keeps 34,779
+placed cells at the top. With the change, all levels would hold
 8 x 17,050 + 33,264 = 169,664 placed cells, 76% of the estimate.
 
 Not checked
