@@ -378,8 +378,8 @@ The 1,495 buffers (1,401 of them left at the end) and 1,067 resizes that
 and SRAMs. With the cures off, ``repair_design`` at global route found no
 slew, capacitance or length violation and inserted nothing. No limit of the
 project and no sign-off check asks for these cures. The proposed change
-turns them off in the layout tool's own settings (Tools note, section
-Layout settings), and the top was run again from the route stage:
+turns them off in the layout tool's own settings (tools note, section
+Crosstalk repair), and the top was run again from the route stage:
 
 .. list-table::
    :header-rows: 1
