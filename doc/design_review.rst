@@ -161,3 +161,55 @@ Found while building
      - The assertions were removed. The bench's comparison with the model
        checks what they checked.
      - sign-off gate simulation
+
+Review of the first full pass
+-----------------------------
+
+A reading of the landed design found the faults below. Rows 16 to 19
+changed the design's sign-off set-up or a check. The cell counts and the
+registers timed in each mode were settled by records alone
+(``runs/cell_growth.rst``, ``runs/registers_by_mode.rst``), and neither
+changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The functional IR workload averaged the whole bench run, in which the
+       filter runs for about 1 us of 13.5 us. With its clocks gated
+       outside that window, a tile counted 1.585 mW against 5.806 mW at the
+       peak, so both levels' IR drops were optimistic.
+     - medium
+     - The bench prints the steady-state window, and the workload reads
+       activity over it alone.
+     - ``power`` and ``ir`` of both levels in the release run,
+       ``runs/power_breakdown.rst``
+   * - 17
+     - The four-state check ran on the final top netlist only when the file
+       existed, and otherwise passed on the RTL alone.
+     - medium
+     - The netlist run is a fixed part of the check and fails on a missing
+       netlist.
+     - ``make checks-bad`` with a missing netlist
+   * - 18
+     - The top's sign-off pass came from a second run in the same build,
+       after pending rows had been removed.
+     - medium
+     - ``make signoff`` runs both levels with the release bars, then the
+       own checks, the IR maps, the power and cell reports and the
+       hand-off views, in one run from a clean checkout.
+     - ``runs/release_1_0.rst``
+   * - 19
+     - The ``scan_shift`` run stopped ``clk_core`` low and waited 5 ns,
+       while the test procedure stops it high and waits 20 ns. It never ran
+       the documented entry, in which the stop level keeps the tile clock
+       muxes from making an edge.
+     - low
+     - The run follows the procedure.
+     - ``scan_shift``
