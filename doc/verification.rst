@@ -194,13 +194,28 @@ each run are in ``runs/``.
    * - reset X check
      - In a short four-state simulation of the RTL and the final netlists,
        no valid, ready or response output is unknown after reset.
-     - the AXI slave with the reset of ``axil_bvalid`` removed
+     - the AXI slave with the reset of ``axil_bvalid`` removed, and a
+       missing top netlist
+   * - hand-off readback
+     - Each port group of the top's timing models is within 10 ps of the
+       block's own timing at SS, TT and FF (``make handoff-check``).
+     - the FF model read at SS
+   * - power breakdown
+     - Every line of each run's instance table is read, and the groups add
+       up to the run's power (``make power-breakdown``).
+     - an instance table with an unreadable power
+   * - cell counts
+     - Every cell of each final layout is of a known kind
+       (``make cell-counts``).
+     - a DEF with a cell of no known kind
 
 Known gaps
 ----------
 
 - The BIST fail flag and failing address need a faulty memory, which the
-  testbench cannot make. Only the passing case is simulated.
+  testbench cannot make. Only the passing case is simulated. The bad input
+  of the BIST simulation, a stuck bit in bank 3, makes the bank's status
+  fail, but the failing address that it reports is not compared.
 - ``FIGURE load_cycles`` is the count that the block reports. The testbench
   bounds it by the cycles between the command and the done flag, which
   include the AXI crossing.
