@@ -145,8 +145,9 @@ in ``signoff/``:
 Project scripts
 ---------------
 
-These checks are not made by the sign-off command. ``make checks`` runs them
-on the final views of both levels, and ``make checks-bad`` runs each once on
+These checks are not made by the sign-off command. ``make checks`` runs the
+first nine on the final views of both levels, and ``make signoff`` runs the
+last three after them. ``make checks-bad`` runs each once on
 the bad input listed, where it must fail for that reason. A script fails
 when it cannot run or finds a report section missing. Figures and logs of
 each run are in ``runs/``.
