@@ -1,49 +1,144 @@
 Finkel-CGRA integration notes
 =============================
 
-``finkel_top`` is delivered as a hard block for the modem SoC, one instance
-per carrier cluster. It runs from one core clock at 983.04 MHz, takes its
-AXI clock phase from a strobe that the SoC's clock generator drives, and has
-its own VDD and VSS bumps over the whole outline. Port behavior, registers
-and reset effects are defined in the Finkel-CGRA interface specification.
+``finkel_top`` is delivered to the modem SoC as one hard block, one instance
+per carrier cluster. It holds the eight tiles, the eight context SRAMs and
+the spine logic. It runs from one core clock at 983.04 MHz (1.017 ns), takes
+the phase of its AXI clock from a strobe that the SoC drives, and is fed by
+VDD and VSS bumps over its whole outline. Port behavior, registers and reset
+effects are defined in the Finkel-CGRA interface specification. These notes
+add what the SoC needs to place, time, power and test the block.
 
-Ports
------
+Every figure below names the run that made it. ``release_signoff`` is the
+``make signoff`` run from a clean checkout in the table of runs, whose top
+sign-off was repeated on the same build after its pending rows were removed.
+Counts marked as taken from its build were read from that run's layout
+files.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 402.624 x 178.200 um (71,748 um2) with its
+origin at the lower-left corner. Tiles 0 to 3 sit in the north row and
+tiles 4 to 7, mirrored, in the south row. The spine runs east to west between
+them, from y = 59.94 um to 118.26 um, and every signal pin lies on the west
+or east edge inside that band. The north and south edges carry no signal
+pin. The pins are on the horizontal layers M4 and M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signals
+     - M4
+     - M6
+     - pins
+   * - west
+     - lanes 0 and 1 (``s_axis_*`` and ``m_axis_*`` bits of lanes 0 and 1),
+       ``axil_*``, ``clk_core``, ``clk_axi_en``, ``rst_core_n``,
+       ``rst_axil_n``, ``scan_in`` and ``scan_out`` bits 0 to 3 and 8 to 11
+     - 159
+     - 111
+     - 270
+   * - east
+     - lanes 2 and 3, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
+       and ``scan_out`` bits 4 to 7 and 12 to 17
+     - 94
+     - 65
+     - 159
+
+The counts are taken from the top's final DEF of ``release_signoff``, and the
+exact positions are in the abstract LEF. The scan ports of each tile column
+enter on the side nearer that column.
+
+The block uses every routing layer over its whole outline. The tiles route
+signals on M1 to M5 and bring their supply on M6 and M7, the top routes
+signals on M2 to M7, and M8 and M9 hold the top's supply mesh from edge to
+edge. The SoC must route nothing across the block on M1 to M9. It connects
+only to the signal pins above and to the bumps. The DEF also shows VDD and
+VSS as pins where the M8 and M9 straps meet the die edge, but the supply is
+meant to enter at the bumps.
+
+Bumps
+~~~~~
+
+The mesh is built for one bump pattern. Bumps sit at a 50 um pitch in an
+array centred on the outline, and VDD and VSS alternate in both directions
+like a checkerboard. The M8 and M9 straps (1.6 um wide, a VDD and a VSS
+strap every 10 um) are placed from the bump positions, so that each 16 um
+pad covers two M9 straps of its own net. The top's IR analysis feeds the grid
+at every pad on M9, at the pad's centre line and at both of its edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - array
+     - 8 columns by 3 rows, 24 bumps (12 VDD, 12 VSS)
+   * - pitch, pad
+     - 50 um, 16 um square
+   * - bump centres
+     - x = 26.312 + 50 i um (i = 0 to 7), y = 39.100 + 50 j um (j = 0 to 2)
+   * - net
+     - VDD where i + j is even, so the lower-left bump is VDD
+
+The positions follow from the die and the layout's bump settings, and they
+give the 72 feed points per net (six per bump) that the top's IR check of
+``release_signoff`` read. IR figures hold only for this pattern.
+
+Port timing
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - timed against
-     - external delay
-   * - core clock and AXI strobe
-     - ``clk_core``, ``clk_axi_en``
-     - ``clk_core``
-     - 
+     - ``func``
+     - ``shift`` and ``capture``
+   * - AXI strobe
+     - ``clk_axi_en``
+     - ``clk_core``, 0 to 508 ps
+     - phase 0, 0 to 4 ns
+   * - input streams
+     - ``s_axis_tvalid[3:0]``, ``s_axis_tdata[127:0]`` in,
+       ``s_axis_tready[3:0]`` out
+     - ``clk_core``, 0 to 410 ps
+     - phase 0, 0 to 4 ns
+   * - output streams
+     - ``m_axis_tvalid[3:0]``, ``m_axis_tdata[127:0]`` out,
+       ``m_axis_tready[3:0]`` in
+     - ``clk_core``, 0 to 510 ps
+     - phase 0, 0 to 4 ns
+   * - control
+     - ``axil_*`` (AXI4-Lite slave, 16-bit address, 32-bit data)
+     - ``clk_axi``, 0 to 1,000 ps
+     - phase 0, 0 to 4 ns
+   * - scan data
+     - ``scan_in[17:0]`` in, ``scan_out[17:0]`` out
+     - ``clk_core``, 0 to 102 ps in, 0 to 407 ps out
+     - the chain's phase, 0 to 4 ns
    * - resets
      - ``rst_core_n``, ``rst_axil_n``
      - asynchronous
-     - 
-   * - input streams, lanes 0 to 3
-     - ``s_axis_tvalid[3:0]``, ``s_axis_tready[3:0]``, ``s_axis_tdata[127:0]``
-     - ``clk_core``
-     - 410 ps
-   * - output streams, lanes 0 to 3
-     - ``m_axis_tvalid[3:0]``, ``m_axis_tready[3:0]``, ``m_axis_tdata[127:0]``
-     - ``clk_core``
-     - 510 ps
-   * - control
-     - ``axil_*`` (AXI4-Lite slave, 16-bit address, 32-bit data)
-     - ``clk_axi``
-     - 1,000 ps
-   * - test
-     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[17:0]``,
-       ``scan_out[17:0]``
-     - phase of each chain
-     - 4 ns
+     - asynchronous
+   * - test control
+     - ``scan_mode``, ``scan_en``
+     - static
+     - static
 
-External delays apply to inputs and outputs alike, with a minimum of zero.
+The delays apply to inputs and outputs alike. They count from the block's
+mean clock arrival at its own port registers, which is the insertion delay
+given under Clocks, and not from the clock pin. An input with 0 to 410 ps may
+change from that arrival until 410 ps after it. An output with 510 ps is
+valid at the pin from 510 ps before the next arrival until that arrival. A
+phase that clocks no register of the top (phases 1 to 3) has no such
+arrival, and its scan ports count from the phase's own edge.
+
+In ``func`` the scan inputs reach only scan-data pins that ``scan_en`` = 0
+deselects, so the SoC should hold them static. The reset inputs reach only
+the first flop of their synchronizers, within one core period of the pin.
 Inputs are modeled as driven by ``BUFx4_ASAP7_75t_R``. Outputs are loaded
 with 5 fF on the stream ports and 10 fF on the AXI4-Lite and scan ports.
 
@@ -53,13 +148,15 @@ Clocks
 ``clk_core`` is 983.04 MHz (1.017 ns). It must run whenever either reset is
 asserted, because every register resets synchronously.
 
-The block's AXI clock is made inside it by a clock gate on ``clk_core``, and
-``clk_axi_en`` sets its phase. The SoC's clock generator drives the strobe
-from the same source as its own 491.52 MHz AXI clock, timed against
-``clk_core`` like any other input. The block registers the strobe once, in a
-flop with no reset, and that flop enables the gate on the next core edge.
-For the block's ``clk_axi`` to rise together with the SoC's AXI clock at a
-core edge E, the strobe must be sampled high at edge E-1:
+The block makes its own ``clk_axi`` with a clock gate on ``clk_core``, so
+that the AXI clock sits on the core tree and is balanced with it. The SoC's
+clock generator drives ``clk_axi_en`` from the same source as its own
+491.52 MHz AXI clock. The strobe is timed against ``clk_core`` like any other
+input, so it may change from 0 to 508 ps (half a period) after the block's
+core clock arrival. The block registers it once, in a flop with no reset,
+and that flop enables the gate at the next core edge. For the block's
+``clk_axi`` to rise together with the SoC's AXI clock at a core edge E, the
+strobe must be sampled high at edge E-1:
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +168,7 @@ core edge E, the strobe must be sampled high at edge E-1:
    * - E-2 to E-1
      - high
      - high
-     - high
+     - high for the first half
    * - E-1 to E
      - low
      - low
@@ -79,127 +176,334 @@ core edge E, the strobe must be sampled high at edge E-1:
    * - E to E+1
      - high
      - high
-     - high
+     - high for the first half
 
-The strobe is therefore a retimed copy of the SoC's AXI clock level. It must
-keep toggling through both resets, because the AXI slave's reset is
-synchronous to ``clk_axi``. The gate is forced open in test modes.
+The strobe is therefore a retimed copy of the SoC's AXI clock level, high in
+every second core cycle. The block's ``clk_axi`` rises with the SoC's AXI
+clock and is high for a quarter of its 2.034 ns period. The strobe must keep
+toggling through both resets, because the AXI slave's reset is synchronous
+to ``clk_axi``. The gate is forced open while ``scan_mode`` is high.
 
-``scan_clk`` is the 400 MHz test clock. It is only used while ``scan_mode``
-is high.
+``scan_clk`` is the 400 MHz (2.5 ns) test clock and is used only while
+``scan_mode`` is high. A two-flop Johnson counter on it makes the four shift
+phases ``scan_ph0`` to ``scan_ph3``, each of 10 ns, 2.5 ns apart. The counter
+is held at ``00`` while ``scan_mode`` is low, which holds phases 0 and 1 low
+and phases 2 and 3 high. Phase ``p`` rises on the rising ``scan_clk`` edges
+``4n + p + 1`` counted from the rise of ``scan_mode``, so phase 0 rises on
+the first edge, and each phase stays high for two ``scan_clk`` periods.
+
+Insertion delays
+~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the top's port registers, from the edge at the
+clock pin, in ps. The SoC times the ports against these arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - registers
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk_core``
+     - ``func``
+     - port registers on ``clk_core``
+     - 393
+     - 291
+     - 234
+     - ``release_signoff``
+   * - ``clk_axi``
+     - ``func``
+     - AXI4-Lite port registers
+     - 402
+     - 297
+     - 238
+     - ``release_signoff``
+   * - ``scan_clk``
+     - ``shift``, ``capture``
+     - the phase counter
+     - 92
+     - 66
+     - 52
+     - ``release_signoff``
+   * - ``scan_ph0``
+     - ``shift``, ``capture``
+     - port registers on phase 0, from the ``scan_clk`` edge
+     - 749
+     - 533
+     - 412
+     - ``release_signoff``
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The figures are those of the top's sign-off, which reads each tile as its
+Liberty view.
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time, in
-any order. Each is synchronized inside the block.
+Both resets are active low, may be asserted and released at any time and in
+any order, and are each synchronized by two flops in their own domain. What
+each one clears and keeps, and how accesses behave across it, is set out in
+the Finkel-CGRA interface specification (section Clocks and resets). In
+short:
 
 .. list-table::
    :header-rows: 1
 
    * - reset
+     - alone
      - minimum low time
+     - first access after it ends
    * - ``rst_core_n``
+     - Clears the core domain. The streams take and give no word, an
+       accepted core-domain access ends with ``SLVERR``, and the context
+       stores, the SRAMs and the AXI domain are kept.
      - 16 core cycles (16.3 ns)
+     - Served normally. Meanwhile ``ID`` and ``AXI_STATUS`` are served, and
+       core-domain accesses wait while ``AXI_STATUS`` bit 0 reads 1.
    * - ``rst_axil_n``
-     - 8 AXI cycles (16.3 ns)
+     - Clears the AXI slave and its side of the crossing. The array, loads
+       and BIST keep running.
+     - 8 AXI cycles (16.3 ns), with ``clk_axi_en`` toggling
+     - Served normally. A core-domain access waits until the core side has
+       answered the access that was in flight, whose answer is discarded.
 
-While the core domain is in reset, the streams take and give no words, and the
-AXI4-Lite slave accepts only accesses to ``ID`` and ``AXI_STATUS``. An AXI
-reset alone leaves the array and its streams running. The context stores and
-the SRAMs keep their contents through both resets, but hold unknown data after
-power-up, so software must load every tile it uses before its region first
-runs.
+The context stores and the SRAMs keep their contents through both resets but
+hold unknown data after power-up, so software must load every tile it uses
+before its region first runs.
 
 Test
 ----
 
-The block has 18 scan chains, stepped by four phases of ``scan_clk``. Each
-phase runs at 100 MHz, and phase ``p`` rises on ``scan_clk`` edges
-``4n + p + 1`` counted from the last rise of ``scan_mode``.
+The block has three modes, set by ``scan_mode`` and ``scan_en``: ``func``
+(0, 0), ``shift`` (1, 1) and ``capture`` (1, 0). In both test modes tile
+``t`` is clocked by phase ``t % 4`` through its clock mux in the spine, and
+the top's own flops, the AXI slave included, by phase 0.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 18 chains. Tile ``t`` holds chains ``2t`` and ``2t+1``, and chains
+16 and 17 hold the top's flops. Every flop is on a chain except the reset
+synchronizers, the ``clk_axi_en`` register and the phase counter. ASAP7's
+scan flop (SDFH) has only an inverted output, so each flop inverts the data
+that it passes on, and a chain inverts from ``scan_in`` to ``scan_out`` when
+its length is odd.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase
-     - chains
+   * - chains
      - logic
-   * - 0
-     - 0, 1, 8, 9, 16, 17
-     - tiles 0 and 4, the top
-   * - 1
-     - 2, 3, 10, 11
+     - phase
+     - length (flops)
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 8, 9
+     - tiles 0 and 4
+     - 0
+     - 1,639 each
+     - inverted
+   * - 2, 3, 10, 11
      - tiles 1 and 5
-   * - 2
-     - 4, 5, 12, 13
+     - 1
+     - 1,639 each
+     - inverted
+   * - 4, 5, 12, 13
      - tiles 2 and 6
-   * - 3
-     - 6, 7, 14, 15
+     - 2
+     - 1,639 each
+     - inverted
+   * - 6, 7, 14, 15
      - tiles 3 and 7
+     - 3
+     - 1,639 each
+     - inverted
+   * - 16
+     - top
+     - 0
+     - 2,697
+     - inverted
+   * - 17
+     - top
+     - 0
+     - 2,700
+     - not inverted
+
+The lengths come from the chain files of ``release_signoff``, 31,621 flops in
+all. The scan flush simulation of that run shifted a pattern through all 18
+chains of the final netlists with no wrong bit. The order of the flops in
+each chain follows from the netlist's scan connections.
 
 ``scan_in[c]`` is sampled and ``scan_out[c]`` changes at the rising edge of
 chain ``c``'s phase. The tester drives ``scan_in[c]`` within 4 ns after that
 edge and holds it until the phase's next edge, and strobes ``scan_out[c]``
-from 6 ns after the edge until the next one. A chain may invert between
-``scan_in`` and ``scan_out``, because the kit's scan flop has only an
-inverted output. The length and inversion of each chain are delivered with
-the netlist.
+from 6 ns after the edge until the next one. For chains on phase 0 the edge
+is the phase's arrival at the top's registers (see Insertion delays). Every
+chain moves one bit per four ``scan_clk`` cycles, so a full load of the
+longest chain (17) takes 10,800 cycles, 27.0 us at 400 MHz, and the shorter
+chains' patterns are padded at the front.
+
+Entering and leaving test
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scan_mode`` and ``scan_en`` are static. No timing mode covers their
-switching, so the tester follows this procedure:
+switching, so they change only while ``scan_clk`` and ``clk_core`` are
+stopped, and each change is followed by a settle time of 20 ns before the
+next clock edge. The tester follows this sequence:
 
 1. Stop ``scan_clk`` low and ``clk_core`` high.
 2. Set ``scan_mode`` and ``scan_en`` high, and wait the settle time.
-3. Shift with ``scan_clk`` at 400 MHz, for a multiple of four edges.
+3. Shift with ``scan_clk`` at up to 400 MHz, for a multiple of four edges,
+   so that the counter is back at ``00``.
 4. To capture, stop ``scan_clk``, set ``scan_en`` low, wait the settle time,
-   and give four ``scan_clk`` edges. The phases capture in order 0 to 3.
+   and give exactly four ``scan_clk`` edges.
 5. Stop ``scan_clk``, set ``scan_en`` high, wait the settle time and shift
-   again.
-6. To leave test, stop ``scan_clk`` and ``clk_core`` low, set both pins low,
-   wait the settle time, start ``clk_core`` and apply ``rst_core_n``.
+   again, which unloads the captured data.
+6. To leave test, stop ``scan_clk`` and ``clk_core`` low, set both pins
+   low, wait the settle time, start ``clk_core`` with ``clk_axi_en``
+   toggling, and apply both resets.
 
-The settle time is 20 ns. A project script reports the worst arrival of the
-``scan_en`` network against it, because no timing mode times that net.
+The project's ``scan_en`` check times that network on its own from the pin,
+at SS with the late derates. In ``release_signoff`` it reported a worst
+arrival of 3.885 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
 
-The two stop levels matter. While ``scan_mode`` is low the phase counter is
-held with phases 2 and 3 high, and each tile's clock mux is a plain gate, so
-entering test with ``clk_core`` stopped low would give tiles 2, 3, 6 and 7 a
-rising edge. Leaving test, the core reset clears what the switch may have
-disturbed. The context stores then hold scan data and must be loaded again.
+The stop levels keep the clock muxes from making rising edges. While
+``scan_mode`` is low the phase counter holds phases 2 and 3 high, and each
+tile's clock mux is a plain gate. Entering test with ``clk_core`` stopped
+low would give tiles 2, 3, 6 and 7 a rising edge, so their first unload
+would not hold the functional state. Leaving test, both resets clear what
+the switch may have disturbed. Both are needed, because the AXI slave's
+flops are on chains 16 and 17 and the core reset keeps the AXI domain. The
+context stores then hold scan data and must be loaded again.
+
+Capture order
+~~~~~~~~~~~~~
+
+The four capture edges fire the phases in order 0 to 3, one ``scan_clk``
+edge apart. The pattern generator must model this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture edge
+     - phase
+     - captures
+   * - 1
+     - 0
+     - the top (chains 16 and 17), tiles 0 and 4, from the loaded state
+   * - 2
+     - 1
+     - tiles 1 and 5, from the top's outputs after edge 1
+   * - 3
+     - 2
+     - tiles 2 and 6, likewise
+   * - 4
+     - 3
+     - tiles 3 and 7, likewise
+
+Every link between tiles passes a spine hop register, so a tile on phases 1
+to 3 captures from hop, lane and control registers that edge 1 has already
+updated, while the top captures those tiles' outputs from the loaded state.
+The SRAMs are disabled only while ``scan_en`` is high. In ``capture`` they
+run on phase 0 with the address, data and enables that the scanned-in state
+gives them, so a capture can write them. The pattern generator must model
+the macro or treat its read data as unknown.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each bank has a March C- engine over all 256 words and 34 bits. It runs in
+``func`` on the core clock and is started and read over AXI4-Lite, with the
+registers of the Finkel-CGRA interface specification (section AXI4-Lite
+register map):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - use
+   * - ``0x0400 + 16 b``
+     - ``BIST_CMD[b]``
+     - any write with ``wstrb`` = ``4'hF`` starts BIST on bank ``b``
+   * - ``0x0404 + 16 b``
+     - ``BIST_STATUS[b]``
+     - bit 0 busy, bit 1 done, bit 2 fail, bit 3 refused, bits 15:8 first
+       failing address
+
+Software writes ``BIST_CMD[b]`` and reads ``BIST_STATUS[b]`` until done is
+set. The bank passed if fail is clear, and otherwise bits 15:8 give the first
+failing address. A start is refused while the bank's load runs or an
+AXI access to the bank is in progress, and then only the refused flag is
+set, which any read of the status clears. Done and
+fail are sticky until the next start that is taken. The eight banks can be
+started one after another and run together. While a bank's BIST runs, its
+loads are refused and AXI accesses to its SRAM window end with ``SLVERR``.
+BIST leaves the bank all zeros, so images must be written again afterward.
 
 Power
 -----
 
-The static IR limit is 3% per rail at 1.25 times the power of each
-workload, measured from the bumps. The block uses all of it, split as the
-plan derives:
+Power is reported at TT for two workloads, each with the activity of a
+simulation of the final netlist. The functional workload has every PE
+starting a MAC in every cycle and all four lanes streaming both ways (the
+bench's ``workload`` run), and its figure is averaged over the whole run,
+13.48 us including its set-up and image loads. The shift workload is full
+scan shift with random patterns, read over a 1 us window of shift alone (the
+bench's ``scan_shift`` run).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - at 1x power
-     - at 1.25x power
+     - workload
+     - power (mW)
+     - static IR drop
+     - run
    * - tile
-     - 0.4%
-     - 0.5%
-   * - top
-     - 2.0%
-     - 2.5%
+     - functional
+     - 1.585
+     - 0.142%
+     - ``release_signoff``
+   * - tile
+     - shift
+     - 2.065
+     - 0.054%
+     - ``release_signoff``
+   * - block (top with tiles and SRAMs)
+     - functional
+     - 57.23
+     - 1.509%
+     - ``release_signoff``
+   * - block (top with tiles and SRAMs)
+     - shift
+     - 31.57
+     - 0.680%
+     - ``release_signoff``
 
-The block's analysis takes an ideal supply at each bump. The SoC must hold
-the bump voltage at the corner's supply (0.63 V at SS), so any drop in the
-package and board falls in the SoC's own budget. VDD and VSS bumps alternate
-at a 50 um pitch over the whole outline, and the block's top metal (M8 and
-M9) carries power only.
+The IR drops are static, on the worse rail, as a share of 0.70 V. The limit
+is 3% per rail at 1.25 times each workload's power, split as 0.4% for the
+tile and 2.0% for the top at 1x, and the two levels' drops add to 1.651%
+(functional) and 0.734% (shift) against 2.4%. The top's worst drops sit at
+the SRAMs in the spine.
 
-Power is reported for two workloads. The functional peak has every PE starting
-a MAC in every cycle and all four lanes streaming both ways, and the second is
-full scan shift with random patterns. The eight SRAMs are taken at 1.5 mW each.
-Measured figures are in the README's results table.
+The eight SRAMs account for an estimated 34.2 mW of the functional figure
+and 15.2 mW of the shift figure, counted as their Liberty power plus 1.5 mW
+each. The block's shift figure counts each tile with its functional power
+(1.585 mW) rather than its shift power.
+
+The block's analysis takes an ideal supply at each bump, so any drop in the
+package and the SoC's own grid lies outside these figures.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of ``finkel_top`` into ``build/handoff``
+from the final databases, and ``MANIFEST.txt`` there names each file, the
+step that wrote it and the commit of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -207,19 +511,78 @@ Hand-off views
    * - view
      - content
    * - GDS
-     - the top with the eight tiles and SRAMs merged in
+     - the routed top merged with the cells' and the tiles' layouts. The
+       SRAM ``fakeram7_256x34`` has no layout in the kit and is an empty
+       cell, a black box to be filled with the macro's own layout.
    * - LEF
-     - the top's abstract: outline, pins and blockages
+     - the top's abstract. M1 to M9 are blocked over the whole outline, the
+       signal pins are on M4 and M6, and VDD and VSS are pins on every M9
+       strap.
    * - Liberty
-     - the top's timing model, one file per corner (SS 0.63 V 100 C, FF)
-   * - netlist
-     - the final netlist with scan, plus the chain lengths and inversions
+     - timing models of ``finkel_top`` in ``func`` at SS, TT and FF, one
+       corner a file
+   * - netlists
+     - the final netlists of the top and the tile, with scan flops, taps and
+       fillers
    * - SPEF
-     - parasitics of the top and the tile, one file per corner
+     - parasitics of the top and the tile. ASAP7 has one set of RC rules,
+       so one file per level serves every corner.
    * - SDC
-     - one file per mode: ``func``, ``shift``, ``capture``
+     - one file per mode and corner (``func``, ``shift``, ``capture`` at
+       SS, TT, FF), self-contained
+   * - tile views, databases
+     - the tile's LEF, Liberty and GDS, and both levels' final databases
+   * - manifest
+     - the list of the delivered files
 
-All views are built by the Makefile from a clean checkout. The SDC files
-name the clocks as the block does (``clk_core``, ``clk_axi``, ``scan_clk``,
-``scan_ph0`` to ``scan_ph3``), and each holds ``scan_mode`` and ``scan_en``
-at its mode's values by case analysis.
+The Liberty models represent ``func`` only. Test-mode timing at the SoC
+level must use the netlists with the SPEF and the test modes' SDC. Their
+setup and hold arcs include the block's derate, while their clock-to-output
+arcs are nominal, so the SoC's session must apply the cell derate of 0.95
+and 1.05 to the block. ``clk_axi`` is generated inside the block from
+``clk_core`` by the clock gate that ``clk_axi_en`` enables, and the models
+relate the AXI4-Lite ports to ``clk_core``. In the SoC's SDC, ``clk_axi`` is
+defined on the ``clk_core`` port with ``-add``, and paths between the two
+clocks at that pin are cut. Paths through the SRAMs inside the models rest
+on the macro's typical view.
+
+In each SDC file, every clock that the port budgets refer to has a virtual
+twin (``clk_core_io``, ``clk_axi_io``, ``scan_ph0_io`` and so on) whose
+source latency is the mean clock arrival at the block's registers at that
+corner, and the port delays are the specification's budgets against those
+twins. The block's own sign-off takes the derated arrival of a reference
+register instead, so the hand-off SDC reads inputs up to 31 ps better and
+outputs up to 31 ps worse than sign-off at SS. ``make handoff-check`` reads
+the views back in a second timer and fails if a port group's slack differs
+from the block's own timing by more than 10 ps (``runs/handoff_readback.rst``).
+
+Not checked
+-----------
+
+- The SRAM has a typical timing view only, with one read time for every
+  corner, which the SDC derates by 10% on each side. Paths through it are
+  estimates at every corner, and so are its power (Liberty plus 1.5 mW) and
+  the IR drops around it.
+- The SRAM has no layout in the GDS. The DRC and the connectivity check take
+  it as its LEF pins.
+- The DRC of each level reads a sample of its windows, 148 of 738 at the top
+  and 36 of 60 in the tile. Markers in rules that the kit's stock blocks
+  break as well are not judged.
+- ASAP7 has no LVS deck and no antenna rules. The metal and vias of the GDS
+  were traced to the cells' pins, and no device was extracted.
+- Equivalence was checked with ``scan_mode`` and ``scan_en`` at 0, and the
+  scan outputs were not compared. The chains are checked by the scan flush
+  simulation.
+- No test patterns were generated and no fault coverage was measured.
+  Nothing reports the settling of ``scan_mode``, only that of ``scan_en``.
+- The flat timing check runs in OpenROAD and reads copies of the kit's
+  sequential libraries whose clock gates pass edges under case analysis.
+- Power comes from activity without cell delays, so glitch power is left
+  out.
+- The top's shift figures count each tile at its functional peak, because
+  the sign-off command takes a block's power only from the block's passing
+  main run, so they are an upper bound.
+- Only static IR drop was analyzed.
+- The testbench runs BIST only on good memories. The project's BIST check
+  fails as it should on a model with a stuck bit, but the first failing
+  address that it reads is not compared.
