@@ -163,3 +163,69 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 4,645
      - 34,779
+   * - ``power_breakdown``, tile at the peak
+     - ``c92e2ad``
+     - tile
+     - power and IR on the layout of ``c54d159``, workload window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,691
+     - 17,050
+   * - ``power_breakdown``, top at the peak
+     - ``c92e2ad``
+     - top
+     - power and IR on the layout of ``c54d159``, tiles at 5.806 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,645
+     - 34,779
+   * - ``cell_growth``, crosstalk repair off
+     - ``c54d159``
+     - top
+     - GDS, slack and electrical checks (not adopted)
+     - +23.3
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 
+     - 33,264
+   * - ``registers_by_mode``
+     - ``3318040``
+     - flat
+     - register counts, three modes at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``handoff_readback``
+     - ``3318040``
+     - top
+     - hand-off views read back at SS, TT and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1_0``
+     - ``af2d07d``
+     - both
+     - ``make signoff`` with the release bars: PASS at both levels
+     - +50.9 tile, +33.4 top
+     - 0
+     - +10.9 tile, +17.0 top
+     - 0
+     - 0
+     - 2,691 tile, 4,645 top
+     - 17,050 tile, 34,779 top

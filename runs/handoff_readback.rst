@@ -2,11 +2,14 @@ Hand-off views read back
 ========================
 
 ``make handoff`` writes the views of ``finkel_top`` for chip integration from
-the final databases at ``3318040`` (the signed-off release build) into
-``build/handoff``. ``make handoff-check`` then reads the abstract and the
-Liberty models back as an integrator would and compares each port group's
-slack with the block's own timing at the same corner. Every gap was within
-2.4 ps at SS, TT and FF, against a tolerance of 10 ps.
+the final databases into ``build/handoff``. ``make handoff-check`` then
+reads the abstract and the Liberty models back as an integrator would and
+compares each port group's slack with the block's own timing at the same
+corner. The views were first built at ``3318040`` on the layouts of
+``c54d159``, where every gap was within 2.4 ps at SS, TT and FF against a
+tolerance of 10 ps. The release run (``runs/release_1_0.rst``) built them
+again at ``af2d07d`` from a clean checkout, and its make handoff-check gave
+the same table at SS and FF, since the layouts are the same.
 
 Method
 ------
