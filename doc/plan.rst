@@ -262,7 +262,39 @@ Static IR drop is analyzed for two workloads, each at its own power:
 - full scan shift with random patterns through every chain (the bench's
   ``scan_shift`` run)
 
-Each is a variant of the level's sign-off configuration.
+Each is a variant of the level's sign-off configuration. The functional
+workload reads activity over the bench's steady-state window alone, the
+1,000 cycles in which it also measures 32 MACs per cycle, because the rest
+of the run writes and loads images while the tiles' clocks are gated.
+
+The release run (``runs/release_1_0.rst``) broke the power of both levels
+down by group (``make power-breakdown``). All figures are at TT, from
+simulated activity on every pin:
+
+==============================  ==========  ==========  ==========  ==========
+group                           tile,       tile,       top,        top,
+                                workload    shift       workload    shift
+==============================  ==========  ==========  ==========  ==========
+registers                       2.813       1.014       7.551       1.455
+clock network                   1.149       0.303       2.938       0.311
+combinational logic             1.524       0.531       1.012       0.693
+repair, hold and port buffers   0.319       0.212       1.909       1.252
+SRAMs (8, est.)                                         34.212      15.182
+tiles (8)                                               46.448      46.448
+total, mW                       5.806       2.061       94.07       65.34
+==============================  ==========  ==========  ==========  ==========
+
+- Each SRAM counts the kit's Liberty power, which charges a full access on
+  every clock edge (2.777 mW at the core clock, 0.398 mW at the shift
+  clock), plus the specified 1.5 mW. The SRAM share is an estimate, and a
+  pessimistic one.
+- The top counts each tile with the power of the tile's passing main run,
+  which is the functional peak, in both workloads. The top's shift figures
+  are therefore an upper bound. The tile's own shift power is 2.061 mW.
+- The spine's 5,402 registers are clocked every cycle and take about
+  1.4 uW each at the peak. A tile's 1,742 registers outside the context
+  store take about 1.6 uW each, while its 1,536 context words are clocked
+  only by a load.
 
 Sizes and margins
 -----------------
@@ -290,11 +322,14 @@ depth      cells   registers  area (um2)
 =========  ======  =========  ===========
 
 Depth 12 comes nearest the estimate of 26,000 placed cells per tile, so
-``CONTEXT_DEPTH`` is 12. The tile still reaches only 17,171 placed cells
-after scan, the clock tree and hold repair, about 35% under the estimate.
-No logic was added to close the gap. The whole design is therefore about
-8 x 17,200 + 37,100 = 175,000 placed cells (the top's figure is from its
-first route) against the estimate of 222,000.
+``CONTEXT_DEPTH`` is 12. In the release run the tile reaches 17,050 placed
+cells after scan, the clock tree and hold repair, about 34% under the
+estimate, and the top 34,779. No logic was added to close the gap. The
+whole design holds 8 x 17,050 + 34,779 = 171,179 placed cells against the
+estimate of 222,000. The top's growth from 21,451 synthesized cells is
+mostly setup buffers from the placement's repair on the spine's long wires
+and wide fanouts (7,607) and hold buffers on direct scan links (3,586), as
+``runs/cell_growth.rst`` breaks down.
 
 The outline was frozen with the RTL. At an outline derived from the
 synthesized area, the routed tile held 2,707 um2 of cells at 61%

@@ -13,60 +13,79 @@ off in functional, scan shift and scan capture modes.
 
 ![Routed top level](doc/images/finkel_top.png)
 
-The block is signed off: both levels give SIGNOFF PASS, and the project's
-own checks pass. The figures below come from `make signoff` on a clean
-checkout of commit `c54d159` (`runs/release_signoff.rst`). The top's
-sign-off was repeated at `fca17a9` on the same build, once two pending rows
-that nothing failed under were removed, and gave SIGNOFF PASS with the same
-figures. The own checks ran at `fca17a9` on the same build. Later commits
-change no input of the layouts or the sign-off configurations, except
-`ea3b147`, whose rebuilt top equals the signed-off one byte for byte.
+This is release 1.0. It is signed off: one `make signoff` from a clean
+checkout of commit `af2d07d` gave SIGNOFF PASS at both levels with the
+release bars, and every project check passed (`runs/release_1_0.rst`). The
+figures below come from that run. Later commits change only documents and
+the IR map pictures that the run drew.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| MACs per cycle, sustained | 32 | 32 | bench `workload` in both sign-off runs |
+| MACs per cycle, sustained | 32 | 32 | bench `workload` |
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `runs/release_signoff.rst` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +50.9 ps setup, +10.9 ps hold | `runs/release_signoff.rst` |
-| top setup and hold, every mode, SS and FF | no negative slack | +33.4 ps setup, +17.0 ps hold | `runs/release_signoff.rst` |
-| flat timing across both levels, every mode | no negative slack | +30.6 ps setup, +11.3 ps hold | `runs/flat_timing_reference.rst` |
-| static IR drop, workload, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.142% + 1.509% = 1.651% | `runs/release_signoff.rst` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.054% + 0.680% = 0.734% | `runs/release_signoff.rst` |
-| SLVT share, each level | at most 32% | 0%, 0% | `runs/release_signoff.rst` |
-| shift skew within a phase, flat | at most 100 ps | 71.0 ps (phase 0), 29.3, 27.3, 26.9 ps | `runs/release_signoff.rst` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.1%, 1.69:1 (95.04 x 56.16 um) | `runs/release_signoff.rst` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_0` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +50.9 ps setup, +10.9 ps hold | `release_1_0` |
+| top setup and hold, every mode, SS and FF | no negative slack | +33.4 ps setup, +17.0 ps hold | `release_1_0` |
+| flat timing across both levels, every mode | no negative slack | +30.6 ps setup, +11.3 ps hold | `release_1_0` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.208% + 1.610% = 1.818% | `release_1_0` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.054% + 0.759% = 0.813% | `release_1_0` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_0` |
+| shift skew within a phase, flat | at most 100 ps | 71.0 ps (phase 0), 29.3, 27.3, 26.9 ps | `release_1_0` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.1%, 1.69:1 | `release_1_0` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_0` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_0` |
+| placed cells | estimate 222,000 | tile 17,050, top 34,779, 8 x 17,050 + 34,779 = 171,179 | `release_1_0`, `cell_growth` |
 
-The IR limits are met at 1x power with the plan's split, which is 3% at 1.25
-times the power. The SRAM has a typical timing view only, so paths through
-it, and the SRAMs' share of power and IR drop, are estimates. IR maps of
-both levels and both workloads are in `doc/images/ir_*.png`.
+The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
+at its power, split 0.4% to the tile and 2.0% to the top. The workload is
+read over the bench's steady-state window, in which every PE starts a MAC
+each cycle. Power is 5.806 mW per tile and 94.07 mW for the block, and
+65.34 mW in scan shift, where each tile counts at its functional peak
+(`runs/power_breakdown.rst`). The SRAM has a typical timing view only, so
+paths through it, and the SRAMs' share of power and IR drop, are
+estimates. The scan flush through all 18 chains (31,621 bits) and the BIST
+simulation ran on the final netlists, and the IR maps of both levels and
+both workloads are in `doc/images/ir_*.png`, all from the same run.
 
 ## Status
 
 Closed: the interface specification and the plan, the RTL of both levels at
-full size (`CONTEXT_DEPTH` 12, 17,050 placed cells per tile and 136,033 over
-all levels, against the estimate of 222,000), the reference model and the
-twelve-run testbench (coverage 99.6% of lines and 99.2% of branches, mutants
-96.7% and 90% in control logic), the constraints of both levels by mode,
-both layout flows to GDS, the sign-off of both levels, and the project's own
-checks. The tile outline is frozen at 95.04 x 56.16 um (5,337 um2), and the
-top's die follows from it at 402.624 x 178.200 um (71,748 um2).
+full size (`CONTEXT_DEPTH` 12), the reference model and the twelve-run
+testbench (top coverage 99.6% of lines and 99.2% of branches, mutants 96.7%
+and 90% in control logic), the constraints of both levels by mode, both
+layout flows to GDS, the sign-off of both levels with the outline goals and
+the release bars, the project's own checks, and the hand-off views
+(`make handoff`), read back within 2.4 ps of the block's own port timing
+(`runs/handoff_readback.rst`). Synthesized cells are 14,346 per tile and
+21,451 at the top. The growth to placement is mostly setup buffers from
+the placement's repair and hold buffers on direct scan links
+(`runs/cell_growth.rst`).
 
-Nothing is pending in `signoff/pending`.
+Nothing is pending in `signoff/pending`, and nothing is open against a
+target. Known weaknesses:
 
-Known weaknesses:
-
-- The DRC of the top reads a sample of its windows, as the sign-off command
-  does on large dies.
+- The DRC of each level reads a sample of its windows (36 of 60 in the
+  tile, 148 of 738 at the top), as the sign-off command does.
+- The top's shift power and IR drop count each tile at its functional peak,
+  not at its shift power, because the sign-off command takes a block's
+  power from the block's passing main run only. They are an upper bound.
+- Each SRAM counts its Liberty power (2.777 mW, charged on every clock
+  edge) plus the specified 1.5 mW, so the SRAMs' 34.2 mW is pessimistic.
+- Power comes from activity without cell delays, so glitch power is left
+  out.
 - The flat timing check reads copies of the kit's sequential libraries
-  whose clock gates pass edges under case analysis, and runs in OpenROAD
-  rather than the layout tool, whose timer gives port paths no clock
-  reconvergence credit (`tools/README.rst`).
-- The top's shift power (31.57 mW) differs from the 18.9 mW quoted at the
-  previous landing. That run's report was not kept, and the cause was not
-  traced.
+  whose clock gates pass edges under case analysis, as the sign-off
+  command's own sessions do (`runs/registers_by_mode.rst`), and runs in
+  OpenROAD rather than the layout tool, whose timer gives port paths no
+  clock reconvergence credit (`tools/README.rst`).
+- The hand-off SDC counts port delays from the mean clock arrival, so it
+  reads inputs up to 31 ps better and outputs up to 31 ps worse than the
+  block's sign-off at SS. The Liberty models cover the functional mode
+  only.
+- The BIST simulation with a stuck bit fails as it should, but the failing
+  address that it reports is not compared.
 
 ## Use
 
@@ -77,12 +96,16 @@ The test command, which CI runs on a clean checkout:
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
 equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `90915d0` it passed all 7 steps in 12 minutes on 15 cores.
+clone of commit `b510471` it passed all 7 steps on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
-each level and each IR workload, then the project's own checks. It took 82
-minutes on 15 cores. `make ir-maps` draws the IR maps from its sign-off
-runs.
+each level with the release bars and on each IR workload, then the
+project's own checks, the IR maps (`make ir-maps`), the power breakdown
+(`make power-breakdown`), the cell counts (`make cell-counts`) and the
+hand-off views with their readback (`make handoff handoff-check`). It took
+79 minutes on 15 cores. The hand-off views are written to `build/handoff`
+with a manifest, and the integration notes (`doc/integration.rst`) describe
+them.
 
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make checks` (the project's own sign-off scripts) and
