@@ -9,11 +9,10 @@ VDD and VSS bumps over its whole outline. Port behavior, registers and reset
 effects are defined in the Finkel-CGRA interface specification. These notes
 add what the SoC needs to place, time, power and test the block.
 
-Every figure below names the run that made it. ``release_signoff`` is the
-``make signoff`` run from a clean checkout in the table of runs, whose top
-sign-off was repeated on the same build after its pending rows were removed.
-Counts marked as taken from its build were read from that run's layout
-files.
+Every figure below names the run that made it. ``release_1_0`` is the
+``make signoff`` run of release 1.0 from a clean checkout in the table of
+runs. Counts marked as taken from its build were read from that run's
+layout files.
 
 Outline and pins
 ----------------
@@ -47,7 +46,7 @@ pin. The pins are on the horizontal layers M4 and M6:
      - 65
      - 159
 
-The counts are taken from the top's final DEF of ``release_signoff``, and the
+The counts are taken from the top's final DEF of ``release_1_0``, and the
 exact positions are in the abstract LEF. The scan ports of each tile column
 enter on the side nearer that column.
 
@@ -85,7 +84,7 @@ at every pad on M9, at the pad's centre line and at both of its edges.
 
 The positions follow from the die and the layout's bump settings, and they
 give the 72 feed points per net (six per bump) that the top's IR check of
-``release_signoff`` read. IR figures hold only for this pattern.
+``release_1_0`` read. IR figures hold only for this pattern.
 
 Port timing
 -----------
@@ -214,28 +213,28 @@ clock pin, in ps. The SoC times the ports against these arrivals.
      - 393
      - 291
      - 234
-     - ``release_signoff``
+     - ``release_1_0``
    * - ``clk_axi``
      - ``func``
      - AXI4-Lite port registers
      - 402
      - 297
      - 238
-     - ``release_signoff``
+     - ``release_1_0``
    * - ``scan_clk``
      - ``shift``, ``capture``
      - the phase counter
      - 92
      - 66
      - 52
-     - ``release_signoff``
+     - ``release_1_0``
    * - ``scan_ph0``
      - ``shift``, ``capture``
      - port registers on phase 0, from the ``scan_clk`` edge
      - 749
      - 533
      - 412
-     - ``release_signoff``
+     - ``release_1_0``
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The figures are those of the top's sign-off, which reads each tile as its
@@ -332,7 +331,7 @@ its length is odd.
      - 2,700
      - not inverted
 
-The lengths come from the chain files of ``release_signoff``, 31,621 flops in
+The lengths come from the chain files of ``release_1_0``, 31,621 flops in
 all. The scan flush simulation of that run shifted a pattern through all 18
 chains of the final netlists with no wrong bit. The order of the flops in
 each chain follows from the netlist's scan connections.
@@ -367,7 +366,7 @@ next clock edge. The tester follows this sequence:
    toggling, and apply both resets.
 
 The project's ``scan_en`` check times that network on its own from the pin,
-at SS with the late derates. In ``release_signoff`` it reported a worst
+at SS with the late derates. In ``release_1_0`` it reported a worst
 arrival of 3.885 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
 
 The stop levels keep the clock muxes from making rising edges. While
@@ -450,10 +449,9 @@ Power
 Power is reported at TT for two workloads, each with the activity of a
 simulation of the final netlist. The functional workload has every PE
 starting a MAC in every cycle and all four lanes streaming both ways (the
-bench's ``workload`` run), and its figure is averaged over the whole run,
-13.48 us including its set-up and image loads. The shift workload is full
-scan shift with random patterns, read over a 1 us window of shift alone (the
-bench's ``scan_shift`` run).
+bench's ``workload`` run), read over its 1,000-cycle steady-state window.
+The shift workload is full scan shift with random patterns, read over a
+1 us window of shift alone (the bench's ``scan_shift`` run).
 
 .. list-table::
    :header-rows: 1
@@ -465,35 +463,37 @@ bench's ``scan_shift`` run).
      - run
    * - tile
      - functional
-     - 1.585
-     - 0.142%
-     - ``release_signoff``
+     - 5.806
+     - 0.208%
+     - ``release_1_0``
    * - tile
      - shift
-     - 2.065
+     - 2.061
      - 0.054%
-     - ``release_signoff``
+     - ``release_1_0``
    * - block (top with tiles and SRAMs)
      - functional
-     - 57.23
-     - 1.509%
-     - ``release_signoff``
+     - 94.07
+     - 1.610%
+     - ``release_1_0``
    * - block (top with tiles and SRAMs)
      - shift
-     - 31.57
-     - 0.680%
-     - ``release_signoff``
+     - 65.34
+     - 0.759%
+     - ``release_1_0``
 
 The IR drops are static, on the worse rail, as a share of 0.70 V. The limit
 is 3% per rail at 1.25 times each workload's power, split as 0.4% for the
-tile and 2.0% for the top at 1x, and the two levels' drops add to 1.651%
-(functional) and 0.734% (shift) against 2.4%. The top's worst drops sit at
+tile and 2.0% for the top at 1x, and the two levels' drops add to 1.818%
+(functional) and 0.813% (shift) against 2.4%. The top's worst drops sit at
 the SRAMs in the spine.
 
 The eight SRAMs account for an estimated 34.2 mW of the functional figure
 and 15.2 mW of the shift figure, counted as their Liberty power plus 1.5 mW
-each. The block's shift figure counts each tile with its functional power
-(1.585 mW) rather than its shift power.
+each. The block's shift figure counts each tile with its functional peak
+(5.806 mW) rather than its shift power (2.061 mW), so it is an upper bound,
+by about 30 mW. The plan's power section breaks both workloads down by
+group.
 
 The block's analysis takes an ideal supply at each bump, so any drop in the
 package and the SoC's own grid lies outside these figures.
