@@ -86,6 +86,9 @@ target. Known weaknesses:
   only.
 - The BIST simulation with a stuck bit fails as it should, but the failing
   address that it reports is not compared.
+- About half of the direct scan links get a hold buffer (3,586 at the top,
+  1,550 in the tile). Stitching the chains in order of clock arrival could
+  save most of them and was not tried.
 
 ## Use
 
