@@ -99,7 +99,7 @@ The test command, which CI runs on a clean checkout:
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
 equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `b510471` it passed all 7 steps on 15 cores.
+clone of commit `430555d` it passed all 7 steps in 751 s on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
