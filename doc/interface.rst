@@ -507,7 +507,9 @@ Stream lanes
 
 Each lane ``k`` has an input FIFO of 8 words and an output FIFO of 8 words at
 the port. ``s_axis_tready[k]`` is high when the input FIFO has room.
-``m_axis_tvalid[k]`` is high when the output FIFO holds a word.
+``m_axis_tvalid[k]`` is high when the output FIFO holds a word. While it
+is low, ``m_axis_tdata`` of that lane is zero, except in the first cycle of
+a core reset, which may still show the last word.
 
 The lane table gives for each lane an owner region, enables for its input and
 output halves, a pop mask and a push mask of D bits each, an output row

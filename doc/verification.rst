@@ -28,7 +28,9 @@ The testbench instantiates the block once as ``dut`` and reaches it only
 through its ports. It drives ``clk_core`` at 1.017 ns and ``clk_axi_en`` in
 every second core cycle, and contains an AXI4-Lite master, four stream
 sources and four stream sinks. Sources and sinks insert random gaps and
-back-pressure from the run's seed. Each run is chosen by ``+test=NAME``,
+back-pressure from the run's seed. Every sink also checks that
+``m_axis_tdata`` is zero while ``m_axis_tvalid`` is low, from the second idle
+cycle on. Each run is chosen by ``+test=NAME``,
 ends with ``BENCH PASS`` or ``BENCH FAIL``, and is stopped by a watchdog. The
 twelve runs take under 40 seconds together. The testbench runs in Verilator
 for sign-off and in the four-state simulator for our own checks.
@@ -53,7 +55,9 @@ for sign-off and in the four-state simulator for our own checks.
    * - ``regions``
      - Several regions at once, with origins other than 0, widths 1 to 4 and
        heights 1 and 2. ``LDC`` relocation, isolation at region edges,
-       clipping, and the lowest-numbered rule for overlapping regions.
+       clipping, and the lowest-numbered rule for overlapping regions. A
+       lane sample is passed through the input-register selects of tiles 0
+       and 4 and across their near hop.
    * - ``axil``
      - The register map, reserved bits, ``SLVERR`` for a partial ``wstrb``,
        ``DECERR`` outside every window, the SRAM and parity windows, and a
@@ -217,6 +221,11 @@ Known gaps
   testbench cannot make. Only the passing case is simulated. The bad input
   of the BIST simulation, a stuck bit in bank 3, makes the bank's status
   fail, but the failing address that it reports is not compared.
+- For the same reason the read cycles of March C- are not checked. A BIST
+  engine that also wrote in every read cycle would store the value that is
+  then read, pass, and leave the bank all zeros, so it cannot be seen at the
+  ports. The testbench may not reach inside the design, and sign-off drops
+  assertions from the mutated RTL, so no bench assertion can stand in.
 - ``FIGURE load_cycles`` is the count that the block reports. The testbench
   bounds it by the cycles between the command and the done flag, which
   include the AXI crossing.

@@ -250,6 +250,7 @@ package finkel_tb_pkg;
     task stream_engine();
       bit s_fire [LANES];
       bit m_fire [LANES];
+      bit m_idle [LANES];
       logic [31:0] m_word [LANES];
       forever begin
         @(posedge vif.sample_tick);
@@ -257,6 +258,14 @@ package finkel_tb_pkg;
           s_fire[k] = vif.s_axis_tvalid[k] && vif.s_axis_tready[k];
           m_fire[k] = vif.m_axis_tvalid[k] && vif.m_axis_tready[k];
           m_word[k] = vif.m_axis_tdata[32*k +: 32];
+        end
+
+        // An idle output lane shows zero data. Its first idle cycle is skipped, because a core reset
+        // drops m_axis_tvalid a cycle before the last word leaves m_axis_tdata.
+        for (int k = 0; k < LANES; k++) begin
+          if (stream_check_on && m_idle[k] && vif.m_axis_tvalid[k] === 1'b0 && m_word[k] !== 32'd0)
+            fail($sformatf("lane %0d: m_axis_tdata 0x%08h while m_axis_tvalid is low", k, m_word[k]));
+          m_idle[k] = vif.rst_core_n && vif.m_axis_tvalid[k] === 1'b0;
         end
         if (expect_stream_idle && (vif.s_axis_tready !== 4'h0 || vif.m_axis_tvalid !== 4'h0))
           fail($sformatf("streams active in core reset: s_axis_tready %b m_axis_tvalid %b",
@@ -766,6 +775,27 @@ package finkel_tb_pkg;
       end
     endfunction
 
+    // Column path on tiles 0 and 4: the lane sample goes from PE 2 of tile 0 through PEs 0 and 1
+    // and the near hop to PEs 1 and 3 of tile 4, each PE passing on one of its input registers.
+    function void link_path_image(int t, output logic [31:0] image [WORDS]);
+      for (int i = 0; i < WORDS; i++) image[i] = 32'd0;
+      if (t < 4) begin
+        image[0 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, OUT_FAR, 3'd6,
+                                          3'd6);
+        image[1 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, OUT_WEST,
+                                          3'd6);
+        image[2 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, OUT_FAR,
+                                          3'd6);
+      end else begin
+        image[1 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                          OUT_NEAR);
+        image[2 * CONTEXT_DEPTH] = encode(OP_SUB, 3'd0, 1'b0, SRC_FAR, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                          OUT_ALU);
+        image[3 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                          OUT_NEAR);
+      end
+    endfunction
+
     task test_regions();
       logic [31:0] image [WORDS];
       logic [31:0] noise_steps;
@@ -850,6 +880,23 @@ package finkel_tb_pkg;
       region_ctrl(5, 1, 0, 0);
 
       test_kernels(40);
+
+      // lane 0 through the link path, out from the south row
+      link_path_image(0, image);
+      write_image(0, 2 * WORDS, image);
+      link_path_image(4, image);
+      write_image(4, 2 * WORDS, image);
+      set_region(3, 0, 0, 2, 1, 0);
+      region_ctrl(3, 1, 0, 0);
+      set_lane(0, 3, 1, 1, 1, 0, 8'h01, 8'h01);
+      for (int k = 1; k < LANES; k++) set_lane(k, 0, 0, 0, 0, 0, '0, '0);
+      load_tile(0, 2 * WORDS);
+      load_tile(4, 2 * WORDS);
+      queue_words(0, 64, 30000);
+      start_region(3);
+      wait_drained(4000, "link path of tiles 0 and 4");
+      check_steps(3);
+      region_ctrl(3, 1, 0, 0);
     endtask
 
     // Runs the kernels at base on the regions set up by the caller. Each lane pops on random slots
