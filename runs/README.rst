@@ -218,8 +218,19 @@ The records beside this file give the paths and the reasoning.
      - 
      - 
      - 
-   * - ``release_1_0``
+   * - ``release_1_0``, first pass
      - ``af2d07d``
+     - both
+     - ``make signoff`` with the release bars: PASS at both levels
+     - +50.9 tile, +33.4 top
+     - 0
+     - +10.9 tile, +17.0 top
+     - 0
+     - 0
+     - 2,691 tile, 4,645 top
+     - 17,050 tile, 34,779 top
+   * - ``release_1_0``
+     - ``9eec2a3``
      - both
      - ``make signoff`` with the release bars: PASS at both levels
      - +50.9 tile, +33.4 top

@@ -8,7 +8,7 @@ compares each port group's slack with the block's own timing at the same
 corner. The views were first built at ``3318040`` on the layouts of
 ``c54d159``, where every gap was within 2.4 ps at SS, TT and FF against a
 tolerance of 10 ps. The release run (``runs/release_1_0.rst``) built them
-again at ``af2d07d`` from a clean checkout, and its make handoff-check gave
+again at ``9eec2a3`` from a clean checkout, and its make handoff-check gave
 the same table at SS and FF, since the layouts are the same.
 
 Method

@@ -1,13 +1,10 @@
-Release 1.0
-===========
-
 Release 1.0 is signed off on one ``make signoff`` from a clean clone of
-commit ``af2d07d``, with an empty build folder, on 15 cores. The run
+commit ``9eec2a3``, with an empty build folder, on 15 cores. The run
 synthesized both levels, took them to GDS, wrote the tile's views, ran the
 sign-off command on each level with the release bars and on each level's
 shift workload, then the project's own checks, the IR maps, the power
 breakdown, the cell counts, and the hand-off views with their readback. It
-took 4,741 s (79 minutes) and every step passed:
+took 4,228 s (70 minutes) and every step passed:
 
 ::
 
@@ -20,6 +17,12 @@ took 4,741 s (79 minutes) and every step passed:
    pass own-checks
    pass ir-maps
    pass handoff
+
+An identical run at ``af2d07d`` (4,741 s) had passed every step with the
+same figures, except the mutants. ``9eec2a3`` adds two bench checks that
+catch two mutants which survived there (top 29 of 30 and 18 of 20 in
+control logic). It changes no input of the layouts, and both runs built the
+same layouts.
 
 Both levels' whole runs took ``--release``, under which nothing may be
 open, and the locked outline goals were in:
@@ -52,7 +55,7 @@ synthesized cells                14,346                 21,451
 placed cells                     17,050                 34,779
 DRC, LVS, router                 0, clean, 0            0, clean, 0
 coverage, lines and branches     100%, 100%             99.6%, 99.2%
-mutants, all and control         100%, 85%              96.7%, 90%
+mutants, all and control         100%, 85%              100%, 95%
 ================================ ====================== ======================
 
 All levels hold 8 x 17,050 + 34,779 = 171,179 placed cells against the
@@ -117,9 +120,9 @@ the top's timing models within 2.4 ps of the block's own timing at SS and
 FF (``runs/handoff_readback.rst``). The IR maps in ``doc/images/ir_*.png``
 were drawn by this run.
 
-``make checks-bad`` ran afterwards on the same build, and each check failed
-on its bad input for the stated reason, the hand-off readback, the power
-breakdown and the cell counts included.
+``make checks-bad`` ran afterwards on the build of ``af2d07d``, and each
+check failed on its bad input for the stated reason, the hand-off readback,
+the power breakdown and the cell counts included.
 
 Not run or not judged
 ---------------------
@@ -128,8 +131,12 @@ Not run or not judged
 - The DRC of both levels reads a sample of windows, as the sign-off command
   does.
 - Flat timing ran at SS and FF, not at TT.
-- The manifest of the hand-off names the sources as ``af2d07d`` with
+- The manifest of the hand-off names the sources as ``9eec2a3`` with
   changes, because the run had redrawn the IR maps in the clone before it.
   No source of the views was changed.
+- Mutants that survive: at the top, the BIST engine writing in its read
+  cycles, which cannot be seen at the ports (verification plan, known
+  gaps). In the tile's own run, the accumulator clear and the register file
+  clear at reset, and ``LDC`` in PE 3. They need better tests.
 - CI is not part of this run. It passed on a clean clone of the landing
   commit, as the README says.
