@@ -120,9 +120,10 @@ the top's timing models within 2.4 ps of the block's own timing at SS and
 FF (``runs/handoff_readback.rst``). The IR maps in ``doc/images/ir_*.png``
 were drawn by this run.
 
-``make checks-bad`` ran afterwards on the build of ``af2d07d``, and each
-check failed on its bad input for the stated reason, the hand-off readback,
-the power breakdown and the cell counts included.
+``make checks-bad`` ran afterwards on the same build, and each of its 15
+bad inputs failed for the stated reason, the hand-off readback, the power
+breakdown, the cell counts and the missing netlist of the four-state check
+included.
 
 Not run or not judged
 ---------------------
