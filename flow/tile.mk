@@ -40,7 +40,7 @@ $(TILE_BUILD)/%/finkel_tile.odb: $(TILE_FLOW)/%.tcl $(TILE_SETTINGS)
 $(call TILE_DB,floorplan): $(TILE_NETLIST) $(TILE_SDC) flow/spine_bit_order.txt
 $(call TILE_DB,pdn): $(call TILE_DB,floorplan)
 $(call TILE_DB,scan): $(call TILE_DB,pdn)
-$(call TILE_DB,place): $(call TILE_DB,scan)
+$(call TILE_DB,place): $(call TILE_DB,scan) flow/common/spares.tcl
 $(call TILE_DB,cts): $(call TILE_DB,place) $(TILE_FLOW)/reports.tcl
 $(call TILE_DB,route): $(call TILE_DB,cts) $(TILE_FLOW)/reports.tcl
 

@@ -45,7 +45,7 @@ $(TOP_BUILD)/%/finkel_top.odb: $(TOP_FLOW)/%.tcl $(TOP_SETTINGS)
 $(call TOP_DB,floorplan): $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FAST)
 $(call TOP_DB,scan): $(call TOP_DB,floorplan)
 $(call TOP_DB,pdn): $(call TOP_DB,scan)
-$(call TOP_DB,place): $(call TOP_DB,pdn)
+$(call TOP_DB,place): $(call TOP_DB,pdn) flow/common/spares.tcl
 $(call TOP_DB,tree): $(call TOP_DB,place)
 $(call TOP_DB,cts): $(call TOP_DB,tree)
 $(call TOP_DB,route): $(call TOP_DB,cts)

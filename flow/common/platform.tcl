@@ -84,3 +84,32 @@ proc write_stage {stage_dir name} {
   write_db $stage_dir/$name.odb
   write_def $stage_dir/$name.def
 }
+
+# Count and area of the decap and filler cells by master. Neither has a Liberty view, so decap
+# capacitance is not known here.
+proc report_fill {file_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DECAP|FILLER)} $name -> kind]} {
+      dict incr counts $name
+    }
+  }
+  set handle [open $file_name w]
+  puts $handle [format "%-24s %8s %10s" master cells area_um2]
+  foreach kind {DECAP FILLER} {
+    set total 0
+    set total_area 0.0
+    foreach name [lsort [dict keys $counts $kind*]] {
+      set master [[ord::get_db] findMaster $name]
+      set area [expr {[dict get $counts $name] * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      puts $handle [format "%-24s %8d %10.2f" $name [dict get $counts $name] $area]
+      incr total [dict get $counts $name]
+      set total_area [expr {$total_area + $area}]
+    }
+    puts $handle [format "%-24s %8d %10.2f" "[string tolower $kind] total" $total $total_area]
+  }
+  close $handle
+}

@@ -8,6 +8,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Starts from the scan stage's placement, which keeps the PE quadrants.
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# SPARE CELLS
+source [file dirname [info script]]/../common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cluster 0
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $spare_columns) / $dbu}]
+    set y [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows) / $dbu}]
+    add_spare_cluster $cluster $x $y $spare_mix
+    incr cluster
+  }
+}
+
 # REPAIR
 # Port buffers give the top level a single known load and driver per pin.
 estimate_parasitics -placement
@@ -19,6 +33,8 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+fix_spares
+global_connect
 
 write_stage $build_dir/place $design_name
 write_verilog $build_dir/place/$design_name.v

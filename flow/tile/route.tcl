@@ -26,14 +26,17 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage $report_dir/global_route_repaired $repair_corners
 
+# DECAP AND FILL
+# Fill goes in before detailed routing, because decap cells added later can break spacing to wires. The
+# widest cells come first, so plain fillers only close the gaps that no decap fits.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
 puts "Antenna violations: $antenna_count"
 
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
+report_fill $report_dir/fill.rpt
 write_stage $build_dir/route $design_name

@@ -48,6 +48,31 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M5
 
+# SPARE CELLS
+# Clusters on a 3 x 2 grid over the core leave every point within 21 um of one. There is no two-input
+# multiplexer in the kit, so AO22 stands in for it.
+set spare_columns 3
+set spare_rows 2
+set spare_mix {
+  inv1 INVx1_ASAP7_75t_R 2
+  inv4 INVx4_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 2
+  buf4 BUFx4_ASAP7_75t_R 2
+  nand2 NAND2xp5_ASAP7_75t_R 3
+  nor2 NOR2xp33_ASAP7_75t_R 3
+  and2 AND2x2_ASAP7_75t_R 2
+  or2 OR2x2_ASAP7_75t_R 2
+  aoi21 AOI21xp5_ASAP7_75t_R 2
+  oai21 OAI21xp5_ASAP7_75t_R 2
+  xor2 XOR2xp5_ASAP7_75t_R 1
+  xnor2 XNOR2xp5_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  flop SDFHx1_ASAP7_75t_R 5
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_inputs_per_tie 16
+set spare_row_width 5.0
+
 # CLOCK TREE
 # Repair sees the slow and the fast corner together. Hold keeps a margin over
 # sign-off because flat timing at the top reads it 4 to 6 ps worse.
@@ -59,8 +84,9 @@ set setup_margin 10
 set hold_margin 12
 
 # ROUTE
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # FINAL
 set final_corners {SS TT FF}
-set physical_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAP*_ASAP7_75t_*}

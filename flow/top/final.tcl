@@ -10,7 +10,7 @@ file mkdir $out
 # The database and DEF are written before extraction, which drops the router's patches.
 write_stage $out $design_name
 write_verilog $out/$design_name.v
-write_verilog -include_pwr_gnd -remove_cells $filler_cells $out/${design_name}_power.v
+write_verilog -include_pwr_gnd -remove_cells [concat $filler_cells $decap_cells] $out/${design_name}_power.v
 
 # EXTRACTION
 # The platform has one set of rules, so both corners read the same parasitics.

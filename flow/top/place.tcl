@@ -85,6 +85,42 @@ close $chains
 # PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 
+# SPARE CELLS
+# The spine lies between the two rows of tiles.
+source [file dirname [info script]]/../common/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die_centre [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master getName] eq "finkel_tile"} {
+    if {[$box yMax] < $die_centre} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+  } elseif {[$master getName] eq $sram_master} {
+    lappend srams $box
+  }
+}
+set halo_x [expr {round([lindex $sram_halo 0] * $dbu)}]
+set halo_y [expr {round([lindex $sram_halo 1] * $dbu)}]
+set cluster_count [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+  set x [expr {[$core xMin] + ($cluster + 0.5) * [$core dx] / $cluster_count}]
+  set y [expr {($spine_bottom + $spine_top) / 2.0}]
+  foreach box $srams {
+    if {$x > [$box xMin] - $halo_x - 3 * $dbu && $x < [$box xMax] + $halo_x + 3 * $dbu} {
+      set y [expr {min($y, ($spine_bottom + [$box yMin] - $halo_y) / 2.0)}]
+    }
+  }
+  add_spare_cluster $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] $spare_mix
+}
+
 # RESET GATES OF THE STREAM HANDSHAKES
 # m_axis_tvalid and s_axis_tready are gated by the synchronized core reset beside their ports at both ends
 # of the die. Left on the reset net, these gates end up at the leaves of the tree that repair builds for
@@ -203,6 +239,8 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+fix_spares
+global_connect
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement

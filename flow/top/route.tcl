@@ -26,14 +26,17 @@ global_route -end_incremental -congestion_report_file $out/congestion_repaired.r
 estimate_parasitics -global_routing
 report_top_timing $out
 
+# DECAP AND FILL
+# Fill goes in before detailed routing, because decap cells added later can break spacing to wires. The
+# widest cells come first, so plain fillers only close the gaps that no decap fits.
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement
+
 # DETAILED ROUTE
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 check_antennas -report_file $out/antenna.rpt
 
-# FILLERS
-filler_placement $filler_cells
-global_connect
-check_placement
-
+report_fill $out/fill.rpt
 write_stage $out $design_name

@@ -28,6 +28,30 @@ set tap_distance 25
 set plain_flop_patterns {*reset_sync* *clk_axi_en* u_scan_phase*}
 set scan_flops {DFFHQN SDFHx1_ASAP7_75t_R DFFLQN SDFLx1_ASAP7_75t_R}
 
+# SPARE CELLS
+# Clusters run along the middle of the spine at most 31 um apart. One that falls on an SRAM pair moves to
+# the rows below it, outside the halo. There is no two-input multiplexer in the kit, so AO22 stands in for it.
+set spare_pitch 31.0
+set spare_mix {
+  inv1 INVx1_ASAP7_75t_R 2
+  inv4 INVx4_ASAP7_75t_R 2
+  buf2 BUFx2_ASAP7_75t_R 2
+  buf4 BUFx4_ASAP7_75t_R 2
+  nand2 NAND2xp5_ASAP7_75t_R 3
+  nor2 NOR2xp33_ASAP7_75t_R 3
+  and2 AND2x2_ASAP7_75t_R 2
+  or2 OR2x2_ASAP7_75t_R 2
+  aoi21 AOI21xp5_ASAP7_75t_R 2
+  oai21 OAI21xp5_ASAP7_75t_R 2
+  xor2 XOR2xp5_ASAP7_75t_R 1
+  xnor2 XNOR2xp5_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  flop SDFHx1_ASAP7_75t_R 4
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_inputs_per_tie 16
+set spare_row_width 5.0
+
 # POWER
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -61,7 +85,9 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-# Each threshold voltage has its own implant, so every flavour's fillers are offered.
+# Each threshold voltage has its own implant, so every flavour's fillers are offered. Decap takes every
+# gap of four sites or more.
+set decap_cells [concat {*}[lmap drive {10 6 4 2 1} {lmap vt {R L SL} {string cat DECAPx$drive _ASAP7_75t_$vt}}]]
 set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # CLOCK TREE
