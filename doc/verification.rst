@@ -83,7 +83,11 @@ for sign-off and in the four-state simulator for our own checks.
      - Core reset alone in mid traffic. The streams stop, an accepted access
        ends with ``SLVERR``, ``ID`` and ``AXI_STATUS`` stay readable, a
        stopped tile is cleared, and an access in the first cycle after the
-       reset ends is served.
+       reset ends is served. Then every PE of tile 0 fills its register
+       file, one entry by an ``LDC`` with bit 24 clear, and its accumulator.
+       Two readback images show every register file entry and ``mac_q`` on
+       lane 0 before another core reset, and again after it with no restart
+       in between, when they must all read zero.
    * - ``axi_reset``
      - AXI reset alone in mid traffic. The array keeps streaming, the answer
        in flight is discarded, a write that reached the core domain takes

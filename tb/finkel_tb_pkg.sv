@@ -1316,6 +1316,105 @@ package finkel_tb_pkg;
       end
     endtask
 
+    // PE REGISTERS THROUGH A CORE RESET
+    // Tile 0 alone, read over lane 0: PE 2 on the low half of each word and PE 3 on the high half.
+
+    // Every PE loads rf[0..7] with constants, one of them by an LDC whose bit 24 is clear, and
+    // accumulates in the remaining slots.
+    function void pe_fill_image(output logic [31:0] image [WORDS]);
+      for (int p = 0; p < PES; p++) begin
+        for (int w = 0; w < CONTEXT_DEPTH; w++) begin
+          if (w >= RF_DEPTH || w == CONTEXT_DEPTH - 1)
+            image[p * CONTEXT_DEPTH + w] = encode(OP_MACC, 3'(w), 1'b0, SRC_ALU, SRC_RF, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                                  3'd6);
+          else if (w == p + 2)
+            image[p * CONTEXT_DEPTH + w] = encode_ldc(3'(w), 2'(p % 2), 3'(7 - p), 3'd6, 3'd6, 3'd6, 3'd6);
+          else
+            image[p * CONTEXT_DEPTH + w] = encode_ldi(3'(w), 16'h1111 * (p + 1) + 16'h0203 * w);
+        end
+      end
+    endfunction
+
+    // The reading row moves rf[w] into alu_q in slot w and shows it on its far side one slot later,
+    // then shows mac_q. PEs 2 and 3 pass on what PEs 0 and 1 show.
+    function void pe_readback_image(bit north, output logic [31:0] image [WORDS]);
+      for (int p = 0; p < PES; p++) begin
+        bit reads = north == (p < 2);
+        for (int w = 0; w < CONTEXT_DEPTH; w++) begin
+          logic [2:0] shown = (w <= RF_DEPTH) ? OUT_ALU : OUT_MAC;
+          if (!reads) shown = (p < 2) ? OUT_MAC : OUT_NEAR;
+          if (reads && w < RF_DEPTH)
+            image[p * CONTEXT_DEPTH + w] = encode(OP_MOV, 3'(w), 1'b0, SRC_RF, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                                  shown);
+          else
+            image[p * CONTEXT_DEPTH + w] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6,
+                                                  shown);
+        end
+      end
+    endfunction
+
+    // Runs region 0 on from where it stopped, until lane 0 has no input left for its slot 0.
+    task pe_readback(int base, string what);
+      if (base >= 0) load_tile(0, base);
+      queue_words(0, 3, 1000);
+      model.write_reg(region_ctrl_addr(0), 32'h3);
+      void'(model.run(0, 200000));
+      write_expect(region_ctrl_addr(0), 32'h3, 4'hF, RESP_OKAY);
+      wait_drained(4000, what);
+      check_steps(0);
+      check_model_reg(lane_count_addr(0), "LANE_COUNT[0]");
+      region_ctrl(0, 1, 0, 0);
+    endtask
+
+    task pulse_core_reset();
+      stream_check_on = 0;
+      vif.rst_core_n = 0;
+      cycles(24);
+      vif.rst_core_n = 1;
+      cycles(8);
+      model.core_reset();
+      flush_streams();
+      stream_check_on = 1;
+    endtask
+
+    // Both readbacks run once before the reset and once after it, with no restart in between, so
+    // that the register files and the MAC pipeline are seen as the reset left them.
+    task check_pe_reset();
+      logic [31:0] image [WORDS];
+      int fill_base = 2 * WORDS;
+      int north_base = 3 * WORDS;
+      int south_base = 4 * WORDS;
+
+      pe_fill_image(image);
+      write_image(0, fill_base, image);
+      pe_readback_image(1, image);
+      write_image(0, north_base, image);
+      pe_readback_image(0, image);
+      write_image(0, south_base, image);
+
+      set_region(0, 0, 0, 1, 1, CONTEXT_DEPTH - 1);
+      region_ctrl(0, 1, 0, 0);
+      set_lane(0, 0, 1, 0, 0, 0, 1, '0);
+      load_tile(0, fill_base);
+      queue_words(0, 3, 1000);
+      start_region(0);
+      wait_drained(4000, "register fill of tile 0");
+      check_steps(0);
+      region_ctrl(0, 1, 0, 0);
+
+      set_lane(0, 0, 1, 1, 0, 0, 1, '1);
+      pe_readback(north_base, "north readback before the reset");
+      pe_readback(south_base, "south readback before the reset");
+
+      // the context store keeps the south readback
+      pulse_core_reset();
+      set_region(0, 0, 0, 1, 1, CONTEXT_DEPTH - 1);
+      region_ctrl(0, 1, 0, 0);
+      set_lane(0, 0, 1, 1, 0, 0, 1, '1);
+      pe_readback(-1, "south readback after the reset");
+      pe_readback(north_base, "north readback after the reset");
+    endtask
+
     task test_core_reset();
       logic [31:0] image [WORDS];
       logic [31:0] read_value, pending_value;
@@ -1410,13 +1509,7 @@ package finkel_tb_pkg;
       end
       for (int r = 0; r < REGIONS; r++) write(region_ctrl_addr(r), 32'h3);
       cycles(40);
-      vif.rst_core_n = 0;
-      cycles(24);
-      vif.rst_core_n = 1;
-      cycles(8);
-      model.core_reset();
-      flush_streams();
-      stream_check_on = 1;
+      pulse_core_reset();
       for (int r = 0; r < REGIONS; r++) begin
         check_model_reg(region_ctrl_addr(r), $sformatf("REGION_CTRL[%0d] after reset", r));
         check_model_reg(region_shape_addr(r), $sformatf("REGION_SHAPE[%0d] after reset", r));
@@ -1431,6 +1524,8 @@ package finkel_tb_pkg;
         check_read(load_status_addr(b), 32'd0, $sformatf("LOAD_STATUS[%0d] after reset", b));
         check_read(bist_status_addr(b), 32'd0, $sformatf("BIST_STATUS[%0d] after reset", b));
       end
+
+      check_pe_reset();
     endtask
 
     task test_axi_reset();
