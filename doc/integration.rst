@@ -584,5 +584,5 @@ Not checked
   main run, so they are an upper bound.
 - Only static IR drop was analyzed.
 - The testbench runs BIST only on good memories. The project's BIST check
-  fails as it should on a model with a stuck bit, but the first failing
-  address that it reads is not compared.
+  plants a single stuck bit and compares the failing bank and first failing
+  address that the block reports, so other fault kinds are not simulated.

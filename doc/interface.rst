@@ -588,7 +588,9 @@ cycle. A start is refused (refused flag, no effect) while the bank's load
 channel is busy or an AXI access to the bank is in progress. While BIST runs,
 load commands for the bank are refused and AXI accesses to its SRAM window
 end with ``SLVERR``. BIST leaves the bank all zeros. The status gives done,
-pass or fail, and the first failing address.
+pass or fail, and the first failing address, which is the address of the
+first read in March order that returns a wrong value in any bit. A bit that
+reads wrong at one word only therefore gives that word's address.
 
 AXI4-Lite register map
 ----------------------

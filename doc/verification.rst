@@ -197,9 +197,11 @@ each run are in ``runs/``.
        order.
      - a chain description with one inversion wrong
    * - BIST simulation
-     - All eight banks of the final top netlist pass March C- and read back
-       zeros.
-     - an SRAM model with bit 5 of bank 3 stuck
+     - All eight banks of the final top netlist pass March C-. A second run
+       reads bit 5 of word 181 in bank 3 as 1, and bank 3 must report a
+       failure at address 181 while the other banks pass.
+     - an SRAM model with bit 5 of bank 3 stuck in every word, in the clean
+       run, and the fault at word 181 with the check told to expect 180
    * - reset X check
      - In a short four-state simulation of the RTL and the final netlists,
        no valid, ready or response output is unknown after reset.
@@ -222,14 +224,15 @@ Known gaps
 ----------
 
 - The BIST fail flag and failing address need a faulty memory, which the
-  testbench cannot make. Only the passing case is simulated. The bad input
-  of the BIST simulation, a stuck bit in bank 3, makes the bank's status
-  fail, but the failing address that it reports is not compared.
-- For the same reason the read cycles of March C- are not checked. A BIST
-  engine that also wrote in every read cycle would store the value that is
-  then read, pass, and leave the bank all zeros, so it cannot be seen at the
-  ports. The testbench may not reach inside the design, and sign-off drops
-  assertions from the mutated RTL, so no bench assertion can stand in.
+  testbench cannot make, so the testbench simulates only passing banks.
+  They are checked by the BIST simulation, on one planted fault.
+- For the same reason the testbench does not check the read cycles of
+  March C-. A BIST engine that also wrote in every read cycle would store
+  the value that is then read, pass, and leave the bank all zeros, so it
+  cannot be seen at the ports. The testbench may not reach inside the
+  design, and sign-off drops assertions from the mutated RTL, so no bench
+  assertion can stand in. The planted fault of the BIST simulation would
+  show such an engine on the netlist.
 - ``FIGURE load_cycles`` is the count that the block reports. The testbench
   bounds it by the cycles between the command and the done flag, which
   include the AXI crossing.

@@ -36,7 +36,7 @@ CHECKS := check-timing check-skew check-scan-en check-slvt check-utilization che
   check-bist check-control-x
 
 .PHONY: checks checks-placed checks-bad $(CHECKS) check-scan-flush-tile check-scan-flush-top \
-  check-control-x-rtl check-control-x-netlist check-placed-views
+  check-bist-clean check-bist-fault check-control-x-rtl check-control-x-netlist check-placed-views
 
 # ALL CHECKS
 # Every check runs even after one fails, and the list of failures comes last.
@@ -145,9 +145,25 @@ check-scan-flush-top: $(CHECK_SIM)/cells.f
 	$(call simulate,scan_flush_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
 	  scripts/sim/scan_flush_tb.sv -f $(CHECK_SIM)/chains_top.f)
 
-check-bist: $(CHECK_SIM)/cells.f
+# The BIST check runs twice: on the clean SRAM model, where every bank must pass, and with one bit stuck at
+# one word, where that bank must report that word as its first failure.
+CHECK_BIST_BANK ?= 3
+CHECK_BIST_ADDRESS ?= 181
+CHECK_BIST_BIT ?= 5
+CHECK_BIST_EXPECT_BANK ?= $(CHECK_BIST_BANK)
+CHECK_BIST_EXPECT_ADDRESS ?= $(CHECK_BIST_ADDRESS)
+
+check-bist: check-bist-clean check-bist-fault
+
+check-bist-clean: $(CHECK_SIM)/cells.f
 	$(call simulate,bist,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
 	  scripts/sim/top_checks_tb.sv +test=bist)
+
+check-bist-fault: $(CHECK_SIM)/cells.f
+	@$(PYTHON) scripts/stuck_sram.py --bank $(CHECK_BIST_BANK) --address $(CHECK_BIST_ADDRESS) --bit $(CHECK_BIST_BIT) \
+	  $(CHECK_SRAM_MODEL) $(CHECK_SIM)/fakeram7_256x34_stuck.v
+	$(call simulate,bist_fault,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SIM)/fakeram7_256x34_stuck.v \
+	  scripts/sim/top_checks_tb.sv +test=bist +fail_bank=$(CHECK_BIST_EXPECT_BANK) +fail_address=$(CHECK_BIST_EXPECT_ADDRESS))
 
 # Both runs are part of the check, so a missing netlist fails it.
 check-control-x: check-control-x-rtl check-control-x-netlist
@@ -222,7 +238,8 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	  CHECK_TILE_CHAINS=tests/cases/scan_chains/finkel_tile.txt,scan flush failed)
 	@mkdir -p $(CHECK_BAD)
 	$(PYTHON) scripts/stuck_sram.py --bank 3 --bit 5 $(CHECK_SRAM_MODEL) $(CHECK_BAD)/fakeram7_256x34_stuck.v
-	$(call expect_failure,check-bist,$(CHECK_PLACED_VARS) CHECK_SRAM_MODEL=$(CHECK_BAD)/fakeram7_256x34_stuck.v,bank 3 status)
+	$(call expect_failure,check-bist-clean,$(CHECK_PLACED_VARS) CHECK_SRAM_MODEL=$(CHECK_BAD)/fakeram7_256x34_stuck.v,bank 3 status)
+	$(call expect_failure,check-bist-fault,$(CHECK_PLACED_VARS) CHECK_BIST_ADDRESS=181 CHECK_BIST_EXPECT_ADDRESS=180,reports first failing address 181)
 	sed '0,/axil_bvalid <= 1.b0;/{/axil_bvalid <= 1.b0;/d}' rtl/finkel_axil_slave.sv > $(CHECK_BAD)/finkel_axil_slave.sv
 	! cmp -s rtl/finkel_axil_slave.sv $(CHECK_BAD)/finkel_axil_slave.sv
 	$(call expect_failure,check-control-x-rtl,CHECK_RTL="$(filter-out rtl/finkel_axil_slave.sv,$(CHECK_RTL)) \

@@ -27,6 +27,7 @@ module top_checks_tb;
 
   int           errors;
   string        test;
+  string        result_name;
 
   // CLOCKS
   // The strobe is the SoC's AXI clock level retimed to the core clock, so it toggles every core cycle.
@@ -150,9 +151,19 @@ module top_checks_tb;
   endtask
 
   // MEMORY BIST
+  // +fail_bank and +fail_address name a planted fault. That bank must report a failure at exactly that
+  // address, and every other bank must pass.
   task automatic run_bist();
     logic [1:0] response;
     logic [31:0] status;
+    int fail_bank = -1;
+    int fail_address = -1;
+    if ($value$plusargs("fail_bank=%d", fail_bank) != $value$plusargs("fail_address=%d", fail_address))
+      $fatal(1, "+fail_bank and +fail_address go together");
+    if (fail_bank >= 0) begin
+      result_name = $sformatf("bist expecting bank %0d to fail at address %0d", fail_bank, fail_address);
+      $display("bist: expecting bank %0d to fail first at address %0d", fail_bank, fail_address);
+    end
     for (int bank = 0; bank < 8; bank++) begin
       axi_write(16'h0400 + 16'(16 * bank), 32'h1, response);
       if (response !== 2'b00) begin
@@ -171,12 +182,24 @@ module top_checks_tb;
           break;
         end
       end while (status[1] !== 1'b1);
-      if (response !== 2'b00 || $isunknown(status[3:0]) || status[2:0] !== 3'b010) begin
+      if (bank != fail_bank) begin
+        if (response !== 2'b00 || $isunknown(status[3:0]) || status[2:0] !== 3'b010) begin
+          errors++;
+          $display("bist: bank %0d status %h (busy %b done %b fail %b, first failing address %0d)",
+                   bank, status, status[0], status[1], status[2], status[15:8]);
+        end else begin
+          $display("bist: bank %0d done and passed", bank);
+        end
+      end else if (response !== 2'b00 || $isunknown(status[15:0]) || status[2:0] !== 3'b110) begin
         errors++;
-        $display("bist: bank %0d status %h (busy %b done %b fail %b, first failing address %0d)",
-                 bank, status, status[0], status[1], status[2], status[15:8]);
+        $display("bist: bank %0d status %h, expected done and fail (busy %b done %b fail %b)",
+                 bank, status, status[0], status[1], status[2]);
+      end else if (status[15:8] != fail_address) begin
+        errors++;
+        $display("bist: bank %0d reports first failing address %0d, expected %0d", bank, status[15:8],
+                 fail_address);
       end else begin
-        $display("bist: bank %0d done and passed", bank);
+        $display("bist: bank %0d done and failed at address %0d", bank, status[15:8]);
       end
     end
   endtask
@@ -208,6 +231,7 @@ module top_checks_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       $fatal(1, "+test=bist or +test=control_x is missing");
+    result_name = test;
     reset_design();
     case (test)
       "bist": run_bist();
@@ -225,7 +249,7 @@ module top_checks_tb;
       end
       default: $fatal(1, "unknown test %s", test);
     endcase
-    $display("RESULT %s: %0d errors", test, errors);
+    $display("RESULT %s: %0d errors", result_name, errors);
     if (errors != 0)
       $error("%s failed", test);
     $finish;
