@@ -368,6 +368,9 @@ next clock edge. The tester follows this sequence:
 The project's ``scan_en`` check times that network on its own from the pin,
 at SS with the late derates. In ``release_1_0`` it reported a worst
 arrival of 3.885 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
+The same check times ``scan_mode`` to every pin that it reaches, through the
+clock muxes to the register clock pins behind them. On the release
+netlists its worst arrival is 1.087 ns over 31,637 pins.
 
 The stop levels keep the clock muxes from making rising edges. While
 ``scan_mode`` is low the phase counter holds phases 2 and 3 high, and each
@@ -574,7 +577,6 @@ Not checked
   scan outputs were not compared. The chains are checked by the scan flush
   simulation.
 - No test patterns were generated and no fault coverage was measured.
-  Nothing reports the settling of ``scan_mode``, only that of ``scan_en``.
 - The flat timing check runs in OpenROAD and reads copies of the kit's
   sequential libraries whose clock gates pass edges under case analysis.
 - Power comes from activity without cell delays, so glitch power is left

@@ -176,8 +176,9 @@ cleared while ``scan_mode`` is low, so the first ``scan_clk`` edge after
 on the next three edges. The tester thus knows which phase strobes every
 ``scan_in`` and ``scan_out`` bit, and the order of the capture edges.
 ``scan_mode`` and ``scan_en`` are static and change only while the clocks are
-stopped. No mode times the ``scan_en`` net, so a project script reports its
-worst arrival against the settle time given in the integration notes.
+stopped. No mode times the ``scan_en`` and ``scan_mode`` nets, so a project
+script reports the worst arrival of each against the settle time given in
+the integration notes.
 
 Resets
 ------

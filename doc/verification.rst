@@ -176,9 +176,11 @@ each run are in ``runs/``.
    * - shift skew
      - Skew within each phase, across both levels, is at most 100 ps.
      - a limit of 0 ps
-   * - ``scan_en`` arrival
-     - The latest arrival on the ``scan_en`` network is inside the 20 ns
-       settle time.
+   * - ``scan_en`` and ``scan_mode`` arrival
+     - The latest arrival on the ``scan_en`` network, and on every pin that
+       ``scan_mode`` reaches up to the register clock pins behind the clock
+       muxes, is inside the 20 ns settle time. Each of the two has its own
+       ``RESULT`` line.
      - a settle time of 1 ns
    * - SLVT share
      - SLVT cells are at most 32% of the cells at each level.
