@@ -144,7 +144,8 @@ signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
 signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
-signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts
+signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts tile-image-final top-image-final \
+  tile-image-spares top-image-spares
 signoff-step-handoff = $(MAKE) handoff handoff-check
 
 .PHONY: signoff

@@ -24,6 +24,9 @@ for {set pe 0} {$pe < 4} {incr pe} {
   }
 }
 
+# SPARE CLUSTERS
+select -type Inst -name "spare_*" -highlight 7
+
 # The window has no size offscreen, so the area is given.
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -24,6 +24,9 @@ if {$stage eq "place"} {
 # Fillers are hidden on the routed top, to keep the picture small.
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
+# SPARE CLUSTERS
+select -type Inst -name "spare_*" -highlight 0
+
 # The offscreen window has no size, so the die is given as the area.
 set block [ord::get_db_block]
 set die [$block getDieArea]
