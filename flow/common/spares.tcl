@@ -2,7 +2,8 @@
 # A cluster is laid out in short rows around its centre, and the detailed placer then legalizes it with the
 # rest. Every input is tied low by the cluster's own tie cells, outputs stay open, and nothing of the cluster
 # may be changed by repair. The flop's clock is tied as well, so that it is no sink of the tree. Names start
-# with spare_ so that later scripts find them: spare_cCLUSTER_KIND_INDEX, and spare_cCLUSTER_tie_INDEX.
+# with spare_ so that later scripts find them: spare_cCLUSTER_KIND_INDEX, and spare_cCLUSTER_tie_INDEX for
+# the tie cells, which drive the nets spare_cCLUSTER_low_INDEX.
 proc add_spare_cluster {cluster x y mix} {
   global spare_tie_master spare_inputs_per_tie spare_row_width
   set db [ord::get_db]
@@ -37,7 +38,7 @@ proc add_spare_cluster {cluster x y mix} {
   set tie_nets {}
   for {set index 0} {$index < $tie_count} {incr index} {
     set tie [odb::dbInst_create $block $tie_master spare_c${cluster}_tie_$index]
-    set net [odb::dbNet_create $block spare_c${cluster}_tie_$index]
+    set net [odb::dbNet_create $block spare_c${cluster}_low_$index]
     foreach term [$tie getITerms] {
       if {[$term isOutputSignal]} {
         $term connect $net
