@@ -53,9 +53,20 @@ proc settling {port pins kind} {
 }
 
 # SCAN_EN AT EVERY SE PIN
-# Scan flops and clock gates alike.
+# Scan flops and clock gates alike. Spare flops have SE tied low and stay off the network, so they are
+# counted apart.
+set enable_pins {}
+set spare_pins 0
+foreach pin [get_pins -hierarchical */SE] {
+  if {[string match spare_* [get_name [get_property $pin instance]]]} {
+    incr spare_pins
+  } else {
+    lappend enable_pins $pin
+  }
+}
+puts "spare flops with SE tied: $spare_pins"
 set late {}
-lappend late [settling scan_en [get_pins -hierarchical */SE] "SE pins"]
+lappend late [settling scan_en $enable_pins "SE pins"]
 
 # SCAN_MODE AT EVERY PIN IT REACHES
 # The clock muxes, the AXI clock gate and the phase counter's resets, and on through the clock muxes to
