@@ -4,6 +4,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include flow/handoff.mk
 -include flow/counts.mk
+-include flow/eco.mk
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(wildcard rtl/*.sv)
