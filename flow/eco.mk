@@ -68,10 +68,9 @@ $(ECO_TILE_OUT)/final/finkel_tile.gds: $(ECO_TILE_OUT)/final/finkel_tile.def flo
 
 $(ECO_TOP_OUT)/final/finkel_top.gds: $(ECO_TOP_OUT)/final/finkel_top.def $(TOP_FLOW)/gds.py
 	@test -f $(TOP_TILE_GDS) || { echo "$(TOP_TILE_GDS): no tile layout"; exit 1; }
-	TOP_GDS_DEF=$< TOP_GDS_OUT=$@.tmp TOP_GDS_TECH=$(TOP_PLATFORM)/KLayout/asap7.lyt \
+	TOP_GDS_DEF=$< TOP_GDS_OUT=$@ TOP_GDS_TECH=$(TOP_PLATFORM)/KLayout/asap7.lyt \
 	TOP_GDS_LEFS="$(TOP_GDS_LEFS)" TOP_GDS_CELLS="$(TOP_GDS_CELLS)" TOP_GDS_EMPTY="$(TOP_GDS_EMPTY)" \
-	  klayout -zz -r $(TOP_FLOW)/gds.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
-	mv $@.tmp $@
+	  klayout -zz -r $(TOP_FLOW)/gds.py > $(@D)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/gds.log; exit 1; }
 	tail -n 1 $(@D)/gds.log
 
 # REFUSALS
