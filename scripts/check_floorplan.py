@@ -5,8 +5,10 @@ import os
 import re
 import sys
 
+import spares
+
 TARGET_UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.05      # placed cells, port and repair buffers included
+UTILIZATION_TOLERANCE = 0.05      # placed cells, port, repair and spare cells included
 TARGET_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
 PIN_LAYERS = {"M3", "M5"}
@@ -199,6 +201,7 @@ def run_checks(args):
     if not lef_files:
         raise CheckError("no cell LEF found (set FLOW_HOME or give --lef)")
     sizes = read_cell_sizes(lef_files)
+    pin_directions = spares.read_pin_directions(lef_files)
 
     # Settings
     def setting(name):
@@ -237,11 +240,19 @@ def run_checks(args):
     unknown = sorted({master for master, _ in design["cells"].values() if master not in sizes})
     if unknown:
         raise CheckError(f"no LEF size for {', '.join(unknown[:5])}")
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in design["cells"].values()
+    masters = {name: master for name, (master, _) in design["cells"].items()}
+    try:
+        spare_cells, tie_problems = spares.check_ties(masters, design["nets"], pin_directions)
+    except spares.SpareError as error:
+        raise CheckError(str(error))
+    spare_area = sum(sizes[master][0] * sizes[master][1] for _, _, master in spare_cells.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters.values()
                     if not SKIPPED_CELLS.match(master))
     utilization = cell_area / core_area
     check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{100 * utilization:.1f}% of {core_area:.1f} um2")
+          f"{100 * utilization:.1f}% of {core_area:.1f} um2 with {len(spare_cells)} spare cells "
+          f"({spare_area:.1f} um2), {100 * (cell_area - spare_area) / core_area:.1f}% without; "
+          f"taps, decap and fill left out")
 
     # Pins
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -263,7 +274,17 @@ def run_checks(args):
     netlist = Netlist(design)
     plain = sorted(name for name, (master, _) in design["cells"].items() if master.startswith("DFF"))
     check("no plain registers", not plain, f"{len(plain)} left" + (f": {plain[0]}" if plain else ""))
-    registers = {name for name, (master, _) in design["cells"].items() if master.startswith("SDF")}
+    spare_flops = {name for name, (_, kind, _) in spare_cells.items() if kind == "flop"}
+    registers = {name for name, (master, _) in design["cells"].items()
+                 if master.startswith("SDF") and name not in spare_flops}
+    clusters = len({cluster for cluster, _, _ in spare_cells.values()})
+    ties = sum(1 for _, kind, _ in spare_cells.values() if kind == "tie")
+    check("spare cells tied", not tie_problems,
+          f"{len(spare_cells) - ties} spares ({len(spare_flops)} flops) and {ties} ties in {clusters} clusters"
+          + (f", tie faults ({len(tie_problems)}): {'; '.join(tie_problems[:5])}" if tie_problems
+             else ", every input on a tie of its cluster, every output open"))
+    spare_note = f"{len(spare_flops)} spare flops off the chains, " + \
+        ("tied" if not any(problem.split()[0] in spare_flops for problem in tie_problems) else "not all tied")
     record = read_scan_record(args.scan)
     stitched = []
     lengths = []
@@ -280,7 +301,7 @@ def run_checks(args):
               f"{len(chain_registers)} registers, {'inverting' if inversion else 'non-inverting'}, "
               f"recorded {recorded}")
     check("every register on a chain", set(stitched) == registers and len(stitched) == len(registers),
-          f"{len(set(stitched))} of {len(registers)}")
+          f"{len(set(stitched) & registers)} of {len(registers)}, {spare_note}")
     check("chains balanced", len(lengths) == SCAN_CHAINS and max(lengths) - min(lengths) <= 1,
           " / ".join(str(length) for length in lengths))
 
@@ -288,7 +309,8 @@ def run_checks(args):
     enabled = netlist.sinks(enable_net, "SE") if enable_net else []
     enabled_registers = {owner for owner, _, inverting in enabled if owner != "PIN" and not inverting}
     check("scan_en at every SE", enabled_registers == registers,
-          f"{len(enabled_registers)} of {len(registers)}")
+          f"{len(enabled_registers & registers)} of {len(registers)}, "
+          f"{len(enabled_registers & spare_flops)} spare flops reached")
     return results
 
 

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import glob
+import os
 import re
 import sys
+
+import spares
 
 MAX_CHANNEL_UM = 10.0
 TOP_SIGNAL_LAYER = 7
 M7_SPACING_UM = 0.072             # wide-wire spacing of the technology LEF
 SUPPLY_NETS = {"VDD", "VSS"}
 ROTATED = {"E", "W", "FE", "FW"}
+SCAN_CHAINS = (16, 17)
+SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def read_sizes(lef_paths):
@@ -19,7 +25,26 @@ def read_sizes(lef_paths):
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+# The chain file lists each chain's flops under its name and closes it with its length.
+def read_chains(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise SystemExit(f"error: cannot read {path}: {error.strerror}")
+    chains = {}
+    for chain, body, length in re.findall(r"^chain\s+(\d+)\s*\n(.*?)^length\s+(\d+),", text, re.S | re.M):
+        chains[int(chain)] = ([name.replace("\\", "") for name in body.split()], int(length))
+    if not chains:
+        raise SystemExit(f"error: {path} lists no chain")
+    return chains
 
 
 def section(text, name):
@@ -29,7 +54,7 @@ def section(text, name):
     return [item.strip() for item in found.group(1).split(";") if item.strip().startswith("-")]
 
 
-def read_def(path, sizes):
+def read_def(path, sizes, cell_sizes):
     with open(path) as handle:
         text = handle.read()
     scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
@@ -37,8 +62,10 @@ def read_def(path, sizes):
            re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
 
     macros = {}
+    cells = {}
     for item in section(text, "COMPONENTS"):
         name, master = item.split()[1:3]
+        cells[name.replace("\\", "")] = master
         if master not in sizes:
             continue
         place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
@@ -63,9 +90,20 @@ def read_def(path, sizes):
                       "at": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None}
 
     wire_layers = {}
+    nets = {}
     for item in section(text, "NETS"):
         name = item.split()[1]
         wire_layers[name] = {int(layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", item)}
+        nets[name.replace("\\", "")] = [(owner.replace("\\", ""), pin) for owner, pin in
+                                         re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])]
+
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text, re.M)
+    if not rows:
+        raise SystemExit("error: the DEF has no rows")
+    for site, _, _ in rows:
+        if site not in cell_sizes:
+            raise SystemExit(f"error: no LEF gives the size of site {site}")
+    row_area = sum(int(across) * int(up) * cell_sizes[site][0] * cell_sizes[site][1] for site, across, up in rows)
 
     # Supply stripes on M7 as boxes; vias are written with width 0 and are left out.
     straps = []
@@ -84,20 +122,28 @@ def read_def(path, sizes):
             across_y = 0 if x1 == x2 else half
             straps.append((name, (min(x1, x2) - across_x) / scale, (min(y1, y2) - across_y) / scale,
                            (max(x1, x2) + across_x) / scale, (max(y1, y2) + across_y) / scale))
-    return die, macros, pins, wire_layers, straps
+    return die, macros, pins, wire_layers, straps, cells, nets, row_area
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("lef_files", nargs="+")
+    parser.add_argument("--scan", help="the top's chain file; scan_chains.txt beside the DEF unless given")
+    parser.add_argument("--cell-lef", action="append", help="technology and cell LEF; the platform's unless given")
     args = parser.parse_args()
 
+    cell_lefs = args.cell_lef or sorted(glob.glob(os.path.join(
+        os.environ.get("FLOW_HOME", "/nonexistent"), "platforms/asap7/lef/asap7*_1x_2*.lef")))
+    if not cell_lefs:
+        raise SystemExit("error: no cell LEF found (set FLOW_HOME or give --cell-lef)")
     sizes = read_sizes(args.lef_files)
+    cell_sizes = read_sizes(cell_lefs)
     for master in ("finkel_tile", "fakeram7_256x34"):
         if master not in sizes:
             raise SystemExit(f"error: no LEF gives the size of {master}")
-    die, macros, pins, wire_layers, straps = read_def(args.def_file, sizes)
+    die, macros, pins, wire_layers, straps, cells, nets, row_area = read_def(args.def_file, sizes, cell_sizes)
+    chains = read_chains(args.scan or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt"))
     failures = []
     checks = 0
 
@@ -197,6 +243,51 @@ def main():
         if lane:
             index = int(lane.group(2)) // (32 if lane.group(1).endswith("tdata") else 1)
             check(west if index < 2 else east, f"pin {name} of lane {index} is on the wrong end")
+
+    # REGISTERS AND SPARES
+    # The spine's scan flops are on chains 16 and 17, the spare flops on none. The few plain flops (reset
+    # synchronizers, clock gate enable, scan phase) were never scan flops and are only counted.
+    try:
+        spare_cells, tie_problems = spares.check_ties(cells, nets, spares.read_pin_directions(cell_lefs))
+    except spares.SpareError as error:
+        raise SystemExit(f"error: {error}")
+    for problem in tie_problems:
+        check(False, problem)
+    spare_flops = {name for name, (_, kind, _) in spare_cells.items() if kind == "flop"}
+    registers = {name for name, master in cells.items() if master.startswith("SDF") and name not in spare_flops}
+    plain = [name for name, master in cells.items() if re.match(r"DFF|DHL|DLL", master)]
+    check(sorted(chains) == list(SCAN_CHAINS), f"chain file holds chains {sorted(chains)}")
+    chained = []
+    for chain, (names, length) in sorted(chains.items()):
+        check(len(names) == length, f"chain {chain} lists {len(names)} flops but states length {length}")
+        chained += names
+    check(len(chained) == len(set(chained)), f"{len(chained) - len(set(chained))} flops are on two chains")
+    on_chain_spares = sorted(set(chained) & spare_flops)
+    check(not on_chain_spares, f"spare flops on a chain: {', '.join(on_chain_spares[:5])}")
+    unchained = sorted(registers - set(chained))
+    check(not unchained, f"{len(unchained)} scan flops on no chain: {', '.join(unchained[:5])}")
+    unknown = sorted(set(chained) - registers - spare_flops)
+    check(not unknown, f"{len(unknown)} chain entries are no scan flop of the DEF: {', '.join(unknown[:5])}")
+    spare_tied = not any(problem.split()[0] in spare_flops for problem in tie_problems)
+    ties = sum(1 for _, kind, _ in spare_cells.values() if kind == "tie")
+    clusters = len({cluster for cluster, _, _ in spare_cells.values()})
+    print(f"registers: {len(set(chained) & registers)} of {len(registers)} scan flops on chains 16 and 17, "
+          f"{len(spare_flops)} spare flops off the chains, {'tied' if spare_tied else 'not all tied'}, "
+          f"{len(plain)} plain flops")
+    print(f"spares: {len(spare_cells) - ties} spares ({len(spare_flops)} flops) and {ties} ties in {clusters} clusters, "
+          f"{len(tie_problems)} tie faults")
+
+    # UTILIZATION
+    # Standard cells over the rows, which the macros and their halos cut. It is reported, not held to a bar.
+    standard = [master for master in cells.values() if master not in sizes and not SKIPPED_CELLS.match(master)]
+    missing = sorted({master for master in standard if master not in cell_sizes})
+    if missing:
+        raise SystemExit(f"error: no LEF gives the size of {', '.join(missing[:5])}")
+    cell_area = sum(cell_sizes[master][0] * cell_sizes[master][1] for master in standard)
+    spare_area = sum(cell_sizes[master][0] * cell_sizes[master][1] for _, _, master in spare_cells.values())
+    print(f"utilization: {100 * cell_area / row_area:.1f}% of {row_area:.1f} um2 of rows with {len(spare_cells)} spare "
+          f"and tie cells ({spare_area:.1f} um2), {100 * (cell_area - spare_area) / row_area:.1f}% without; "
+          f"taps, decap and fill left out")
 
     return report(checks, failures)
 

@@ -246,8 +246,48 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	  $(CHECK_BAD)/finkel_axil_slave.sv",control_x failed)
 	$(call expect_failure,handoff-check,HANDOFF_READBACK=$(CHECK_BAD)/handoff HANDOFF_READBACK_MODEL_ss=$(HANDOFF_DIR)/finkel_top_ff.lib,exceeds 10 ps)
 	@$(CHECK_MAKE) cell-counts-bad COUNTS_DIR=$(CHECK_BAD)/counts
+	@$(CHECK_MAKE) checks-bad-spares CHECK_BUILD=$(CHECK_BUILD)
 	$(call expect_failure,power-breakdown,POWER_RUNS=tests/cases/power_breakdown/finkel_tile,unparsed line)
 	$(call expect_failure,check-control-x,CHECK_TOP_NETLIST=$(CHECK_BAD)/missing.v,netlist $(CHECK_BAD)/missing.v is missing)
+
+# SPARE CELLS
+# The checks that count registers or cells must tell the spares apart. Each bad input is a copy of a layout of
+# the build with one spare edited, or a small case of tests/cases/spares.
+SPARE_BAD = $(CHECK_BAD)/spares
+SPARE_EDIT = $(PYTHON) tests/cases/spares/edit_layout.py
+SPARE_TILE_DEF ?= build/tile/place/finkel_tile.def
+SPARE_TOP_DEF ?= build/top/place/finkel_top.def
+SPARE_TOP_CHAINS ?= build/top/place/scan_chains.txt
+SPARE_TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --settings $(TILE_FLOW)/settings.tcl \
+  --scan $(TILE_BUILD)/scan/scan_chains.txt --def
+SPARE_TOP_CHECK = $(PYTHON) scripts/check_floorplan_top.py
+
+# expect_refusal: name, command, text that the failing run must print
+define expect_refusal
+	@if $(2) > $(SPARE_BAD)/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input"; exit 1; \
+	elif grep -q '$(3)' $(SPARE_BAD)/$(1).log; then \
+	  echo "$(1): fails as it should: $$(grep -m 1 '$(3)' $(SPARE_BAD)/$(1).log)"; \
+	else \
+	  tail -n 5 $(SPARE_BAD)/$(1).log; echo "$(1): failed for another reason"; exit 1; \
+	fi
+endef
+
+.PHONY: checks-bad-spares
+checks-bad-spares:
+	@mkdir -p $(SPARE_BAD)
+	$(SPARE_EDIT) $(SPARE_TILE_DEF) $(SPARE_BAD)/tile_si_open.def --open spare_c0_flop_0 SI
+	$(call expect_refusal,tile-check-si-open,$(SPARE_TILE_CHECK) $(SPARE_BAD)/tile_si_open.def,spare_c0_flop_0 SI is open)
+	$(SPARE_EDIT) $(SPARE_TILE_DEF) $(SPARE_BAD)/tile_clocked.def --move spare_c3_flop_2 CLK clk
+	$(call expect_refusal,tile-check-clocked,$(SPARE_TILE_CHECK) $(SPARE_BAD)/tile_clocked.def,spare_c3_flop_2 CLK is on clk)
+	$(SPARE_EDIT) $(SPARE_TILE_DEF) $(SPARE_BAD)/tile_renamed.def --rename spare_c5_flop_4 u_spare_flop
+	$(call expect_refusal,tile-check-renamed,$(SPARE_TILE_CHECK) $(SPARE_BAD)/tile_renamed.def,every register on a chain: 3278 of 3279)
+	$(SPARE_EDIT) $(SPARE_TOP_DEF) $(SPARE_BAD)/top_si_open.def --open spare_c7_flop_1 SI
+	$(call expect_refusal,top-check-si-open,$(SPARE_TOP_CHECK) $(SPARE_BAD)/top_si_open.def $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_TOP_CHAINS),spare_c7_flop_1 SI is open)
+	$(SPARE_EDIT) $(SPARE_TOP_CHAINS) $(SPARE_BAD)/top_chains.txt --chain 16 spare_c0_flop_0
+	$(call expect_refusal,top-check-chained,$(SPARE_TOP_CHECK) $(SPARE_TOP_DEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_BAD)/top_chains.txt,spare flops on a chain: spare_c0_flop_0)
+	$(SPARE_EDIT) $(SPARE_TOP_DEF) $(SPARE_BAD)/top_renamed.def --rename spare_c2_flop_3 u_spare_flop
+	$(call expect_refusal,top-check-renamed,$(SPARE_TOP_CHECK) $(SPARE_BAD)/top_renamed.def $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_TOP_CHAINS),1 scan flops on no chain: u_spare_flop)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, SRAMs and tiles.
