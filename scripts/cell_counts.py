@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import spares
+
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # KINDS
@@ -18,8 +20,8 @@ ADDED_KINDS = [
     ("port buffers", r"input\d|output\d"),
     ("script buffers", r"stream_reset_"),
 ]
-PLACED_KINDS = ["synthesized"] + [kind for kind, _ in ADDED_KINDS] + ["tie copies"]
-OTHER_KINDS = ["taps", "edge cells", "fillers", "blocks"]
+PLACED_KINDS = ["synthesized"] + [kind for kind, _ in ADDED_KINDS] + ["tie copies", "spare cells", "spare ties"]
+OTHER_KINDS = ["taps", "edge cells", "decap", "fillers", "blocks"]
 
 
 def fail(message):
@@ -74,13 +76,21 @@ def components(path):
 def classify(name, master, source, synthesized):
     if not STANDARD_CELL.search(master):
         return "blocks"
-    if master.startswith("FILLER") or master.startswith("DECAP"):
+    if master.startswith("DECAP"):
+        return "decap"
+    if master.startswith("FILLER"):
         return "fillers"
     if master.startswith("TAPCELL"):
         if name.startswith("TAP_"):
             return "taps"
         if name.startswith("PHY_EDGE_"):
             return "edge cells"
+    try:
+        spare = spares.spare_of(name, master)
+    except spares.SpareError as error:
+        fail(str(error))
+    if spare:
+        return "spare ties" if spare[1] == "tie" else "spare cells"
     if source == "NETLIST" and (synthesized is None or name in synthesized):
         return "synthesized"
     if source == "TIMING":
@@ -108,7 +118,7 @@ for name, master, source in components(args.def_file):
         present.add(name)
 
 # TABLE
-# Placed cells are the standard cells other than taps, edge cells and fillers.
+# Placed cells are the standard cells other than taps, edge cells, decap and fillers. Spares count.
 label = args.label or args.def_file
 placed = sum(counts[kind] for kind in PLACED_KINDS)
 if synthesized is not None:

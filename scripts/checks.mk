@@ -288,6 +288,7 @@ checks-bad-spares:
 	$(call expect_refusal,top-check-chained,$(SPARE_TOP_CHECK) $(SPARE_TOP_DEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_BAD)/top_chains.txt,spare flops on a chain: spare_c0_flop_0)
 	$(SPARE_EDIT) $(SPARE_TOP_DEF) $(SPARE_BAD)/top_renamed.def --rename spare_c2_flop_3 u_spare_flop
 	$(call expect_refusal,top-check-renamed,$(SPARE_TOP_CHECK) $(SPARE_BAD)/top_renamed.def $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_TOP_CHAINS),1 scan flops on no chain: u_spare_flop)
+	$(call expect_refusal,cell-counts-spare-master,$(PYTHON) scripts/cell_counts.py --def tests/cases/spares/cell_counts.def,spare_c0_nand2_0 is named as a spare nand2)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, SRAMs and tiles.

@@ -27,7 +27,7 @@ def spare_of(name, master):
     if kind not in KIND_MASTERS:
         raise SpareError(f"{name} ({master}) is named as a spare of no known kind '{kind}'")
     if not master.startswith(KIND_MASTERS[kind]):
-        raise SpareError(f"{name} is named as a spare {kind} but is a {master}")
+        raise SpareError(f"{name} is named as a spare {kind} but its master is {master}")
     return int(cluster), kind
 
 
