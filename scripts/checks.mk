@@ -289,6 +289,9 @@ checks-bad-spares:
 	$(SPARE_EDIT) $(SPARE_TOP_DEF) $(SPARE_BAD)/top_renamed.def --rename spare_c2_flop_3 u_spare_flop
 	$(call expect_refusal,top-check-renamed,$(SPARE_TOP_CHECK) $(SPARE_BAD)/top_renamed.def $(TOP_SRAM_LEF) $(TOP_TILE_LEF) --scan $(SPARE_TOP_CHAINS),1 scan flops on no chain: u_spare_flop)
 	$(call expect_refusal,cell-counts-spare-master,$(PYTHON) scripts/cell_counts.py --def tests/cases/spares/cell_counts.def,spare_c0_nand2_0 is named as a spare nand2)
+	$(PYTHON) tests/cases/spares/make_utilization.py $(SPARE_BAD)/utilization.def
+	cmp $(SPARE_BAD)/utilization.def tests/cases/spares/utilization.def
+	$(call expect_refusal,check-utilization-spares,$(CHECK_MAKE) check-utilization CHECK_TILE_DEF=tests/cases/spares/utilization.def,utilization 61.6% is outside)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, SRAMs and tiles.

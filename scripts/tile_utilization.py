@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import spares
+
 
 def fail(message):
     sys.exit(f"tile_utilization: {message}")
@@ -57,23 +59,36 @@ for site, count_x, count_y in rows:
     core_area += int(count_x) * width * int(count_y) * height
 
 # CELL AREA
-# Cells and taps count, fill and decap cells (CORE SPACER) do not.
+# Cells, taps and spares count, decap and fill cells (CORE SPACER) do not.
 section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END\s+COMPONENTS", design, re.S | re.M)
 if not section:
     fail(f"{args.def_file}: no COMPONENTS section")
-components = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
+components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
 if len(components) != int(section.group(1)):
     fail(f"{args.def_file}: {len(components)} components read, {section.group(1)} declared")
 cell_area = 0.0
 cells = 0
-for master in components:
+spacers = {"decap": [0, 0.0], "fill": [0, 0.0]}
+spare_cells = [0, 0.0]
+for name, master in components:
     if master not in macros:
         fail(f"{master} is in no LEF given")
     kind, area = macros[master]
     if kind[0] != "CORE":
         fail(f"{master} is a {' '.join(kind)}, the tile should hold standard cells only")
     if kind[1:2] == ["SPACER"]:
+        group = "decap" if spares.DECAP.match(master) else "fill" if spares.FILLER.match(master) else None
+        if group is None:
+            fail(f"{master} is a spacer of neither decap nor fill")
+        spacers[group][0] += 1
+        spacers[group][1] += area
         continue
+    try:
+        if spares.spare_of(name, master):
+            spare_cells[0] += 1
+            spare_cells[1] += area
+    except spares.SpareError as error:
+        fail(str(error))
     cells += 1
     cell_area += area
 
@@ -82,5 +97,9 @@ low, high = args.target - args.tolerance, args.target + args.tolerance
 verdict = "ok" if low <= utilization <= high else "FAIL"
 print(f"RESULT finkel_tile  {cells} cells  cell area {cell_area:.1f} um2  core area {core_area:.1f} um2  "
       f"utilization {utilization:.1f}%  allowed {low:g}% to {high:g}%  {verdict}")
+print(f"  in: {spare_cells[0]} spare and tie cells, {spare_cells[1]:.1f} um2 "
+      f"({100.0 * (cell_area - spare_cells[1]) / core_area:.1f}% without them); "
+      f"out: {spacers['decap'][0]} decap cells, {spacers['decap'][1]:.1f} um2, "
+      f"and {spacers['fill'][0]} fillers, {spacers['fill'][1]:.1f} um2")
 if verdict != "ok":
     fail(f"utilization {utilization:.1f}% is outside {low:g}% to {high:g}%")
