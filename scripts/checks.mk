@@ -292,6 +292,7 @@ checks-bad-spares:
 	$(PYTHON) tests/cases/spares/make_utilization.py $(SPARE_BAD)/utilization.def
 	cmp $(SPARE_BAD)/utilization.def tests/cases/spares/utilization.def
 	$(call expect_refusal,check-utilization-spares,$(CHECK_MAKE) check-utilization CHECK_TILE_DEF=tests/cases/spares/utilization.def,utilization 61.6% is outside)
+	$(call expect_refusal,check-slvt-spares,$(CHECK_MAKE) check-slvt CHECK_TILE_NETLIST=tests/cases/spares/slvt.v,2 (40.0%).*spares apart 5)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, SRAMs and tiles.

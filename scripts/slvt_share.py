@@ -4,6 +4,8 @@ import re
 import sys
 from collections import Counter
 
+import spares
+
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
@@ -22,16 +24,23 @@ def count_cells(path, module):
     if not match:
         fail(f"{path}: no module {module}")
     vt_count = Counter()
+    spare_count = Counter()
     physical = 0
-    for master, _ in INSTANCE.findall(match.group(1)):
+    for master, name in INSTANCE.findall(match.group(1)):
         vt = CELL.search(master)
         if not vt:
             continue
+        try:
+            spare = spares.spare_of(name, master)
+        except spares.SpareError as error:
+            fail(f"{path}: {error}")
         if PHYSICAL.match(master):
             physical += 1
+        elif spare:
+            spare_count[vt.group(1)] += 1
         else:
             vt_count[vt.group(1)] += 1
-    return vt_count, physical
+    return vt_count, spare_count, physical
 
 
 parser = argparse.ArgumentParser()
@@ -44,14 +53,16 @@ for item in args.netlists:
     module, _, path = item.partition("=")
     if not path:
         fail(f"{item}: expected MODULE=NETLIST")
-    vt_count, physical = count_cells(path, module)
+    vt_count, spare_count, physical = count_cells(path, module)
     total = sum(vt_count.values())
     if total == 0:
         fail(f"{path}: no standard cell in module {module}")
     share = 100.0 * vt_count["SL"] / total
     verdict = "ok" if share <= args.limit else "FAIL"
     print(f"RESULT {module:12s} {total:7d} cells  SLVT {vt_count['SL']:6d} ({share:.1f}%)  "
-          f"LVT {vt_count['L']:6d}  RVT {vt_count['R']:6d}  taps and fill {physical}  "
+          f"LVT {vt_count['L']:6d}  RVT {vt_count['R']:6d}  spares apart {sum(spare_count.values())} "
+          f"({', '.join(f'{count} {vt}VT' for vt, count in sorted(spare_count.items())) or 'none'})  "
+          f"taps, decap and fill {physical}  "
           f"limit {args.limit:g}%  {verdict}")
     failed |= share > args.limit
 if failed:
