@@ -136,12 +136,16 @@ endef
 check-scan-flush: check-scan-flush-tile check-scan-flush-top
 
 check-scan-flush-tile: $(CHECK_SIM)/cells.f
-	@$(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --out $(CHECK_SIM)/chains_tile.f > /dev/null
+	@$(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --out $(CHECK_SIM)/chains_tile.f > $(CHECK_SIM)/chains_tile.txt
+	@grep '^scan flops' $(CHECK_SIM)/chains_tile.txt
 	$(call simulate,scan_flush_tile,+define+TILE $(CHECK_TILE_NETLIST) scripts/sim/scan_flush_tb.sv -f $(CHECK_SIM)/chains_tile.f)
 
 check-scan-flush-top: $(CHECK_SIM)/cells.f
 	@$(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --top $(CHECK_TOP_CHAINS) \
-	  --out $(CHECK_SIM)/chains_top.f > /dev/null
+	  --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --out $(CHECK_SIM)/chains_top.f > $(CHECK_SIM)/chains_top.txt
+	@grep '^scan flops' $(CHECK_SIM)/chains_top.txt
 	$(call simulate,scan_flush_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_SRAM_MODEL) \
 	  scripts/sim/scan_flush_tb.sv -f $(CHECK_SIM)/chains_top.f)
 
@@ -261,6 +265,7 @@ SPARE_TOP_CHAINS ?= build/top/place/scan_chains.txt
 SPARE_TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --settings $(TILE_FLOW)/settings.tcl \
   --scan $(TILE_BUILD)/scan/scan_chains.txt --def
 SPARE_TOP_CHECK = $(PYTHON) scripts/check_floorplan_top.py
+SPARE_CHAINS = $(PYTHON) scripts/scan_chains.py --tile $(CHECK_TILE_CHAINS) --out $(SPARE_BAD)/chains.f
 
 # expect_refusal: name, command, text that the failing run must print
 define expect_refusal
@@ -293,6 +298,12 @@ checks-bad-spares:
 	cmp $(SPARE_BAD)/utilization.def tests/cases/spares/utilization.def
 	$(call expect_refusal,check-utilization-spares,$(CHECK_MAKE) check-utilization CHECK_TILE_DEF=tests/cases/spares/utilization.def,utilization 61.6% is outside)
 	$(call expect_refusal,check-slvt-spares,$(CHECK_MAKE) check-slvt CHECK_TILE_NETLIST=tests/cases/spares/slvt.v,2 (40.0%).*spares apart 5)
+	$(SPARE_EDIT) $(CHECK_TILE_NETLIST) $(SPARE_BAD)/tile_renamed.v --rename spare_c5_flop_4 u_spare_flop
+	$(call expect_refusal,scan-chains-renamed,$(SPARE_CHAINS) --tile-netlist $(SPARE_BAD)/tile_renamed.v,3279 scan flops besides the 29 spares)
+	sed '/SDFHx1_ASAP7_75t_R spare_c0_flop_0 (/,/;/ s/\.SI([^)]*)/.SI(scan_en)/' $(CHECK_TILE_NETLIST) > $(SPARE_BAD)/tile_untied.v
+	! cmp -s $(CHECK_TILE_NETLIST) $(SPARE_BAD)/tile_untied.v
+	$(call expect_refusal,scan-chains-untied,$(SPARE_CHAINS) --tile-netlist $(SPARE_BAD)/tile_untied.v,spare_c0_flop_0 SI on scan_en)
+	$(call expect_refusal,scan-chains-chained,$(SPARE_CHAINS) --top $(SPARE_BAD)/top_chains.txt,spare flop spare_c0_flop_0 is on chain 16)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, SRAMs and tiles.

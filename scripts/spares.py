@@ -94,3 +94,48 @@ def by_kind(spares):
     for _, kind, _ in spares.values():
         counts[kind] += 1
     return counts
+
+
+# NETLISTS
+# Instances of one module of a written netlist, with the net on each pin.
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+
+def read_module(path, module):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise SpareError(f"cannot read {path}: {error.strerror}")
+    match = re.search(rf"^module\s+{module}\b.*?;(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise SpareError(f"{path}: no module {module}")
+    cells = {}
+    for master, name, body in INSTANCE.findall(match.group(1)):
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        cells[name.replace("\\", "")] = (master, {pin: net.strip() for pin, net in CONNECTION.findall(body)})
+    return cells
+
+
+# A spare flop of a netlist must have its clock, data, scan input and scan enable on nets that tie cells of its
+# cluster drive.
+FLOP_INPUTS = ("CLK", "D", "SE", "SI")
+
+
+def untied_flops(cells):
+    tie_nets = {}
+    for name, (master, pins) in cells.items():
+        spare = spare_of(name, master)
+        if spare and spare[1] == "tie":
+            for net in pins.values():
+                tie_nets[net] = spare[0]
+    untied = []
+    for name, (master, pins) in sorted(cells.items()):
+        spare = spare_of(name, master)
+        if spare and spare[1] == "flop":
+            for pin in FLOP_INPUTS:
+                if tie_nets.get(pins.get(pin)) != spare[0]:
+                    untied.append(f"{name} {pin} on {pins.get(pin) or 'no net'}")
+    return untied

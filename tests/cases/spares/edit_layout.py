@@ -51,8 +51,8 @@ if args.move:
     text = put_pin(take_pin(text, args.move[0], args.move[1]), *args.move)
 if args.rename:
     text, count = re.subn(rf"(?<=[ (]){re.escape(args.rename[0])}(?= )", args.rename[1], text)
-    if count < 2:
-        fail(f"{args.rename[0]} found {count} times")
+    if count == 0:
+        fail(f"no {args.rename[0]}")
 if args.chain:
     chain, flop = args.chain
     match = re.search(rf"^chain {chain}\n(.*?)^length (\d+),", text, re.M | re.S)
