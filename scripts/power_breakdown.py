@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+import spares
+
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"^ICG")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|u_tile_clock_mux|u_top_clock_mux|u_axi_clock_gate|u_scan_phase)")
@@ -37,6 +39,11 @@ def read_run(folder):
 def group_of(name, cell):
     if cell.startswith("FILLER") or cell.startswith("TAPCELL") or cell.startswith("DECAP"):
         return "fill, taps and decap"
+    try:
+        if spares.spare_of(name, cell):
+            return "spare cells and ties"
+    except spares.SpareError as error:
+        fail(str(error))
     if cell.startswith("fakeram"):
         return "SRAM " + name.split(".")[0]
     if CLOCK_CELL.match(cell) or CLOCK_NAME.match(name):
