@@ -229,10 +229,30 @@ foreach side {west east} {
   puts "stream reset $side: [llength $names] gates behind [[[net_driver $reset_root] getMaster] getName]"
 }
 
-# INPUT BUFFERS
-# Each input gets a buffer beside its pin, so that no port meets logic directly. The outputs already
-# end in a driving cell that repair keeps.
+# PORT BUFFERS
+# Each input gets a buffer beside its pin, so that no port meets logic directly. Most outputs already end
+# in a buffer or a flop's inverter, and an output that a gate drives gets a buffer beside its pin.
 buffer_ports -inputs
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set net [$port getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[[$term getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV)} $driver]} {
+    continue
+  }
+  set pin_box [$port getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]] \
+    -buffer_name output_buffer -net_name output_buffer
+  puts "output buffer on [$port getName] behind $driver"
+}
 
 estimate_parasitics -placement
 repair_design
