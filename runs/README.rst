@@ -240,3 +240,15 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,691 tile, 4,645 top
      - 17,050 tile, 34,779 top
+   * - ``eco_proof``
+     - ``62f0985``
+     - both
+     - metal-only ECO, sign-off of logic, timing, decks and routing: tile
+       PARTIAL, top FAIL on the released top's three unbuffered ports
+     - +39.8 tile, +40.5 top
+     - 0
+     - +10.4 tile, +18.1 top
+     - 
+     - 0
+     - 
+     - 
