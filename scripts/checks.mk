@@ -305,6 +305,10 @@ checks-bad-spares:
 	$(call expect_refusal,scan-chains-untied,$(SPARE_CHAINS) --tile-netlist $(SPARE_BAD)/tile_untied.v,spare_c0_flop_0 SI on scan_en)
 	$(call expect_refusal,scan-chains-chained,$(SPARE_CHAINS) --top $(SPARE_BAD)/top_chains.txt,spare flop spare_c0_flop_0 is on chain 16)
 	$(call expect_refusal,power-breakdown-spares,$(PYTHON) scripts/power_breakdown.py tests/cases/spares/power/finkel_tile,spare_c0_inv4_0 is named as a spare inv4)
+	sed '/SDFHx1_ASAP7_75t_R spare_c3_flop_2 (/,/;/ s/\.CLK([^)]*)/.CLK(clk)/' $(CHECK_TILE_NETLIST) > $(SPARE_BAD)/tile_clocked.v
+	! cmp -s $(CHECK_TILE_NETLIST) $(SPARE_BAD)/tile_clocked.v
+	$(call expect_refusal,check-registers-spares,$(CHECK_MAKE) check-registers-func.slow CHECK_BUILD=$(SPARE_BAD) \
+	  CHECK_TILE_NETLIST=$(SPARE_BAD)/tile_clocked.v,8 spare flops are clocked)
 
 # POWER BREAKDOWN
 # Power of each sign-off run by group: registers, clock network, logic, added buffers, spares, SRAMs and tiles.

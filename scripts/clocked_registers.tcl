@@ -76,18 +76,23 @@ proc active_clocks {pin} {
 
 # COUNT
 # Each register clock pin is counted once for every clock that reaches it, and once in its level's total.
-# Gate names are folded over tiles and array indices.
+# Gate names are folded over tiles and array indices. Spare flops have their clock tied low and form a group
+# of their own, which no clock may reach.
 sta::worst_slack -max
 set registers [all_registers -clock_pins]
 if {![llength $registers]} {
   error "no register clock pin in the design"
 }
 set counts {}
+set clocked_spares {}
 foreach pin $registers {
   set name [get_full_name $pin]
   set level [expr {[string match u_tile_* $name] ? "tile" : "top"}]
+  set spare [regexp {^spare_c[0-9]+_flop_[0-9]+$} [regsub {^u_tile_[0-9]+/} [get_full_name [$pin instance]] {}]]
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
     set group macro
+  } elseif {$spare} {
+    set group spare
   } else {
     set group [regsub -all {\[[0-9]+\]} [regsub {^u_tile_[0-9]+/} [clock_gate $pin] {}] {[*]}]
     if {$group eq ""} {
@@ -95,6 +100,9 @@ foreach pin $registers {
     }
   }
   set clocks [active_clocks $pin]
+  if {$spare && [llength $clocks]} {
+    lappend clocked_spares "$name ([join $clocks {, }])"
+  }
   dict incr counts [list $level all pins]
   dict incr counts [list $level $group pins]
   if {[llength $clocks]} {
@@ -108,4 +116,7 @@ foreach pin $registers {
 foreach key [lsort [dict keys $counts]] {
   lassign $key level group clock
   puts [format "REGISTERS %-8s %-5s %-4s %-45s %-8s %6d" $mode $corner $level $group $clock [dict get $counts $key]]
+}
+if {[llength $clocked_spares]} {
+  error "[llength $clocked_spares] spare flops are clocked: [join [lrange $clocked_spares 0 4] {; }]"
 }
