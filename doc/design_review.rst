@@ -213,3 +213,66 @@ changed the design.
      - low
      - The run follows the procedure.
      - ``scan_shift``
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 found it signed off and repeatable, and found what
+a production block still lacked. Rows 20 to 24 led to release 1.1. Row 25 is
+left for later work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Neither level had spare cells, so a logic bug found after tapeout
+       could not be mended in metal alone.
+     - high
+     - Spare clusters over the tile's core and along the spine, each with
+       its own tie cells and scan flops, and a scripted metal-only ECO
+       stage, proven once on each level with the base layers frozen.
+     - ``runs/eco_proof.rst``, ``runs/release_1_1.rst``
+   * - 21
+     - The tile's 46% of whitespace and the spine's rows held plain fillers
+       only, with no decoupling.
+     - medium
+     - Decap fill before detailed routing, fillers only where no decap
+       fits, counted apart and kept out of utilization.
+     - ``runs/release_1_1.rst``
+   * - 22
+     - Three mutants survived in the tile's own run: the accumulator clear
+       at reset, the register file clear at reset and ``LDC`` in PE 3.
+     - medium
+     - The ``core_reset`` run fills every register file entry and
+       accumulator of tile 0, one entry by ``LDC``, and reads them out on
+       lane 0 before and after a core reset.
+     - ``core_reset``, tile mutants in the release run
+   * - 23
+     - The BIST check with a stuck bit saw only that the bank failed, not
+       which address it reported.
+     - low
+     - The check plants the fault at one word and compares the failing
+       bank and first failing address, and a bad input that names another
+       address fails.
+     - ``make check-bist``, ``make checks-bad``
+   * - 24
+     - Only ``scan_en`` was timed against the test procedure's settle time,
+       not ``scan_mode``.
+     - low
+     - The settling check times ``scan_mode`` to every pin it reaches,
+       through the clock muxes to the register clock pins.
+     - ``make check-scan-en``
+   * - 25
+     - About 12,000 hold buffers sit on direct scan links at both levels,
+       because the flow keeps 20 ps of hold margin over clock-to-QN.
+     - low
+     - Not done. Chains ordered by clock arrival after the tree could
+       remove most of them, but that changes the chains that the testbench
+       and the scan flush read.
+     - none

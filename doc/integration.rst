@@ -501,6 +501,230 @@ group.
 The block's analysis takes an ideal supply at each bump, so any drop in the
 package and the SoC's own grid lies outside these figures.
 
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells for metal-only fixes. Every spare is named
+``spare_cN_KIND_M`` (cluster ``N``, kind, index), and its cluster's tie cells
+``spare_cN_tie_M`` drive the nets ``spare_cN_low_M``. Every spare input, the
+flops' clocks included, is tied low, outputs are left open, and the cells are
+fixed in place and marked dont_touch. The spare flops are on no scan chain
+and no clock tree. An ECO connects a spare by moving its pins from the tie net
+to the nets of the fix and rerouting those nets alone
+(``runs/eco_proof.rst``). The kit has no two-input multiplexer, so AO22
+stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - each tile
+     - spine
+   * - inv1
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - inv4
+     - INVx4_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - buf2
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - buf4
+     - BUFx4_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - nand2
+     - NAND2xp5_ASAP7_75t_R
+     - 3
+     - 18
+     - 39
+   * - nor2
+     - NOR2xp33_ASAP7_75t_R
+     - 3
+     - 18
+     - 39
+   * - and2
+     - AND2x2_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - or2
+     - OR2x2_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - aoi21
+     - AOI21xp5_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - oai21
+     - OAI21xp5_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - xor2
+     - XOR2xp5_ASAP7_75t_R
+     - 1
+     - 6
+     - 13
+   * - xnor2
+     - XNOR2xp5_ASAP7_75t_R
+     - 1
+     - 6
+     - 13
+   * - ao22
+     - AO22x1_ASAP7_75t_R
+     - 2
+     - 12
+     - 26
+   * - flop
+     - SDFHx1_ASAP7_75t_R
+     - 5 (tile), 4 (top)
+     - 30
+     - 52
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - 5
+     - 30
+     - 65
+   * - total
+     - 
+     - 
+     - 216
+     - 455
+
+Each tile holds 25.0 um2 of spares (0.9% of its cell area) in six clusters,
+and the spine 49.5 um2 (1.1%) in thirteen, so the block holds 2,183 spare
+cells in all. The clusters' extents in each level's own coordinates, in um,
+are as follows (``release_1_1``, read from its layout files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - x
+     - y
+   * - tile
+     - 0
+     - 14.0 to 18.7
+     - 13.2 to 15.4
+   * - tile
+     - 1
+     - 45.8 to 49.0
+     - 13.5 to 14.9
+   * - tile
+     - 2
+     - 76.0 to 80.2
+     - 13.5 to 15.1
+   * - tile
+     - 3
+     - 14.4 to 18.2
+     - 40.5 to 41.9
+   * - tile
+     - 4
+     - 45.2 to 49.9
+     - 40.8 to 42.4
+   * - tile
+     - 5
+     - 75.5 to 80.7
+     - 40.2 to 41.9
+   * - top
+     - 0
+     - 16.3 to 20.4
+     - 88.0 to 89.4
+   * - top
+     - 1
+     - 47.2 to 50.6
+     - 62.6 to 64.3
+   * - top
+     - 2
+     - 77.5 to 81.4
+     - 88.3 to 89.4
+   * - top
+     - 3
+     - 107.5 to 111.6
+     - 88.3 to 89.4
+   * - top
+     - 4
+     - 138.2 to 142.3
+     - 62.9 to 64.0
+   * - top
+     - 5
+     - 168.6 to 172.2
+     - 88.0 to 89.9
+   * - top
+     - 6
+     - 198.6 to 203.3
+     - 88.0 to 90.2
+   * - top
+     - 7
+     - 229.7 to 233.3
+     - 88.0 to 89.4
+   * - top
+     - 8
+     - 259.8 to 263.8
+     - 62.6 to 63.7
+   * - top
+     - 9
+     - 290.6 to 294.4
+     - 88.0 to 89.4
+   * - top
+     - 10
+     - 321.1 to 324.9
+     - 88.0 to 89.4
+   * - top
+     - 11
+     - 351.1 to 355.2
+     - 62.6 to 64.3
+   * - top
+     - 12
+     - 381.4 to 385.7
+     - 88.0 to 90.2
+
+Every point of the tile's core lies within 21 um of a cluster, and
+neighbouring clusters in the spine are at most 37 um apart. The four spine
+clusters at 47, 138, 260 and 351 um sit in the rows below an SRAM pair,
+outside its halo. ``doc/images/finkel_tile_spares.png`` and
+``doc/images/finkel_top_spares.png`` mark them.
+
+The whitespace of both levels is filled with the kit's decap cells before
+detailed routing, and plain fillers close the gaps of under four sites. The
+decap cells have no Liberty view and no device model here, so their
+capacitance is not known, and no timing, power or IR figure counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - decap area (um2)
+     - filler cells
+     - filler area (um2)
+     - run
+   * - tile
+     - 10,596
+     - 2,079.3
+     - 8,544
+     - 176.8
+     - ``release_1_1``
+   * - top (spine)
+     - 50,053
+     - 13,134.7
+     - 18,196
+     - 374.7
+     - ``release_1_1``
+
 Hand-off views
 --------------
 

@@ -240,6 +240,20 @@ upright in the spine, two per column (banks ``k`` and ``k+4``), with their
 M4 pins toward the load channel of their own tile. Top signals route up to
 M7, and M8 and M9 carry power only.
 
+Spare cells. Both levels carry clusters of spare cells, so that a logic bug
+found after tapeout can be mended in metal alone. Each cluster holds the
+gates that such fixes usually need (inverters and buffers in two drives,
+NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, AO22 in place of the
+two-input multiplexer that the kit lacks, and four or five scan flops),
+with tie cells of its own. The tile has six clusters on a 3 x 2 grid, which
+leaves every point of the core within 21 um of one. The top has thirteen
+along the middle of the spine, 31 um apart, and the four that fall on an
+SRAM pair sit in the rows below it, outside the halo, so that neighbours are
+at most 37 um apart. Spares are about 1% of each level's cell area. They are
+placed after global placement, legalized with the rest and then fixed, and
+their inputs and clocks are tied low, so that they join no scan chain and no
+clock tree. The integration notes list them.
+
 Power
 -----
 
@@ -251,6 +265,14 @@ M2, M5  straps inside the tile
 M6, M7  straps over the tile, which are the tile's supply pins
 M8, M9  mesh at the top
 ======  ======================================================
+
+Both levels fill their whitespace with the kit's decap cells before
+detailed routing, widest first, and plain fillers close only the gaps of
+under four sites where no decap fits. Decap therefore lies beside every clock
+buffer, MAC array and SRAM edge that has room next to it. The kit's decap
+cells have no Liberty view and no device model here, so their capacitance is
+not known and no analysis counts it. They are counted as fill, outside the
+utilization.
 
 VDD and VSS bumps alternate at a 50 um pitch over the whole die. The top's IR
 analysis feeds the grid at the bumps on M9, and each bump is modeled as its
