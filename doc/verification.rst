@@ -183,10 +183,12 @@ each run are in ``runs/``.
        ``RESULT`` line.
      - a settle time of 1 ns
    * - SLVT share
-     - SLVT cells are at most 32% of the cells at each level.
+     - SLVT cells are at most 32% of the logic cells at each level, spares
+       left out.
      - a tile netlist of SLVT cells
    * - tile utilization
-     - The routed tile is within 5 points of 54% utilization.
+     - The routed tile is within 5 points of 54% utilization, spares and
+       taps counted, decap and fill left out.
      - a tile DEF with a changed outline
    * - IR sum
      - The tile's and the top's static drops add to at most 2.4% at their
@@ -194,9 +196,9 @@ each run are in ``runs/``.
      - a top drop that takes the sum over 2.4%, and a report without the
        figure
    * - scan flush
-     - A pattern shifted through every chain of each final netlist, from an
-       unknown start, comes out with the chain's length, inversion and bit
-       order.
+     - Every scan flop of each final netlist but the spares is on a chain,
+       and a pattern shifted through every chain, from an unknown start,
+       comes out with the chain's length, inversion and bit order.
      - a chain description with one inversion wrong
    * - BIST simulation
      - All eight banks of the final top netlist pass March C-. A second run
@@ -218,9 +220,47 @@ each run are in ``runs/``.
        up to the run's power (``make power-breakdown``).
      - an instance table with an unreadable power
    * - cell counts
-     - Every cell of each final layout is of a known kind
-       (``make cell-counts``).
+     - Every cell of each final layout is of a known kind, spares and decap
+       among them (``make cell-counts``).
      - a DEF with a cell of no known kind
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, which the layout flow names
+``spare_cCLUSTER_KIND_INDEX`` and ties with cells named
+``spare_cCLUSTER_tie_INDEX``. A spare flop has its clock, data, scan input
+and scan enable tied low, so it is on no chain and no clock reaches it. The
+checks that count registers or cells report the spares as a kind of their
+own and fail on a spare that is not what its name says. A cell with a spare
+name on a master of another kind stops every one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - spares
+   * - ``make tile-check``, ``make top-check``
+     - Every spare input is on a tie of its own cluster and every spare
+       output is open. Every scan flop but the spares is on a chain, read
+       from the layout at the tile and from ``scan_chains.txt`` at the top.
+       Utilization counts the spares and leaves out taps, decap and fill.
+   * - scan flush
+     - The chains hold every scan flop of the netlist but the spare flops,
+       and each spare flop is tied.
+   * - register counts (``make check-registers-MODE.CORNER``)
+     - Spare flops are counted as the group ``spare``, and a spare flop that
+       a clock reaches stops the count.
+   * - SLVT share, tile utilization, cell counts, power breakdown
+     - Spares are stated on their own line or row. Decap is a kind of its
+       own, kept out of the placed cells and the cell area as fill is.
+
+``make checks-bad-spares``, which ``make checks-bad`` runs, edits copies of
+the placed layouts, the tile's netlist and the top's chain file (one spare
+flop with an open scan input, with its clock on ``clk``, renamed off the
+spare names, or listed on a chain) and runs small cases from
+``tests/cases/spares``. Each must be refused for its own reason.
 
 Known gaps
 ----------
@@ -240,3 +280,12 @@ Known gaps
   include the AXI crossing.
 - SRAM timing comes from the kit's abstract model, which has one read time
   for every corner. Timing figures that rest on it are estimates.
+- Spares are known by their names. A spare that the layout flow named
+  otherwise would count as logic or as a register. The floorplan checks
+  would still find it, on a spare tie or as a scan flop off the chains, but
+  the counts would not.
+- The top's floorplan check takes the chain members from
+  ``scan_chains.txt`` and does not trace the chains through the layout, as
+  the tile's check does. Its utilization is reported and held to no limit.
+- The tile utilization script counts taps and edge cells, and the tile's
+  floorplan check leaves them out, so the two figures differ by their area.
