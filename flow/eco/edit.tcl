@@ -106,6 +106,11 @@ proc lookup_net {name} {
   if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
     error "$name is a [string tolower [$net getSigType]] net"
   }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match spare_c*_tie_* [[$term getInst] getName]]} {
+      error "$name is a spare tie net"
+    }
+  }
   return $net
 }
 
@@ -283,6 +288,9 @@ proc apply_edit {words} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
         error "no instance $inst_name"
+      }
+      if {[spare_cluster $inst] ne ""} {
+        error "$inst_name is a spare, which connect wires"
       }
       set term [lookup_term $inst $pin]
       if {![$term isInputSignal]} {
