@@ -289,3 +289,6 @@ Known gaps
   the tile's check does. Its utilization is reported and held to no limit.
 - The tile utilization script counts taps and edge cells, and the tile's
   floorplan check leaves them out, so the two figures differ by their area.
+- A spare that an ECO puts to use keeps its name. The counts still list it
+  among the spares, and a spare flop in use stops the scan flush and the
+  register counts, which expect every spare flop tied.
