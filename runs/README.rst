@@ -243,11 +243,11 @@ The records beside this file give the paths and the reasoning.
    * - ``eco_proof``
      - ``62f0985``
      - both
-     - metal-only ECO, sign-off of logic, timing, decks and routing: tile
-       PARTIAL, top FAIL on the released top's three unbuffered ports
-     - +39.8 tile, +40.5 top
+     - metal-only ECO, sign-off of logic, timing, decks and routing:
+       PARTIAL at both levels, every included check passed
+     - +39.8 tile, +47.1 top
      - 0
-     - +10.4 tile, +18.1 top
+     - +10.4 tile, +14.5 top
      - 
      - 0
      - 

@@ -1,22 +1,26 @@
 Metal-only ECO proof
 ====================
 
-The ECO stage (``flow/eco``, ``make eco-tile`` and ``make eco-top``) was
-proved once on each level at commit ``62f0985``. Each proof starts from the
-level's final layout as rebuilt with the spare clusters and the tie nets of
-``e336c7a``, puts a pair of spare inverters into one net, routes the touched
-nets again and writes a variant that is not released. The released layouts
-stay the ones without the edit.
+The ECO stage (``flow/eco``, ``make eco-tile`` and ``make eco-top``) of
+commit ``62f0985`` was proved once on each level. Each proof starts from the
+level's final layout with the spare clusters, puts a pair of spare inverters
+into one net, routes the touched nets again and writes a variant that is not
+released. The released layouts stay the ones without the edit. The tile's
+layout is that of ``e336c7a``, and the top's was rebuilt after ``d669453``,
+which buffers three of its output ports again. Commit ``75da77c`` later added
+two refusals to the edit step, and the tile's variant rebuilt with it is the
+same file, byte for byte.
 
 Edits
 -----
 
 We chose each net for its distance from the critical paths and from the
 nearest spare cluster. The candidates were the nets with one to three loads
-whose driver and loads lie within 6 um (tile) or 8 um (top) in x and y of the cluster's
-first inverter, no scan or clock pin among them, and at least 300 ps of setup
-and 30 ps of hold slack at both corners in the flow's timer. Of those, the
-nets below have the largest setup slack with ample hold slack in every mode.
+whose driver and loads lie within 6 um (tile) or 8 um (top), in x and in y,
+of the cluster's first inverter, with no scan or clock pin among them, and
+with at least 300 ps of setup and 30 ps of hold slack at both corners in the
+flow's timer. Of those, the nets below have the most setup slack together
+with ample hold slack, in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +55,7 @@ their own configurations (``signoff/finkel_tile_eco.toml``,
 ``signoff/finkel_top_eco.toml``). These take the modes, ports, macros and
 settings of the level's configuration, the same synthesized netlist, and a
 ``[frozen]`` section whose start is a copy of the released final DEF in
-``build/eco/LEVEL/start``.
+``build/eco/LEVEL/start``. Both runs passed every included check:
 
 ::
 
@@ -61,26 +65,18 @@ settings of the level's configuration, the same synthesized netlist, and a
       coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels,
       goals, faults, record
 
-    PASS  frozen       12 of 12 items passed, 66 s
-    FAIL  electrical   18 of 19 items passed, 342 s
-            fail port_buffers: 3 ports meet logic with no buffer or pad between: m_axis_tvalid[0],
-            s_axis_tready[0], s_axis_tready[1]
-    SIGNOFF FAIL finkel_top_eco (not signed off): 16 passed; failed: electrical; not run: lock,
-      design, bench, coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir,
-      rebuilt, levels, goals, faults, record
+    PASS  frozen       12 of 12 items passed, 54 s
+    PASS  electrical   19 of 19 items passed, 324 s
+    PASS  drc          3 of 3 items passed, 1177 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+    SIGNOFF PARTIAL finkel_top_eco (not signed off): 17 passed; not run: lock, design, bench,
+      coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels,
+      goals, faults, record
 
-The tile's verdict is the expected SIGNOFF PARTIAL, with every included check
-passed. The top's only failure is not the edit's. The released top fails
-``port_buffers`` on the same three ports, as a run of
-``signoff/finkel_top.toml --only slack,electrical`` on it shows
-(``build/eco/signoff/finkel_top_base``). In both layouts the stream
-handshake gates ``_22892_``, ``_22901_`` and ``_22904_`` (AND2x2) drive the
-ports directly. The last whole run of the top before the spare clusters
-(``build/signoff/finkel_top``) passed this item, so the port buffers were
-lost when the top was rebuilt with them. Every other
-included check of the top passed: size, structure, frozen, equiv, rtl,
-crossings, corners, parasitics, slack, clocks, sdc, constrained, exceptions,
-routing, drc and lvs.
+The included checks were size, structure, frozen, equiv, rtl, crossings,
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+routing, drc and lvs. The outputs are in ``build/eco/signoff/finkel_tile_eco``
+and ``build/eco/signoff/finkel_top_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +89,23 @@ routing, drc and lvs.
    * - setup slack, func SS
      - +39.8 ps
      - +39.8 ps
-     - +40.9 ps
-     - +40.5 ps
+     - +47.1 ps
+     - +47.1 ps
    * - hold slack, func FF
      - +10.4 ps
      - +10.4 ps
-     - +18.1 ps
-     - +18.1 ps
+     - +14.5 ps
+     - +14.5 ps
    * - setup slack through the edited net, SS
      - +436.7 ps
      - +406.0 ps
-     - +352.4 ps
-     - +306.2 ps
+     - +364.4 ps
+     - +321.9 ps
    * - hold slack through the edited net, FF
      - +111.1 ps
      - +122.5 ps
-     - +293.2 ps
-     - +311.6 ps
+     - +288.4 ps
+     - +305.3 ps
    * - cells added, removed, resized, moved
      - 
      - 0, 0, 0, 0
@@ -129,22 +125,43 @@ routing, drc and lvs.
      - 
      - 0 of 18,431, 0
      - 
-     - 0 of 36,461, 0
+     - 0 of 36,373, 0
 
-The worst slacks of the released layouts come from the ``slack`` check
-(``build/eco/signoff/finkel_tile_base``, ``finkel_top_base``), and the
-slacks through the edited nets from the flow's timer on the final SPEF of
-each layout. The top's worst setup path (``m_axis_tready[3]`` into lane 3's
-output FIFO) lost 0.3 ps. It passes none of the touched nets, and a compare
-of the two DEFs shows no other net's wires changed, so coupling to the new
-wires is the likely cause. The frozen
-check found no change to logic, ports, clock tree, placement, base layers,
-pins, pin order or outline, and none on the supply layers held
-(V5 to M7 at the tile, V7 to M9 at the top).
+The worst slacks of the released layouts come from the ``slack`` check run
+on them alone (``build/eco/signoff/finkel_tile_base``, ``finkel_top_base``),
+and every slack figure of those runs equals the ECO run's. The slacks through
+the edited nets come from the flow's timer on each layout's final SPEF. The
+frozen check found no change to logic, ports, clock tree, placement, base
+layers, pins, pin order or outline, and none on the supply layers held (V5
+to M7 at the tile, V7 to M9 at the top). A compare of the DEFs shows that
+only the four touched nets changed.
 
 The edit, route and final steps took 3 s at the tile and 24 s at the top,
 most of it in the GDS. The sign-off runs took 8 min 15 s (tile) and
-23 min 29 s (top) on four threads.
+19 min 41 s (top) on four threads.
+
+First top run
+-------------
+
+The first proof on the top started from its layout before ``d669453``
+(outputs kept in ``build/eco/top_first`` and
+``build/eco/signoff/finkel_top_eco_first``) and failed one item:
+
+::
+
+    FAIL  electrical   18 of 19 items passed, 342 s
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: m_axis_tvalid[0],
+            s_axis_tready[0], s_axis_tready[1]
+    SIGNOFF FAIL finkel_top_eco (not signed off): 16 passed; failed: electrical; not run: ...
+
+The released top of that time failed the same item on the same three ports
+(``build/eco/signoff/finkel_top_base_first``), where the stream handshake
+gates ``_22892_``, ``_22901_`` and ``_22904_`` drove the ports directly. The
+fault was the base layout's and was mended in the top's own flow. All other
+checks passed, and its worst setup path (``m_axis_tready[3]`` into lane 3's
+output FIFO) lost 0.3 ps against that base (+40.9 to +40.5 ps). That path
+passes none of the touched nets, and no other net's wires changed, so
+coupling to the new wires is the likely cause.
 
 Refusals
 --------
@@ -162,16 +179,17 @@ Not checked
 -----------
 
 - The ``levels`` check of the top is in the project group, which
-  ``--only`` left out, so the top's run did not ask for a passing tile run.
-  The top's ECO uses the released tile's views, so the tile's own run
-  (``build/signoff/finkel_tile``) is the one it would need.
+  ``--only`` left out. It would ask for a passing whole run of the tile on
+  the GDS of the tile's views. The latest such run (``build/signoff/finkel_tile``,
+  same GDS) says FAIL on ``record`` alone, because power (5.968 against
+  5.806 mW) and wire length (85,246 against 83,109 um) moved with the spare
+  clusters and decap, so ``levels`` would fail at present.
 - Function (bench, gatesim), placement, macros, grid, power and ir were not
-  run. The edit adds two inverters on a net, so the placement and grid
-  checks of the released layout carry over, but that rests on the frozen
-  check's figures alone.
+  run. The edit neither adds nor moves a cell, so these rest on the released
+  layouts' own runs and on the frozen figures.
 - The router stopped with no DRT-1231, so the retry in
   ``flow/eco/route.tcl`` that reroutes the nets the message names has not
   run.
 - The edit list has no edit for a net that reaches a port: ``insert_pair``
-  and ``insert_buffer`` refuse such nets. The three unbuffered ports of the
-  top would need one.
+  and ``insert_buffer`` refuse such nets, so a port buffer such as those of
+  ``d669453`` cannot yet be added as an ECO.
