@@ -135,7 +135,8 @@ SIGNOFF_RECORD_TILE ?=
 SIGNOFF_RECORD_TOP ?=
 # The levels' whole runs take the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?= --release
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
+  eco-proof signoff-tile-eco signoff-top-eco
 signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD_TILE) --out $(SIGNOFF_OUT)/finkel_tile
 signoff-tile-shift = signoff run signoff/finkel_tile.toml -D variant=-scan_shift -D workload=scan_shift \
   --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_tile-scan_shift
@@ -148,6 +149,12 @@ signoff-step-own-checks = $(MAKE) checks
 signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts tile-image-final top-image-final \
   tile-image-spares top-image-spares
 signoff-step-handoff = $(MAKE) handoff handoff-check
+# The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.
+signoff-step-eco-proof = $(MAKE) eco-tile-proof eco-top-proof eco-refusals
+signoff-tile-eco = signoff run signoff/finkel_tile_eco.toml --only logic,timing,decks,routing -j 4 \
+  --out $(SIGNOFF_OUT)/finkel_tile_eco
+signoff-top-eco = signoff run signoff/finkel_top_eco.toml --only logic,timing,decks,routing -j 4 \
+  --out $(SIGNOFF_OUT)/finkel_top_eco
 
 .PHONY: signoff
 signoff:
