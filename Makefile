@@ -130,17 +130,14 @@ ci:
 # project's own checks. Steps go on after a failure, so that one run shows every miss; the target fails at the
 # end if any step failed.
 SIGNOFF_OUT := build/signoff
-# --record renews a level's rows of runs/signoff.csv from this run; give it only where they are missing or moved
-SIGNOFF_RECORD_TILE ?=
-SIGNOFF_RECORD_TOP ?=
 # The levels' whole runs take the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
   eco-proof signoff-tile-eco signoff-top-eco
-signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD_TILE) --out $(SIGNOFF_OUT)/finkel_tile
+signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/finkel_tile
 signoff-tile-shift = signoff run signoff/finkel_tile.toml -D variant=-scan_shift -D workload=scan_shift \
   --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_tile-scan_shift
-signoff-top = signoff run signoff/finkel_top.toml -j 4 $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD_TOP) --out $(SIGNOFF_OUT)/finkel_top
+signoff-top = signoff run signoff/finkel_top.toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/finkel_top
 signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -D workload=scan_shift \
   --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_top-scan_shift
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
@@ -155,6 +152,15 @@ signoff-tile-eco = signoff run signoff/finkel_tile_eco.toml --only logic,timing,
   --out $(SIGNOFF_OUT)/finkel_tile_eco
 signoff-top-eco = signoff run signoff/finkel_top_eco.toml --only logic,timing,decks,routing -j 4 \
   --out $(SIGNOFF_OUT)/finkel_top_eco
+
+# RECORD
+# The sign-off command renews runs/signoff.csv only in a run without the release bars, so after a change that
+# moves the figures the record is written by this target on the built levels and committed ahead of the release.
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) synth-tile tile-final tile-views synth-top top-final
+	signoff run signoff/finkel_tile.toml -j 4 --record --out $(SIGNOFF_OUT)/finkel_tile
+	signoff run signoff/finkel_top.toml -j 4 --record --out $(SIGNOFF_OUT)/finkel_top
 
 .PHONY: signoff
 signoff:
