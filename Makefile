@@ -143,7 +143,7 @@ signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
 signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
-signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts tile-image-final top-image-final \
+signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts spare-clusters tile-image-final top-image-final \
   tile-image-spares top-image-spares
 signoff-step-handoff = $(MAKE) handoff handoff-check
 # The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.

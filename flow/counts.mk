@@ -8,7 +8,7 @@ COUNTS_TOP_DEF ?= build/top/final/finkel_top.def
 COUNTS_TOP_NETLIST ?= build/top/synth/finkel_top.v
 PYTHON ?= python3
 
-.PHONY: cell-counts cell-counts-bad
+.PHONY: cell-counts cell-counts-bad spare-clusters
 
 cell-counts:
 	@mkdir -p $(COUNTS_DIR)
@@ -24,3 +24,15 @@ cell-counts-bad:
 	! $(PYTHON) scripts/cell_counts.py --def tests/cases/cell_counts/unknown_kind.def > $(COUNTS_DIR)/bad.log 2>&1
 	grep -q 'split3 .* is of no known kind' $(COUNTS_DIR)/bad.log
 	@echo "cell-counts-bad: the unknown cell stopped the count"
+
+# SPARE CLUSTERS
+# Extents, kinds and spacing of the spare clusters of each level's final layout, for the integration notes.
+COUNTS_CELL_LEF ?= $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+spare-clusters:
+	@mkdir -p $(COUNTS_DIR)
+	$(PYTHON) scripts/spare_clusters.py --def $(COUNTS_TILE_DEF) --lef $(COUNTS_CELL_LEF) --label finkel_tile \
+	  > $(COUNTS_DIR)/spare_clusters.txt
+	$(PYTHON) scripts/spare_clusters.py --def $(COUNTS_TOP_DEF) --lef $(COUNTS_CELL_LEF) --label finkel_top \
+	  >> $(COUNTS_DIR)/spare_clusters.txt
+	cat $(COUNTS_DIR)/spare_clusters.txt
