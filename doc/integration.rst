@@ -9,8 +9,8 @@ VDD and VSS bumps over its whole outline. Port behavior, registers and reset
 effects are defined in the Finkel-CGRA interface specification. These notes
 add what the SoC needs to place, time, power and test the block.
 
-Every figure below names the run that made it. ``release_1_0`` is the
-``make signoff`` run of release 1.0 from a clean checkout in the table of
+Every figure below names the run that made it. ``release_1_1`` is the
+``make signoff`` run of release 1.1 from a clean checkout in the table of
 runs. Counts marked as taken from its build were read from that run's
 layout files.
 
@@ -46,7 +46,7 @@ pin. The pins are on the horizontal layers M4 and M6:
      - 65
      - 159
 
-The counts are taken from the top's final DEF of ``release_1_0``, and the
+The counts are taken from the top's final DEF of ``release_1_1``, and the
 exact positions are in the abstract LEF. The scan ports of each tile column
 enter on the side nearer that column.
 
@@ -84,7 +84,7 @@ at every pad on M9, at the pad's centre line and at both of its edges.
 
 The positions follow from the die and the layout's bump settings, and they
 give the 72 feed points per net (six per bump) that the top's IR check of
-``release_1_0`` read. IR figures hold only for this pattern.
+``release_1_1`` read. IR figures hold only for this pattern.
 
 Port timing
 -----------
@@ -210,31 +210,31 @@ clock pin, in ps. The SoC times the ports against these arrivals.
    * - ``clk_core``
      - ``func``
      - port registers on ``clk_core``
-     - 393
-     - 291
-     - 234
-     - ``release_1_0``
+     - 411
+     - 309
+     - 251
+     - ``release_1_1``
    * - ``clk_axi``
      - ``func``
      - AXI4-Lite port registers
-     - 402
-     - 297
-     - 238
-     - ``release_1_0``
+     - 415
+     - 309
+     - 250
+     - ``release_1_1``
    * - ``scan_clk``
      - ``shift``, ``capture``
      - the phase counter
-     - 92
-     - 66
-     - 52
-     - ``release_1_0``
+     - 97
+     - 71
+     - 56
+     - ``release_1_1``
    * - ``scan_ph0``
      - ``shift``, ``capture``
      - port registers on phase 0, from the ``scan_clk`` edge
-     - 749
-     - 533
-     - 412
-     - ``release_1_0``
+     - 710
+     - 510
+     - 399
+     - ``release_1_1``
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The figures are those of the top's sign-off, which reads each tile as its
@@ -331,7 +331,7 @@ its length is odd.
      - 2,700
      - not inverted
 
-The lengths come from the chain files of ``release_1_0``, 31,621 flops in
+The lengths come from the chain files of ``release_1_1``, 31,621 flops in
 all. The scan flush simulation of that run shifted a pattern through all 18
 chains of the final netlists with no wrong bit. The order of the flops in
 each chain follows from the netlist's scan connections.
@@ -366,11 +366,11 @@ next clock edge. The tester follows this sequence:
    toggling, and apply both resets.
 
 The project's ``scan_en`` check times that network on its own from the pin,
-at SS with the late derates. In ``release_1_0`` it reported a worst
-arrival of 3.885 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
+at SS with the late derates. In ``release_1_1`` it reported a worst
+arrival of 2.345 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
 The same check times ``scan_mode`` to every pin that it reaches, through the
-clock muxes to the register clock pins behind them. On the release
-netlists its worst arrival is 1.087 ns over 31,637 pins.
+clock muxes to the register clock pins behind them. On the netlists of
+``release_1_1`` its worst arrival is 1.111 ns over 31,637 pins.
 
 The stop levels keep the clock muxes from making rising edges. While
 ``scan_mode`` is low the phase counter holds phases 2 and 3 high, and each
@@ -466,36 +466,36 @@ The shift workload is full scan shift with random patterns, read over a
      - run
    * - tile
      - functional
-     - 5.806
-     - 0.208%
-     - ``release_1_0``
+     - 5.968
+     - 0.193%
+     - ``release_1_1``
    * - tile
      - shift
-     - 2.061
-     - 0.054%
-     - ``release_1_0``
+     - 2.082
+     - 0.064%
+     - ``release_1_1``
    * - block (top with tiles and SRAMs)
      - functional
-     - 94.07
-     - 1.610%
-     - ``release_1_0``
+     - 95.56
+     - 1.613%
+     - ``release_1_1``
    * - block (top with tiles and SRAMs)
      - shift
-     - 65.34
-     - 0.759%
-     - ``release_1_0``
+     - 66.68
+     - 0.762%
+     - ``release_1_1``
 
 The IR drops are static, on the worse rail, as a share of 0.70 V. The limit
 is 3% per rail at 1.25 times each workload's power, split as 0.4% for the
-tile and 2.0% for the top at 1x, and the two levels' drops add to 1.818%
-(functional) and 0.813% (shift) against 2.4%. The top's worst drops sit at
+tile and 2.0% for the top at 1x, and the two levels' drops add to 1.806%
+(functional) and 0.826% (shift) against 2.4%. The top's worst drops sit at
 the SRAMs in the spine.
 
 The eight SRAMs account for an estimated 34.2 mW of the functional figure
 and 15.2 mW of the shift figure, counted as their Liberty power plus 1.5 mW
 each. The block's shift figure counts each tile with its functional peak
-(5.806 mW) rather than its shift power (2.061 mW), so it is an upper bound,
-by about 30 mW. The plan's power section breaks both workloads down by
+(5.968 mW) rather than its shift power (2.082 mW), so it is an upper bound,
+by about 31 mW. The plan's power section breaks both workloads down by
 group.
 
 The block's analysis takes an ideal supply at each bump, so any drop in the
@@ -604,7 +604,7 @@ stands in for one.
      - 455
 
 Each tile holds 25.0 um2 of spares (0.9% of its cell area) in six clusters,
-and the spine 49.5 um2 (1.1%) in thirteen, so the block holds 2,183 spare
+and the spine 49.5 um2 (1.0%) in thirteen, so the block holds 2,183 spare
 cells in all. The clusters' extents in each level's own coordinates, in um,
 are as follows (``release_1_1``, read from its layout files):
 
@@ -617,85 +617,85 @@ are as follows (``release_1_1``, read from its layout files):
      - y
    * - tile
      - 0
-     - 14.0 to 18.7
-     - 13.2 to 15.4
+     - 14.0 to 19.8
+     - 13.2 to 15.7
    * - tile
      - 1
-     - 45.8 to 49.0
-     - 13.5 to 14.9
-   * - tile
-     - 2
-     - 76.0 to 80.2
+     - 45.8 to 49.9
      - 13.5 to 15.1
    * - tile
+     - 2
+     - 76.0 to 80.7
+     - 13.5 to 15.4
+   * - tile
      - 3
-     - 14.4 to 18.2
-     - 40.5 to 41.9
+     - 14.4 to 18.7
+     - 40.5 to 42.1
    * - tile
      - 4
-     - 45.2 to 49.9
-     - 40.8 to 42.4
+     - 45.2 to 50.2
+     - 40.8 to 42.7
    * - tile
      - 5
-     - 75.5 to 80.7
-     - 40.2 to 41.9
+     - 75.5 to 81.0
+     - 40.2 to 42.1
    * - top
      - 0
-     - 16.3 to 20.4
-     - 88.0 to 89.4
+     - 16.4 to 21.6
+     - 88.0 to 90.5
    * - top
      - 1
-     - 47.2 to 50.6
+     - 46.9 to 50.8
      - 62.6 to 64.3
    * - top
      - 2
-     - 77.5 to 81.4
-     - 88.3 to 89.4
+     - 77.4 to 81.9
+     - 88.3 to 89.6
    * - top
      - 3
-     - 107.5 to 111.6
-     - 88.3 to 89.4
+     - 107.5 to 112.0
+     - 88.3 to 89.6
    * - top
      - 4
-     - 138.2 to 142.3
-     - 62.9 to 64.0
-   * - top
-     - 5
-     - 168.6 to 172.2
-     - 88.0 to 89.9
-   * - top
-     - 6
-     - 198.6 to 203.3
-     - 88.0 to 90.2
-   * - top
-     - 7
-     - 229.7 to 233.3
-     - 88.0 to 89.4
-   * - top
-     - 8
-     - 259.8 to 263.8
-     - 62.6 to 63.7
-   * - top
-     - 9
-     - 290.6 to 294.4
-     - 88.0 to 89.4
-   * - top
-     - 10
-     - 321.1 to 324.9
-     - 88.0 to 89.4
-   * - top
-     - 11
-     - 351.1 to 355.2
+     - 137.9 to 142.3
      - 62.6 to 64.3
    * - top
-     - 12
-     - 381.4 to 385.7
+     - 5
+     - 168.6 to 173.0
      - 88.0 to 90.2
+   * - top
+     - 6
+     - 198.8 to 204.0
+     - 88.0 to 90.5
+   * - top
+     - 7
+     - 229.8 to 233.5
+     - 88.0 to 89.6
+   * - top
+     - 8
+     - 259.7 to 264.5
+     - 62.6 to 64.0
+   * - top
+     - 9
+     - 290.4 to 294.2
+     - 88.0 to 89.6
+   * - top
+     - 10
+     - 321.0 to 325.1
+     - 87.8 to 89.6
+   * - top
+     - 11
+     - 350.9 to 355.7
+     - 62.6 to 64.5
+   * - top
+     - 12
+     - 381.7 to 386.0
+     - 88.0 to 90.5
 
-Every point of the tile's core lies within 21 um of a cluster, and
-neighbouring clusters in the spine are at most 37 um apart. The four spine
-clusters at 47, 138, 260 and 351 um sit in the rows below an SRAM pair,
-outside its halo. ``doc/images/finkel_tile_spares.png`` and
+Every point of the tile's core lies within 18.6 um of a cluster, and
+neighbouring clusters in the spine are at most 40.0 um apart, centre to
+centre (``make spare-clusters``). The four spine clusters at 47, 138, 260
+and 351 um sit in the rows below an SRAM pair, outside its halo. ``doc/images/finkel_tile_spares.png`` and
 ``doc/images/finkel_top_spares.png`` mark them.
 
 The whitespace of both levels is filled with the kit's decap cells before
@@ -719,10 +719,10 @@ capacitance is not known, and no timing, power or IR figure counts it.
      - 176.8
      - ``release_1_1``
    * - top (spine)
-     - 50,053
-     - 13,134.7
-     - 18,196
-     - 374.7
+     - 50,181
+     - 13,119.1
+     - 18,099
+     - 373.1
      - ``release_1_1``
 
 Hand-off views

@@ -290,7 +290,7 @@ workload reads activity over the bench's steady-state window alone, the
 1,000 cycles in which it also measures 32 MACs per cycle, because the rest
 of the run writes and loads images while the tiles' clocks are gated.
 
-The release run (``runs/release_1_0.rst``) broke the power of both levels
+The release run (``runs/release_1_1.rst``) broke the power of both levels
 down by group (``make power-breakdown``). All figures are at TT, from
 simulated activity on every pin:
 
@@ -298,13 +298,14 @@ simulated activity on every pin:
 group                           tile,       tile,       top,        top,
                                 workload    shift       workload    shift
 ==============================  ==========  ==========  ==========  ==========
-registers                       2.813       1.014       7.551       1.455
-clock network                   1.149       0.303       2.938       0.311
-combinational logic             1.524       0.531       1.012       0.693
-repair, hold and port buffers   0.319       0.212       1.909       1.252
+registers                       2.815       1.018       7.554       1.457
+clock network                   1.282       0.317       3.108       0.332
+combinational logic             1.539       0.533       1.019       0.714
+repair, hold and port buffers   0.333       0.213       1.917       1.250
+spare cells and ties            0.000       0.000       0.000       0.000
 SRAMs (8, est.)                                         34.212      15.182
-tiles (8)                                               46.448      46.448
-total, mW                       5.806       2.061       94.07       65.34
+tiles (8)                                               47.744      47.744
+total, mW                       5.968       2.082       95.56       66.68
 ==============================  ==========  ==========  ==========  ==========
 
 - Each SRAM counts the kit's Liberty power, which charges a full access on
@@ -313,7 +314,7 @@ total, mW                       5.806       2.061       94.07       65.34
   pessimistic one.
 - The top counts each tile with the power of the tile's passing main run,
   which is the functional peak, in both workloads. The top's shift figures
-  are therefore an upper bound. The tile's own shift power is 2.061 mW.
+  are therefore an upper bound. The tile's own shift power is 2.082 mW.
 - The spine's 5,402 registers are clocked every cycle and take about
   1.4 uW each at the peak. A tile's 1,742 registers outside the context
   store take about 1.6 uW each, while its 1,536 context words are clocked
