@@ -240,11 +240,48 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,691 tile, 4,645 top
      - 17,050 tile, 34,779 top
+   * - ``release_1_1``, record
+     - ``fab6035``
+     - both
+     - sign-off with ``--record`` and no release bars: PASS at both levels,
+       ``runs/signoff.csv`` renewed
+     - +39.8 tile, +47.1 top
+     - 0
+     - +10.4 tile, +14.5 top
+     - 0
+     - 0
+     - 2,739 tile, 4,717 top
+     - 17,431 tile, 35,078 top
+   * - ``release_1_1``
+     - ``dc57c8a``
+     - both
+     - ``make signoff`` with the release bars and the ECO proof: PASS at
+       both levels
+     - +39.8 tile, +47.1 top
+     - 0
+     - +10.4 tile, +14.5 top
+     - 0
+     - 0
+     - 2,739 tile, 4,717 top
+     - 17,431 tile, 35,078 top
    * - ``eco_proof``
      - ``62f0985``
      - both
      - metal-only ECO, sign-off of logic, timing, decks and routing:
        PARTIAL at both levels, every included check passed
+     - +39.8 tile, +47.1 top
+     - 0
+     - +10.4 tile, +14.5 top
+     - 
+     - 0
+     - 
+     - 
+   * - ``eco_proof``, in ``release_1_1``
+     - ``dc57c8a``
+     - both
+     - metal-only ECO on the released layouts, sign-off of logic, timing,
+       decks and routing: PARTIAL at both levels, every included check
+       passed
      - +39.8 tile, +47.1 top
      - 0
      - +10.4 tile, +14.5 top

@@ -1,15 +1,15 @@
 Metal-only ECO proof
 ====================
 
-The ECO stage (``flow/eco``, ``make eco-tile`` and ``make eco-top``) of
-commit ``62f0985`` was proved once on each level. Each proof starts from the
+The ECO stage (``flow/eco``, ``make eco-tile`` and ``make eco-top``) was
+proved on each level, first on development builds at ``62f0985`` and at
+``7441953``, and then in the release run of release 1.1 (commit
+``dc57c8a``, ``runs/release_1_1.rst``), whose ``make signoff`` runs
+the proof and its sign-off as its last steps. Each proof starts from the
 level's final layout with the spare clusters, puts a pair of spare inverters
 into one net, routes the touched nets again and writes a variant that is not
-released. The released layouts stay the ones without the edit. The tile's
-layout is that of ``e336c7a``, and the top's was rebuilt after ``d669453``,
-which buffers three of its output ports again. Commit ``75da77c`` later added
-two refusals to the edit step, and the tile's variant rebuilt with it is the
-same file, byte for byte.
+released. The released layouts stay the ones without the edit. The figures
+below are those of the release run, on the released layouts of both levels.
 
 Edits
 -----
@@ -59,15 +59,16 @@ settings of the level's configuration, the same synthesized netlist, and a
 
 ::
 
-    PASS  frozen       12 of 12 items passed, 42 s
+    PASS  frozen       12 of 12 items passed, 40 s
+    PASS  drc          3 of 3 items passed, 461 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
     SIGNOFF PARTIAL finkel_tile_eco (not signed off): 17 passed; not run: lock, design, bench,
       coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels,
       goals, faults, record
 
-    PASS  frozen       12 of 12 items passed, 54 s
-    PASS  electrical   19 of 19 items passed, 324 s
-    PASS  drc          3 of 3 items passed, 1177 s
+    PASS  frozen       12 of 12 items passed, 74 s
+    PASS  electrical   19 of 19 items passed, 334 s
+    PASS  drc          3 of 3 items passed, 1451 s
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
     SIGNOFF PARTIAL finkel_top_eco (not signed off): 17 passed; not run: lock, design, bench,
       coverage, mutants, gatesim, placement, macros, grid, antenna, power, ir, rebuilt, levels,
@@ -75,8 +76,8 @@ settings of the level's configuration, the same synthesized netlist, and a
 
 The included checks were size, structure, frozen, equiv, rtl, crossings,
 corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-routing, drc and lvs. The outputs are in ``build/eco/signoff/finkel_tile_eco``
-and ``build/eco/signoff/finkel_top_eco``.
+routing, drc and lvs. The outputs are in ``build/signoff/finkel_tile_eco``
+and ``build/signoff/finkel_top_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +128,22 @@ and ``build/eco/signoff/finkel_top_eco``.
      - 
      - 0 of 36,373, 0
 
-The worst slacks of the released layouts come from the ``slack`` check run
-on them alone (``build/eco/signoff/finkel_tile_base``, ``finkel_top_base``),
-and every slack figure of those runs equals the ECO run's. The slacks through
-the edited nets come from the flow's timer on each layout's final SPEF. The
-frozen check found no change to logic, ports, clock tree, placement, base
-layers, pins, pin order or outline, and none on the supply layers held (V5
-to M7 at the tile, V7 to M9 at the top). A compare of the DEFs shows that
-only the four touched nets changed.
+The worst slacks of the released layouts are those of the release run's
+main sign-off of each level, and every slack figure of the ECO runs equals
+them. The slacks through the edited nets come from the flow's timer on each
+layout's final SPEF, in the development proofs, whose released layouts gave
+the same sign-off figures as the release run's. The frozen check found no
+change to logic, ports, clock tree, placement, base layers, pins, pin order
+or outline, and none on the supply layers held (V5 to M7 at the tile, V7 to
+M9 at the top). A compare of each start DEF with its ECO DEF found the
+components and the special nets equal, and only the four touched nets
+changed (``_12727_``, ``spare_c2_inv1_0_Y``, ``spare_c2_inv1_1_Y`` and
+``spare_c2_low_0`` at the tile, and their counterparts of cluster 4 with
+``_15801_`` at the top).
 
-The edit, route and final steps took 3 s at the tile and 24 s at the top,
-most of it in the GDS. The sign-off runs took 8 min 15 s (tile) and
-19 min 41 s (top) on four threads.
+The edit, route and final steps took 3 s at the tile and 22 s at the top,
+most of it in the GDS. The sign-off runs took 7 min 41 s (tile) and
+24 min 11 s (top) on four threads, beside no other run.
 
 First top run
 -------------
@@ -179,11 +184,10 @@ Not checked
 -----------
 
 - The ``levels`` check of the top is in the project group, which
-  ``--only`` left out. It would ask for a passing whole run of the tile on
-  the GDS of the tile's views. The latest such run (``build/signoff/finkel_tile``,
-  same GDS) says FAIL on ``record`` alone, because power (5.968 against
-  5.806 mW) and wire length (85,246 against 83,109 um) moved with the spare
-  clusters and decap, so ``levels`` would fail at present.
+  ``--only`` left out. It asks for a passing whole run of the tile on the
+  GDS of the tile's views. The release run's tile sign-off
+  (``build/signoff/finkel_tile``, same GDS) passed with the renewed record,
+  but the check itself did not run on the ECO variant.
 - Function (bench, gatesim), placement, macros, grid, power and ir were not
   run. The edit neither adds nor moves a cell, so these rest on the released
   layouts' own runs and on the frozen figures.

@@ -9,7 +9,11 @@ corner. The views were first built at ``3318040`` on the layouts of
 ``c54d159``, where every gap was within 2.4 ps at SS, TT and FF against a
 tolerance of 10 ps. The release run (``runs/release_1_0.rst``) built them
 again at ``9eec2a3`` from a clean checkout, and its make handoff-check gave
-the same table at SS and FF, since the layouts are the same.
+the same table at SS and FF, since the layouts are the same. Release 1.1
+(``runs/release_1_1.rst``) built them at ``dc57c8a`` from the new layouts
+with spares and decap, and every gap was within 0.7 ps at SS and FF, the
+largest being the stream inputs' hold (+0.7 ps). The table below is that of
+the first build.
 
 Method
 ------
