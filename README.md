@@ -13,11 +13,12 @@ off in functional, scan shift and scan capture modes.
 
 ![Routed top level](doc/images/finkel_top.png)
 
-This is release 1.0. It is signed off: one `make signoff` from a clean
-checkout of commit `9eec2a3` gave SIGNOFF PASS at both levels with the
-release bars, and every project check passed (`runs/release_1_0.rst`). The
-figures below come from that run. Later commits change only documents and
-the IR map pictures that the run drew.
+This is release 1.1, which adds spare cells, decap fill and a metal-only
+ECO stage to release 1.0. It is signed off: one `make signoff` from a clean
+checkout of commit `dc57c8a` gave SIGNOFF PASS at both levels with
+the release bars, every project check passed, and the ECO proof passed at
+both levels (`runs/release_1_1.rst`). The figures below come from that run.
+Later commits change only documents and the pictures that the run drew.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -25,40 +26,53 @@ the IR map pictures that the run drew.
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_0` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +50.9 ps setup, +10.9 ps hold | `release_1_0` |
-| top setup and hold, every mode, SS and FF | no negative slack | +33.4 ps setup, +17.0 ps hold | `release_1_0` |
-| flat timing across both levels, every mode | no negative slack | +30.6 ps setup, +11.3 ps hold | `release_1_0` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.208% + 1.610% = 1.818% | `release_1_0` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.054% + 0.759% = 0.813% | `release_1_0` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_0` |
-| shift skew within a phase, flat | at most 100 ps | 71.0 ps (phase 0), 29.3, 27.3, 26.9 ps | `release_1_0` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.1%, 1.69:1 | `release_1_0` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_0` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_0` |
-| placed cells | estimate 222,000 | tile 17,050, top 34,779, 8 x 17,050 + 34,779 = 171,179 | `release_1_0`, `cell_growth` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_1` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +39.8 ps setup, +10.4 ps hold | `release_1_1` |
+| top setup and hold, every mode, SS and FF | no negative slack | +47.1 ps setup, +14.5 ps hold | `release_1_1` |
+| flat timing across both levels, every mode | no negative slack | +36.1 ps setup, +10.9 ps hold | `release_1_1` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.193% + 1.613% = 1.806% | `release_1_1` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.064% + 0.762% = 0.826% | `release_1_1` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_1` |
+| shift skew within a phase, flat | at most 100 ps | 62.0 ps (phase 0), 27.3, 20.3, 21.3 ps | `release_1_1` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 55.0% with spares (54.5% without), 1.69:1 | `release_1_1` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_1` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_1` |
+| placed cells | estimate 222,000 | tile 17,431, top 35,078, 8 x 17,431 + 35,078 = 174,526 | `release_1_1` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.806 mW per tile and 94.07 mW for the block, and
-65.34 mW in scan shift, where each tile counts at its functional peak
-(`runs/power_breakdown.rst`). The SRAM has a typical timing view only, so
-paths through it, and the SRAMs' share of power and IR drop, are
-estimates. The scan flush through all 18 chains (31,621 bits) and the BIST
-simulation ran on the final netlists, and the IR maps of both levels and
-both workloads are in `doc/images/ir_*.png`, all from the same run.
+each cycle. Power is 5.968 mW per tile and 95.56 mW for the block, and
+66.68 mW in scan shift, where each tile counts at its functional
+peak. The SRAM has a typical timing view only, so paths through it, and the
+SRAMs' share of power and IR drop, are estimates. The scan flush through all
+18 chains (31,621 bits) and the BIST simulation ran on the final netlists,
+and the IR maps of both levels and both workloads are in
+`doc/images/ir_*.png`, all from the same run.
+
+Each tile carries 216 spare cells (25.0 um2, 0.9% of its cell area) in six
+clusters, and the spine 455 (49.5 um2, 1.0%) in thirteen: inverters and
+buffers in two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2,
+XNOR2, AO22 in place of the multiplexer that the kit lacks, and scan flops,
+all tied low by their own tie cells. Their places are in the integration
+notes and in `doc/images/finkel_tile_spares.png` and
+`doc/images/finkel_top_spares.png`. The whitespace holds 10,596 decap cells
+per tile and 50,181 in the spine, whose capacitance is not modeled here.
+`make eco-tile` and `make eco-top` apply a list of edits to the routed
+layout and route only the touched nets (`runs/eco_proof.rst`).
 
 ## Status
 
 Closed: the interface specification and the plan, the RTL of both levels at
 full size (`CONTEXT_DEPTH` 12), the reference model and the twelve-run
 testbench (top coverage 99.6% of lines and 99.2% of branches, mutants 100%
-and 95% in control logic), the constraints of both levels by mode, both
-layout flows to GDS, the sign-off of both levels with the outline goals and
-the release bars, the project's own checks, and the hand-off views
-(`make handoff`), read back within 2.4 ps of the block's own port timing
-(`runs/handoff_readback.rst`). Synthesized cells are 14,346 per tile and
+at both levels, and in control logic 100% at the tile and 95% at the top),
+the constraints of both levels by mode, both layout flows to GDS with spare
+cells and decap, the sign-off of both levels with the outline goals and
+the release bars, the project's own checks, the hand-off views (`make handoff`), read back within
+0.7 ps of the block's own port timing (`runs/handoff_readback.rst`), and
+the metal-only ECO stage, proven once on each level with the base layers
+frozen (`runs/eco_proof.rst`). Synthesized cells are 14,346 per tile and
 21,451 at the top. The growth to placement is mostly setup buffers from
 the placement's repair and hold buffers on direct scan links
 (`runs/cell_growth.rst`).
@@ -68,6 +82,8 @@ target. Known weaknesses:
 
 - The DRC of each level reads a sample of its windows (36 of 60 in the
   tile, 148 of 738 at the top), as the sign-off command does.
+- The kit's decap cells have no Liberty view and no device model here, so
+  their capacitance is in no timing, power or IR figure.
 - The top's shift power and IR drop count each tile at its functional peak,
   not at its shift power, because the sign-off command takes a block's
   power from the block's passing main run only. They are an upper bound.
@@ -84,16 +100,27 @@ target. Known weaknesses:
   reads inputs up to 31 ps better and outputs up to 31 ps worse than the
   block's sign-off at SS. The Liberty models cover the functional mode
   only.
-- The BIST simulation with a stuck bit fails as it should, but the failing
-  address that it reports is not compared. A BIST engine that also wrote in
-  its read cycles would pass unseen at the ports, and its mutant survives
-  at the top (`doc/verification.rst`, known gaps).
-- Three mutants survive in the tile's own mutant run, all in the PE: the
-  accumulator clear and the register file clear at reset, and `LDC` in PE
-  3. They need better tests.
-- About half of the direct scan links get a hold buffer (3,586 at the top,
-  1,550 in the tile). Stitching the chains in order of clock arrival could
+- A BIST engine that also wrote in its read cycles would pass unseen at the
+  ports, and its mutant survives at the top (`doc/verification.rst`, known
+  gaps). The BIST simulation with a stuck bit now compares the failing bank
+  and address.
+- About half of the direct scan links get a hold buffer (3,546 at the top,
+  1,686 in the tile). Stitching the chains in order of clock arrival could
   save most of them and was not tried.
+- Spares are known by their names alone, and a spare that an ECO puts to use
+  keeps its name, so the counts still list it as a spare, and a used spare
+  flop stops the scan flush and the register counts until they are told of
+  it. The top's floorplan check does not trace the chains through the
+  layout, and the two tile utilization figures differ by the taps' area
+  (`doc/verification.rst`, known gaps).
+- The ECO stage's edits cannot reach a net on a port, so a port buffer
+  cannot yet be added as an ECO. Its retry after a router stop on a pin
+  without access has never run, and the start copy of the frozen layout is
+  not refreshed when the released layout is rebuilt
+  (`runs/eco_proof.rst`).
+- The ECO variants were signed off with the logic, timing and decks groups
+  and the routing check only, so their function, power and `levels` checks
+  did not run.
 
 ## Use
 
@@ -104,19 +131,27 @@ The test command, which CI runs on a clean checkout:
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
 equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `9eec2a3` it passed all 7 steps in 662 s on 15 cores.
+clone of commit `dc57c8a` it passed all 7 steps in 849 s on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
 project's own checks, the IR maps (`make ir-maps`), the power breakdown
-(`make power-breakdown`), the cell counts (`make cell-counts`) and the
-hand-off views with their readback (`make handoff handoff-check`). It took
-70 minutes on 15 cores. The hand-off views are written to `build/handoff`
-with a manifest, and the integration notes (`doc/integration.rst`) describe
-them.
+(`make power-breakdown`), the cell counts (`make cell-counts`), the spare
+clusters (`make spare-clusters`), the layout pictures, the hand-off views
+with their readback (`make handoff handoff-check`), and the ECO proof of
+both levels (`make eco-tile-proof eco-top-proof eco-refusals`) with its
+sign-off. It took 103 minutes on 15 cores. The hand-off views are
+written to `build/handoff` with a manifest, and the integration notes
+(`doc/integration.rst`) describe them.
+
+The release run compares its figures with `runs/signoff.csv` and cannot
+write it. After a change that moves them, `make signoff-record` builds both
+levels, runs the sign-off command on each without the release bars to renew
+the file, and the new file is committed ahead of the release run.
 
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
-`make top-final`, `make checks` (the project's own sign-off scripts) and
+`make top-final`, `make eco-tile eco-top` (the ECO stage on the edit lists
+in `eco/`), `make checks` (the project's own sign-off scripts) and
 `make checks-bad` (each of them failing on its bad input).
 
 ## Tools
