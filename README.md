@@ -69,13 +69,13 @@ testbench (top coverage 99.6% of lines and 99.2% of branches, mutants 100%
 at both levels, and in control logic 100% at the tile and 95% at the top),
 the constraints of both levels by mode, both layout flows to GDS with spare
 cells and decap, the sign-off of both levels with the outline goals and
-the release bars, the project's own checks, the hand-off views (`make handoff`), read back within
-0.7 ps of the block's own port timing (`runs/handoff_readback.rst`), and
-the metal-only ECO stage, proven once on each level with the base layers
-frozen (`runs/eco_proof.rst`). Synthesized cells are 14,346 per tile and
-21,451 at the top. The growth to placement is mostly setup buffers from
-the placement's repair and hold buffers on direct scan links
-(`runs/cell_growth.rst`).
+the release bars, the project's own checks, the hand-off views
+(`make handoff`), read back within 0.7 ps of the block's own port timing
+(`runs/handoff_readback.rst`), and the metal-only ECO stage, proven once on
+each level with the base layers frozen (`runs/eco_proof.rst`). Synthesized
+cells are 14,346 per tile and 21,451 at the top. The growth to placement is
+mostly setup buffers from the placement's repair and hold buffers on direct
+scan links (`runs/cell_growth.rst`).
 
 Nothing is pending in `signoff/pending`, and nothing is open against a
 target. Known weaknesses:
