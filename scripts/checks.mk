@@ -8,10 +8,10 @@ PYTHON ?= python3
 CHECK_TILE_NETLIST ?= build/tile/final/finkel_tile.v
 CHECK_TILE_SPEF ?= build/tile/final/finkel_tile.spef
 CHECK_TILE_DEF ?= build/tile/final/finkel_tile.def
-CHECK_TILE_CHAINS ?= build/tile/scan/scan_chains.txt
+CHECK_TILE_CHAINS ?= build/tile/stitch/scan_chains.txt
 CHECK_TOP_NETLIST ?= build/top/final/finkel_top.v
 CHECK_TOP_SPEF ?= build/top/final/finkel_top.spef
-CHECK_TOP_CHAINS ?= build/top/place/scan_chains.txt
+CHECK_TOP_CHAINS ?= build/top/stitch/scan_chains.txt
 CHECK_SRAM_MODEL ?= models/fakeram7_256x34.v
 CHECK_RTL ?= rtl/finkel_pkg.sv $(filter-out rtl/finkel_pkg.sv,$(wildcard rtl/*.sv))
 export CHECK_TILE_NETLIST CHECK_TILE_SPEF CHECK_TOP_NETLIST CHECK_TOP_SPEF

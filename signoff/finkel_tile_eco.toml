@@ -62,4 +62,4 @@ sdc = ["constraints/finkel_tile.capture.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+reason = "scan chains are stitched after placement and again after the clock tree, and the RTL ties scan_out low"

@@ -93,7 +93,7 @@ lib = { slow = "build/tile/views/finkel_tile_ss.lib", typical = "build/tile/view
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+reason = "scan chains are stitched after placement and again after the clock tree, and the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "reset"

@@ -1,14 +1,12 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/stitch.tcl
 source [file dirname [info script]]/reports.tcl
 
-open_stage $build_dir/place/$design_name.odb $sdc_file $repair_corners
+open_stage $build_dir/stitch/$design_name.odb $sdc_file $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
-
-# CLOCK TREE
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # PORT BUDGETS
 # The SDC is read again once the tree stands, so that at_mean_arrival puts
@@ -23,6 +21,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# DIRECT LINKS
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -35,5 +36,4 @@ write_stage $build_dir/cts $design_name
 
 # REPORTS
 estimate_parasitics -placement
-report_cts -out_file $build_dir/cts/clock_tree.rpt
 report_stage $build_dir/cts/reports $repair_corners

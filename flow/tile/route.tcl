@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/stitch.tcl
 source [file dirname [info script]]/reports.tcl
 
 # The tree is built, so the SDC puts the port delays on its mean arrival.
@@ -17,6 +18,7 @@ report_stage $report_dir/global_route $repair_corners
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -80,6 +80,11 @@ set repair_corners {SS FF}
 set cts_buffers {BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set cts_max_skew 20
+# Leaves whose clocks arrive within this window of the latest one left are taken in order of distance.
+set stitch_arrival_window 5
+# Launching flops of direct links short of the hold margin become this twin where setup allows.
+set hold_twin SDFHx2_ASAP7_75t_R
+set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin that the twin may take
 set setup_margin 10
 set hold_margin 12
 

@@ -1,13 +1,17 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/stitch.tcl
 
 # Port delays count from the mean clock arrival at the registers, so the SDC is read with the tree in place.
 set ::clock_tree_built 1
-open_top_stage $build_dir/tree/$design_name.odb {slow fast}
+open_top_stage $build_dir/stitch/$design_name.odb {slow fast}
 set_routing_layers -signal $signal_layers
 set out $build_dir/cts
 file mkdir $out
 estimate_parasitics -placement
+
+# DIRECT LINKS
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 
 # REPAIR
 # The tree and its balance buffers are kept as built, so that repairs do not shift the tiles' clocks.

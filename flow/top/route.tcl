@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/stitch.tcl
 
 set ::clock_tree_built 1
 open_top_stage $build_dir/cts/$design_name.odb {slow fast}
@@ -17,6 +18,7 @@ report_worst_slack -min
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

@@ -101,6 +101,13 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 8
 
+# SCAN CHAINS AFTER THE TREE
+# Leaves whose clocks arrive within this window of the latest one left are taken in order of distance.
+set stitch_arrival_window 5
+# Launching flops of direct links short of the hold margin become this twin where setup allows.
+set hold_twin SDFHx2_ASAP7_75t_R
+set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin that the twin may take
+
 # REPAIR
 set setup_margin 20
 set hold_margin 20
