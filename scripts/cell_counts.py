@@ -102,6 +102,50 @@ def classify(name, master, source, synthesized):
     fail(f"{name} ({master}, source {source}) is of no known kind")
 
 
+# Pins of each net, from the part of its statement ahead of any routing
+def net_pins(path):
+    lines = read_lines(path)
+    starts = [number for number, line in enumerate(lines) if line.startswith("NETS ")]
+    ends = [number for number, line in enumerate(lines) if line.startswith("END NETS")]
+    if len(starts) != 1 or len(ends) != 1:
+        fail(f"{path}: no single NETS section")
+    nets = []
+    statement = ""
+    for line in lines[starts[0] + 1:ends[0]]:
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        match = re.match(r"\s*-\s+(\S+)([^+;]*)", statement)
+        if not match:
+            fail(f"{path}: cannot parse net statement '{statement.strip()[:80]}'")
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        nets.append([(inst.replace("\\", ""), pin) for inst, pin in pins])
+        statement = ""
+    return nets
+
+
+# Hold buffers whose chain of hold buffers ends on SI pins alone
+def hold_buffers_on_scan_links(path, hold_buffers):
+    driven = {}
+    for pins in net_pins(path):
+        drivers = [inst for inst, pin in pins if inst in hold_buffers and pin == "Y"]
+        if drivers:
+            driven[drivers[0]] = [(inst, pin) for inst, pin in pins if inst != drivers[0]]
+    on_links = 0
+    for buffer in hold_buffers:
+        sinks = set()
+        pending = [buffer]
+        while pending:
+            for inst, pin in driven.get(pending.pop(), []):
+                if inst in hold_buffers:
+                    pending.append(inst)
+                else:
+                    sinks.add(pin)
+        if sinks == {"SI"}:
+            on_links += 1
+    return on_links
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--netlist", help="synthesized netlist, to tell its cells from those added later")
@@ -111,11 +155,15 @@ args = parser.parse_args()
 synthesized = netlist_instances(args.netlist) if args.netlist else None
 counts = dict.fromkeys(PLACED_KINDS + OTHER_KINDS, 0)
 present = set()
+hold_buffers = set()
 for name, master, source in components(args.def_file):
     kind = classify(name, master, source, synthesized)
     counts[kind] += 1
     if kind == "synthesized":
         present.add(name)
+    elif kind == "hold buffers":
+        hold_buffers.add(name)
+on_scan_links = hold_buffers_on_scan_links(args.def_file, hold_buffers)
 
 # TABLE
 # Placed cells are the standard cells other than taps, edge cells, decap and fillers. Spares count.
@@ -127,3 +175,4 @@ if synthesized is not None:
 for kind in PLACED_KINDS + OTHER_KINDS:
     print(f"{label}\t{kind}\t{counts[kind]}")
 print(f"{label}\tplaced cells\t{placed}")
+print(f"{label}\thold buffers on scan links\t{on_scan_links}")
