@@ -24,12 +24,17 @@ eco-top-proof:
 
 # STAGES
 # $(1) design, $(2) base layout without suffix, $(3) edit list, $(4) output folder, $(5) signal layers,
-# $(6) clock layers. The base is copied and never named as a prerequisite, because make would otherwise
-# rebuild the level from its own rules. Delete the start folder to take a newer base.
+# $(6) clock layers. The base is never named as a prerequisite, because make would otherwise rebuild the
+# level from its own rules. Its checksums are kept beside the copy instead and renewed only when the
+# base's content changes, so that a rebuilt level is copied again and every later stage follows it.
 define eco_stages
-$(4)/start/$(1).odb $(4)/start/$(1).def &:
+$(4)/start/base.sha256: FORCE
 	@test -f $(2).odb -a -f $(2).def || { echo "$(2): no final layout to start from"; exit 1; }
 	@mkdir -p $$(@D)
+	@sha256sum $(2).odb $(2).def > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(2): new base layout"; fi
+
+$(4)/start/$(1).odb $(4)/start/$(1).def &: $(4)/start/base.sha256
 	cp $(2).odb $(2).def $$(@D)/
 
 # The list is copied only when its text changes, so that another list with the same folder rebuilds.
