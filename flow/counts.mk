@@ -36,3 +36,22 @@ spare-clusters:
 	$(PYTHON) scripts/spare_clusters.py --def $(COUNTS_TOP_DEF) --lef $(COUNTS_CELL_LEF) --label finkel_top \
 	  >> $(COUNTS_DIR)/spare_clusters.txt
 	cat $(COUNTS_DIR)/spare_clusters.txt
+
+# REPAIR BUFFERS
+# The top's setup and design repair cells by the group of the net that they serve. Lengths and slack come
+# from the earlier layout with its repair cells taken out, the counts from the later one.
+REPAIR_BEFORE ?= place
+REPAIR_AFTER ?= final
+
+.PHONY: repair-buffers
+
+repair-buffers:
+	@mkdir -p $(COUNTS_DIR)
+	for stage in $(REPAIR_BEFORE) $(REPAIR_AFTER); do \
+	  REPAIR_STAGE=$$stage REPAIR_STRIP=1 REPAIR_OUT=$(COUNTS_DIR)/repair_nets_$$stage.tsv \
+	    $(PNR) scripts/repair_buffers.tcl > $(COUNTS_DIR)/repair_nets_$$stage.log 2>&1 \
+	    || { tail -n 20 $(COUNTS_DIR)/repair_nets_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/repair_buffers.py $(COUNTS_DIR)/repair_nets_$(REPAIR_BEFORE).tsv \
+	  $(COUNTS_DIR)/repair_nets_$(REPAIR_AFTER).tsv --nets 12 > $(COUNTS_DIR)/repair_buffers.tsv
+	cat $(COUNTS_DIR)/repair_buffers.tsv
