@@ -7,7 +7,7 @@ set out $build_dir/place
 file mkdir $out
 
 # FIRST GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_repair_overflow
 
 # SCAN CHAINS
 # The top's scan flops are cut into four bands by height. Chain 16 runs west through the highest band and
@@ -83,7 +83,8 @@ foreach chain {16 17} upper {3 1} {
 close $chains
 
 # PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density \
+  -keep_resize_below_overflow $place_repair_overflow
 
 # SPARE CELLS
 # The spine lies between the two rows of tiles.

@@ -79,6 +79,9 @@ set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
 # PLACEMENT
 set place_density 0.60
+# The placer's own repairs run while the cells are still spread out, and most of the buffers that they add
+# stay, though the nets meet timing without them once the cells are placed. The placer keeps none.
+set place_repair_overflow 0
 
 # ROUTING
 # Clock nets keep to M4 and above, where the wires are wider apart.
