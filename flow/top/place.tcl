@@ -230,6 +230,51 @@ foreach side {west east} {
   puts "stream reset $side: [llength $names] gates behind [[[net_driver $reset_root] getMaster] getName]"
 }
 
+# SCAN ENABLE TREE
+# Left to the repairs, scan_en and its 5,414 loads along the spine became a chain of buffers 27 deep. It
+# gets a tree by place instead: the loads are halved across the longer side of their box until no part
+# holds more than the limit, each part gets a buffer at its centre, and the buffers are grouped the same
+# way up to the port. scan_en is static, so the tree is built for slew alone.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $across $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set limit $scan_enable_leaf_loads
+set cell $scan_enable_leaf_buffer
+while 1 {
+  set loads {}
+  foreach term [$scan_enable getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list [$term getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    break
+  }
+  set parts [split_loads $loads $limit]
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part]) / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $part {lindex $load 0}]] \
+      -location [list $x $y] -buffer_name scan_enable_tree -net_name scan_enable_tree
+  }
+  puts "scan_en: [llength $loads] loads under [llength $parts] buffers"
+  set limit $scan_enable_branch_loads
+  set cell $scan_enable_branch_buffer
+}
+
 # PORT BUFFERS
 # Each input gets a buffer beside its pin, so that no port meets logic directly. Most outputs already end
 # in a buffer or a flop's inverter, and an output that a gate drives gets a buffer beside its pin.
@@ -257,6 +302,26 @@ foreach port [$block getBTerms] {
 
 estimate_parasitics -placement
 repair_design
+
+# The timing repair behind the clock tree put some 450 buffers on the finished scan_en tree, though the
+# constraints time no path through it, so the tree and its nets are left untouched from here on.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $buffers
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 1
+foreach inst [tree_buffers $scan_enable] {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
 detailed_placement
 improve_placement
 check_placement

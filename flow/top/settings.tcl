@@ -82,6 +82,10 @@ set place_density 0.60
 # The placer's own repairs run while the cells are still spread out, and most of the buffers that they add
 # stay, though the nets meet timing without them once the cells are placed. The placer keeps none.
 set place_repair_overflow 0
+set scan_enable_leaf_loads 48
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_branch_loads 16
+set scan_enable_branch_buffer BUFx6f_ASAP7_75t_R
 
 # ROUTING
 # Clock nets keep to M4 and above, where the wires are wider apart.
