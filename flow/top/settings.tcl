@@ -118,12 +118,15 @@ set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin tha
 # REPAIR
 set setup_margin 20
 set hold_margin 20
+# The top's repairs may size its scan flops. Held at x1, a flop that repair wanted faster got a buffer
+# behind it instead, some 1,200 in all.
+set repair_flops {SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_L}
 
 # Stages read the previous database with the views of the cells, the SRAM and the tile, at the slow corner
 # up to placement and at both corners from the clock tree on.
 proc open_top_stage {db_file {corners slow}} {
   global tech_lef cell_lefs slow_libs fast_libs tile_lef tile_lib tile_lib_fast sram_lef sram_lib sdc_file \
-    repair_dont_use
+    repair_dont_use repair_flops
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -151,6 +154,7 @@ proc open_top_stage {db_file {corners slow}} {
   }
   set_platform_rc
   set_dont_use $repair_dont_use
+  unset_dont_use $repair_flops
 
   # The platform gives M8 and M9 no resistance, which stops any analysis of the grid.
   set_layer_rc -layer M8 -resistance 8.4e-3
