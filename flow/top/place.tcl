@@ -322,6 +322,9 @@ foreach inst [tree_buffers $scan_enable] {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
+
+# Setup is repaired on the placed cells, so that the clock tree is built on the repaired netlist.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement
