@@ -17,11 +17,20 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR AT GLOBAL ROUTE
+# repair_design also buffers and sizes nets into and over the tiles and SRAMs against crosstalk, which no
+# limit asks for, so it runs only where the global routes break a slew, capacitance or fanout limit. Hold
+# repair may spend setup slack down to nothing, so setup is repaired once more behind it.
 global_route -start_incremental
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
-repair_design
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts "limit violations on the global routes: $limit_violations"
+if {$limit_violations > 0} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
