@@ -289,3 +289,14 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 
+   * - ``top_repair_buffers``
+     - ``ae316bd``
+     - top
+     - GDS, the flow's own final reports
+     - +38.2
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 4,534 top
+     - 30,678 top
