@@ -271,9 +271,10 @@ proc restitch_chains {chains record_file window} {
 # A link from a flop's QN straight to the next flop's SI or D has no logic to spend. Between two flops of
 # one leaf there is no skew either, and at the fast corner the x1 scan flop's clock-to-QN less the SI
 # hold time and the uncertainty comes out a little under the top's hold margin. The launching flop of
-# such a link becomes its x2 twin, whose clock-to-QN is about 5 ps longer at the fast corner, where its
-# setup slack at the slow corner can take the 10 to 17 ps that the x2 adds there. Buffers then repair
-# only what is left. The session must hold both corners.
+# such a link becomes its x2 twin, whose clock-to-QN is about 5 ps longer at the fast corner than the
+# x1's or the x4's, where its setup slack at the slow corner can take the 10 to 17 ps that the x2 adds
+# there. The twin is kept from later resizing, which would undo it, and buffers repair only what is
+# left. This runs after setup repair, which may size flops, and the session must hold both corners.
 proc size_short_links {hold_margin setup_floor twin} {
   set block [ord::get_db_block]
   set swapped {}
@@ -284,7 +285,7 @@ proc size_short_links {hold_margin setup_floor twin} {
     }
     foreach pin {SI D} {
       set source [stitch_driver [[$inst findITerm $pin] getNet]]
-      if {$source eq "" || $source in $swapped || ![string match SDF* [[$source getMaster] getName]]
+      if {$source eq "" || $source in $swapped || ![string match SDFH* [[$source getMaster] getName]]
           || [[$source getMaster] getName] eq $twin} {
         continue
       }
@@ -296,6 +297,7 @@ proc size_short_links {hold_margin setup_floor twin} {
         continue
       }
       replace_cell [get_cells [$source getName]] $twin
+      set_dont_touch [get_cells [$source getName]]
       lappend swapped $source
     }
   }

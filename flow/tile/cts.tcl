@@ -21,12 +21,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# DIRECT LINKS
-size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
-
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 improve_placement

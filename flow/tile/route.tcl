@@ -18,9 +18,9 @@ report_stage $report_dir/global_route $repair_corners
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

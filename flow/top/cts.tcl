@@ -10,14 +10,12 @@ set out $build_dir/cts
 file mkdir $out
 estimate_parasitics -placement
 
-# DIRECT LINKS
-size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
-
 # REPAIR
 # The tree and its balance buffers are kept as built, so that repairs do not shift the tiles' clocks.
 set_dont_touch [get_cells {clkbuf_* balance*}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement
