@@ -16,7 +16,8 @@ export TILE_VIEWS
 # is newer than a database. They are therefore no prerequisites here. A list of their sizes and times
 # stands in for them, and is rewritten only when one of them changes.
 HANDOFF_SOURCES := $(addprefix $(TOP_FINAL),.odb .def .v .spef .gds) $(addprefix $(TILE_FINAL),.odb .def .spef) \
-  $(addprefix $(TILE_VIEWS)/finkel_tile,.lef _ss.lib _tt.lib _ff.lib .gds)
+  $(addprefix $(TILE_VIEWS)/finkel_tile,.lef _ss.lib _tt.lib _ff.lib .gds) \
+  $(TILE_BUILD)/stitch/scan_chains.txt $(TOP_BUILD)/stitch/scan_chains.txt
 HANDOFF_STAMP := $(HANDOFF_WORK)/sources.txt
 
 .PHONY: handoff-sources
@@ -33,7 +34,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/, \
   finkel_top.v finkel_top.spef finkel_top.odb finkel_top.def \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),finkel_top.$(mode).$(corner).sdc)) \
   finkel_tile.lef $(foreach corner,$(HANDOFF_CORNERS),finkel_tile_$(corner).lib) finkel_tile.gds \
-  finkel_tile.v finkel_tile.spef finkel_tile.odb finkel_tile.def)
+  finkel_tile.v finkel_tile.spef finkel_tile.odb finkel_tile.def \
+  finkel_tile.scan_chains.txt finkel_top.scan_chains.txt)
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -131,6 +133,16 @@ $(addprefix $(HANDOFF_DIR)/finkel_tile,.odb .def .spef): $(HANDOFF_DIR)/%: $(HAN
 $(addprefix $(HANDOFF_DIR)/finkel_tile,.lef .gds _ss.lib _tt.lib _ff.lib): $(HANDOFF_DIR)/%: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $(TILE_VIEWS)/$* $@
+
+# SCAN CHAINS
+# The flops of each chain in order from scan_in, as the stitch after the clock tree left them
+$(HANDOFF_DIR)/finkel_tile.scan_chains.txt: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(TILE_BUILD)/stitch/scan_chains.txt $@
+
+$(HANDOFF_DIR)/finkel_top.scan_chains.txt: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/stitch/scan_chains.txt $@
 
 # MANIFEST
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_FLOW)/manifest.py

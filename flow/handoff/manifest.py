@@ -28,6 +28,8 @@ ORIGINS = [
     ("finkel_tile.spef", "the tile's final stage (make tile-final, flow/tile/final.tcl), copied by make handoff"),
     ("finkel_tile.odb", "the tile's final stage (make tile-final, flow/tile/final.tcl), copied by make handoff"),
     ("finkel_tile.def", "the tile's final stage (make tile-final, flow/tile/final.tcl), copied by make handoff"),
+    ("finkel_*.scan_chains.txt", "the level's stitch stage after the clock tree (flow/*/stitch.tcl), copied by "
+                                 "make handoff"),
 ]
 
 NOTES = """\
@@ -45,6 +47,9 @@ Notes
   port and times the AXI4-Lite ports against it.
 - Each SDC file is for one mode and corner. Port delays refer to a virtual twin of each clock (CLOCK_io)
   whose source latency is the mean clock arrival at the block's registers at that corner.
+- finkel_tile.scan_chains.txt lists the flops of a tile's chains 0 and 1 in order from scan_in. Tile t
+  holds them as chains 2t and 2t+1 under u_tile_t. finkel_top.scan_chains.txt lists chains 16 and 17.
+  Every flop drives the next one's SI from its QN, so a chain inverts when its length is odd.
 - The netlists hold scan flops, taps and fillers. finkel_tile.v is written from the tile's database
   because the tile's final netlist leaves taps and fillers out.
 """
