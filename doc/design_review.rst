@@ -218,8 +218,8 @@ Review of release 1.0
 ---------------------
 
 A reading of release 1.0 found it signed off and repeatable, and found what
-a production block still lacked. Rows 20 to 24 led to release 1.1. Row 25 is
-left for later work.
+a production block still lacked. Rows 20 to 24 led to release 1.1 and row 25
+to release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,40 @@ left for later work.
      - About 12,000 hold buffers sit on direct scan links at both levels,
        because the flow keeps 20 ps of hold margin over clock-to-QN.
      - low
-     - Not done. Chains ordered by clock arrival after the tree could
-       remove most of them, but that changes the chains that the testbench
-       and the scan flush read.
-     - none
+     - Measured on the tree, the cause differs by level. In the tile every
+       short link crosses between leaves of the tree and is short through
+       skew. At the top more than half are short at no skew, since the x1
+       scan flop's clock-to-QN less its SI hold time and the uncertainty
+       is 19.5 ps against the 20 ps margin. The chains are stitched again
+       after the tree, leaf by leaf from late to early clock arrival, and
+       the launching flop of a direct link still short of the margin
+       becomes an SDFHx2 where its setup slack allows.
+     - ``runs/scan_link_hold.rst``, ``runs/release_1_2.rst``
+
+Review of release 1.1
+---------------------
+
+A reading of release 1.1 found it signed off, and found two faults in the
+way it was built and released. Release 1.2 settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - The ECO stage copied the frozen layout once and never again, so an
+       ECO after a rebuild of the level could start from a stale database.
+     - medium
+     - The copy follows checksums of the released database and DEF.
+     - ``runs/release_1_2.rst``
+   * - 27
+     - The release run of 1.1 had no lock files beside its clone, so its
+       lock check had nothing to compare.
+     - low
+     - The release clone gets the lock files beside it, as CI has them.
+     - ``runs/release_1_2.rst``

@@ -200,7 +200,24 @@ register and the Johnson counter. There are 18 chains. Tile ``t`` holds
 chains ``2t`` and ``2t+1``, and chains 16 and 17 hold the top's flops. No
 chain leaves its phase, so no chain path runs from an earlier phase into a
 later one. The chains are stitched by location after a first global
-placement.
+placement, so that the placement sees them, and stitched again once the
+clock tree stands.
+
+The second stitch keeps each chain's flops, ports and length and takes the
+order from the tree. The flops of one leaf buffer follow each other, so
+that most links see no skew. Leaves follow from the latest clock arrival to
+the earliest, and among the leaves within 5 ps of the latest one left, the
+nearest one that arrives no later than the leaf just left goes next. A link
+between two leaves then runs from a later clock to an earlier one, and its
+skew helps hold. A link from a flop's QN straight to the next SI has no
+logic, so its hold slack at FF is the flop's clock-to-QN less the SI hold
+time, the 10 ps uncertainty and the skew. For the x1 scan flop that is
+about 19.5 ps at no skew, under the top's 20 ps hold margin. Between setup
+and hold repair, the launching flop of a direct link (to an SI or a D pin)
+still short of the margin becomes an SDFHx2, whose clock-to-QN is about
+5 ps longer at FF, wherever its setup slack at SS keeps 20 ps over the
+setup margin. No later repair may resize it. Hold buffers repair what is
+left.
 
 ASAP7's scan flop (SDFH) has only an inverted output, so a chain can invert
 between ``scan_in`` and ``scan_out``. Each chain's length and inversion are
