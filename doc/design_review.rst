@@ -286,7 +286,8 @@ Review of release 1.1
 ---------------------
 
 A reading of release 1.1 found it signed off, and found two faults in the
-way it was built and released. Release 1.2 settles them.
+way it was built and released. The diagnosis of the top's repair cells found
+four more, in the flow. Release 1.2 settles them all.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +310,32 @@ way it was built and released. Release 1.2 settles them.
      - low
      - The release clone gets the lock files beside it, as CI has them.
      - ``runs/release_1_2.rst``
+   * - 28
+     - The placer's own repairs ran while the top's cells were still spread
+       out, and 4,577 of their cells stayed on nets that met setup by more
+       than 200 ps once the cells were placed.
+     - medium
+     - The placer keeps none of its repairs, and setup is repaired on the
+       placed cells ahead of the clock tree.
+     - ``runs/top_repair_buffers.rst``, ``runs/release_1_2.rst``
+   * - 29
+     - The top's repairs could not size scan flops, so a flop that repair
+       wanted faster got a buffer a micron away, 2,509 cells in all.
+     - low
+     - The top's repairs may size scan flops in RVT and LVT.
+     - ``runs/top_repair_buffers.rst``
+   * - 30
+     - ``scan_en`` was built by repair as a chain of buffers 27 deep along
+       the spine, 690 cells.
+     - low
+     - A two-level tree of buffers by place, kept from later repairs.
+     - ``make check-scan-en``, ``runs/top_repair_buffers.rst``
+   * - 31
+     - Design repair at global route added about 1,500 buffers and 1,000
+       resizes against crosstalk on nets into and over the tiles and
+       SRAMs, which no limit asks for, and they cost setup slack.
+     - low
+     - It runs only where the global routes break a slew, capacitance or
+       fanout limit. Crosstalk is analysed nowhere in the flow or
+       sign-off, which the README lists.
+     - ``runs/top_repair_buffers.rst``
