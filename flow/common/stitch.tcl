@@ -25,6 +25,18 @@ proc stitch_output_net {inst} {
   return NULL
 }
 
+proc stitch_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 # The scan flop whose SI the net reaches, directly or through buffers and inverters. Repair at placement
 # can hang an SI on a pair of inverters.
 proc stitch_next_flop {net} {
@@ -51,36 +63,40 @@ proc stitch_next_flop {net} {
   return [lindex $found 0]
 }
 
-# The pin or port on the root net that leads to the chain's scan_out port, through buffers and inverters
-proc stitch_port_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} {
-      return $bterm
+# The pin or port that leads to the chain's scan_out port alone, found back from the port through buffers
+# and inverters that drive nothing else. A repair buffer on the last flop's output may also drive logic,
+# and must stay where it is. Returns the pin and the number of inverters between it and the port.
+proc stitch_port_load {port} {
+  set load $port
+  set net [$port getNet]
+  set inverters 0
+  while 1 {
+    set driver [stitch_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]
+        || [llength [stitch_net_loads $net]] + [llength [$net getBTerms]] != 1} {
+      return [list $load $inverters]
     }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inverters
+    }
+    set load [$driver findITerm A]
+    set net [$load getNet]
   }
-  foreach term [stitch_net_loads $net] {
-    set inst [$term getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set next [stitch_output_net $inst]
-    if {$next ne "NULL" && [stitch_port_load $next $port] ne ""} {
-      return $term
-    }
-  }
-  return ""
 }
 
-proc stitch_driver {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
+# Inverters between the port and the net, through the buffers and inverters that drive it
+proc stitch_input_inverters {net} {
+  set inverters 0
+  while 1 {
+    set driver [stitch_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $inverters
     }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inverters
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return ""
 }
 
 # Buffers and inverters that fed only the old links go, back to the first cell with another load.
@@ -210,10 +226,17 @@ proc restitch_chains {chains record_file window} {
       error "chain $chain holds no flop"
     }
     set in_net [[[lindex $flops 0] findITerm SI] getNet]
-    set out_load [stitch_port_load [[[lindex $flops end] findITerm QN] getNet] $output]
-    if {$out_load eq ""} {
-      error "chain $chain: the last flop does not reach scan_out\[$chain\]"
+    lassign [stitch_port_load $output] out_load out_inverters
+    set net [$out_load getNet]
+    set driver [stitch_driver $net]
+    while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set driver [stitch_driver $net]
     }
+    if {$driver ne [lindex $flops end]} {
+      error "chain $chain: scan_out\[$chain\] is not reached from the last flop"
+    }
+    set inverters [expr {[stitch_input_inverters $in_net] + $out_inverters}]
 
     # The chain starts next to the cell or port that feeds it.
     set feed [$in_net getBTerms]
@@ -260,7 +283,7 @@ proc restitch_chains {chains record_file window} {
       puts $record "  [$inst getName]"
     }
     set length [llength $ordered]
-    puts $record "length $length, [expr {$length % 2 ? "inverting" : "not inverting"}]"
+    puts $record "length $length, [expr {($length + $inverters) % 2 ? "inverting" : "not inverting"}]"
     puts [format "scan chain %d: %d flops, links %.0f um before and %.0f um after, %d cells of old links removed" \
       $chain $length $before [stitch_length $ordered] $removed]
   }
