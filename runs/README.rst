@@ -301,14 +301,14 @@ The records beside this file give the paths and the reasoning.
      - 4,534 top
      - 30,678 top
    * - ``scan_link_hold``
-     - ``9cec7fb``
+     - ``da5069e``
      - both
      - GDS, the flow's own final reports; chains stitched again after the
        clock tree, twins on short direct links
-     - +47.4 tile, +38.0 top
+     - +42.1 tile, +37.3 top
      - 0
-     - +12.0 tile, +18.3 top
+     - +11.2 tile, +15.4 top
      - 0
      - 0
      - 
-     - 16,201 tile, 28,812 top
+     - 16,174 tile, 28,850 top

@@ -29,7 +29,7 @@ so a misread path stops the script.
 Diagnosis
 ---------
 
-On the tree databases of the release flow (commit ``9cec7fb``), where the
+On the tree databases of the release flow (commit ``da5069e``), where the
 chains still run in the order that placement gave them:
 
 .. list-table::
@@ -40,25 +40,25 @@ chains still run in the order that placement gave them:
      - top
    * - direct scan links
      - 3,094
-     - 5,375
+     - 5,221
    * - of them between leaves
      - 1,965
-     - 2,548
+     - 2,123
    * - short of the hold margin
      - 1,096 (margin 12 ps)
-     - 2,039 (margin 20 ps)
+     - 2,099 (margin 20 ps)
    * - short, between leaves
      - 1,096
-     - 1,381
+     - 1,213
    * - short mainly through skew
      - 1,096
-     - 1,242
+     - 1,106
    * - short through the intrinsic margin
      - 0
-     - 797
+     - 993
    * - intrinsic margin, 10% and median
      - 20.3 and 23.9 ps
-     - 19.8 and 24.1 ps
+     - 19.6 and 23.1 ps
 
 On the top of release 1.1 itself (the flow of ``9bb737b``), where setup
 repair could not size scan flops, 2,394 links were short, 1,061 mainly
@@ -168,16 +168,24 @@ buffers at the top's global route stage, but the long links of the fourth
 added 367 design repair cells and 211 setup buffers over the third, so the
 last order was kept.
 
-The first build with the top's repair changes left 1,347 hold buffers at the
-top, 423 of them on scan links. Its setup repair now sizes scan flops, and
+The first build with the top's repair changes (``9cec7fb``'s parent) left
+1,347 hold buffers at the top, 423 of them on scan links. Its setup repair now sizes scan flops, and
 it had taken back many twins and turned x1 flops into x4, whose clock-to-QN
 at FF is that of the x1. The twin step was moved behind setup repair, takes
 any scan flop, and protects its twins (``9cec7fb``).
 
+CI's equivalence of the tile's final netlist against the synthesized one
+then failed at ``acc[29]`` to ``acc[39]`` of PE 3. The stitch had moved the
+first load on the last flop's output that led to ``scan_out``, and in the
+tile that load was a repair buffer that also drove the accumulator's adder.
+The stage now walks back from the port through cells that drive nothing
+else and moves only that branch (``da5069e``). Sign-off's ``equiv``,
+``rtl`` and ``structure`` checks then passed at both levels.
+
 Result
 ------
 
-Build of ``9cec7fb`` from synthesis to GDS, counts from
+Build of ``da5069e`` from synthesis to GDS, counts from
 ``scripts/cell_counts.py``:
 
 .. list-table::
@@ -192,37 +200,36 @@ Build of ``9cec7fb`` from synthesis to GDS, counts from
      - 
      - 75
      - 
-     - 693
+     - 855
    * - twins at the tree stage and at global route
      - 
-     - 75 and 7
+     - 75 and 11
      - 
-     - 483 and 31
+     - 630 and 84
    * - hold buffers, clock tree stage
      - 1,468
      - 391
      - 2,982
-     - 855
+     - 740
    * - hold buffers, final
      - 1,686
-     - 493
+     - 495
      - 3,546
-     - 1,090
+     - 922
    * - of them on scan links
      - 1,277
-     - 85
+     - 87
      - 2,745
-     - 78
+     - 63
    * - links, total length by cell centres (um)
      - 6,977
      - 8,662
      - 14,019
-     - 16,352
+     - 16,283
 
-Both levels are under a third of their 1.1 count (560 and 1,180). The scan
-flush on the final netlists passed through all 18 chains (31,621 bits, 0
-wrong), and the flat check gave +12.0 ps of hold at FF in ``func`` and
-``shift``.
+Both levels are under a third of their 1.1 count (560 and 1,180). The
+release run (``runs/release_1_2.rst``) gives the scan flush, the flat timing
+and the sign-off of this layout.
 
 Most hold buffers left are on functional paths: in the tile, ahead of D pins
 behind logic, and at the top on the stream and AXI input ports, the SRAM
