@@ -292,3 +292,10 @@ Known gaps
 - A spare that an ECO puts to use keeps its name. The counts still list it
   among the spares, and a spare flop in use stops the scan flush and the
   register counts, which expect every spare flop tied.
+- Nothing in the flow or in sign-off analyses crosstalk. The layout tool's
+  crosstalk cures at the top's global route are off, because no limit asks
+  for them and they cost setup slack (``runs/top_repair_buffers.rst``).
+- The chains are checked at the placement stage by the floorplan checks
+  and after the second stitch by the scan flush, which shifts through every
+  chain of the final netlists. Their order is not compared with a model,
+  only their length, inversion and the flops that they hold.
