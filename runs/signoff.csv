@@ -6,18 +6,18 @@ finkel_tile,bench_shift_end_ns,2243
 finkel_tile,bench_shift_start_ns,1243
 finkel_tile,bench_workload_end_ns,11579
 finkel_tile,bench_workload_start_ns,10563
-finkel_tile,cell_area_um2,2738.87
+finkel_tile,cell_area_um2,2641.41
 finkel_tile,core_area_um2,5015.52
 finkel_tile,die_area_um2,5337.45
 finkel_tile,excepted_endpoints,0
 finkel_tile,exceptions,2
-finkel_tile,hold_slack_ns,0.010416
+finkel_tile,hold_slack_ns,0.01135
 finkel_tile,period_ns,1.017
-finkel_tile,power_mw,5.96813
-finkel_tile,setup_slack_ns,0.039789
+finkel_tile,power_mw,5.92029
+finkel_tile,setup_slack_ns,0.057175
 finkel_tile,synth_cells,14346
 finkel_tile,timed_endpoints,20205
-finkel_tile,wire_length_um,85245.8
+finkel_tile,wire_length_um,85364.5
 finkel_top,bench_context_depth,12
 finkel_top,bench_load_cycles,52
 finkel_top,bench_macs_per_cycle,32
@@ -25,17 +25,17 @@ finkel_top,bench_shift_end_ns,2243
 finkel_top,bench_shift_start_ns,1243
 finkel_top,bench_workload_end_ns,11579
 finkel_top,bench_workload_start_ns,10563
-finkel_top,cell_area_um2,4716.99
+finkel_top,cell_area_um2,4378.83
 finkel_top,core_area_um2,23077.9
 finkel_top,die_area_um2,71747.6
 finkel_top,excepted_endpoints,12
 finkel_top,exceptions,10
-finkel_top,hold_slack_ns,0.014492
+finkel_top,hold_slack_ns,0.018277
 finkel_top,load_overhead_cycles,4
 finkel_top,max_delays_ns,1.017
 finkel_top,period_ns,1.017
-finkel_top,power_mw,95.555
-finkel_top,setup_slack_ns,0.047115
+finkel_top,power_mw,95.3312
+finkel_top,setup_slack_ns,0.048617
 finkel_top,synth_cells,21451
 finkel_top,timed_endpoints,37959
-finkel_top,wire_length_um,288282
+finkel_top,wire_length_um,290740
