@@ -9,8 +9,8 @@ VDD and VSS bumps over its whole outline. Port behavior, registers and reset
 effects are defined in the Finkel-CGRA interface specification. These notes
 add what the SoC needs to place, time, power and test the block.
 
-Every figure below names the run that made it. ``release_1_1`` is the
-``make signoff`` run of release 1.1 from a clean checkout in the table of
+Every figure below names the run that made it. ``release_1_2`` is the
+``make signoff`` run of release 1.2 from a clean checkout in the table of
 runs. Counts marked as taken from its build were read from that run's
 layout files.
 
@@ -46,7 +46,7 @@ pin. The pins are on the horizontal layers M4 and M6:
      - 65
      - 159
 
-The counts are taken from the top's final DEF of ``release_1_1``, and the
+The counts are taken from the top's final DEF of ``release_1_2``, and the
 exact positions are in the abstract LEF. The scan ports of each tile column
 enter on the side nearer that column.
 
@@ -84,7 +84,7 @@ at every pad on M9, at the pad's centre line and at both of its edges.
 
 The positions follow from the die and the layout's bump settings, and they
 give the 72 feed points per net (six per bump) that the top's IR check of
-``release_1_1`` read. IR figures hold only for this pattern.
+``release_1_2`` read. IR figures hold only for this pattern.
 
 Port timing
 -----------
@@ -210,31 +210,31 @@ clock pin, in ps. The SoC times the ports against these arrivals.
    * - ``clk_core``
      - ``func``
      - port registers on ``clk_core``
-     - 411
-     - 309
-     - 251
-     - ``release_1_1``
+     - 432
+     - 326
+     - 267
+     - ``release_1_2``
    * - ``clk_axi``
      - ``func``
      - AXI4-Lite port registers
-     - 415
-     - 309
-     - 250
-     - ``release_1_1``
+     - 445
+     - 333
+     - 270
+     - ``release_1_2``
    * - ``scan_clk``
      - ``shift``, ``capture``
      - the phase counter
-     - 97
-     - 71
-     - 56
-     - ``release_1_1``
+     - 63
+     - 49
+     - 40
+     - ``release_1_2``
    * - ``scan_ph0``
      - ``shift``, ``capture``
      - port registers on phase 0, from the ``scan_clk`` edge
-     - 710
-     - 510
-     - 399
-     - ``release_1_1``
+     - 684
+     - 495
+     - 390
+     - ``release_1_2``
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The figures are those of the top's sign-off, which reads each tile as its
@@ -331,10 +331,16 @@ its length is odd.
      - 2,700
      - not inverted
 
-The lengths come from the chain files of ``release_1_1``, 31,621 flops in
+The lengths come from the chain files of ``release_1_2``, 31,621 flops in
 all. The scan flush simulation of that run shifted a pattern through all 18
-chains of the final netlists with no wrong bit. The order of the flops in
-each chain follows from the netlist's scan connections.
+chains of the final netlists with no wrong bit. The chains are stitched
+again once the clock tree stands, so that most links join two flops of one
+clock leaf, and the order is written to ``finkel_tile.scan_chains.txt`` and
+``finkel_top.scan_chains.txt`` in the hand-off, from ``scan_in`` to
+``scan_out``. The tile's file gives chains 0 and 1, which tile ``t`` holds
+as chains ``2t`` and ``2t+1``. Every flop drives the next one's ``SI`` from
+its ``QN``, through hold buffers at most, and some are the x2 to x4 sizes of
+the scan flop.
 
 ``scan_in[c]`` is sampled and ``scan_out[c]`` changes at the rising edge of
 chain ``c``'s phase. The tester drives ``scan_in[c]`` within 4 ns after that
@@ -366,11 +372,12 @@ next clock edge. The tester follows this sequence:
    toggling, and apply both resets.
 
 The project's ``scan_en`` check times that network on its own from the pin,
-at SS with the late derates. In ``release_1_1`` it reported a worst
-arrival of 2.345 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
+at SS with the late derates. In ``release_1_2`` it reported a worst
+arrival of 2.093 ns over 32,014 ``SE`` pins, against the 20 ns settle time.
+At the top ``scan_en`` is a two-level tree of buffers.
 The same check times ``scan_mode`` to every pin that it reaches, through the
 clock muxes to the register clock pins behind them. On the netlists of
-``release_1_1`` its worst arrival is 1.111 ns over 31,637 pins.
+``release_1_2`` its worst arrival is 1.016 ns over 31,637 pins.
 
 The stop levels keep the clock muxes from making rising edges. While
 ``scan_mode`` is low the phase counter holds phases 2 and 3 high, and each
@@ -466,35 +473,35 @@ The shift workload is full scan shift with random patterns, read over a
      - run
    * - tile
      - functional
-     - 5.968
-     - 0.193%
-     - ``release_1_1``
+     - 5.920
+     - 0.211%
+     - ``release_1_2``
    * - tile
      - shift
-     - 2.082
-     - 0.064%
-     - ``release_1_1``
+     - 2.044
+     - 0.062%
+     - ``release_1_2``
    * - block (top with tiles and SRAMs)
      - functional
-     - 95.56
-     - 1.613%
-     - ``release_1_1``
+     - 95.33
+     - 1.603%
+     - ``release_1_2``
    * - block (top with tiles and SRAMs)
      - shift
-     - 66.68
-     - 0.762%
-     - ``release_1_1``
+     - 66.20
+     - 0.755%
+     - ``release_1_2``
 
 The IR drops are static, on the worse rail, as a share of 0.70 V. The limit
 is 3% per rail at 1.25 times each workload's power, split as 0.4% for the
-tile and 2.0% for the top at 1x, and the two levels' drops add to 1.806%
-(functional) and 0.826% (shift) against 2.4%. The top's worst drops sit at
+tile and 2.0% for the top at 1x, and the two levels' drops add to 1.814%
+(functional) and 0.817% (shift) against 2.4%. The top's worst drops sit at
 the SRAMs in the spine.
 
 The eight SRAMs account for an estimated 34.2 mW of the functional figure
 and 15.2 mW of the shift figure, counted as their Liberty power plus 1.5 mW
 each. The block's shift figure counts each tile with its functional peak
-(5.968 mW) rather than its shift power (2.082 mW), so it is an upper bound,
+(5.920 mW) rather than its shift power (2.044 mW), so it is an upper bound,
 by about 31 mW. The plan's power section breaks both workloads down by
 group.
 
@@ -604,9 +611,9 @@ stands in for one.
      - 455
 
 Each tile holds 25.0 um2 of spares (0.9% of its cell area) in six clusters,
-and the spine 49.5 um2 (1.0%) in thirteen, so the block holds 2,183 spare
+and the spine 49.5 um2 (1.1%) in thirteen, so the block holds 2,183 spare
 cells in all. The clusters' extents in each level's own coordinates, in um,
-are as follows (``release_1_1``, read from its layout files):
+are as follows (``release_1_2``, read from its layout files):
 
 .. list-table::
    :header-rows: 1
@@ -641,59 +648,59 @@ are as follows (``release_1_1``, read from its layout files):
      - 40.2 to 42.1
    * - top
      - 0
-     - 16.4 to 21.6
-     - 88.0 to 90.5
+     - 16.1 to 20.9
+     - 88.6 to 89.6
    * - top
      - 1
-     - 46.9 to 50.8
-     - 62.6 to 64.3
+     - 47.0 to 51.1
+     - 62.6 to 64.0
    * - top
      - 2
-     - 77.4 to 81.9
-     - 88.3 to 89.6
-   * - top
-     - 3
-     - 107.5 to 112.0
-     - 88.3 to 89.6
-   * - top
-     - 4
-     - 137.9 to 142.3
-     - 62.6 to 64.3
-   * - top
-     - 5
-     - 168.6 to 173.0
-     - 88.0 to 90.2
-   * - top
-     - 6
-     - 198.8 to 204.0
-     - 88.0 to 90.5
-   * - top
-     - 7
-     - 229.8 to 233.5
+     - 77.4 to 81.5
      - 88.0 to 89.6
    * - top
+     - 3
+     - 107.9 to 111.9
+     - 88.0 to 89.6
+   * - top
+     - 4
+     - 138.3 to 142.6
+     - 62.6 to 64.0
+   * - top
+     - 5
+     - 168.8 to 173.4
+     - 88.0 to 90.5
+   * - top
+     - 6
+     - 199.7 to 203.6
+     - 87.8 to 89.6
+   * - top
+     - 7
+     - 229.9 to 233.8
+     - 87.8 to 89.6
+   * - top
      - 8
-     - 259.7 to 264.5
+     - 260.1 to 264.5
      - 62.6 to 64.0
    * - top
      - 9
-     - 290.4 to 294.2
-     - 88.0 to 89.6
+     - 290.8 to 294.2
+     - 88.0 to 89.9
    * - top
      - 10
-     - 321.0 to 325.1
-     - 87.8 to 89.6
+     - 321.3 to 325.1
+     - 88.0 to 89.6
    * - top
      - 11
-     - 350.9 to 355.7
-     - 62.6 to 64.5
+     - 351.1 to 355.9
+     - 62.6 to 64.3
    * - top
      - 12
-     - 381.7 to 386.0
-     - 88.0 to 90.5
+     - 381.9 to 385.9
+     - 88.0 to 89.6
 
 Every point of the tile's core lies within 18.6 um of a cluster, and
-neighbouring clusters in the spine are at most 40.0 um apart, centre to
+neighbouring clusters in the spine are at most 40.1 um apart, centre to
 centre (``make spare-clusters``). The four spine clusters at 47, 138, 260
 and 351 um sit in the rows below an SRAM pair, outside its halo. ``doc/images/finkel_tile_spares.png`` and
 ``doc/images/finkel_top_spares.png`` mark them.
@@ -713,17 +720,17 @@ capacitance is not known, and no timing, power or IR figure counts it.
      - filler area (um2)
      - run
    * - tile
-     - 10,596
-     - 2,079.3
-     - 8,544
-     - 176.8
-     - ``release_1_1``
+     - 10,836
+     - 2,188.5
+     - 8,005
+     - 165.1
+     - ``release_1_2``
    * - top (spine)
-     - 50,181
-     - 13,119.1
-     - 18,099
-     - 373.1
-     - ``release_1_1``
+     - 50,047
+     - 13,518.7
+     - 15,081
+     - 311.7
+     - ``release_1_2``
 
 Hand-off views
 --------------
@@ -759,6 +766,9 @@ step that wrote it and the commit of the sources.
        SS, TT, FF), self-contained
    * - tile views, databases
      - the tile's LEF, Liberty and GDS, and both levels' final databases
+   * - scan chains
+     - each level's chains, flop by flop from ``scan_in``, with each
+       chain's length and inversion
    * - manifest
      - the list of the delivered files
 

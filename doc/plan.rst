@@ -307,7 +307,7 @@ workload reads activity over the bench's steady-state window alone, the
 1,000 cycles in which it also measures 32 MACs per cycle, because the rest
 of the run writes and loads images while the tiles' clocks are gated.
 
-The release run (``runs/release_1_1.rst``) broke the power of both levels
+The release run (``runs/release_1_2.rst``) broke the power of both levels
 down by group (``make power-breakdown``). All figures are at TT, from
 simulated activity on every pin:
 
@@ -315,14 +315,14 @@ simulated activity on every pin:
 group                           tile,       tile,       top,        top,
                                 workload    shift       workload    shift
 ==============================  ==========  ==========  ==========  ==========
-registers                       2.815       1.018       7.554       1.457
-clock network                   1.282       0.317       3.108       0.332
-combinational logic             1.539       0.533       1.019       0.714
-repair, hold and port buffers   0.333       0.213       1.917       1.250
+registers                       2.819       1.036       8.307       1.801
+clock network                   1.281       0.317       3.138       0.336
+combinational logic             1.520       0.558       1.223       0.820
+repair, hold and port buffers   0.300       0.133       1.090       0.701
 spare cells and ties            0.000       0.000       0.000       0.000
 SRAMs (8, est.)                                         34.212      15.182
-tiles (8)                                               47.744      47.744
-total, mW                       5.968       2.082       95.56       66.68
+tiles (8)                                               47.360      47.360
+total, mW                       5.920       2.044       95.33       66.20
 ==============================  ==========  ==========  ==========  ==========
 
 - Each SRAM counts the kit's Liberty power, which charges a full access on
@@ -331,11 +331,12 @@ total, mW                       5.968       2.082       95.56       66.68
   pessimistic one.
 - The top counts each tile with the power of the tile's passing main run,
   which is the functional peak, in both workloads. The top's shift figures
-  are therefore an upper bound. The tile's own shift power is 2.082 mW.
+  are therefore an upper bound. The tile's own shift power is 2.044 mW.
 - The spine's 5,402 registers are clocked every cycle and take about
-  1.4 uW each at the peak. A tile's 1,742 registers outside the context
-  store take about 1.6 uW each, while its 1,536 context words are clocked
-  only by a load.
+  1.5 uW each at the peak, more than in 1.1 because 60% of them are now
+  the x2 to x4 sizes of the scan flop. A tile's 1,742 registers outside the
+  context store take about 1.6 uW each, while its 1,536 context words are
+  clocked only by a load.
 
 Sizes and margins
 -----------------
@@ -363,14 +364,18 @@ depth      cells   registers  area (um2)
 =========  ======  =========  ===========
 
 Depth 12 comes nearest the estimate of 26,000 placed cells per tile, so
-``CONTEXT_DEPTH`` is 12. In the release run the tile reaches 17,050 placed
-cells after scan, the clock tree and hold repair, about 34% under the
-estimate, and the top 34,779. No logic was added to close the gap. The
-whole design holds 8 x 17,050 + 34,779 = 171,179 placed cells against the
-estimate of 222,000. The top's growth from 21,451 synthesized cells is
-mostly setup buffers from the placement's repair on the spine's long wires
-and wide fanouts (7,607) and hold buffers on direct scan links (3,586), as
-``runs/cell_growth.rst`` breaks down.
+``CONTEXT_DEPTH`` is 12. In release 1.2 the tile reaches 16,174 placed
+cells after scan, the clock tree and hold repair, about 38% under the
+estimate, and the top 28,850. No logic was added to close the gap. The
+whole design holds 8 x 16,174 + 28,850 = 158,242 placed cells against the
+estimate of 222,000. Release 1.1 held 174,526. Release 1.2 stitched the
+scan chains again after the clock tree and gave the launching flop of a
+short direct link a slower twin, which took most hold buffers off the scan
+links (``runs/scan_link_hold.rst``), and it moved the top's setup repair
+from the spread-out placement to the placed cells, built ``scan_en`` as a
+tree and dropped the crosstalk cures at global route
+(``runs/top_repair_buffers.rst``). ``runs/cell_growth.rst`` breaks down the
+growth of 1.0.
 
 The outline was frozen with the RTL. At an outline derived from the
 synthesized area, the routed tile held 2,707 um2 of cells at 61%

@@ -312,3 +312,40 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 16,174 tile, 28,850 top
+   * - ``release_1_2``, record
+     - ``06ec854``
+     - both
+     - sign-off with ``--record`` and no release bars: PASS at both levels,
+       ``runs/signoff.csv`` renewed
+     - +57.2 tile, +48.6 top
+     - 0
+     - +11.4 tile, +18.3 top
+     - 0
+     - 0
+     - 2,641 tile, 4,379 top
+     - 16,174 tile, 28,850 top
+   * - ``release_1_2``
+     - ``bbc3544``
+     - both
+     - ``make signoff`` with the release bars, the lock beside the clone
+       and the ECO proof: PASS at both levels
+     - +57.2 tile, +48.6 top
+     - 0
+     - +11.4 tile, +18.3 top
+     - 0
+     - 0
+     - 2,641 tile, 4,379 top
+     - 16,174 tile, 28,850 top
+   * - ``eco_proof``, in ``release_1_2``
+     - ``bbc3544``
+     - both
+     - metal-only ECO on the released layouts, sign-off of logic, timing,
+       decks and routing: PARTIAL at both levels, every included check
+       passed
+     - +57.2 tile, +48.6 top
+     - 0
+     - +11.4 tile, +18.3 top
+     - 
+     - 0
+     - 
+     - 

@@ -3,13 +3,40 @@ Metal-only ECO proof
 
 The ECO stage (``flow/eco``, ``make eco-tile`` and ``make eco-top``) was
 proved on each level, first on development builds at ``62f0985`` and at
-``7441953``, and then in the release run of release 1.1 (commit
-``dc57c8a``, ``runs/release_1_1.rst``), whose ``make signoff`` runs
-the proof and its sign-off as its last steps. Each proof starts from the
+``7441953``, and then in the release runs of release 1.1 (commit
+``dc57c8a``, ``runs/release_1_1.rst``) and release 1.2, whose
+``make signoff`` runs the proof and its sign-off as its last steps. Each proof starts from the
 level's final layout with the spare clusters, puts a pair of spare inverters
 into one net, routes the touched nets again and writes a variant that is not
 released. The released layouts stay the ones without the edit. The figures
-below are those of the release run, on the released layouts of both levels.
+below are those of the release 1.1 run, on its released layouts, unless a
+section says otherwise.
+
+Release 1.2
+-----------
+
+The release run of release 1.2 (commit ``bbc3544``,
+``runs/release_1_2.rst``) took the proof again with the same two edit
+lists on the new layouts. The start copy follows checksums of the released
+database and DEF, so the run copied both levels afresh:
+
+::
+
+   build/tile/final/finkel_tile: new base layout
+   build/top/final/finkel_top: new base layout
+
+Both variants' sign-off passed every included check, the frozen, drc and
+lvs checks among them, with ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at 0, ``nets_rerouted`` at 4, no
+router or DRC violation, and the released levels' worst slacks (+57.2 and
++11.4 ps at the tile, +48.6 and +18.3 ps at the top). The refusals of the
+three bad edit lists passed as before. The slacks through the edited nets
+were not measured again.
+
+Before release 1.2 the start copy was made once and never refreshed, so a
+proof after a rebuild of the level could start from a stale layout. A copy
+of the tile's final layout with one line added to its DEF was taken afresh,
+and a second run with no change copied nothing.
 
 Edits
 -----

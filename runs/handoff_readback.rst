@@ -12,8 +12,9 @@ again at ``9eec2a3`` from a clean checkout, and its make handoff-check gave
 the same table at SS and FF, since the layouts are the same. Release 1.1
 (``runs/release_1_1.rst``) built them at ``dc57c8a`` from the new layouts
 with spares and decap, and every gap was within 0.7 ps at SS and FF, the
-largest being the stream inputs' hold (+0.7 ps). The table below is that of
-the first build.
+largest being the stream inputs' hold (+0.7 ps). Release 1.2
+(``runs/release_1_2.rst``) built them at ``bbc3544``, and every gap was
+within 0.6 ps at SS and FF. The table below is that of the first build.
 
 Method
 ------
