@@ -13,12 +13,14 @@ off in functional, scan shift and scan capture modes.
 
 ![Routed top level](doc/images/finkel_top.png)
 
-This is release 1.1, which adds spare cells, decap fill and a metal-only
-ECO stage to release 1.0. It is signed off: one `make signoff` from a clean
-checkout of commit `dc57c8a` gave SIGNOFF PASS at both levels with
-the release bars, every project check passed, and the ECO proof passed at
-both levels (`runs/release_1_1.rst`). The figures below come from that run.
-Later commits change only documents and the pictures that the run drew.
+This is release 1.2, which takes most hold buffers off the scan links and
+most repair buffers out of the top, and changes no function, constraint,
+outline, margin or target of release 1.1. It is signed off: one
+`make signoff` from a clean checkout of commit `bbc3544`, with the lock
+files beside it, gave SIGNOFF PASS at both levels with the release bars,
+every project check passed, and the ECO proof passed at both levels
+(`runs/release_1_2.rst`). The figures below come from that run. Later
+commits change only documents and the pictures that the run drew.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -26,24 +28,26 @@ Later commits change only documents and the pictures that the run drew.
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_1` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +39.8 ps setup, +10.4 ps hold | `release_1_1` |
-| top setup and hold, every mode, SS and FF | no negative slack | +47.1 ps setup, +14.5 ps hold | `release_1_1` |
-| flat timing across both levels, every mode | no negative slack | +36.1 ps setup, +10.9 ps hold | `release_1_1` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.193% + 1.613% = 1.806% | `release_1_1` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.064% + 0.762% = 0.826% | `release_1_1` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_1` |
-| shift skew within a phase, flat | at most 100 ps | 62.0 ps (phase 0), 27.3, 20.3, 21.3 ps | `release_1_1` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 55.0% with spares (54.5% without), 1.69:1 | `release_1_1` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_1` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_1` |
-| placed cells | estimate 222,000 | tile 17,431, top 35,078, 8 x 17,431 + 35,078 = 174,526 | `release_1_1` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_2` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +57.2 ps setup, +11.4 ps hold | `release_1_2` |
+| top setup and hold, every mode, SS and FF | no negative slack | +48.6 ps setup, +18.3 ps hold | `release_1_2` |
+| flat timing across both levels, every mode | no negative slack | +41.2 ps setup, +11.9 ps hold | `release_1_2` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.211% + 1.603% = 1.814% | `release_1_2` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.062% + 0.755% = 0.817% | `release_1_2` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_2` |
+| shift skew within a phase, flat | at most 100 ps | 65.3 ps (phase 0), 20.0, 20.3, 21.8 ps | `release_1_2` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 53.1% with spares (52.6% without), 1.69:1 | `release_1_2` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_2` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_2` |
+| placed cells | estimate 222,000 | tile 16,174, top 28,850, 8 x 16,174 + 28,850 = 158,242 | `release_1_2` |
+| hold buffers, release 1.2 | a third of 1.1: tile 560, top 1,180 | tile 495, top 922 (87 and 63 on scan links) | `release_1_2` |
+| top placed cells, release 1.2 | 10% under 1.1: 31,570 | 28,850 | `release_1_2` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.968 mW per tile and 95.56 mW for the block, and
-66.68 mW in scan shift, where each tile counts at its functional
+each cycle. Power is 5.920 mW per tile and 95.33 mW for the block, and
+66.20 mW in scan shift, where each tile counts at its functional
 peak. The SRAM has a typical timing view only, so paths through it, and the
 SRAMs' share of power and IR drop, are estimates. The scan flush through all
 18 chains (31,621 bits) and the BIST simulation ran on the final netlists,
@@ -51,13 +55,13 @@ and the IR maps of both levels and both workloads are in
 `doc/images/ir_*.png`, all from the same run.
 
 Each tile carries 216 spare cells (25.0 um2, 0.9% of its cell area) in six
-clusters, and the spine 455 (49.5 um2, 1.0%) in thirteen: inverters and
+clusters, and the spine 455 (49.5 um2, 1.1%) in thirteen: inverters and
 buffers in two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2,
 XNOR2, AO22 in place of the multiplexer that the kit lacks, and scan flops,
 all tied low by their own tie cells. Their places are in the integration
 notes and in `doc/images/finkel_tile_spares.png` and
-`doc/images/finkel_top_spares.png`. The whitespace holds 10,596 decap cells
-per tile and 50,181 in the spine, whose capacitance is not modeled here.
+`doc/images/finkel_top_spares.png`. The whitespace holds 10,836 decap cells
+per tile and 50,047 in the spine, whose capacitance is not modeled here.
 `make eco-tile` and `make eco-top` apply a list of edits to the routed
 layout and route only the touched nets (`runs/eco_proof.rst`).
 
@@ -70,12 +74,19 @@ at both levels, and in control logic 100% at the tile and 95% at the top),
 the constraints of both levels by mode, both layout flows to GDS with spare
 cells and decap, the sign-off of both levels with the outline goals and
 the release bars, the project's own checks, the hand-off views
-(`make handoff`), read back within 0.7 ps of the block's own port timing
+(`make handoff`), read back within 0.6 ps of the block's own port timing
 (`runs/handoff_readback.rst`), and the metal-only ECO stage, proven once on
 each level with the base layers frozen (`runs/eco_proof.rst`). Synthesized
-cells are 14,346 per tile and 21,451 at the top. The growth to placement is
-mostly setup buffers from the placement's repair and hold buffers on direct
-scan links (`runs/cell_growth.rst`).
+cells are 14,346 per tile and 21,451 at the top. Release 1.2 stitches the
+scan chains again after the clock tree, leaf by leaf from late to early
+clock arrival, and gives the launching flop of a direct link still short of
+the hold margin its slower x2 twin (`runs/scan_link_hold.rst`). At the top
+the placer keeps none of its own repairs, setup is repaired on the placed
+cells, scan flops may be sized, `scan_en` is a buffer tree, and design
+repair at global route runs only on a broken limit
+(`runs/top_repair_buffers.rst`). Together they took the placed cells from
+174,526 to 158,242 and the hold buffers from 1,686 to 495 per tile and from
+3,546 to 922 at the top.
 
 Nothing is pending in `signoff/pending`, and nothing is open against a
 target. Known weaknesses:
@@ -104,9 +115,17 @@ target. Known weaknesses:
   ports, and its mutant survives at the top (`doc/verification.rst`, known
   gaps). The BIST simulation with a stuck bit now compares the failing bank
   and address.
-- About half of the direct scan links get a hold buffer (3,546 at the top,
-  1,686 in the tile). Stitching the chains in order of clock arrival could
-  save most of them and was not tried.
+- Nothing in the flow or in sign-off analyses crosstalk, and the layout
+  tool's crosstalk cures at the top's global route (about 1,500 buffers in
+  1.1) are off, because no limit asks for them and they cost setup slack.
+- The x2 twins add 10 to 17 ps of clock-to-QN at SS on the 86 tile flops
+  and 714 top flops that took them. A setup reserve of 20 ps over the margin
+  guards against it. The chain order was judged by trial at a 5 ps window
+  only (`runs/scan_link_hold.rst`).
+- Most remaining hold buffers sit on functional paths (D pins behind logic,
+  the stream and AXI inputs, the SRAM inputs and the top's links into the
+  tiles' `scan_in`), and the top's design repair grew from 1,465 to 2,456
+  cells, mostly on SRAM data and the stream lanes, whose wires need them.
 - Spares are known by their names alone, and a spare that an ECO puts to use
   keeps its name, so the counts still list it as a spare, and a used spare
   flop stops the scan flush and the register counts until they are told of
@@ -115,9 +134,7 @@ target. Known weaknesses:
   (`doc/verification.rst`, known gaps).
 - The ECO stage's edits cannot reach a net on a port, so a port buffer
   cannot yet be added as an ECO. Its retry after a router stop on a pin
-  without access has never run, and the start copy of the frozen layout is
-  not refreshed when the released layout is rebuilt
-  (`runs/eco_proof.rst`).
+  without access has never run (`runs/eco_proof.rst`).
 - The ECO variants were signed off with the logic, timing and decks groups
   and the routing check only, so their function, power and `levels` checks
   did not run.
@@ -131,7 +148,8 @@ The test command, which CI runs on a clean checkout:
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
 equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `dc57c8a` it passed all 7 steps in 849 s on 15 cores.
+clone of commit `375440b`, whose flow is that of the release, it passed all
+7 steps in 715 s on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
@@ -140,7 +158,9 @@ project's own checks, the IR maps (`make ir-maps`), the power breakdown
 clusters (`make spare-clusters`), the layout pictures, the hand-off views
 with their readback (`make handoff handoff-check`), and the ECO proof of
 both levels (`make eco-tile-proof eco-top-proof eco-refusals`) with its
-sign-off. It took 103 minutes on 15 cores. The hand-off views are
+sign-off. It took 84 minutes on 15 cores. Run from a clone with the lock
+files beside it, as CI has them, its lock check compares the limits, the
+testbench and the reference model with their locked copies. The hand-off views are
 written to `build/handoff` with a manifest, and the integration notes
 (`doc/integration.rst`) describe them.
 
@@ -152,7 +172,10 @@ the file, and the new file is committed ahead of the release run.
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make eco-tile eco-top` (the ECO stage on the edit lists
 in `eco/`), `make checks` (the project's own sign-off scripts) and
-`make checks-bad` (each of them failing on its bad input).
+`make checks-bad` (each of them failing on its bad input),
+`make tile-scan-links top-scan-links` (the hold of every direct scan link
+before and after the second stitch) and `make repair-buffers` (the top's
+repair cells by the nets that they serve).
 
 ## Tools
 
