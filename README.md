@@ -148,8 +148,8 @@ The test command, which CI runs on a clean checkout:
 It calls `make ci`: the sign-off bench, coverage and mutant checks, both
 layout flows through placement with their constraint and floorplan checks,
 equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `375440b`, whose flow is that of the release, it passed all
-7 steps in 715 s on 15 cores.
+clone of commit `a48fa8c`, whose flow is that of the release, it passed all
+7 steps in 680 s on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
