@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--candidate", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE, for the RTL")
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--const", nargs="*", default=[], help="NAME=VALUE")
@@ -108,6 +109,8 @@ def main():
             command += ["--blackbox", box]
         for port in args.remove_port:
             command += ["--remove-port", port]
+        for define in args.define:
+            command += ["-D", define]
         subprocess.run(command + args.golden_rtl, check=True)
     else:
         with open(args.golden_netlist) as source:

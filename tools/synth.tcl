@@ -1,7 +1,4 @@
-lassign $argv level out_dir lib_dir package_file
-if {$package_file eq ""} {
-    set package_file rtl/finkel_pkg.sv
-}
+lassign $argv level out_dir lib_dir context_depth
 set top finkel_$level
 
 # LIBRARIES
@@ -33,10 +30,14 @@ if {$level eq "top"} {
 }
 
 # SOURCES
+# The context depth is the one parameter that differs between the designs built from these sources.
+if {$context_depth ne ""} {
+    read_rtl -define FINKEL_CONTEXT_DEPTH=$context_depth
+}
 if {$level eq "top"} {
-    read_rtl -top $top -library_dir rtl -blackbox finkel_tile $package_file rtl/$top.sv
+    read_rtl -top $top -library_dir rtl -blackbox finkel_tile rtl/finkel_pkg.sv rtl/$top.sv
 } else {
-    read_rtl -top $top -library_dir rtl $package_file rtl/$top.sv
+    read_rtl -top $top -library_dir rtl rtl/finkel_pkg.sv rtl/$top.sv
 }
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
