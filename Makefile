@@ -1,3 +1,22 @@
+# DESIGNS
+# The base design and its derivative at the planned context depth build from these sources. DESIGN names the
+# one to build, and its file sets the context depth, the tile outline and the build folder. make ctx8-TARGET
+# is make DESIGN=ctx8 TARGET.
+DESIGN ?= base
+include designs/$(DESIGN).mk
+export TILE_DIE_WIDTH TILE_DIE_HEIGHT
+
+# Files that hold a design's inputs to synthesis and to the floorplan. They are rewritten only when their
+# content changes, so that a stage reruns on a new value and not on a new date.
+DESIGN_INPUTS := $(BUILD_ROOT)/design
+$(shell mkdir -p $(DESIGN_INPUTS))
+$(shell echo "$(CONTEXT_DEPTH)" | cmp -s - $(DESIGN_INPUTS)/context_depth || echo "$(CONTEXT_DEPTH)" > $(DESIGN_INPUTS)/context_depth)
+$(shell echo "$(TILE_DIE_WIDTH) $(TILE_DIE_HEIGHT)" | cmp -s - $(DESIGN_INPUTS)/tile_outline \
+  || echo "$(TILE_DIE_WIDTH) $(TILE_DIE_HEIGHT)" > $(DESIGN_INPUTS)/tile_outline)
+
+ctx8-%:
+	$(MAKE) DESIGN=ctx8 $*
+
 include tools/tools.mk
 -include flow/tile.mk
 -include flow/top.mk
@@ -27,28 +46,28 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 	cp $< $@
 
 # SYNTHESIS
-synth-tile: build/tile/synth/finkel_tile.v
-synth-top: build/top/synth/finkel_top.v
+SYNTH_TILE := $(BUILD_ROOT)/tile/synth/finkel_tile.v
+SYNTH_TOP := $(BUILD_ROOT)/top/synth/finkel_top.v
+synth-tile: $(SYNTH_TILE)
+synth-top: $(SYNTH_TOP)
 
-build/tile/synth/finkel_tile.v: $(RTL) constraints/finkel_tile.sdc tools/synth.tcl | $(LIBS)
+$(SYNTH_TILE): $(RTL) constraints/finkel_tile.sdc tools/synth.tcl $(DESIGN_INPUTS)/context_depth | $(LIBS)
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) tile $(@D) $(LIB_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIZE) tile $(@D) $(LIB_DIR) $(CONTEXT_DEPTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/finkel_tile.area.txt
 
-build/top/synth/finkel_top.v: $(RTL) constraints/finkel_top.sdc tools/synth.tcl | $(LIBS)
+$(SYNTH_TOP): $(RTL) constraints/finkel_top.sdc tools/synth.tcl $(DESIGN_INPUTS)/context_depth | $(LIBS)
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) top $(@D) $(LIB_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIZE) top $(@D) $(LIB_DIR) $(CONTEXT_DEPTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/finkel_top.area.txt
 
-# Tile size against context depth, from a copy of the package with the depth changed
+# Tile size over the accepted range of context depths
 DEPTHS := 4 8 12
 synth-depths: $(foreach depth,$(DEPTHS),build/synth/depth$(depth)/finkel_tile.v)
 
 build/synth/depth%/finkel_tile.v: $(RTL) constraints/finkel_tile.sdc tools/synth.tcl | $(LIBS)
 	@mkdir -p $(@D)
-	sed 's/CONTEXT_DEPTH = [0-9]*;/CONTEXT_DEPTH = $*;/' rtl/finkel_pkg.sv > $(@D)/finkel_pkg.sv
-	grep -q 'CONTEXT_DEPTH = $*;' $(@D)/finkel_pkg.sv
-	$(SYNTHESIZE) tile $(@D) $(LIB_DIR) $(@D)/finkel_pkg.sv > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIZE) tile $(@D) $(LIB_DIR) $* > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@echo "depth $*:"; cat $(@D)/finkel_tile.area.txt
 
 # CONSTRAINT CHECKS
@@ -58,10 +77,10 @@ SDC_MODES := flow func shift capture
 SDC_DIR ?= constraints
 
 define check_sdc
-	@mkdir -p build/synth/sta
+	@mkdir -p $(BUILD_ROOT)/synth/sta
 	@for mode in $(SDC_MODES); do \
 	  sdc=$(SDC_DIR)/$(1)$$( [ $$mode = flow ] || echo .$$mode ).sdc; \
-	  log=build/synth/sta/$(1).$$mode.log; \
+	  log=$(BUILD_ROOT)/synth/sta/$(1).$$mode.log; \
 	  LIB_DIR=$(LIB_DIR) TOP=$(1) NETLISTS="$(2)" SDC=$$sdc $(TIME_NETLIST) constraints/check_sdc.tcl > $$log 2>&1 \
 	    || { echo "$$sdc: error, see $$log"; exit 1; }; \
 	  if grep -q 'not found' $$log; then grep 'not found' $$log; echo "$$sdc: unmatched names"; exit 1; fi; \
@@ -69,18 +88,18 @@ define check_sdc
 	done
 endef
 
-check-sdc-tile: build/tile/synth/finkel_tile.v
-	$(call check_sdc,finkel_tile,build/tile/synth/finkel_tile.v)
+check-sdc-tile: $(SYNTH_TILE)
+	$(call check_sdc,finkel_tile,$(SYNTH_TILE))
 
-check-sdc-top: build/tile/synth/finkel_tile.v build/top/synth/finkel_top.v
-	$(call check_sdc,finkel_top,build/tile/synth/finkel_tile.v build/top/synth/finkel_top.v)
+check-sdc-top: $(SYNTH_TILE) $(SYNTH_TOP)
+	$(call check_sdc,finkel_top,$(SYNTH_TILE) $(SYNTH_TOP))
 
 include tools/equiv.mk
 
 # PLACEMENT CHECKS
 # Each placed level is read once with the flow SDC and once with each mode's SDC. A run fails on a name
 # that matches nothing, an unconstrained endpoint (in the modes), a misplaced macro or an open supply pin.
-CI_BUILD := build/ci
+CI_BUILD := $(BUILD_ROOT)/ci
 CELL_LIBS = $(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS))
 
 define place_check
@@ -103,16 +122,18 @@ place-check-top: $(call TOP_DB,place) $(TOP_TILE_LIB) | $(LIBS)
 	$(call place_check,finkel_top,$(call TOP_DB,place),$(CELL_LIBS) $(LIB_DIR)/fakeram7_256x34.lib $(TOP_TILE_LIB))
 
 # CI
-# Steps run in order and stop at the first failure. Each step's result goes to build/ci/steps.txt.
-CI_STEPS := bench tile top floorplan equiv early-tile early-top
+# Steps run in order and stop at the first failure. Each step's result goes to build/ci/steps.txt. The
+# derivative's bench runs after the base design's.
+CI_STEPS := bench bench-ctx8 tile top floorplan equiv early-tile early-top
 ci-bench = signoff run signoff/finkel_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench -j 8
+ci-bench-ctx8 = signoff run signoff/finkel_top_ctx8.toml --only lock,design,bench --out $(CI_BUILD)/bench_ctx8 -j 8
 ci-tile = $(MAKE) synth-tile tile-place place-check-tile tile-views
 ci-top = $(MAKE) synth-top top-views top-place place-check-top
 ci-floorplan = $(MAKE) tile-check top-check
 ci-equiv = $(MAKE) equiv-tile equiv-top
-ci-early-tile = signoff run signoff/finkel_tile.toml --early $(TILE_BUILD)/place/finkel_tile.def \
+ci-early-tile = signoff run signoff/$(SIGNOFF_TILE).toml --early $(TILE_BUILD)/place/finkel_tile.def \
   --out $(CI_BUILD)/early_tile -j 4
-ci-early-top = signoff run signoff/finkel_top.toml --early $(TOP_BUILD)/place/finkel_top.def \
+ci-early-top = signoff run signoff/$(SIGNOFF_TOP).toml --early $(TOP_BUILD)/place/finkel_top.def \
   --out $(CI_BUILD)/early_top -j 4
 
 ci:
@@ -129,17 +150,18 @@ ci:
 # Every level from its sources to GDS, the sign-off command on each level and on its shift workload, then the
 # project's own checks. Steps go on after a failure, so that one run shows every miss; the target fails at the
 # end if any step failed.
+# The design's file lists the steps. Reports of the sign-off command go to build/signoff for both designs,
+# under the configurations' names, and the steps' logs to the design's own folder.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_LOGS := $(BUILD_ROOT)/signoff
 # The levels' whole runs take the release bars, under which nothing may be open.
 SIGNOFF_RELEASE ?= --release
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
-  eco-proof signoff-tile-eco signoff-top-eco
-signoff-tile = signoff run signoff/finkel_tile.toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/finkel_tile
-signoff-tile-shift = signoff run signoff/finkel_tile.toml -D variant=-scan_shift -D workload=scan_shift \
-  --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_tile-scan_shift
-signoff-top = signoff run signoff/finkel_top.toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/finkel_top
-signoff-top-shift = signoff run signoff/finkel_top.toml -D variant=-scan_shift -D workload=scan_shift \
-  --only power,ir -j 4 --out $(SIGNOFF_OUT)/finkel_top-scan_shift
+signoff-tile = signoff run signoff/$(SIGNOFF_TILE).toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/$(SIGNOFF_TILE)
+signoff-tile-shift = signoff run signoff/$(SIGNOFF_TILE).toml -D variant=-scan_shift -D workload=scan_shift \
+  --only power,ir -j 4 --out $(SIGNOFF_OUT)/$(SIGNOFF_TILE)-scan_shift
+signoff-top = signoff run signoff/$(SIGNOFF_TOP).toml -j 4 $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
+signoff-top-shift = signoff run signoff/$(SIGNOFF_TOP).toml -D variant=-scan_shift -D workload=scan_shift \
+  --only power,ir -j 4 --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP)-scan_shift
 signoff-step-tile = $(MAKE) synth-tile tile-final tile-views tile-check
 signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
@@ -159,17 +181,17 @@ signoff-top-eco = signoff run signoff/finkel_top_eco.toml --only logic,timing,de
 .PHONY: signoff-record
 signoff-record:
 	$(MAKE) synth-tile tile-final tile-views synth-top top-final
-	signoff run signoff/finkel_tile.toml -j 4 --record --out $(SIGNOFF_OUT)/finkel_tile
-	signoff run signoff/finkel_top.toml -j 4 --record --out $(SIGNOFF_OUT)/finkel_top
+	signoff run signoff/$(SIGNOFF_TILE).toml -j 4 --record --out $(SIGNOFF_OUT)/$(SIGNOFF_TILE)
+	signoff run signoff/$(SIGNOFF_TOP).toml -j 4 --record --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/steps.txt
+	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/steps.txt
 	@status=0; \
 	$(foreach step,$(SIGNOFF_STEPS),\
 	  command='$(or $(signoff-step-$(step)),$($(step)))'; echo "== $(step): $$command"; \
-	  if $$command > $(SIGNOFF_OUT)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
-	  tail -n 5 $(SIGNOFF_OUT)/$(step).log; \
-	  echo "$$result $(step)" | tee -a $(SIGNOFF_OUT)/steps.txt;) \
+	  if $$command > $(SIGNOFF_LOGS)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
+	  tail -n 5 $(SIGNOFF_LOGS)/$(step).log; \
+	  echo "$$result $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt;) \
 	exit $$status

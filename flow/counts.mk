@@ -1,11 +1,11 @@
 # CELL COUNTS
 # Cells of each level's final layout by kind, against its synthesized netlist. The layouts are read as
 # they stand and never rebuilt from here.
-COUNTS_DIR ?= build/counts
-COUNTS_TILE_DEF ?= build/tile/final/finkel_tile.def
-COUNTS_TILE_NETLIST ?= build/tile/synth/finkel_tile.v
-COUNTS_TOP_DEF ?= build/top/final/finkel_top.def
-COUNTS_TOP_NETLIST ?= build/top/synth/finkel_top.v
+COUNTS_DIR ?= $(BUILD_ROOT)/counts
+COUNTS_TILE_DEF ?= $(BUILD_ROOT)/tile/final/finkel_tile.def
+COUNTS_TILE_NETLIST ?= $(BUILD_ROOT)/tile/synth/finkel_tile.v
+COUNTS_TOP_DEF ?= $(BUILD_ROOT)/top/final/finkel_top.def
+COUNTS_TOP_NETLIST ?= $(BUILD_ROOT)/top/synth/finkel_top.v
 PYTHON ?= python3
 
 .PHONY: cell-counts cell-counts-bad spare-clusters

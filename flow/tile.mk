@@ -1,11 +1,11 @@
 # TILE LAYOUT
 # $(PNR) runs a Tcl script in batch and exits, as tools/tools.mk sets it up.
-TILE_BUILD ?= build/tile
+TILE_BUILD ?= $(BUILD_ROOT)/tile
 TILE_NETLIST ?= $(TILE_BUILD)/synth/finkel_tile.v
 TILE_SDC ?= constraints/finkel_tile.sdc
-TILE_IMAGE ?= doc/images/finkel_tile_placed.png
-TILE_IMAGE_FINAL ?= doc/images/finkel_tile.png
-TILE_IMAGE_SPARES ?= doc/images/finkel_tile_spares.png
+TILE_IMAGE ?= $(IMAGE_DIR)/finkel_tile_placed.png
+TILE_IMAGE_FINAL ?= $(IMAGE_DIR)/finkel_tile.png
+TILE_IMAGE_SPARES ?= $(IMAGE_DIR)/finkel_tile_spares.png
 OPENROAD ?= openroad
 PYTHON ?= python3
 export TILE_BUILD TILE_NETLIST TILE_SDC TILE_IMAGE
@@ -41,7 +41,7 @@ $(TILE_BUILD)/%/finkel_tile.odb: $(TILE_FLOW)/%.tcl $(TILE_SETTINGS)
 	@mkdir -p $(@D)
 	$(PNR) $(TILE_FLOW)/$*.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 
-$(call TILE_DB,floorplan): $(TILE_NETLIST) $(TILE_SDC) flow/spine_bit_order.txt
+$(call TILE_DB,floorplan): $(TILE_NETLIST) $(TILE_SDC) flow/spine_bit_order.txt $(DESIGN_INPUTS)/tile_outline
 $(call TILE_DB,pdn): $(call TILE_DB,floorplan)
 $(call TILE_DB,scan): $(call TILE_DB,pdn)
 $(call TILE_DB,place): $(call TILE_DB,scan) flow/common/spares.tcl

@@ -2,7 +2,11 @@
 package finkel_pkg;
 
   // SIZES
+`ifdef FINKEL_CONTEXT_DEPTH
+  localparam int CONTEXT_DEPTH = `FINKEL_CONTEXT_DEPTH;
+`else
   localparam int CONTEXT_DEPTH = 12;
+`endif
   localparam int PTR_WIDTH = 4;
   localparam int LINK_WIDTH = 16;
   localparam int ACC_WIDTH = 40;

@@ -1,24 +1,24 @@
 # PROJECT CHECKS
 # Each check reads the final views unless its variables name other files. checks-placed runs the same
 # checks on the placed layouts, with parasitics estimated from the placement.
-CHECK_BUILD ?= build/checks
+CHECK_BUILD ?= $(BUILD_ROOT)/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
-CHECK_TILE_NETLIST ?= build/tile/final/finkel_tile.v
-CHECK_TILE_SPEF ?= build/tile/final/finkel_tile.spef
-CHECK_TILE_DEF ?= build/tile/final/finkel_tile.def
-CHECK_TILE_CHAINS ?= build/tile/stitch/scan_chains.txt
-CHECK_TOP_NETLIST ?= build/top/final/finkel_top.v
-CHECK_TOP_SPEF ?= build/top/final/finkel_top.spef
-CHECK_TOP_CHAINS ?= build/top/stitch/scan_chains.txt
+CHECK_TILE_NETLIST ?= $(BUILD_ROOT)/tile/final/finkel_tile.v
+CHECK_TILE_SPEF ?= $(BUILD_ROOT)/tile/final/finkel_tile.spef
+CHECK_TILE_DEF ?= $(BUILD_ROOT)/tile/final/finkel_tile.def
+CHECK_TILE_CHAINS ?= $(BUILD_ROOT)/tile/stitch/scan_chains.txt
+CHECK_TOP_NETLIST ?= $(BUILD_ROOT)/top/final/finkel_top.v
+CHECK_TOP_SPEF ?= $(BUILD_ROOT)/top/final/finkel_top.spef
+CHECK_TOP_CHAINS ?= $(BUILD_ROOT)/top/stitch/scan_chains.txt
 CHECK_SRAM_MODEL ?= models/fakeram7_256x34.v
 CHECK_RTL ?= rtl/finkel_pkg.sv $(filter-out rtl/finkel_pkg.sv,$(wildcard rtl/*.sv))
 export CHECK_TILE_NETLIST CHECK_TILE_SPEF CHECK_TOP_NETLIST CHECK_TOP_SPEF
 
 # Sign-off reports for the IR sum, as WORKLOAD:TILE_REPORT:TOP_REPORT
-CHECK_IR_RUNS ?= workload:build/signoff/finkel_tile/report.json:build/signoff/finkel_top/report.json \
-  scan_shift:build/signoff/finkel_tile-scan_shift/report.json:build/signoff/finkel_top-scan_shift/report.json
+CHECK_IR_RUNS ?= workload:build/signoff/$(SIGNOFF_TILE)/report.json:build/signoff/$(SIGNOFF_TOP)/report.json \
+  scan_shift:build/signoff/$(SIGNOFF_TILE)-scan_shift/report.json:build/signoff/$(SIGNOFF_TOP)-scan_shift/report.json
 
 # LIMITS
 CHECK_SKEW_LIMIT_PS ?= 100
@@ -173,7 +173,8 @@ check-bist-fault: $(CHECK_SIM)/cells.f
 check-control-x: check-control-x-rtl check-control-x-netlist
 
 check-control-x-rtl: $(CHECK_SIM)/cells.f
-	$(call simulate,control_x_rtl,$(CHECK_RTL) $(CHECK_SRAM_MODEL) scripts/sim/top_checks_tb.sv +test=control_x)
+	$(call simulate,control_x_rtl,+define+FINKEL_CONTEXT_DEPTH=$(CONTEXT_DEPTH) $(CHECK_RTL) $(CHECK_SRAM_MODEL) \
+	  scripts/sim/top_checks_tb.sv +test=control_x)
 
 check-control-x-netlist: $(CHECK_SIM)/cells.f
 	@for netlist in $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST); do \
@@ -190,13 +191,13 @@ CHECK_PLACED := $(CHECK_BUILD)/place
 
 $(CHECK_PLACED)/finkel_tile.v: scripts/placed_views.tcl
 	@mkdir -p $(@D)
-	VIEW_DIR=$(@D) DESIGN=finkel_tile PLACED_DB=build/tile/place/finkel_tile.odb $(PNR) scripts/placed_views.tcl > $(@D)/finkel_tile.log 2>&1 \
+	VIEW_DIR=$(@D) DESIGN=finkel_tile PLACED_DB=$(BUILD_ROOT)/tile/place/finkel_tile.odb $(PNR) scripts/placed_views.tcl > $(@D)/finkel_tile.log 2>&1 \
 	  || { tail -n 5 $(@D)/finkel_tile.log; exit 1; }
 
 $(CHECK_PLACED)/finkel_top.v: scripts/placed_views.tcl
 	@mkdir -p $(@D)
-	VIEW_DIR=$(@D) DESIGN=finkel_top PLACED_DB=build/top/place/finkel_top.odb MACRO_LEFS="$(CHECK_PLATFORM)/lef/fakeram7_256x34.lef \
-	  build/tile/abstract/finkel_tile.lef" $(PNR) scripts/placed_views.tcl > $(@D)/finkel_top.log 2>&1 \
+	VIEW_DIR=$(@D) DESIGN=finkel_top PLACED_DB=$(BUILD_ROOT)/top/place/finkel_top.odb MACRO_LEFS="$(CHECK_PLATFORM)/lef/fakeram7_256x34.lef \
+	  $(BUILD_ROOT)/tile/abstract/finkel_tile.lef" $(PNR) scripts/placed_views.tcl > $(@D)/finkel_top.log 2>&1 \
 	  || { tail -n 5 $(@D)/finkel_top.log; exit 1; }
 
 check-placed-views: $(CHECK_PLACED)/finkel_tile.v $(CHECK_PLACED)/finkel_top.v
@@ -205,8 +206,8 @@ checks-placed: check-placed-views
 	@$(CHECK_MAKE) checks CHECK_BUILD=$(CHECK_BUILD)/placed \
 	  CHECK_TILE_NETLIST=$(CHECK_PLACED)/finkel_tile.v CHECK_TILE_SPEF=$(CHECK_PLACED)/finkel_tile.spef \
 	  CHECK_TOP_NETLIST=$(CHECK_PLACED)/finkel_top.v CHECK_TOP_SPEF=$(CHECK_PLACED)/finkel_top.spef \
-	  CHECK_TILE_DEF=build/tile/place/finkel_tile.def CHECK_TILE_CHAINS=build/tile/scan/scan_chains.txt \
-	  CHECK_TOP_CHAINS=build/top/place/scan_chains.txt
+	  CHECK_TILE_DEF=$(BUILD_ROOT)/tile/place/finkel_tile.def CHECK_TILE_CHAINS=$(BUILD_ROOT)/tile/scan/scan_chains.txt \
+	  CHECK_TOP_CHAINS=$(BUILD_ROOT)/top/place/scan_chains.txt
 
 # BAD INPUTS
 # Each check is run once on an input that it must refuse, and the run must fail for that reason.
@@ -259,9 +260,9 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 # the build with one spare edited, or a small case of tests/cases/spares.
 SPARE_BAD = $(CHECK_BAD)/spares
 SPARE_EDIT = $(PYTHON) tests/cases/spares/edit_layout.py
-SPARE_TILE_DEF ?= build/tile/place/finkel_tile.def
-SPARE_TOP_DEF ?= build/top/place/finkel_top.def
-SPARE_TOP_CHAINS ?= build/top/place/scan_chains.txt
+SPARE_TILE_DEF ?= $(BUILD_ROOT)/tile/place/finkel_tile.def
+SPARE_TOP_DEF ?= $(BUILD_ROOT)/top/place/finkel_top.def
+SPARE_TOP_CHAINS ?= $(BUILD_ROOT)/top/place/scan_chains.txt
 SPARE_TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --settings $(TILE_FLOW)/settings.tcl \
   --scan $(TILE_BUILD)/scan/scan_chains.txt --def
 SPARE_TOP_CHECK = $(PYTHON) scripts/check_floorplan_top.py
@@ -322,16 +323,16 @@ power-breakdown:
 # One picture for each level and workload from its sign-off run's voltage files: the VDD drop above and the
 # VSS rise below, on one colour scale from no drop (dark blue) to the worse rail's worst drop (red), which
 # runs along the bottom. Pixels are one placement row high at the tile and two at the top.
-IR_MAP_RUNS := finkel_tile finkel_tile-scan_shift finkel_top finkel_top-scan_shift
-IR_MAPS := $(foreach run,$(IR_MAP_RUNS),doc/images/ir_$(run).png)
+IR_MAP_RUNS := $(SIGNOFF_TILE) $(SIGNOFF_TILE)-scan_shift $(SIGNOFF_TOP) $(SIGNOFF_TOP)-scan_shift
+IR_MAPS := $(foreach run,$(IR_MAP_RUNS),$(IMAGE_DIR)/ir_$(run).png)
 IR_MAP_SIGNOFF ?= build/signoff
-IR_MAP_GEOMETRY_finkel_tile := --width 95.04 --height 56.16 --pixel 1.08 --scale 5
-IR_MAP_GEOMETRY_finkel_top := --width 402.624 --height 178.2 --pixel 2.16 --scale 3
+IR_MAP_GEOMETRY_$(SIGNOFF_TILE) := $(IR_MAP_GEOMETRY_TILE)
+IR_MAP_GEOMETRY_$(SIGNOFF_TOP) := $(IR_MAP_GEOMETRY_TOP)
 
 .PHONY: ir-maps
 ir-maps: $(IR_MAPS)
 
-doc/images/ir_%.png: $(IR_MAP_SIGNOFF)/%/ir/VDD.voltage.csv $(IR_MAP_SIGNOFF)/%/ir/VSS.voltage.csv scripts/ir_map.py
+$(IMAGE_DIR)/ir_%.png: $(IR_MAP_SIGNOFF)/%/ir/VDD.voltage.csv $(IR_MAP_SIGNOFF)/%/ir/VSS.voltage.csv scripts/ir_map.py
 	@mkdir -p $(CHECK_BUILD)
 	$(PYTHON) scripts/ir_map.py --vdd $(word 1,$^) --vss $(word 2,$^) --nominal 0.7 \
 	  $(IR_MAP_GEOMETRY_$(firstword $(subst -, ,$*))) --out $(CHECK_BUILD)/ir_$*.ppm > $(CHECK_BUILD)/ir_$*.txt

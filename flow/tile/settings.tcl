@@ -11,12 +11,9 @@ set core_margin 1.08              ;# 20 sites, 4 rows
 # 16 rows and whole M4 tracks, so that R0 and MX copies land on the same grids.
 set width_step 1.728
 set height_step 4.32
-# Outline frozen with the RTL. The routed tile at the derived outline held
-# 2,707 um2 of cells, so the core is sized for 54% of that after routing:
-# 92.88 x 54.00 um core, 95.04 x 56.16 um die, 1.69:1 on the height grid.
-# TILE_DIE_WIDTH and TILE_DIE_HEIGHT empty derive the outline from the netlist.
-set die_width [expr {[info exists ::env(TILE_DIE_WIDTH)] ? $::env(TILE_DIE_WIDTH) : 95.04}]
-set die_height [expr {[info exists ::env(TILE_DIE_HEIGHT)] ? $::env(TILE_DIE_HEIGHT) : 56.16}]
+# Each design's file freezes its outline. Empty values derive it from the netlist.
+set die_width $::env(TILE_DIE_WIDTH)
+set die_height $::env(TILE_DIE_HEIGHT)
 set tap_distance 25               ;# checkerboard, so no cell is more than 12.5 um from a tap
 
 # PINS
