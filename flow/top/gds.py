@@ -60,5 +60,8 @@ for layer_index in layout.layer_indexes():
         metal = layout.layer(info.layer, 0)
         top.shapes(metal).insert(top.shapes(layer_index))
 
-layout.write(gds_path)
+# No timestamps, so that the same DEF always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_path, options)
 print(f"{gds_path}: {len(replaced)} cell layouts, top cell {top.name}")
