@@ -1,6 +1,6 @@
 # Metal-only change of the tile, built by make eco-tile-proof from the released tile. Modes, ports and
-# settings are those of signoff/finkel_tile.toml.
-include = ["signoff/finkel_tile.limits.toml", "signoff/power_$workload.toml"]
+# settings are those of signoff/finkel_tile.toml, from the same shared file.
+include = ["signoff/finkel_tile.limits.toml", "signoff/tile_modes.toml", "signoff/power_$workload.toml"]
 design = "designs/finkel_tile.json"
 name = "finkel_tile_eco"
 
@@ -23,43 +23,3 @@ start = "build/eco/tile/start/finkel_tile.def"
 keep = ["logic", "ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7"]
 reason = "a metal-only change on the spare cells of the released tile"
-
-# TILE PORT BUDGETS
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift", "capture"]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 50]
-output_pct = [0, 40]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[mode]]
-name = "func"
-sdc = ["constraints/finkel_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/finkel_tile.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/finkel_tile.capture.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement and again after the clock tree, and the RTL ties scan_out low"
