@@ -4,6 +4,7 @@ CONTEXT_DEPTH := 12
 BUILD_ROOT := build
 SIGNOFF_TILE := finkel_tile
 SIGNOFF_TOP := finkel_top
+TARGET_PREFIX := 
 IMAGE_DIR := doc/images
 
 # TILE OUTLINE

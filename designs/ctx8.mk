@@ -4,6 +4,7 @@ CONTEXT_DEPTH := 8
 BUILD_ROOT := build/ctx8
 SIGNOFF_TILE := finkel_tile_ctx8
 SIGNOFF_TOP := finkel_top_ctx8
+TARGET_PREFIX := ctx8-
 IMAGE_DIR := doc/images/ctx8
 
 # TILE OUTLINE
@@ -14,7 +15,7 @@ TILE_DIE_HEIGHT := 56.16
 
 # IR MAPS
 IR_MAP_GEOMETRY_TILE := --width 84.672 --height 56.16 --pixel 1.08 --scale 5
-IR_MAP_GEOMETRY_TOP :=
+IR_MAP_GEOMETRY_TOP := --width 361.152 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
 SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps

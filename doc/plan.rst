@@ -393,6 +393,32 @@ die                                    95.04 um x 56.16 um, 5,337 um2
 aspect                                 1.69:1
 =====================================  ===============================
 
+Derivative at context depth 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is the same array at the planned depth of 8. It builds from
+the same RTL, constraints, flow scripts and checks, with the depth passed to
+the RTL as the define ``FINKEL_CONTEXT_DEPTH``, and ``designs/ctx8.mk``
+holds what follows from it: the tile's outline and the build folder. The
+top's outline, the spine's length, the spare clusters, the decap and the
+bump array are derived from the tile's view by the base's scripts. Its
+image load into one tile takes at most 4 x 8 + 8 = 40 cycles. The outlines
+were frozen as the base's was (``runs/ctx8_outline.rst``):
+
+=====================================  ===============================
+item                                   figure
+=====================================  ===============================
+routed cell area (first outline)       2,430 um2
+tile core at 54%                       82.512 um x 54.00 um, 4,456 um2
+tile die                               84.672 um x 56.16 um, 4,755 um2
+tile aspect                            1.51:1
+top die                                361.152 um x 178.2 um, 64,357 um2
+=====================================  ===============================
+
+The height grid of 16 rows allows 1.51:1 or 1.80:1 near the wanted core
+area, and we took the nearer one. The spine keeps the base's height, which
+the SRAMs set, and shortens with the tiles.
+
 Tile pins
 ~~~~~~~~~
 
