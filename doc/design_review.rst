@@ -339,3 +339,37 @@ four more, in the flow. Release 1.2 settles them all.
        fanout limit. Crosstalk is analysed nowhere in the flow or
        sign-off, which the README lists.
      - ``runs/top_repair_buffers.rst``
+
+Review of the derivative at context depth 8
+-------------------------------------------
+
+Building the derivative from the base's sources found two faults in the
+way a second design is built and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The top's sign-off configuration named its design file under its
+       variables, where the sign-off command does not read it, so every run
+       took ``design.json`` by default. A derivative configuration naming
+       its own design file that way ran its bench at depth 12, with no
+       error, until the context depth goal failed.
+     - medium
+     - Each top configuration names its design file at its top level.
+     - ``bench_context_depth`` of 8 in the derivative's bench, which CI
+       runs, and its goal in the locked limits
+   * - 33
+     - The top's GDS carried the time of writing, so a rebuild from the
+       same DEF could not be matched to a release by checksum.
+     - low
+     - The GDS is written without timestamps, as the tile's already was. A
+       rebuild of the base matched release 1.2 by checksum in every other
+       file, and its top GDS matched in content.
+     - ``runs/ctx8_first_pass.rst``

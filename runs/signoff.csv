@@ -18,6 +18,25 @@ finkel_tile,setup_slack_ns,0.057175
 finkel_tile,synth_cells,14346
 finkel_tile,timed_endpoints,20205
 finkel_tile,wire_length_um,85364.5
+finkel_tile_ctx8,bench_context_depth,8
+finkel_tile_ctx8,bench_load_cycles,36
+finkel_tile_ctx8,bench_macs_per_cycle,32
+finkel_tile_ctx8,bench_shift_end_ns,1853
+finkel_tile_ctx8,bench_shift_start_ns,853
+finkel_tile_ctx8,bench_workload_end_ns,8458
+finkel_tile_ctx8,bench_workload_start_ns,7442
+finkel_tile_ctx8,cell_area_um2,2407.92
+finkel_tile_ctx8,core_area_um2,4455.65
+finkel_tile_ctx8,die_area_um2,4755.18
+finkel_tile_ctx8,excepted_endpoints,0
+finkel_tile_ctx8,exceptions,2
+finkel_tile_ctx8,hold_slack_ns,0.011582
+finkel_tile_ctx8,period_ns,1.017
+finkel_tile_ctx8,power_mw,5.91879
+finkel_tile_ctx8,setup_slack_ns,0.046889
+finkel_tile_ctx8,synth_cells,13692
+finkel_tile_ctx8,timed_endpoints,17079
+finkel_tile_ctx8,wire_length_um,78701.4
 finkel_top,bench_context_depth,12
 finkel_top,bench_load_cycles,52
 finkel_top,bench_macs_per_cycle,32
@@ -39,3 +58,24 @@ finkel_top,setup_slack_ns,0.048617
 finkel_top,synth_cells,21451
 finkel_top,timed_endpoints,37959
 finkel_top,wire_length_um,290740
+finkel_top_ctx8,bench_context_depth,8
+finkel_top_ctx8,bench_load_cycles,36
+finkel_top_ctx8,bench_macs_per_cycle,32
+finkel_top_ctx8,bench_shift_end_ns,1853
+finkel_top_ctx8,bench_shift_start_ns,853
+finkel_top_ctx8,bench_workload_end_ns,8458
+finkel_top_ctx8,bench_workload_start_ns,7442
+finkel_top_ctx8,cell_area_um2,4266.71
+finkel_top_ctx8,core_area_um2,20659.3
+finkel_top_ctx8,die_area_um2,64357.3
+finkel_top_ctx8,excepted_endpoints,12
+finkel_top_ctx8,exceptions,10
+finkel_top_ctx8,hold_slack_ns,0.015473
+finkel_top_ctx8,load_overhead_cycles,4
+finkel_top_ctx8,max_delays_ns,1.017
+finkel_top_ctx8,period_ns,1.017
+finkel_top_ctx8,power_mw,95.1733
+finkel_top_ctx8,setup_slack_ns,0.035613
+finkel_top_ctx8,synth_cells,21240
+finkel_top_ctx8,timed_endpoints,37599
+finkel_top_ctx8,wire_length_um,275698
