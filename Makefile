@@ -195,3 +195,4 @@ signoff:
 	  tail -n 5 $(SIGNOFF_LOGS)/$(step).log; \
 	  echo "$$result $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt;) \
 	exit $$status
+-include scripts/crosstalk.mk

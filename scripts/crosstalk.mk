@@ -1,0 +1,127 @@
+# CROSSTALK BOUND
+# The final layouts are extracted again with every coupling kept between its two nets, and each level and
+# the flat design are timed with the couplings counted once (nominal) and at the bound (twice on late
+# arrivals, never on early ones). The inputs default to a build root's final views, so that the same
+# targets run on another build with BUILD_ROOT=build/ctx8 or on any files named one by one.
+BUILD_ROOT ?= build
+XTALK_BUILD ?= $(BUILD_ROOT)/crosstalk
+
+XTALK_TILE_DB ?= $(BUILD_ROOT)/tile/final/finkel_tile.odb
+XTALK_TILE_DEF ?= $(BUILD_ROOT)/tile/final/finkel_tile.def
+XTALK_TILE_NETLIST ?= $(BUILD_ROOT)/tile/final/finkel_tile.v
+XTALK_TILE_LEF ?= $(BUILD_ROOT)/tile/views/finkel_tile.lef
+XTALK_TILE_LIB_slow ?= $(BUILD_ROOT)/tile/views/finkel_tile_ss.lib
+XTALK_TILE_LIB_fast ?= $(BUILD_ROOT)/tile/views/finkel_tile_ff.lib
+XTALK_TOP_DB ?= $(BUILD_ROOT)/top/final/finkel_top.odb
+XTALK_TOP_DEF ?= $(BUILD_ROOT)/top/final/finkel_top.def
+XTALK_TOP_NETLIST ?= $(BUILD_ROOT)/top/final/finkel_top.v
+XTALK_TILE_SPEF ?= $(XTALK_BUILD)/tile/finkel_tile.spef
+XTALK_TOP_SPEF ?= $(XTALK_BUILD)/top/finkel_top.spef
+XTALK_SPEF_COPIES := $(foreach level,tile top,$(foreach side,late early,$(XTALK_BUILD)/bound/finkel_$(level).$(side).spef))
+XTALK_RULES ?= $(CHECK_PLATFORM)/rcx_patterns.rules
+XTALK_COUPLING_THRESHOLD ?= 0
+XTALK_SDC_DIR ?= constraints
+
+XTALK_LATE_FACTOR ?= 2
+XTALK_EARLY_FACTOR ?= 0
+# Charge-sharing screen of the control nets at SS (0.63 V). The margin is the smallest unity-gain low
+# margin of the kit's inverters there (SLVT, 232 mV in make crosstalk-noise-margin), rounded down.
+XTALK_VDD_MV ?= 630
+XTALK_NOISE_MARGIN_MV ?= 230
+
+XTALK_TIMER ?= openroad -exit -no_splash -threads 4
+XTALK_LEVELS := tile top flat
+XTALK_MODES := func shift capture
+XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(level).$(mode).slow $(level).$(mode).fast))
+XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
+
+.PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
+  crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad
+
+crosstalk:
+	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-timing crosstalk-noise-margin \
+	  crosstalk-share; do \
+	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# INPUTS
+crosstalk-inputs:
+	@mkdir -p $(XTALK_BUILD)
+	@for file in $(XTALK_TILE_DEF) $(XTALK_TILE_DB) $(XTALK_TILE_NETLIST) $(XTALK_TILE_LEF) $(XTALK_TILE_LIB_slow) \
+	  $(XTALK_TILE_LIB_fast) $(XTALK_TOP_DEF) $(XTALK_TOP_DB) $(XTALK_TOP_NETLIST); do \
+	  test -r $$file || { echo "crosstalk: cannot read $$file"; exit 1; }; \
+	done
+	@sha256sum $(XTALK_TILE_DEF) $(XTALK_TILE_DB) $(XTALK_TILE_NETLIST) $(XTALK_TOP_DEF) $(XTALK_TOP_DB) \
+	  $(XTALK_TOP_NETLIST) | tee $(XTALK_BUILD)/inputs.sha256
+
+# EXTRACTION
+# The coupled SPEF must list couplings between nets, or the bound would equal the nominal timing.
+crosstalk-extract: crosstalk-extract-tile crosstalk-extract-top
+
+crosstalk-extract-tile crosstalk-extract-top: crosstalk-extract-%:
+	@mkdir -p $(XTALK_BUILD)/$*
+	@XTALK_DB=$(XTALK_$(call uppercase,$*)_DB) XTALK_SPEF=$(XTALK_BUILD)/$*/finkel_$*.spef XTALK_RULES=$(XTALK_RULES) \
+	  XTALK_COUPLING_THRESHOLD=$(XTALK_COUPLING_THRESHOLD) \
+	  $(PNR) tools/extract_couplings.tcl > $(XTALK_BUILD)/$*/extract.log 2>&1 \
+	  || { grep -h 'Error\|cannot' $(XTALK_BUILD)/$*/extract.log; echo "crosstalk: extraction of $* failed"; exit 1; }
+	@$(XTALK_SHARE) summary $(XTALK_BUILD)/$*/finkel_$*.spef | tee $(XTALK_BUILD)/$*/summary.txt
+
+uppercase = $(subst tile,TILE,$(subst top,TOP,$(1)))
+
+# BOUND COPIES
+# Each coupled SPEF is copied once with its couplings times the late factor and once times the early one.
+crosstalk-scale:
+	@mkdir -p $(XTALK_BUILD)/bound
+	@$(XTALK_SHARE) scale --factor $(XTALK_LATE_FACTOR) $(XTALK_TILE_SPEF) $(XTALK_BUILD)/bound/finkel_tile.late.spef
+	@$(XTALK_SHARE) scale --factor $(XTALK_EARLY_FACTOR) $(XTALK_TILE_SPEF) $(XTALK_BUILD)/bound/finkel_tile.early.spef
+	@$(XTALK_SHARE) scale --factor $(XTALK_LATE_FACTOR) $(XTALK_TOP_SPEF) $(XTALK_BUILD)/bound/finkel_top.late.spef
+	@$(XTALK_SHARE) scale --factor $(XTALK_EARLY_FACTOR) $(XTALK_TOP_SPEF) $(XTALK_BUILD)/bound/finkel_top.early.spef
+
+# TIMING
+# Two sessions at a time, each on four threads. The tile's and the top's sessions at SS also list the
+# control nets of their mode for the coupling screen.
+crosstalk-timing: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/timing
+	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-timing-,$(XTALK_RUNS)) > $(XTALK_BUILD)/timing.log 2>&1; \
+	  status=$$?; grep -h '^RESULT\|^Error\|^crosstalk' $(XTALK_BUILD)/timing.log | sort -k 2,2 -k 3,3 -k 4,4r \
+	  | tee $(XTALK_BUILD)/timing/results.txt; \
+	  if [ $$status -ne 0 ]; then echo "crosstalk: timing failed"; exit 1; fi
+
+crosstalk-timing-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/timing
+	@level=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); corner=$(word 3,$(subst ., ,$*)); \
+	  XTALK_LEVEL=$$level XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_SDC_DIR=$(XTALK_SDC_DIR) \
+	  XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_BUILD)/timing \
+	  XTALK_LATE_FACTOR=$(XTALK_LATE_FACTOR) XTALK_EARLY_FACTOR=$(XTALK_EARLY_FACTOR) \
+	  XTALK_TILE_NETLIST=$(XTALK_TILE_NETLIST) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_TILE_LEF=$(XTALK_TILE_LEF) \
+	  XTALK_TILE_SPEF_LATE=$(XTALK_BUILD)/bound/finkel_tile.late.spef XTALK_TILE_SPEF_EARLY=$(XTALK_BUILD)/bound/finkel_tile.early.spef \
+	  XTALK_TOP_SPEF_LATE=$(XTALK_BUILD)/bound/finkel_top.late.spef XTALK_TOP_SPEF_EARLY=$(XTALK_BUILD)/bound/finkel_top.early.spef \
+	  XTALK_TILE_LIB=$(XTALK_TILE_LIB_$(word 3,$(subst ., ,$*))) \
+	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  $(XTALK_TIMER) scripts/crosstalk_bound.tcl > $(XTALK_BUILD)/timing/$*.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_BUILD)/timing/$*.log; echo "crosstalk: session $* failed"; exit 1; }
+	@grep -h '^RESULT' $(XTALK_BUILD)/timing/$*.log
+
+# NOISE MARGIN
+# DC transfer of the kit's inverter in each threshold voltage at SS and TT.
+crosstalk-noise-margin:
+	@mkdir -p $(XTALK_BUILD)
+	@$(PYTHON) scripts/noise_margin.py --out $(XTALK_BUILD)/noise_margin.txt
+
+# COUPLING SHARES
+# The control nets of each level against the charge-sharing screen, and the nets of the paths that fail
+# under the bound (or of the worst paths where none fails) with their largest aggressors.
+crosstalk-share:
+	@$(XTALK_SHARE) control --vdd $(XTALK_VDD_MV) --margin $(XTALK_NOISE_MARGIN_MV) \
+	  --level tile=$(XTALK_TILE_SPEF) --level top=$(XTALK_TOP_SPEF) \
+	  --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/control_nets.txt
+	@$(XTALK_SHARE) paths --spef $(XTALK_TOP_SPEF) --spef 'u_tile_[0-9]+/=$(XTALK_TILE_SPEF)' \
+	  --tile-spef $(XTALK_TILE_SPEF) --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/path_nets.txt
+
+# BAD INPUTS
+# A SPEF without couplings and a missing layout must each stop the run with their own message.
+crosstalk-bad: $(CHECK_SEQ_LIBS)
+	$(call expect_failure,crosstalk-extract-tile,XTALK_TILE_DB=$(CHECK_BAD)/missing.odb XTALK_BUILD=$(CHECK_BAD)/crosstalk,cannot read)
+	$(call expect_failure,crosstalk-scale,XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef \
+	  XTALK_BUILD=$(CHECK_BAD)/crosstalk,has no coupling capacitance)

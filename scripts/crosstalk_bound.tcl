@@ -1,0 +1,256 @@
+# SETTINGS
+foreach name {XTALK_LEVEL XTALK_MODE XTALK_CORNER XTALK_SDC_DIR XTALK_SEQ_LIB_DIR XTALK_REPORT_DIR
+              XTALK_LATE_FACTOR XTALK_EARLY_FACTOR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set level $::env(XTALK_LEVEL)
+set mode $::env(XTALK_MODE)
+set corner $::env(XTALK_CORNER)
+if {$level ni {tile top flat}} {
+  error "XTALK_LEVEL must be tile, top or flat, not $level"
+}
+if {$mode ni {func shift capture}} {
+  error "XTALK_MODE must be func, shift or capture, not $mode"
+}
+set corner_codes {slow SS fast FF}
+if {![dict exists $corner_codes $corner]} {
+  error "XTALK_CORNER must be slow or fast, not $corner"
+}
+set code [dict get $corner_codes $corner]
+
+# Setup at SS and hold at FF, each in a session of its own corner
+set side [dict get {slow max fast min} $corner]
+set check [dict get {max setup min hold} $side]
+
+set tile_spefs {XTALK_TILE_SPEF XTALK_TILE_SPEF_LATE XTALK_TILE_SPEF_EARLY}
+set top_spefs {XTALK_TOP_SPEF XTALK_TOP_SPEF_LATE XTALK_TOP_SPEF_EARLY}
+set inputs [dict get [list tile [list XTALK_TILE_NETLIST {*}$tile_spefs] \
+                           top [list XTALK_TOP_NETLIST XTALK_TILE_LEF XTALK_TILE_LIB {*}$top_spefs] \
+                           flat [list XTALK_TOP_NETLIST XTALK_TILE_NETLIST {*}$top_spefs {*}$tile_spefs]] $level]
+foreach name $inputs {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    error "$name: cannot read [expr {[info exists ::env($name)] ? $::env($name) : {(not set)}}]"
+  }
+}
+set late_factor $::env(XTALK_LATE_FACTOR)
+set early_factor $::env(XTALK_EARLY_FACTOR)
+set report_dir $::env(XTALK_REPORT_DIR)
+file mkdir $report_dir
+set run ${level}_${mode}_$check
+
+# DESIGN
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {$level eq "flat"} {
+  set ::env(CHECK_TOP_NETLIST) $::env(XTALK_TOP_NETLIST)
+  set ::env(CHECK_TILE_NETLIST) $::env(XTALK_TILE_NETLIST)
+  set ::env(CHECK_TOP_SPEF) $::env(XTALK_TOP_SPEF)
+  set ::env(CHECK_TILE_SPEF) $::env(XTALK_TILE_SPEF)
+  set ::env(CHECK_SEQ_LIB_DIR) $::env(XTALK_SEQ_LIB_DIR)
+  set ::env(CORNER) $corner
+  source [file join [file dirname [info script]] flat_design.tcl]
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    foreach group [list AO_${vt}VT_${code}_nldm_211120 INVBUF_${vt}VT_${code}_nldm_220122 \
+                        OA_${vt}VT_${code}_nldm_211120 SIMPLE_${vt}VT_${code}_nldm_211120] {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group.lib.gz
+    }
+    set seq_lib $::env(XTALK_SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+    if {![file readable $seq_lib]} {
+      error "XTALK_SEQ_LIB_DIR: cannot read $seq_lib"
+    }
+    read_liberty $seq_lib
+  }
+  if {$level eq "tile"} {
+    read_verilog $::env(XTALK_TILE_NETLIST)
+    link_design finkel_tile
+    read_spef $::env(XTALK_TILE_SPEF)
+  } else {
+    read_lef $platform_dir/lef/fakeram7_256x34.lef
+    read_liberty $platform_dir/lib/NLDM/fakeram7_256x34.lib
+    read_lef $::env(XTALK_TILE_LEF)
+    read_liberty $::env(XTALK_TILE_LIB)
+    read_verilog $::env(XTALK_TOP_NETLIST)
+    link_design finkel_top
+    read_spef $::env(XTALK_TOP_SPEF)
+  }
+}
+puts "design: $level, [llength [get_cells -hierarchical *]] instances, corner $code, mode $mode"
+
+# CONSTRAINTS
+# The mode's SDC is read on the nominal parasitics, so that the port reference registers are the ones that
+# sign-off picks, and they stay for the bound.
+if {$level eq "flat"} {
+  set ::env(MODE) $mode
+  set ::env(SDC) $::env(XTALK_SDC_DIR)/finkel_top.$mode.sdc
+  source [file join [file dirname [info script]] flat_constraints.tcl]
+} else {
+  set sdc $::env(XTALK_SDC_DIR)/finkel_$level.$mode.sdc
+  if {![file readable $sdc]} {
+    error "SDC: cannot read $sdc"
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+puts "clock reconvergence pessimism removal: [expr {[sta::crpr_enabled] ? {on} : {off}}], [sta::crpr_mode]"
+
+# The parasitics of a level from one variant of its SPEFs (empty, _LATE or _EARLY), with read_spef's
+# options. The tile's SPEF is read once for every tile instance of the flat design.
+proc read_level_parasitics {variant args} {
+  global level
+  if {$level eq "tile"} {
+    read_spef {*}$args $::env(XTALK_TILE_SPEF$variant)
+    return
+  }
+  read_spef {*}$args $::env(XTALK_TOP_SPEF$variant)
+  if {$level eq "flat"} {
+    foreach tile [get_cells u_tile_*] {
+      read_spef {*}$args -path [get_full_name $tile] $::env(XTALK_TILE_SPEF$variant)
+    }
+  }
+}
+
+proc slack_figures {side} {
+  set wns [sta::worst_slack -$side]
+  if {abs($wns) > 1e20} {
+    error "$::run: no constrained path"
+  }
+  return [list $wns [sta::total_negative_slack -$side]]
+}
+
+proc report_worst {side file_name} {
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {cap slew fanout} -digits 1 > $file_name
+}
+
+# NOMINAL
+# Every coupling counts once, as in the sign-off extraction.
+lassign [slack_figures $side] nominal_wns nominal_tns
+report_worst $side $report_dir/${run}_nominal.rpt
+set worst_nominal [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+set worst_from [get_full_name [get_property $worst_nominal startpoint]]
+set worst_to [get_full_name [get_property $worst_nominal endpoint]]
+
+# BOUND
+# Late arrivals see every coupling doubled and early arrivals none, on clock and data paths alike. The
+# common part of the launch and capture clock paths is credited back by reconvergence pessimism removal.
+# The factors are in the _LATE and _EARLY copies of the SPEFs.
+read_level_parasitics _LATE -max
+read_level_parasitics _EARLY -min
+lassign [slack_figures $side] bound_wns bound_tns
+report_worst $side $report_dir/${run}_bound.rpt
+
+# The nominal worst path again under the bound, to compare net by net
+report_checks -path_delay $side -from $worst_from -to $worst_to -format full_clock_expanded -fields {cap slew} \
+  -digits 1 > $report_dir/${run}_same_path.rpt
+
+puts [format "RESULT %-4s %-7s %-5s nominal wns %7.1f tns %9.1f  bound (%g, %g) wns %7.1f tns %9.1f  cost %6.1f ps" \
+  $level $mode $check $nominal_wns $nominal_tns $late_factor $early_factor $bound_wns $bound_tns \
+  [expr {$nominal_wns - $bound_wns}]]
+
+# PATH NETS
+# The nets of every path that fails under the bound, one path for each endpoint, or of the ten worst paths
+# if none fails. Clock nets are those of the launch side.
+set failing [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+set paths [expr {[llength $failing] ? $failing : [find_timing_paths -path_delay $side -group_path_count 10 \
+  -endpoint_path_count 1 -sort_by_slack]}]
+set handle [open $report_dir/${run}_path_nets.txt w]
+puts $handle "# $run: [llength $failing] failing endpoints under the bound"
+foreach path $paths {
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set seen {}
+  foreach point [get_property $path points] {
+    set pin [expr {$point eq "NULL" ? "NULL" : [get_property $point pin]}]
+    if {$pin eq "NULL" || [get_property $pin direction] ni {output input}} {
+      continue
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      set name [get_full_name $net]
+      if {$name ni $seen} {
+        lappend seen $name
+        puts $handle [format "%.1f %s %s" $slack $endpoint $name]
+      }
+    }
+  }
+}
+close $handle
+
+# CONTROL NETS
+# Clock tree nets of this mode, and the reset, scan_en and scan_mode nets with the buffers and inverters
+# that they drive, for the glitch screen. The flat design adds nothing to the two levels' lists.
+proc buffer_tree {net} {
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach pin [get_pins -quiet -of_objects [lindex $tree $index] -filter "direction == input"] {
+      set cell [get_lib_cells -quiet -of_objects [$pin instance]]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        continue
+      }
+      foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+        foreach next [get_nets -quiet -of_objects $output] {
+          if {$next ni $tree} {
+            lappend tree $next
+          }
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc register_outputs {pattern} {
+  set nets {}
+  foreach cell [get_cells -quiet $pattern] {
+    lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  if {![llength $nets]} {
+    error "control nets: no register matches $pattern"
+  }
+  return $nets
+}
+
+proc port_net {name} {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "control nets: no net $name"
+  }
+  return $net
+}
+
+if {$level ne "flat" && $corner eq "slow"} {
+  if {$level eq "tile"} {
+    set starts [list reset [port_net rst_n] reset [register_outputs {tile_rst_n*}] scan_en [port_net scan_en]]
+  } else {
+    set starts [list reset [port_net rst_core_n] reset [port_net rst_axil_n] \
+      reset [register_outputs {u_core_reset_sync.*}] reset [register_outputs {u_axi_reset_sync.*}] \
+      scan_en [port_net scan_en] scan_mode [port_net scan_mode]]
+  }
+  set handle [open $report_dir/${level}_${mode}_control_nets.txt w]
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_nets {*}[get_nets -quiet [get_full_name $source]]
+    }
+  }
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      lappend clock_nets {*}[get_nets -quiet -of_objects $pin]
+    }
+  }
+  foreach net [lsort -unique [lmap net $clock_nets {get_full_name $net}]] {
+    puts $handle "clock $net"
+  }
+  foreach {kind start} $starts {
+    foreach net $start {
+      foreach member [buffer_tree $net] {
+        puts $handle "$kind [get_full_name $member]"
+      }
+    }
+  }
+  close $handle
+}
