@@ -214,7 +214,9 @@ def paths(arguments):
         prefix, _, spef = item.rpartition("=")
         sources.append((re.compile(prefix) if prefix else None, read_spef(spef)))
 
+    # The flat session names a tile's port net by module and instance (finkel_top/finkel_tile_u_tile_7/...).
     def find(name):
+        name = re.sub(r"^[^/]+/[^/]+?_(u_tile_\d+)/", r"\1/", name)
         for prefix, nets in sources:
             if prefix is None:
                 continue

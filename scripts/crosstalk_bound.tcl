@@ -108,8 +108,9 @@ proc read_level_parasitics {variant args} {
   }
   read_spef {*}$args $::env(XTALK_TOP_SPEF$variant)
   if {$level eq "flat"} {
-    foreach tile [get_cells u_tile_*] {
-      read_spef {*}$args -path [get_full_name $tile] $::env(XTALK_TILE_SPEF$variant)
+    # Tie cells beside the tiles share the prefix.
+    foreach tile [lsearch -all -inline -regexp [lmap cell [get_cells u_tile_*] {get_full_name $cell}] {^u_tile_\d+$}] {
+      read_spef {*}$args -path $tile $::env(XTALK_TILE_SPEF$variant)
     }
   }
 }
@@ -158,18 +159,38 @@ puts [format "RESULT %-4s %-7s %-5s nominal wns %7.1f tns %9.1f  bound (%g, %g) 
 set failing [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
 set paths [expr {[llength $failing] ? $failing : [find_timing_paths -path_delay $side -group_path_count 10 \
   -endpoint_path_count 1 -sort_by_slack]}]
+# The timer can hand back an empty path, or a point without a pin, and these are counted.
+set empty 0
 set handle [open $report_dir/${run}_path_nets.txt w]
 puts $handle "# $run: [llength $failing] failing endpoints under the bound"
 foreach path $paths {
+  if {$path eq "NULL"} {
+    incr empty
+    continue
+  }
   set slack [get_property $path slack]
-  set endpoint [get_full_name [get_property $path endpoint]]
+  set endpoint [get_property $path endpoint]
+  if {$endpoint eq "NULL"} {
+    incr empty
+    continue
+  }
+  set endpoint [get_full_name $endpoint]
   set seen {}
   foreach point [get_property $path points] {
     set pin [expr {$point eq "NULL" ? "NULL" : [get_property $point pin]}]
-    if {$pin eq "NULL" || [get_property $pin direction] ni {output input}} {
+    if {$pin eq "NULL"} {
+      incr empty
       continue
     }
-    foreach net [get_nets -quiet -of_objects $pin] {
+    if {[get_property $pin direction] ni {output input}} {
+      continue
+    }
+    # A port's pin gives no net, so its net is found by the port's name.
+    set nets [get_nets -quiet -of_objects $pin]
+    if {$nets in {"" NULL}} {
+      set nets [get_nets -quiet [get_full_name $pin]]
+    }
+    foreach net $nets {
       set name [get_full_name $net]
       if {$name ni $seen} {
         lappend seen $name
@@ -179,6 +200,7 @@ foreach path $paths {
   }
 }
 close $handle
+puts "path nets: [llength $paths] paths, $empty empty paths or points"
 
 # CONTROL NETS
 # Clock tree nets of this mode, and the reset, scan_en and scan_mode nets with the buffers and inverters
@@ -187,8 +209,9 @@ proc buffer_tree {net} {
   set tree [list $net]
   for {set index 0} {$index < [llength $tree]} {incr index} {
     foreach pin [get_pins -quiet -of_objects [lindex $tree $index] -filter "direction == input"] {
-      set cell [get_lib_cells -quiet -of_objects [$pin instance]]
-      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set instance [$pin instance]
+      set cell [expr {$instance eq "NULL" ? "" : [get_lib_cells -quiet -of_objects $instance]}]
+      if {$cell in {"" NULL} || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
         continue
       }
       foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
@@ -234,7 +257,9 @@ if {$level ne "flat" && $corner eq "slow"} {
   set clock_nets {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend clock_nets {*}[get_nets -quiet [get_full_name $source]]
+      if {$source ne "NULL"} {
+        lappend clock_nets {*}[get_nets -quiet [get_full_name $source]]
+      }
     }
   }
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
