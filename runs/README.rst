@@ -349,3 +349,15 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 
+   * - ``crosstalk_bound``, on ``release_1_2``
+     - ``bbc3544``
+     - both, flat
+     - ``make crosstalk``: couplings doubled on late arrivals and removed on
+       early ones; the flat bound reached one tile only
+     - -60.1 tile, -155.3 top (nominal +42.3, +41.2)
+     - -3,255 tile, -220,404 top
+     - -15.4 tile, -83.4 top (nominal +11.9, +18.6)
+     - 
+     - 
+     - 
+     - 

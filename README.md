@@ -118,6 +118,11 @@ target. Known weaknesses:
 - Nothing in the flow or in sign-off analyses crosstalk, and the layout
   tool's crosstalk cures at the top's global route (about 1,500 buffers in
   1.1) are off, because no limit asks for them and they cost setup slack.
+  `make crosstalk` bounds its cost with every coupling doubled on late
+  arrivals and removed on early ones. On release 1.2 the bound takes 102 ps
+  of setup and 27 ps of hold in the tile and fails both, and the charge-sharing
+  screen clears none of the clock, reset and scan nets
+  (run record "Crosstalk bound on release 1.2").
 - The x2 twins add 10 to 17 ps of clock-to-QN at SS on the 86 tile flops
   and 714 top flops that took them. A setup reserve of 20 ps over the margin
   guards against it. The chain order was judged by trial at a 5 ps window
