@@ -349,6 +349,28 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 
+   * - ``ctx8_outline``
+     - ``e80fd0e``
+     - both, derivative
+     - GDS at the derived tile outline, then at the frozen one
+     - +29.9 (derived), +38.4 (frozen), flow's SS
+     - 0
+     - +10.9, +12.9 (FF)
+     - 
+     - 
+     - 2,430 tile (derived), 2,428 tile (frozen)
+     - 16,144 and 16,152 tile, with decap and fill left out
+   * - ``ctx8_first_pass``
+     - ``e80fd0e``
+     - both, derivative
+     - GDS, sign-off whole at both levels (PASS), shift IR, every own check
+     - +46.9 tile, +35.6 top, +32.6 flat
+     - 0
+     - +11.6 tile, +15.5 top, +12.9 flat
+     - 
+     - 0
+     - 2,408 tile, 4,267 top
+     - 15,449 tile, 27,999 top
    * - ``crosstalk_bound``, on ``release_1_2``
      - ``bbc3544``
      - both, flat
