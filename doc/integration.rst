@@ -9,6 +9,13 @@ VDD and VSS bumps over its whole outline. Port behavior, registers and reset
 effects are defined in the Finkel-CGRA interface specification. These notes
 add what the SoC needs to place, time, power and test the block.
 
+A derivative at the planned context depth of 8 is built from the same
+sources (``finkel_top_ctx8``). Its ports, pin order, clocks, modes and
+budgets are the base's, its die is 361.152 x 178.2 um with 21 bumps, and its
+register map differs only in the identification register's depth and in
+the fields whose width follows the depth (interface specification). Its
+hand-off views are not yet written, so these notes cover the base design.
+
 Every figure below names the run that made it. ``release_1_2`` is the
 ``make signoff`` run of release 1.2 from a clean checkout in the table of
 runs. Counts marked as taken from its build were read from that run's

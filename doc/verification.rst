@@ -262,6 +262,20 @@ flop with an open scan input, with its clock on ``clk``, renamed off the
 spare names, or listed on a chain) and runs small cases from
 ``tests/cases/spares``. Each must be refused for its own reason.
 
+Derivative at context depth 8
+-----------------------------
+
+The derivative runs the same testbench and reference model, compiled with
+the define ``FINKEL_CONTEXT_DEPTH`` at 8 from its design file, so that every
+table of the model and every image that the testbench writes follows the
+depth. CI runs its twelve runs (``signoff run signoff/finkel_top_ctx8.toml
+--only lock,design,bench``), and its sign-off runs them with coverage and
+mutants at both levels. The bench must print ``FIGURE context_depth`` 8,
+which a goal of the derivative's limits checks, so a build that fell back to
+the base's depth fails. The project's own checks run on the derivative with
+``make ctx8-checks``, and the equivalence proofs and the four-state check
+read the RTL with the same define.
+
 Known gaps
 ----------
 

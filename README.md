@@ -9,18 +9,25 @@ by cycle. Eight hardened tiles of 2x2 PEs sit in two rows of four around a
 spine that holds eight 256x34 context SRAMs, a load engine with relocation,
 four 32-bit AXI4-Stream lanes each way, the region table, memory BIST and an
 AXI4-Lite slave. It is built in ASAP7 at 983.04 MHz (1.017 ns) and is signed
-off in functional, scan shift and scan capture modes.
+off in functional, scan shift and scan capture modes. The same sources build
+two designs: the base at a context depth of 12, and a derivative at the
+planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-This is release 1.2, which takes most hold buffers off the scan links and
-most repair buffers out of the top, and changes no function, constraint,
-outline, margin or target of release 1.1. It is signed off: one
+The base design is release 1.2, which takes most hold buffers off the scan
+links and most repair buffers out of the top, and changes no function,
+constraint, outline, margin or target of release 1.1. It is signed off: one
 `make signoff` from a clean checkout of commit `bbc3544`, with the lock
 files beside it, gave SIGNOFF PASS at both levels with the release bars,
 every project check passed, and the ECO proof passed at both levels
 (`runs/release_1_2.rst`). The figures below come from that run. Later
-commits change only documents and the pictures that the run drew.
+commits add the derivative and the crosstalk bound, and change no input of
+the base's layouts: a clean clone of commit `e80fd0e` rebuilt release 1.2's
+DEFs, netlists and tile GDS byte for byte, and its top GDS with equal
+layout (`runs/ctx8_first_pass.rst`). The top's GDS is now written without
+timestamps, so its checksum differs from 1.2's. The base at later commits
+is signed off again in release 1.3's run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -64,6 +71,41 @@ notes and in `doc/images/finkel_tile_spares.png` and
 per tile and 50,047 in the spine, whose capacitance is not modeled here.
 `make eco-tile` and `make eco-top` apply a list of edits to the routed
 layout and route only the touched nets (`runs/eco_proof.rst`).
+
+## Derivative at context depth 8
+
+The derivative is the same array with eight context words per PE, built from
+the same RTL, constraints, flow scripts and checks. Only the depth, passed
+to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
+differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
+derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
+are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
+modes and budgets. Its first pass reached GDS and SIGNOFF PASS at both
+levels, whole, and every project check passed (`runs/ctx8_first_pass.rst`).
+The figures come from one build of the tree of commit `e80fd0e`, whose
+flow later commits do not change.
+
+| target | limit | measured |
+| --- | --- | --- |
+| MACs per cycle, sustained | 32 | 32 |
+| image load into one tile | context words + 8 = 40 cycles | 36 cycles |
+| context depth reported by the bench | 8 | 8 |
+| tile setup and hold, every mode, SS and FF | no negative slack | +46.9 ps setup, +11.6 ps hold |
+| top setup and hold, every mode, SS and FF | no negative slack | +35.6 ps setup, +15.5 ps hold |
+| flat timing across both levels, every mode | no negative slack | +32.6 ps setup, +12.9 ps hold |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.227% + 1.830% = 2.057% |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.047% + 0.840% = 0.887% |
+| SLVT share, each level | at most 32% | 0%, 0% |
+| shift skew within a phase, flat | at most 100 ps | 68.7 ps (phase 0), 10.3, 9.8, 11.4 ps |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.5% with spares (53.9% without), 1.51:1 |
+| placed cells | estimate 222,000 | tile 15,449, top 27,999, 8 x 15,449 + 27,999 = 151,591 |
+
+The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
+which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.919 mW per
+tile and 95.17 mW for the block (66.12 mW in scan shift). The top's IR drop
+is higher than the base's at the same power, since its shorter die holds 21
+bumps against 24. The scan flush went through all 18 chains (27,461 bits).
+The IR maps and layout pictures are in `doc/images/ctx8/`.
 
 ## Status
 
@@ -150,11 +192,11 @@ The test command, which CI runs on a clean checkout:
 
     bash .ci/run
 
-It calls `make ci`: the sign-off bench, coverage and mutant checks, both
-layout flows through placement with their constraint and floorplan checks,
-equivalence checking and the early sign-off of both levels. On a clean
-clone of commit `a48fa8c`, whose flow is that of the release, it passed all
-7 steps in 680 s on 15 cores.
+It calls `make ci`: the sign-off bench, coverage and mutant checks, the
+derivative's bench at depth 8, both layout flows of the base through
+placement with their constraint and floorplan checks, equivalence checking
+and the early sign-off of both levels. On a clean clone of commit
+`f9cdbf5` it passed all 8 steps in 717 s on 15 cores, beside other runs.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
@@ -174,13 +216,21 @@ write it. After a change that moves them, `make signoff-record` builds both
 levels, runs the sign-off command on each without the release bars to renew
 the file, and the new file is committed ahead of the release run.
 
+Every target builds the derivative with `make ctx8-TARGET` (or `make
+DESIGN=ctx8 TARGET`), in `build/ctx8`. Its `make ctx8-signoff` runs the
+same steps as the base's up to the IR maps, pictures and counts, and
+`make ctx8-signoff-record` renews its rows of `runs/signoff.csv`. The
+hand-off views and the ECO proof are the base's only.
+
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make eco-tile eco-top` (the ECO stage on the edit lists
 in `eco/`), `make checks` (the project's own sign-off scripts) and
 `make checks-bad` (each of them failing on its bad input),
 `make tile-scan-links top-scan-links` (the hold of every direct scan link
-before and after the second stitch) and `make repair-buffers` (the top's
-repair cells by the nets that they serve).
+before and after the second stitch), `make repair-buffers` (the top's
+repair cells by the nets that they serve), and `make crosstalk` and
+`make crosstalk-bad` (the crosstalk bound on the final layouts, and its
+refusal of bad inputs).
 
 ## Tools
 
@@ -201,6 +251,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) are also used.
 | `flow/` | layout scripts by stage, and the tile's pin order |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, limits and pending items |
+| `designs/` | each design's context depth, outline and build folder, and its design file for sign-off |
 | `doc/` | interface specification, plan, integration notes, review, verification plan |
 | `runs/` | table of runs and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
