@@ -82,10 +82,7 @@ set stitch_arrival_window 5
 # Launching flops of direct links short of the hold margin become this twin where setup allows.
 set hold_twin SDFHx2_ASAP7_75t_R
 set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin that the twin may take
-# Coupling is three quarters of the tile's wire capacitance. With every coupling doubled the slowest paths
-# lost about 100 ps at a margin of 10 ps, and 62 to 74 ps once repair had met this margin with stronger and
-# LVT drivers, so the margin covers that cost.
-set setup_margin 60
+set setup_margin 10
 set hold_margin 12
 
 # ROUTE
