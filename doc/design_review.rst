@@ -373,3 +373,50 @@ way a second design is built and signed off.
        rebuild of the base matched release 1.2 by checksum in every other
        file, and its top GDS matched in content.
      - ``runs/ctx8_first_pass.rst``
+
+Review of the crosstalk bound
+-----------------------------
+
+Release 1.2 analysed crosstalk nowhere. A bound on the released layouts,
+with every coupling doubled on late arrivals and removed on early ones,
+found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The tile's slowest setup paths, through the PEs' adders and
+       multiplexers, lose about 103 ps under the bound and fail by 60 ps
+       (base) and 64 ps (derivative). Their nets are 80% coupling, mostly to
+       crossing wires on the layers above and below.
+     - medium
+     - None in the flow yet. Double spacing on the critical nets did not
+       help. A tile setup margin of 60 ps closes the tile's bound at the same
+       cell area, but moved the tiles' chain heads and took the flat hold of
+       the scan inputs into the tiles to +8.6 ps, so it waits for a delay on
+       those inputs.
+     - ``make crosstalk``, ``runs/crosstalk_fixes.rst``
+   * - 35
+     - The top's spine paths and its SRAM inputs fail under the bound, in
+       setup and hold, on register paths as well as port paths.
+     - medium
+     - None. Setup and hold margins of 80 and 50 ps did not close it and took
+       eleven times the hold buffers. It needs a timing-window analysis, or
+       repeaters on the spine's long nets and a delay on the SRAM inputs.
+     - ``make crosstalk``, ``runs/crosstalk_fixes.rst``
+   * - 36
+     - Under the bound the timer gave port paths no credit for the common
+       part of their reference register's and capture register's clock
+       paths, and the flat session kept the parasitics of the last tile only.
+     - medium
+     - The bound adds that credit to port paths and reports both figures,
+       and times the flat design from one joined SPEF per side, which it
+       checks in every tile. The nominal flat check annotates all eight
+       tiles, which a probe confirmed.
+     - ``make crosstalk``, ``make crosstalk-bad``

@@ -13,7 +13,10 @@ Runs
 
 All figures come from one build of the tree of commit ``e80fd0e`` in
 ``build/ctx8`` on 15 cores. Later commits change no flow, constraint or
-configuration input of these runs.
+configuration input of these runs. After the trial of a 60 ps tile margin
+(``runs/crosstalk_fixes.rst``) was reverted, the rebuilt tile's DEF had the
+first pass's checksum again, and a second ``make ctx8-signoff-record``
+passed at both levels and wrote the same rows of ``runs/signoff.csv``.
 
 - ``make ctx8-signoff-record``: the flow of both levels to GDS, then the
   sign-off command on each level, whole, with ``--record``, which wrote the
