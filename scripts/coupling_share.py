@@ -152,6 +152,177 @@ def scale(arguments):
     print(f"{arguments.out}: {scaled} coupling capacitances times {arguments.factor:g}")
 
 
+def spef_records(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    header, name_map, ports, nets = [], {}, [], []
+    section = "header"
+    with open(path) as spef:
+        for line in spef:
+            fields = line.split()
+            keyword = fields[0] if fields else ""
+            if keyword in ("*NAME_MAP", "*PORTS"):
+                section = keyword
+            elif keyword == "*D_NET":
+                section = "net"
+                nets.append((fields[1], float(fields[2]), []))
+            elif section == "header":
+                header.append(line)
+            elif section == "*NAME_MAP" and len(fields) == 2:
+                name_map[fields[0]] = fields[1]
+            elif section == "*PORTS" and fields:
+                ports.append(line)
+            elif section == "net" and fields and keyword != "*END":
+                nets[-1][2].append(fields)
+    if not nets:
+        raise Refusal(f"{path} has no nets")
+    unit = [line.split() for line in header if line.startswith("*C_UNIT")]
+    if len(unit) != 1 or len(unit[0]) != 3 or unit[0][2].upper() not in UNITS:
+        raise Refusal(f"{path}: no *C_UNIT line")
+    unit = float(unit[0][1]) * UNITS[unit[0][2].upper()] / 1e-15
+    return header, name_map, ports, nets, unit
+
+
+# FLAT SPEF
+# The timer keeps only the last read of each side when one file is read for several instances with -path,
+# so the flat design gets one file with the top and every tile. A net that crosses a tile's boundary is
+# written once, the top's part and the tile's part joined at the tile's pin.
+def merge(arguments):
+    header, top_map, top_ports, top_nets, unit = spef_records(arguments.top)
+    _, tile_map, _, tile_nets, tile_unit = spef_records(arguments.tile)
+    if tile_unit != unit:
+        raise Refusal(f"{arguments.tile} and {arguments.top} differ in *C_UNIT")
+    pattern = re.compile(arguments.instances)
+    tiles = {token: name for token, name in top_map.items() if pattern.fullmatch(name)}
+    if not tiles:
+        raise Refusal(f"{arguments.top}: no instance matches {arguments.instances}")
+    stride = max(int(token[1:]) for token in tile_map) + 1
+    first = max(int(token[1:]) for token in top_map) + 1
+    bases = {token: first + number * stride for number, token in enumerate(sorted(tiles, key=tiles.get))}
+
+    port_nets = {}
+    for net in tile_nets:
+        ports = [fields[1] for fields in net[2] if fields[0] == "*P"]
+        if len(ports) > 1:
+            raise Refusal(f"{arguments.tile}: net {tile_map.get(net[0], net[0])} joins {len(ports)} ports")
+        if ports:
+            port_nets[tile_map.get(ports[0], ports[0])] = net
+
+    # Junctions: the top's pin node and the tile's port node become one internal node of the top's net, and
+    # the port net's own nodes are numbered on from there.
+    junctions = {token: {} for token in tiles}
+    top_pins = {}
+    joined = {}
+    number = 1000000
+    for net in top_nets:
+        for fields in net[2]:
+            if fields[0] != "*I":
+                continue
+            instance, _, pin = fields[1].partition(":")
+            if instance not in tiles or pin not in port_nets:
+                continue
+            tile_net = port_nets[pin]
+            number += 100000
+            port_token = f"*{int(tile_net[0][1:]) + bases[instance]}"
+            junctions[instance][port_token] = (net[0], number)
+            top_pins[fields[1]] = f"{net[0]}:{number}"
+            joined.setdefault(net[0], []).append((instance, tile_net))
+    if not top_pins:
+        raise Refusal(f"{arguments.top}: no net reaches a port of {arguments.tile}")
+
+    token_pattern = re.compile(r"\*(\d+)")
+    open_ports = {f"*{int(net[0][1:]) + base}" for net in port_nets.values() for base in bases.values()}
+
+    def tile_node(node, base, names):
+        node = token_pattern.sub(lambda match: f"*{int(match.group(1)) + base}", node, count=1)
+        head, colon, tail = node.partition(":")
+        if head not in names:
+            # A port that no top net reaches keeps its net, and its port node becomes an internal node.
+            return f"{node}:99999" if not colon and head in open_ports else node
+        net, junction = names[head]
+        if not colon:
+            return f"{net}:{junction}"
+        if not tail.isdigit() or int(tail) >= 100000:
+            raise Refusal(f"{arguments.tile}: node {node} of a port net is not numbered below 100000")
+        return f"{net}:{junction + int(tail)}"
+
+    def net_lines(fields_list, node_name, keep_ports):
+        conns, caps, resistors = [], [], []
+        section = None
+        for fields in fields_list:
+            keyword = fields[0]
+            if keyword in ("*CONN", "*CAP", "*RES"):
+                section = keyword
+            elif keyword == "*P":
+                if keep_ports:
+                    conns.append(" ".join(fields))
+            elif keyword == "*I":
+                if fields[1] not in top_pins:
+                    conns.append(" ".join([keyword, node_name(fields[1])] + fields[2:]))
+            elif section == "*CAP":
+                caps.append(" ".join([node_name(node) for node in fields[1:-1]] + [fields[-1]]))
+            elif section == "*RES":
+                resistors.append(" ".join([node_name(node) for node in fields[1:3]] + [fields[3]]))
+        return conns, caps, resistors
+
+    def write_net(out, name, total, conns, caps, resistors):
+        out.write(f"\n*D_NET {name} {total:.6g}\n*CONN\n")
+        out.writelines(line + "\n" for line in conns)
+        out.write("*CAP\n")
+        out.writelines(f"{index} {line}\n" for index, line in enumerate(caps, 1))
+        if resistors:
+            out.write("*RES\n")
+            out.writelines(f"{index} {line}\n" for index, line in enumerate(resistors, 1))
+        out.write("*END\n")
+
+    probes = []
+    with open(arguments.out, "w") as out:
+        out.writelines(header)
+        out.write("*NAME_MAP\n")
+        out.writelines(f"{token} {name}\n" for token, name in top_map.items())
+        for tile_token, base in bases.items():
+            out.writelines(f"*{int(token[1:]) + base} {tiles[tile_token]}/{name}\n" for token, name in tile_map.items())
+        out.write("\n*PORTS\n")
+        out.writelines(top_ports)
+
+        top_name = lambda node: top_pins.get(node, node)
+        for token, total, fields_list in top_nets:
+            conns, caps, resistors = net_lines(fields_list, top_name, True)
+            for instance, (_, tile_total, tile_fields) in joined.get(token, []):
+                names = junctions[instance]
+                more = net_lines(tile_fields, lambda node: tile_node(node, bases[instance], names), False)
+                conns += more[0]
+                caps += more[1]
+                resistors += more[2]
+                total += tile_total
+            write_net(out, token, total, conns, caps, resistors)
+
+        joined_ports = {(instance, tile_net[0]) for parts in joined.values() for instance, tile_net in parts}
+        for tile_token, base in bases.items():
+            names = junctions[tile_token]
+            for token, total, fields_list in tile_nets:
+                if (tile_token, token) in joined_ports:
+                    continue
+                conns, caps, resistors = net_lines(fields_list, lambda node: tile_node(node, base, names), False)
+                write_net(out, f"*{int(token[1:]) + base}", total, conns, caps, resistors)
+
+    # Nets whose wire capacitance the timing session compares with this file: the largest plain-named nets
+    # of the top and of the tile. The session looks for the tile's nets under every tile instance it has.
+    def largest(nets, name_map, skip, count):
+        plain_nets = [(total, name_map.get(token, token)) for token, total, _ in nets if token not in skip]
+        plain_nets = [(total, name) for total, name in plain_nets if re.fullmatch(r"[A-Za-z0-9_]+", name)]
+        return sorted(plain_nets, reverse=True)[:count]
+
+    tile_ports = {net[0] for net in port_nets.values()}
+    with open(arguments.probe, "w") as probe:
+        for total, name in largest(top_nets, top_map, joined, arguments.probe_nets):
+            probe.write(f"top {name} {total * unit:.4f}\n")
+        for total, name in largest(tile_nets, tile_map, tile_ports, arguments.probe_nets):
+            probe.write(f"tile {name} {total * unit:.4f}\n")
+    print(f"{arguments.out}: {len(top_nets)} top nets with {len(top_pins)} tile pins joined, "
+          f"{len(tile_nets)} nets under each of {len(tiles)} instances ({', '.join(sorted(tiles.values()))})")
+
+
 def aggressor_text(net, count=3):
     ranked = sorted(net.aggressors.items(), key=lambda item: -item[1])[:count]
     return " ".join(f"{name}:{value:.2f}" for name, value in ranked)
@@ -291,9 +462,16 @@ def main():
     command.add_argument("--nets", required=True, help="folder of RUN_path_nets.txt")
     command.add_argument("--top", type=int, default=15)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("merge", help="one flat SPEF of the top and every tile instance")
+    command.add_argument("--top", required=True)
+    command.add_argument("--tile", required=True)
+    command.add_argument("--instances", default=r"u_tile_\d+", help="regular expression of the tile instances")
+    command.add_argument("--probe", required=True, help="nets and their capacitance in fF, for the session's check")
+    command.add_argument("--probe-nets", type=int, default=3)
+    command.add_argument("out")
     arguments = parser.parse_args()
     try:
-        {"summary": summary, "scale": scale, "control": control, "paths": paths}[arguments.command](arguments)
+        {"summary": summary, "scale": scale, "control": control, "paths": paths, "merge": merge}[arguments.command](arguments)
     except Refusal as refusal:
         print(f"coupling share: {refusal}", file=sys.stderr)
         sys.exit(1)

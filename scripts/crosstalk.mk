@@ -17,7 +17,10 @@ XTALK_TOP_DEF ?= $(BUILD_ROOT)/top/final/finkel_top.def
 XTALK_TOP_NETLIST ?= $(BUILD_ROOT)/top/final/finkel_top.v
 XTALK_TILE_SPEF ?= $(XTALK_BUILD)/tile/finkel_tile.spef
 XTALK_TOP_SPEF ?= $(XTALK_BUILD)/top/finkel_top.spef
-XTALK_SPEF_COPIES := $(foreach level,tile top,$(foreach side,late early,$(XTALK_BUILD)/bound/finkel_$(level).$(side).spef))
+XTALK_FLAT_SPEF ?= $(XTALK_BUILD)/bound/finkel_flat.spef
+XTALK_FLAT_SPEF_LATE ?= $(XTALK_BUILD)/bound/finkel_flat.late.spef
+XTALK_FLAT_SPEF_EARLY ?= $(XTALK_BUILD)/bound/finkel_flat.early.spef
+XTALK_TILE_INSTANCES ?= u_tile_[0-9]+
 XTALK_RULES ?= $(CHECK_PLATFORM)/rcx_patterns.rules
 XTALK_COUPLING_THRESHOLD ?= 0
 XTALK_SDC_DIR ?= constraints
@@ -36,11 +39,11 @@ XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(le
 XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
-  crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad
+  crosstalk-merge crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad
 
 crosstalk:
-	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-timing crosstalk-noise-margin \
-	  crosstalk-share; do \
+	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
+	  crosstalk-noise-margin crosstalk-share; do \
 	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -78,6 +81,18 @@ crosstalk-scale:
 	@$(XTALK_SHARE) scale --factor $(XTALK_LATE_FACTOR) $(XTALK_TOP_SPEF) $(XTALK_BUILD)/bound/finkel_top.late.spef
 	@$(XTALK_SHARE) scale --factor $(XTALK_EARLY_FACTOR) $(XTALK_TOP_SPEF) $(XTALK_BUILD)/bound/finkel_top.early.spef
 
+# FLAT SPEFS
+# The top and the eight tiles in one file for each of the nominal, late and early parasitics, each with the
+# list of nets that the flat sessions check their annotation on.
+crosstalk-merge:
+	@mkdir -p $(dir $(XTALK_FLAT_SPEF))
+	@$(XTALK_SHARE) merge --top $(XTALK_TOP_SPEF) --tile $(XTALK_TILE_SPEF) --instances '$(XTALK_TILE_INSTANCES)' \
+	  --probe $(basename $(XTALK_FLAT_SPEF)).probe $(XTALK_FLAT_SPEF)
+	@$(XTALK_SHARE) merge --top $(XTALK_BUILD)/bound/finkel_top.late.spef --tile $(XTALK_BUILD)/bound/finkel_tile.late.spef \
+	  --instances '$(XTALK_TILE_INSTANCES)' --probe $(basename $(XTALK_FLAT_SPEF_LATE)).probe $(XTALK_FLAT_SPEF_LATE)
+	@$(XTALK_SHARE) merge --top $(XTALK_BUILD)/bound/finkel_top.early.spef --tile $(XTALK_BUILD)/bound/finkel_tile.early.spef \
+	  --instances '$(XTALK_TILE_INSTANCES)' --probe $(basename $(XTALK_FLAT_SPEF_EARLY)).probe $(XTALK_FLAT_SPEF_EARLY)
+
 # TIMING
 # Two sessions at a time, each on four threads. The tile's and the top's sessions at SS also list the
 # control nets of their mode for the coupling screen.
@@ -98,7 +113,8 @@ crosstalk-timing-%: $(CHECK_SEQ_LIBS)
 	  XTALK_TILE_SPEF_LATE=$(XTALK_BUILD)/bound/finkel_tile.late.spef XTALK_TILE_SPEF_EARLY=$(XTALK_BUILD)/bound/finkel_tile.early.spef \
 	  XTALK_TOP_SPEF_LATE=$(XTALK_BUILD)/bound/finkel_top.late.spef XTALK_TOP_SPEF_EARLY=$(XTALK_BUILD)/bound/finkel_top.early.spef \
 	  XTALK_TILE_LIB=$(XTALK_TILE_LIB_$(word 3,$(subst ., ,$*))) \
-	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
+	  XTALK_FLAT_SPEF_LATE=$(XTALK_FLAT_SPEF_LATE) XTALK_FLAT_SPEF_EARLY=$(XTALK_FLAT_SPEF_EARLY) \
 	  $(XTALK_TIMER) scripts/crosstalk_bound.tcl > $(XTALK_BUILD)/timing/$*.log 2>&1 \
 	  || { grep -h '^Error' $(XTALK_BUILD)/timing/$*.log; echo "crosstalk: session $* failed"; exit 1; }
 	@grep -h '^RESULT' $(XTALK_BUILD)/timing/$*.log
@@ -120,8 +136,15 @@ crosstalk-share:
 	  --tile-spef $(XTALK_TILE_SPEF) --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/path_nets.txt
 
 # BAD INPUTS
-# A SPEF without couplings and a missing layout must each stop the run with their own message.
+# A SPEF without couplings, a missing layout and an early flat SPEF without u_tile_7 must each stop the run
+# with their own message. The last needs this build's early copies from crosstalk-scale.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-extract-tile,XTALK_TILE_DB=$(CHECK_BAD)/missing.odb XTALK_BUILD=$(CHECK_BAD)/crosstalk,cannot read)
 	$(call expect_failure,crosstalk-scale,XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef \
 	  XTALK_BUILD=$(CHECK_BAD)/crosstalk,has no coupling capacitance)
+	@mkdir -p $(CHECK_BAD)/crosstalk/bound
+	@$(XTALK_SHARE) merge --top $(XTALK_BUILD)/bound/finkel_top.early.spef --tile $(XTALK_BUILD)/bound/finkel_tile.early.spef \
+	  --instances 'u_tile_[0-6]' --probe $(CHECK_BAD)/crosstalk/bound/seven_tiles.early.probe \
+	  $(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef > /dev/null
+	$(call expect_failure,crosstalk-timing-flat.func.fast,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
+	  XTALK_FLAT_SPEF_LATE=$(XTALK_FLAT_SPEF_LATE) XTALK_FLAT_SPEF_EARLY=$(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef,not annotated)

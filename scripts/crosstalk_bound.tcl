@@ -24,14 +24,23 @@ set code [dict get $corner_codes $corner]
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 
-set tile_spefs {XTALK_TILE_SPEF XTALK_TILE_SPEF_LATE XTALK_TILE_SPEF_EARLY}
-set top_spefs {XTALK_TOP_SPEF XTALK_TOP_SPEF_LATE XTALK_TOP_SPEF_EARLY}
-set inputs [dict get [list tile [list XTALK_TILE_NETLIST {*}$tile_spefs] \
-                           top [list XTALK_TOP_NETLIST XTALK_TILE_LEF XTALK_TILE_LIB {*}$top_spefs] \
-                           flat [list XTALK_TOP_NETLIST XTALK_TILE_NETLIST {*}$top_spefs {*}$tile_spefs]] $level]
+set spef_prefix [dict get {tile XTALK_TILE_SPEF top XTALK_TOP_SPEF flat XTALK_FLAT_SPEF} $level]
+set spefs [list $spef_prefix ${spef_prefix}_LATE ${spef_prefix}_EARLY]
+set inputs [dict get [list tile [list XTALK_TILE_NETLIST {*}$spefs] \
+                           top [list XTALK_TOP_NETLIST XTALK_TILE_LEF XTALK_TILE_LIB {*}$spefs] \
+                           flat [list XTALK_TOP_NETLIST XTALK_TILE_NETLIST {*}$spefs]] $level]
 foreach name $inputs {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     error "$name: cannot read [expr {[info exists ::env($name)] ? $::env($name) : {(not set)}}]"
+  }
+}
+# Each flat SPEF comes with the list of nets that prove its annotation.
+if {$level eq "flat"} {
+  foreach name $spefs {
+    set probe [file rootname $::env($name)].probe
+    if {![file readable $probe]} {
+      error "$name: cannot read $probe"
+    }
   }
 }
 set late_factor $::env(XTALK_LATE_FACTOR)
@@ -42,41 +51,101 @@ set run ${level}_${mode}_$check
 
 # DESIGN
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-if {$level eq "flat"} {
-  set ::env(CHECK_TOP_NETLIST) $::env(XTALK_TOP_NETLIST)
-  set ::env(CHECK_TILE_NETLIST) $::env(XTALK_TILE_NETLIST)
-  set ::env(CHECK_TOP_SPEF) $::env(XTALK_TOP_SPEF)
-  set ::env(CHECK_TILE_SPEF) $::env(XTALK_TILE_SPEF)
-  set ::env(CHECK_SEQ_LIB_DIR) $::env(XTALK_SEQ_LIB_DIR)
-  set ::env(CORNER) $corner
-  source [file join [file dirname [info script]] flat_design.tcl]
-} else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    foreach group [list AO_${vt}VT_${code}_nldm_211120 INVBUF_${vt}VT_${code}_nldm_220122 \
-                        OA_${vt}VT_${code}_nldm_211120 SIMPLE_${vt}VT_${code}_nldm_211120] {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group.lib.gz
-    }
-    set seq_lib $::env(XTALK_SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
-    if {![file readable $seq_lib]} {
-      error "XTALK_SEQ_LIB_DIR: cannot read $seq_lib"
-    }
-    read_liberty $seq_lib
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group [list AO_${vt}VT_${code}_nldm_211120 INVBUF_${vt}VT_${code}_nldm_220122 \
+                      OA_${vt}VT_${code}_nldm_211120 SIMPLE_${vt}VT_${code}_nldm_211120] {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group.lib.gz
   }
-  if {$level eq "tile"} {
+  set seq_lib $::env(XTALK_SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+  if {![file readable $seq_lib]} {
+    error "XTALK_SEQ_LIB_DIR: cannot read $seq_lib"
+  }
+  read_liberty $seq_lib
+}
+if {$level ne "tile"} {
+  # The SRAM has a typical view only, which serves both corners under the SDC's wider derate.
+  read_lef $platform_dir/lef/fakeram7_256x34.lef
+  read_liberty $platform_dir/lib/NLDM/fakeram7_256x34.lib
+}
+switch $level {
+  tile {
     read_verilog $::env(XTALK_TILE_NETLIST)
     link_design finkel_tile
-    read_spef $::env(XTALK_TILE_SPEF)
-  } else {
-    read_lef $platform_dir/lef/fakeram7_256x34.lef
-    read_liberty $platform_dir/lib/NLDM/fakeram7_256x34.lib
+  }
+  top {
     read_lef $::env(XTALK_TILE_LEF)
     read_liberty $::env(XTALK_TILE_LIB)
     read_verilog $::env(XTALK_TOP_NETLIST)
     link_design finkel_top
-    read_spef $::env(XTALK_TOP_SPEF)
   }
+  flat {
+    read_verilog $::env(XTALK_TILE_NETLIST)
+    read_verilog $::env(XTALK_TOP_NETLIST)
+    link_design -hier finkel_top
+  }
+}
+read_spef $::env($spef_prefix)
+
+# ANNOTATION
+# Every net of the probe list must carry the wire capacitance that the SPEF gives it, on the side named,
+# and the tile's nets are looked for under every tile instance. A tile that a read missed keeps the
+# capacitance of the read before it or none, and either stops the session.
+proc check_annotation {variable sides} {
+  set probe [file rootname $::env($variable)].probe
+  set tiles [lsearch -all -inline -regexp [lmap cell [get_cells u_tile_*] {get_full_name $cell}] {^u_tile_\d+$}]
+  if {![llength $tiles]} {
+    error "annotation: the design has no tile instance"
+  }
+  set scene [sta::cmd_scene]
+  set handle [open $probe]
+  set checked 0
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3 || [lindex $line 0] ni {top tile}} {
+      error "annotation: unparsed line in $probe: $line"
+    }
+    lassign $line kind name expected
+    set names [expr {$kind eq "top" ? [list $name] : [lmap tile $tiles {string cat $tile / $name}]}]
+    foreach full_name $names {
+      set net [get_nets -quiet $full_name]
+      if {$net eq ""} {
+        error "annotation: no net $full_name in the design"
+      }
+      foreach side $sides {
+        set wire [expr {[$net wire_capacitance $scene $side] * 1e15}]
+        if {abs($wire - $expected) > max(0.01, 0.005 * $expected)} {
+          error [format "annotation: %s has %.3f fF of wire on the %s side, %s gives %.3f fF: not annotated from it" \
+            $full_name $wire $side [file tail $::env($variable)] $expected]
+        }
+        incr checked
+      }
+    }
+  }
+  close $handle
+  if {!$checked} {
+    error "annotation: $probe lists no net"
+  }
+  puts "annotation: [file tail $::env($variable)] on the $sides side, $checked nets checked over [llength $tiles] tiles"
+}
+
+# The first tile net of the probe list under the first and the last tile, for the record
+proc report_tile_nets {label} {
+  set handle [open [file rootname $::env(XTALK_FLAT_SPEF)].probe]
+  set name [lindex [lsearch -inline -index 0 [split [read $handle] "\n"] tile] 1]
+  close $handle
+  foreach tile {u_tile_0 u_tile_7} {
+    puts "$label:"
+    report_net -digits 3 $tile/$name
+  }
+}
+
+if {$level eq "flat"} {
+  check_annotation $spef_prefix {min max}
+  report_tile_nets "nominal"
 }
 puts "design: $level, [llength [get_cells -hierarchical *]] instances, corner $code, mode $mode"
 
@@ -97,23 +166,6 @@ if {$level eq "flat"} {
   set_propagated_clock [all_clocks]
 }
 puts "clock reconvergence pessimism removal: [expr {[sta::crpr_enabled] ? {on} : {off}}], [sta::crpr_mode]"
-
-# The parasitics of a level from one variant of its SPEFs (empty, _LATE or _EARLY), with read_spef's
-# options. The tile's SPEF is read once for every tile instance of the flat design.
-proc read_level_parasitics {variant args} {
-  global level
-  if {$level eq "tile"} {
-    read_spef {*}$args $::env(XTALK_TILE_SPEF$variant)
-    return
-  }
-  read_spef {*}$args $::env(XTALK_TOP_SPEF$variant)
-  if {$level eq "flat"} {
-    # Tie cells beside the tiles share the prefix.
-    foreach tile [lsearch -all -inline -regexp [lmap cell [get_cells u_tile_*] {get_full_name $cell}] {^u_tile_\d+$}] {
-      read_spef {*}$args -path $tile $::env(XTALK_TILE_SPEF$variant)
-    }
-  }
-}
 
 proc slack_figures {side} {
   set wns [sta::worst_slack -$side]
@@ -140,8 +192,13 @@ set worst_to [get_full_name [get_property $worst_nominal endpoint]]
 # Late arrivals see every coupling doubled and early arrivals none, on clock and data paths alike. The
 # common part of the launch and capture clock paths is credited back by reconvergence pessimism removal.
 # The factors are in the _LATE and _EARLY copies of the SPEFs.
-read_level_parasitics _LATE -max
-read_level_parasitics _EARLY -min
+read_spef -max $::env(${spef_prefix}_LATE)
+read_spef -min $::env(${spef_prefix}_EARLY)
+if {$level eq "flat"} {
+  check_annotation ${spef_prefix}_LATE max
+  check_annotation ${spef_prefix}_EARLY min
+  report_tile_nets "bound"
+}
 lassign [slack_figures $side] bound_wns bound_tns
 report_worst $side $report_dir/${run}_bound.rpt
 
