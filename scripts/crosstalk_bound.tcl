@@ -180,63 +180,84 @@ proc report_worst {side file_name} {
     -fields {cap slew fanout} -digits 1 > $file_name
 }
 
-# NOMINAL
-# Every coupling counts once, as in the sign-off extraction.
-lassign [slack_figures $side] nominal_wns nominal_tns
-report_worst $side $report_dir/${run}_nominal.rpt
-set worst_nominal [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
-set worst_from [get_full_name [get_property $worst_nominal startpoint]]
-set worst_to [get_full_name [get_property $worst_nominal endpoint]]
-
-# BOUND
-# Late arrivals see every coupling doubled and early arrivals none, on clock and data paths alike. The
-# common part of the launch and capture clock paths is credited back by reconvergence pessimism removal.
-# The factors are in the _LATE and _EARLY copies of the SPEFs.
-read_spef -max $::env(${spef_prefix}_LATE)
-read_spef -min $::env(${spef_prefix}_EARLY)
-if {$level eq "flat"} {
-  check_annotation ${spef_prefix}_LATE max
-  check_annotation ${spef_prefix}_EARLY min
-  report_tile_nets "bound"
+# PORT PATH CREDIT
+# A port's budget counts from a reference register's clock pin, and the timer gives no reconvergence credit
+# between that clock path and the other register's. The credit that a path between the two registers would
+# get, late minus early arrival at the last pin that both clock paths share, is read from the path's own
+# report and added to its slack. Register paths keep the timer's own credit.
+proc clock_points {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  sta::set_report_path_format full_clock_expanded
+  with_output_to_variable text [list sta::report_path_end $path_end]
+  set points {launch {} capture {}}
+  set edges {}
+  set crpr 0.0
+  set section launch
+  set in_clock 0
+  foreach line [split $text "\n"] {
+    if {[regexp {(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+      lappend edges $time
+      set in_clock 1
+    } elseif {[string match "*data arrival time*" $line]} {
+      set section capture
+      set in_clock 0
+    } elseif {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> crpr]} {
+    } elseif {[string match "*external delay*" $line]} {
+      set in_clock 0
+    } elseif {$in_clock && [regexp {(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> time pin]} {
+      dict lappend points $section [list $pin $time]
+      if {$section eq "launch" && $pin eq $start} {
+        set in_clock 0
+      }
+    }
+  }
+  if {[llength $edges] != 2 || ![llength [dict get $points capture]]} {
+    error "$::run: unparsed report of the path from $start"
+  }
+  return [list {*}$points edges $edges crpr $crpr]
 }
-lassign [slack_figures $side] bound_wns bound_tns
-report_worst $side $report_dir/${run}_bound.rpt
 
-# The nominal worst path again under the bound, to compare net by net
-report_checks -path_delay $side -from $worst_from -to $worst_to -format full_clock_expanded -fields {cap slew} \
-  -digits 1 > $report_dir/${run}_same_path.rpt
-
-puts [format "RESULT %-4s %-7s %-5s nominal wns %7.1f tns %9.1f  bound (%g, %g) wns %7.1f tns %9.1f  cost %6.1f ps" \
-  $level $mode $check $nominal_wns $nominal_tns $late_factor $early_factor $bound_wns $bound_tns \
-  [expr {$nominal_wns - $bound_wns}]]
-
-# PATH NETS
-# The nets of every path that fails under the bound, one path for each endpoint, or of the ten worst paths
-# if none fails. Clock nets are those of the launch side.
-set failing [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
-set paths [expr {[llength $failing] ? $failing : [find_timing_paths -path_delay $side -group_path_count 10 \
-  -endpoint_path_count 1 -sort_by_slack]}]
-# The timer can hand back an empty path, or a point without a pin, and these are counted.
-set empty 0
-set handle [open $report_dir/${run}_path_nets.txt w]
-puts $handle "# $run: [llength $failing] failing endpoints under the bound"
-foreach path $paths {
-  if {$path eq "NULL"} {
-    incr empty
-    continue
+proc port_credit {path_end side} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  if {[string first / $start] >= 0 && [string first / $end] >= 0} {
+    return {0.0 {} 0.0 0.0}
   }
-  set slack [get_property $path slack]
-  set endpoint [get_property $path endpoint]
-  if {$endpoint eq "NULL"} {
-    incr empty
-    continue
+  set points [clock_points $path_end]
+  set launch [dict get $points launch]
+  set capture [dict get $points capture]
+  set common -1
+  for {set index 0} {$index < min([llength $launch], [llength $capture])} {incr index} {
+    if {[lindex $launch $index 0] ne [lindex $capture $index 0]} {
+      break
+    }
+    set common $index
   }
-  set endpoint [get_full_name $endpoint]
-  set seen {}
-  foreach point [get_property $path points] {
+  if {$common < 0} {
+    return {0.0 {} 0.0 0.0}
+  }
+  lassign [dict get $points edges] launch_edge capture_edge
+  set launch_arrival [expr {[lindex $launch $common 1] - $launch_edge}]
+  set capture_arrival [expr {[lindex $capture $common 1] - $capture_edge}]
+  lassign [expr {$side eq "max" ? [list $launch_arrival $capture_arrival] : [list $capture_arrival $launch_arrival]}] \
+    late early
+  set credit [expr {max(0.0, $late - $early - abs([dict get $points crpr]))}]
+  return [list $credit [lindex $launch $common 0] $late $early]
+}
+
+# Worst slack, TNS and failing endpoints with the credit. Each endpoint takes its three worst paths. Where
+# all three are port paths whose credit lifts them above the third one's own slack, a path that gets less
+# credit could be worse, so that endpoint's paths are taken again down to its best credited slack (up to
+# 50). Only then is an endpoint kept at the slack of its last path taken. The paths down to a slack limit
+# are taken, and the limit is raised until the credited worst slack lies below it.
+# A path end lives only until the timer's next path search, so each endpoint keeps the nets of its worst
+# path as soon as it is found. The timer can hand back a point without a pin, which is counted.
+proc path_net_names {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
     set pin [expr {$point eq "NULL" ? "NULL" : [get_property $point pin]}]
     if {$pin eq "NULL"} {
-      incr empty
+      incr ::empty_points
       continue
     }
     if {[get_property $pin direction] ni {output input}} {
@@ -249,15 +270,163 @@ foreach path $paths {
     }
     foreach net $nets {
       set name [get_full_name $net]
-      if {$name ni $seen} {
-        lappend seen $name
-        puts $handle [format "%.1f %s %s" $slack $endpoint $name]
+      if {$name ni $names} {
+        lappend names $name
       }
     }
   }
+  return $names
+}
+
+proc add_path {worst_name rows_name path_end side with_nets} {
+  upvar $worst_name worst $rows_name rows
+  set slack [get_property $path_end slack]
+  lassign [port_credit $path_end $side] credit pin late early
+  set credited [expr {$slack + $credit}]
+  set pin_object [get_property $path_end endpoint]
+  set end [get_full_name $pin_object]
+  if {[dict exists $worst $end]} {
+    lassign [dict get $worst $end] best count last nets
+  } else {
+    lassign [list 1e30 0 $slack {}] best count last nets
+  }
+  if {$credited < $best} {
+    set best $credited
+    set nets [expr {$with_nets ? [path_net_names $path_end] : {}}]
+  }
+  dict set worst $end [list $best [incr count] $slack $nets $pin_object]
+  if {$credit > 0} {
+    lappend rows [list $credited $slack $credit $late $early $pin [get_full_name [get_property $path_end startpoint]] $end]
+  }
+}
+
+proc credited_figures {side file_name with_nets} {
+  set limit [expr {[sta::worst_slack -$side] > 0 ? [sta::worst_slack -$side] + 1.0 : 0.0}]
+  for {set round 0} {$round < 5} {incr round} {
+    set worst {}
+    set rows {}
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 3 \
+                        -unique_paths_to_endpoint -slack_max $limit] {
+      if {$path_end ne "NULL"} {
+        add_path worst rows $path_end $side $with_nets
+      }
+    }
+    set kept 0
+    set refined 0
+    dict for {end entry} $worst {
+      lassign $entry best count last nets pin_object
+      if {$count < 3 || $best <= $last} {
+        continue
+      }
+      incr refined
+      set more {}
+      set ends [find_timing_paths -path_delay $side -to $pin_object -group_path_count 50 \
+                  -endpoint_path_count 50 -unique_paths_to_endpoint -slack_max $best]
+      foreach path_end $ends {
+        if {$path_end ne "NULL"} {
+          add_path more rows $path_end $side $with_nets
+        }
+      }
+      if {[dict exists $more $end]} {
+        lassign [dict get $more $end] best count last nets
+        if {$count == 50 && $best > $last} {
+          set best $last
+          incr kept
+        }
+        dict set worst $end [list $best $count $last $nets $pin_object]
+      }
+    }
+    set wns 1e30
+    set tns 0.0
+    set failing {}
+    dict for {end entry} $worst {
+      lassign $entry best count last nets
+      set wns [expr {min($wns, $best)}]
+      if {$best < 0} {
+        set tns [expr {$tns + $best}]
+        lappend failing [list $best $end $nets]
+      }
+    }
+    if {$wns <= $limit} {
+      break
+    }
+    set limit [expr {$wns + 1.0}]
+  }
+  if {$wns > $limit} {
+    error "$::run: the credited worst slack did not settle below the path limit"
+  }
+
+  set handle [open $file_name w]
+  puts $handle [format "# %s: credited wns %.1f tns %.1f, %d failing endpoints, %d endpoints taken again, %d kept at their last path" \
+    $::run $wns $tns [llength $failing] $refined $kept]
+  puts $handle "# credited  slack  credit    late   early  last common pin / startpoint -> endpoint"
+  foreach row [lrange [lsort -real -index 0 [lsort -unique $rows]] 0 29] {
+    lassign $row credited slack credit late early pin start end
+    puts $handle [format "%8.1f %7.1f %6.1f %7.1f %7.1f  %s / %s -> %s" $credited $slack $credit $late $early $pin \
+      $start $end]
+  }
+  close $handle
+  return [list $wns $tns [lsort -real -index 0 $failing] $worst]
+}
+
+# NOMINAL
+# Every coupling counts once, as in the sign-off extraction.
+lassign [slack_figures $side] nominal_wns nominal_tns
+lassign [credited_figures $side $report_dir/${run}_nominal_credit.txt 0] nominal_credited_wns nominal_credited_tns
+report_worst $side $report_dir/${run}_nominal.rpt
+set worst_nominal [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+set worst_from [get_full_name [get_property $worst_nominal startpoint]]
+set worst_to [get_full_name [get_property $worst_nominal endpoint]]
+
+# BOUND
+# Late arrivals see every coupling doubled and early arrivals none, on clock and data paths alike. The
+# common part of the launch and capture clock paths is credited back by reconvergence pessimism removal on
+# register paths and by the port credit on port paths. The factors are in the _LATE and _EARLY copies.
+read_spef -max $::env(${spef_prefix}_LATE)
+read_spef -min $::env(${spef_prefix}_EARLY)
+if {$level eq "flat"} {
+  check_annotation ${spef_prefix}_LATE max
+  check_annotation ${spef_prefix}_EARLY min
+  report_tile_nets "bound"
+}
+lassign [slack_figures $side] bound_wns bound_tns
+set bound_failing [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0]]
+report_worst $side $report_dir/${run}_bound.rpt
+set empty_points 0
+lassign [credited_figures $side $report_dir/${run}_bound_credit.txt 1] credited_wns credited_tns credited_failing \
+  credited_worst
+
+# The nominal worst path again under the bound, to compare net by net
+report_checks -path_delay $side -from $worst_from -to $worst_to -format full_clock_expanded -fields {cap slew} \
+  -digits 1 > $report_dir/${run}_same_path.rpt
+
+puts [format "RESULT %-4s %-7s %-5s nominal wns %7.1f tns %9.1f credited %7.1f  bound (%g, %g) wns %7.1f tns %9.1f (%d) credited wns %7.1f tns %9.1f (%d)  cost %6.1f ps" \
+  $level $mode $check $nominal_wns $nominal_tns $nominal_credited_wns $late_factor $early_factor $bound_wns $bound_tns \
+  $bound_failing $credited_wns $credited_tns [llength $credited_failing] [expr {$nominal_wns - $bound_wns}]]
+
+# PATH NETS
+# The nets of the worst credited path of every endpoint that fails under the bound with the credit, or of
+# the ten worst endpoints if none fails. Clock nets are those of the launch side.
+if {[llength $credited_failing]} {
+  set paths $credited_failing
+} else {
+  set paths {}
+  dict for {end entry} $credited_worst {
+    lappend paths [list [lindex $entry 0] $end [lindex $entry 3]]
+  }
+  set paths [lrange [lsort -real -index 0 $paths] 0 9]
+}
+set handle [open $report_dir/${run}_path_nets.txt w]
+puts $handle "# $run: [llength $credited_failing] failing endpoints under the bound with the port credit"
+foreach path $paths {
+  lassign $path slack endpoint nets
+  foreach name $nets {
+    puts $handle [format "%.1f %s %s" $slack $endpoint $name]
+  }
 }
 close $handle
-puts "path nets: [llength $paths] paths, $empty empty paths or points"
+puts "path nets: [llength $paths] paths, $empty_points points without a pin"
 
 # CONTROL NETS
 # Clock tree nets of this mode, and the reset, scan_en and scan_mode nets with the buffers and inverters
