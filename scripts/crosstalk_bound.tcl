@@ -468,6 +468,7 @@ proc endpoint_paths {pin_object slack_max side with_nets rows_name} {
 }
 
 proc credited_figures {side file_name with_nets} {
+  array unset ::credits
   set limit [expr {[sta::worst_slack -$side] > 0 ? [sta::worst_slack -$side] + 1.0 : 0.0}]
   for {set round 0} {$round < 5} {incr round} {
     set worst {}
