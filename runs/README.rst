@@ -375,10 +375,22 @@ The records beside this file give the paths and the reasoning.
      - ``bbc3544``
      - both, flat
      - ``make crosstalk``: couplings doubled on late arrivals and removed on
-       early ones; the flat bound reached one tile only
-     - -60.1 tile, -155.3 top (nominal +42.3, +41.2)
-     - -3,255 tile, -220,404 top
-     - -15.4 tile, -83.4 top (nominal +11.9, +18.6)
+       early ones, port paths credited with their common clock path, all
+       eight tiles in the flat bound
+     - -60.1 tile, -51.6 top (-155.3 uncredited; nominal +42.3, +41.2)
+     - -3,255 tile, -1,142 top
+     - -8.6 tile, -25.4 top (-83.4 uncredited; nominal +11.9, +18.6)
+     - 
+     - 
+     - 
+     - 
+   * - ``crosstalk_bound``, on the depth-8 derivative
+     - ``56510ec``
+     - both, flat
+     - ``make DESIGN=ctx8 crosstalk``, as above
+     - -64.3 tile, -54.0 top (-151.1 uncredited; nominal +38.4, +33.1)
+     - -6,800 tile, -1,238 top
+     - -11.4 tile, -21.2 top (-63.2 uncredited; nominal +11.9, +16.9)
      - 
      - 
      - 
