@@ -269,11 +269,6 @@ proc clock_credit {path_end side} {
   return [list $credit [lindex $launch $common 0] $late $early]
 }
 
-# Worst slack, TNS and failing endpoints with the credit. Each endpoint takes its three worst paths. Where
-# all three are port paths whose credit lifts them above the third one's own slack, a path that gets less
-# credit could be worse, so that endpoint's register and port paths are taken again, each group on its
-# own. The paths down to a slack limit are taken, and the limit is raised until the credited worst slack
-# lies below it.
 # A path end lives only until the timer's next path search, so each endpoint keeps the nets of its worst
 # path as soon as it is found. The timer can hand back a point without a pin, which is counted.
 proc path_net_names {path_end} {
@@ -376,97 +371,6 @@ proc endpoint_paths {pin_objects slack_max side with_nets rows_name} {
 # credit could be worse, so that endpoint's register and port paths are taken again, each group on its
 # own. The paths down to a slack limit are taken, and the limit is raised until the credited worst slack
 # lies below it.
-# A path end lives only until the timer's next path search, so each endpoint keeps the nets of its worst
-# path as soon as it is found. The timer can hand back a point without a pin, which is counted.
-proc path_net_names {path_end} {
-  set names {}
-  foreach point [get_property $path_end points] {
-    set pin [expr {$point eq "NULL" ? "NULL" : [get_property $point pin]}]
-    if {$pin eq "NULL"} {
-      incr ::empty_points
-      continue
-    }
-    if {[get_property $pin direction] ni {output input}} {
-      continue
-    }
-    # A port's pin gives no net, so its net is found by the port's name.
-    set nets [get_nets -quiet -of_objects $pin]
-    if {$nets in {"" NULL}} {
-      set nets [get_nets -quiet [get_full_name $pin]]
-    }
-    foreach net $nets {
-      set name [get_full_name $net]
-      if {$name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  return $names
-}
-
-proc add_path {worst_name rows_name path_end side with_nets} {
-  upvar $worst_name worst $rows_name rows
-  set slack [get_property $path_end slack]
-  lassign [port_credit $path_end $side] credit pin late early
-  set credited [expr {$slack + $credit}]
-  set pin_object [get_property $path_end endpoint]
-  set end [get_full_name $pin_object]
-  if {[dict exists $worst $end]} {
-    lassign [dict get $worst $end] best count last nets
-  } else {
-    lassign [list 1e30 0 $slack {}] best count last nets
-  }
-  if {$credited < $best} {
-    set best $credited
-    set nets [expr {$with_nets ? [path_net_names $path_end] : {}}]
-  }
-  dict set worst $end [list $best [incr count] $slack $nets $pin_object]
-  if {$credit > 0} {
-    lappend rows [list $credited $slack $credit $late $early $pin [get_full_name [get_property $path_end startpoint]] $end]
-  }
-  return [list $slack $credit]
-}
-
-# Clock pins of registers and macros, where paths start that are no port paths
-proc launch_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell is_macro]} {
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[sta::is_clock $pin]} {
-          lappend pins $pin
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-# The worst register path and port path to one endpoint, each group down to its 50th path. Beyond that,
-# a group's paths are taken with the smallest credit seen in it, because a port's credit depends on its
-# clock's reference register alone and a register path's on the register.
-proc endpoint_paths {pin_object slack_max side with_nets rows_name} {
-  upvar $rows_name rows
-  set more {}
-  set limit $slack_max
-  foreach from [list $::launch_pins [all_inputs]] {
-    set count 0
-    set smallest 1e30
-    foreach path_end [find_timing_paths -path_delay $side -to $pin_object -from $from -group_path_count 50 \
-                        -endpoint_path_count 50 -unique_paths_to_endpoint -slack_max $slack_max] {
-      if {$path_end ne "NULL"} {
-        lassign [add_path more rows $path_end $side $with_nets] last credit
-        set smallest [expr {min($smallest, $credit)}]
-        incr count
-      }
-    }
-    if {$count == 50} {
-      set limit [expr {min($limit, $last + $smallest)}]
-    }
-  }
-  return [list $more $limit]
-}
-
 proc credited_figures {side file_name with_nets} {
   array unset ::credits
   set limit [expr {[sta::worst_slack -$side] > 0 ? [sta::worst_slack -$side] + 1.0 : 0.0}]
