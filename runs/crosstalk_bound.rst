@@ -195,7 +195,17 @@ pin. The flat session reads each file once. It then compares the wire
 capacitance of three top nets and of three tile nets under every tile
 instance with the file's values, on both sides, and stops on any difference
 (``crosstalk-bad`` drops ``u_tile_7`` from the early file and expects the
-stop). From ``build/crosstalk/timing/flat.func.slow.log``:
+stop). That case also shows why the old reads failed: a read with ``-min``
+replaces every parasitic of its side, so the nets of the missing tile come
+out with no wire at all:
+
+::
+
+   crosstalk-timing-flat.func.fast: fails as it should: Error: crosstalk_bound.tcl, 470
+   annotation: u_tile_7/_04018_ has 0.000 fF of wire on the min side, seven_tiles.early.spef
+   gives 5.644 fF: not annotated from it
+
+From ``build/crosstalk/timing/flat.func.slow.log``:
 
 ::
 
@@ -280,44 +290,44 @@ Release 1.2, from ``make crosstalk``:
      - -25.4 (-678.3, 146)
    * - top
      - shift
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +559.8
+     - +509.2
+     - +509.2
+     - +18.6
+     - -28.6 (-3,265.2, 442)
+     - -28.5 (-3,231.1, 437)
    * - top
      - capture
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +559.8
+     - +509.2
+     - +509.2
+     - +18.6
+     - -28.6 (-3,271.9, 443)
+     - -28.5 (-3,237.8, 438)
    * - flat
      - func
      - +41.2
      - -155.6 (-247,062.5, 4072)
      - -60.1 (-27,182.9, 1942)
-     - not run
-     - not run
-     - not run
+     - +11.9
+     - -83.5 (-109,055.9, 2679)
+     - -25.4 (-2,766.3, 530)
    * - flat
      - shift
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +559.8
+     - +509.2
+     - +509.2
+     - +11.9
+     - -30.2 (-4,086.1, 561)
+     - -30.1 (-4,046.0, 558)
    * - flat
      - capture
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +559.8
+     - +509.2
+     - +509.2
+     - +11.9
+     - -30.2 (-4,092.8, 562)
+     - -30.1 (-4,052.7, 559)
 
 Depth 8, from ``make DESIGN=ctx8 crosstalk``:
 
@@ -366,28 +376,28 @@ Depth 8, from ``make DESIGN=ctx8 crosstalk``:
      - -21.2 (-917.7, 136)
    * - top
      - shift
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +591.0
+     - +536.6
+     - +536.6
+     - +16.8
+     - -21.2 (-1,518.3, 247)
+     - -21.2 (-1,518.3, 247)
    * - top
      - capture
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - +591.0
+     - +536.6
+     - +536.6
+     - +16.8
+     - -21.2 (-1,540.3, 250)
+     - -21.2 (-1,540.3, 250)
    * - flat
      - func
      - +32.6
      - -150.1 (-238,707.3, 5139)
      - -64.3 (-55,596.4, 3057)
-     - not run
-     - not run
-     - not run
+     - +12.9
+     - -66.4 (-68,400.9, 2573)
+     - -21.2 (-2,216.6, 438)
    * - flat
      - shift
      - not run
@@ -422,7 +432,8 @@ credit takes the top of release 1.2 from 2,181 failing setup endpoints
 (-155.3 ps) to 54 (-51.6 ps) and from 2,295 failing hold endpoints (-83.4 ps)
 to 146 (-25.4 ps). The depth-8 top behaves the same (2,147 to 67 in setup,
 2,271 to 136 in hold). The earlier flat bound timed ``u_tile_7`` alone. With
-every tile annotated, each of the eight tiles fails exactly as the tile does.
+every tile annotated, each of the eight tiles fails in setup exactly as the
+tile does.
 
 What is left fails on data-path coupling and on the clock branches below the
 last common buffer, which the credit does not cover:
@@ -439,8 +450,19 @@ last common buffer, which the credit does not cover:
   load channels (``region_steps``, ``in_credit``, ``core_rdata``, the BIST's
   ``fail_addr``). The port paths of the stream interface pass or fail by less
   than 13 ps once credited (``m_axis_tready[0]`` at -12.2 ps in depth 8).
-- Top hold (-25.4 and -21.2 ps) is on register paths into the context
-  SRAMs' ``wd_in``, ``addr_in`` and ``ce_in`` pins.
+- Top hold in func (-25.4 and -21.2 ps) is on register paths into the
+  context SRAMs' ``wd_in``, ``addr_in`` and ``ce_in`` pins. In shift and
+  capture (-28.5 and -21.2 ps, over 240 endpoints) it is on register paths
+  clocked by the scan phases, into the lanes' FIFOs, the AXI-Lite slave and
+  the same SRAM pins, and reaches -30.1 ps flat in release 1.2. No port
+  credit applies to either.
+- Flat hold in func has more failing endpoints with the credit than the tile
+  and the top together (530 against 8 x 23 + 146 in release 1.2, 438 in
+  depth 8). Of the 200 extra endpoints of release 1.2, 54 are inside the
+  tiles and 146 in the top, spread unevenly (86 in ``u_tile_2``, 7 in
+  ``u_tile_0``). We take them for paths that cross a tile's boundary, which
+  the top-level run times through the tile's nominal model, but checked only
+  the counts. The worst flat slack is the top's.
 
 The nets with the most coupled capacitance on the failing paths, from
 ``crosstalk/path_nets.txt`` of each build (func mode):
@@ -543,14 +565,14 @@ whose noise needs a real analysis. From each build's
      - nets
      - median share
      - over 36.5%
-     - most coupled net
+     - net with the most coupled capacitance
    * - release 1.2
      - tile
      - clock
      - 332
      - 73.6%
      - 327
-     - ``clknet_leaf_17__03279_``, 5.46 of 8.21 fF (66.5%, 419 mV)
+     - ``clknet_leaf_0__03304_``, 5.51 of 6.79 fF (81.2%, 511 mV)
    * - release 1.2
      - tile
      - reset
@@ -564,13 +586,13 @@ whose noise needs a real analysis. From each build's
      - 171
      - 86.5%
      - 171
-     - ``scan_en``, 6.11 of 10.19 fF (59.9%, 378 mV)
+     - ``net503``, 6.72 of 6.79 fF (98.9%, 623 mV)
    * - release 1.2
      - top
      - clock
+     - 315
+     - 57.3%
      - 302
-     - 57.2%
-     - 291
      - ``clknet_2_0__f_clk_core``, 14.29 of 21.89 fF (65.3%, 411 mV)
    * - release 1.2
      - top
@@ -585,14 +607,14 @@ whose noise needs a real analysis. From each build's
      - 203
      - 81.2%
      - 192
-     - ``scan_enable_tree62925``, 6.48 of 11.70 fF (55.4%, 349 mV)
+     - ``scan_enable_tree63025``, 7.27 of 8.50 fF (85.6%, 539 mV)
    * - release 1.2
      - top
      - ``scan_mode``
      - 23
      - 82.8%
      - 21
-     - ``net68958``, 4.71 of 9.71 fF (48.6%, 306 mV)
+     - ``net63653``, 7.25 of 8.16 fF (88.9%, 560 mV)
    * - depth 8
      - tile
      - clock
@@ -617,9 +639,9 @@ whose noise needs a real analysis. From each build's
    * - depth 8
      - top
      - clock
-     - 316
-     - 55.7%
-     - 303
+     - 332
+     - 56.1%
+     - 319
      - ``clknet_2_0__f_clk_core``, 13.46 of 21.48 fF (62.7%, 395 mV)
    * - depth 8
      - top
@@ -678,6 +700,13 @@ None of these is made in the flow yet.
 What was not run
 ----------------
 
+- The flat shift and capture sessions of depth 8. Its tile and top sessions
+  in those modes match func in hold and pass setup by more than 500 ps.
+- The tile sessions of release 1.2 ran with the session script of commit
+  ``208cca7``. The later fixes of the script concern endpoints whose paths
+  are searched a second time, which no tile session needed, and the depth-8
+  tile sessions ran again on the final script with the same figures as
+  before.
 - A noise analysis with the drivers' holding resistance. The charge-sharing
   screen is all that was run on the control nets.
 - Any fix of the flow. The proposals above are untried.
