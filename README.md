@@ -130,8 +130,29 @@ repair at global route runs only on a broken limit
 174,526 to 158,242 and the hold buffers from 1,686 to 495 per tile and from
 3,546 to 922 at the top.
 
-Nothing is pending in `signoff/pending`, and nothing is open against a
-target. Known weaknesses:
+Closed for the derivative at depth 8: its design files, sign-off
+configurations and make targets on the same sources, its frozen outlines,
+its first pass to GDS with SIGNOFF PASS at both levels, every project check,
+its cell counts, IR maps and pictures, and its bench in CI. Its hand-off
+views, ECO proof, outline goals and release run are not done yet.
+
+Open: the crosstalk bound (`make crosstalk`, `runs/crosstalk_bound.rst`).
+With every coupling doubled on late arrivals and removed on early ones, and
+port paths credited with the common part of their clock paths, the tile's
+func setup fails by 60.1 ps in the base and 64.3 ps at depth 8, through the
+PEs' adders and multiplexers, whose nets are about 80% coupling, and its
+hold by 8.6 and 11.4 ps on scan links and link inputs. The top's func setup
+fails by 51.6 and 54.0 ps and its hold by 25.4 and 21.2 ps, on spine nets
+and SRAM inputs, and its hold in shift and capture by 28.5 and 21.2 ps.
+Flat timing under the bound repeats the tile's misses in all eight tiles.
+Shift and capture keep over 500 ps of setup.
+Double spacing on the critical nets did not help, a tile setup margin of
+60 ps closed the tile's bound but cost the flat hold of the scan inputs
+into the tiles, and top margins did not close the top's
+(`runs/crosstalk_fixes.rst`). No fix is in the flow, so the base's layouts
+are still release 1.2's. The two misses stand in `signoff/pending` under
+the project's own keys. Nothing else is pending, and nothing is open
+against a target. Known weaknesses:
 
 - The DRC of each level reads a sample of its windows (36 of 60 in the
   tile, 148 of 738 at the top), as the sign-off command does.
@@ -157,14 +178,13 @@ target. Known weaknesses:
   ports, and its mutant survives at the top (`doc/verification.rst`, known
   gaps). The BIST simulation with a stuck bit now compares the failing bank
   and address.
-- Nothing in the flow or in sign-off analyses crosstalk, and the layout
-  tool's crosstalk cures at the top's global route (about 1,500 buffers in
-  1.1) are off, because no limit asks for them and they cost setup slack.
-  `make crosstalk` bounds its cost with every coupling doubled on late
-  arrivals and removed on early ones. On release 1.2 the bound takes 102 ps
-  of setup and 27 ps of hold in the tile and fails both, and the charge-sharing
-  screen clears none of the clock, reset and scan nets
-  (run record "Crosstalk bound on release 1.2").
+- The crosstalk bound assumes every aggressor switches against its victim
+  at once, with no timing windows, and neither extraction sees the coupling
+  between the top's wires and the tile's own wires under them. The layout
+  tool's crosstalk cures at the top's global route stay off. The
+  charge-sharing screen of the clock, reset and scan nets clears none of
+  them, because it ignores the drivers' holding current, so their noise
+  is unanalysed.
 - The x2 twins add 10 to 17 ps of clock-to-QN at SS on the 86 tile flops
   and 714 top flops that took them. A setup reserve of 20 ps over the margin
   guards against it. The chain order was judged by trial at a 5 ps window
