@@ -674,7 +674,8 @@ tree would reach the clocks.
 Proposed fixes
 --------------
 
-None of these is made in the flow yet.
+None of these is made in the flow yet. The fixes that were tried, with
+their figures, are in ``runs/crosstalk_fixes.rst``.
 
 - Split or space the long fan-out nets in the tile's failing setup paths
   (``net999``, ``net275`` and ``net337`` at depth 12, ``net703``, ``net253``
