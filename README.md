@@ -216,7 +216,7 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement with their constraint and floorplan checks, equivalence checking
 and the early sign-off of both levels. On a clean clone of commit
-`f9cdbf5` it passed all 8 steps in 717 s on 15 cores, beside other runs.
+`26eced2` it passed all 8 steps in 689 s on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each level with the release bars and on each IR workload, then the
