@@ -25,3 +25,7 @@ ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 4755.5

@@ -93,3 +93,7 @@ max = 8
 figure = "bench_context_depth"
 min = 8
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 64357.5
