@@ -14,8 +14,12 @@ $(shell echo "$(CONTEXT_DEPTH)" | cmp -s - $(DESIGN_INPUTS)/context_depth || ech
 $(shell echo "$(TILE_DIE_WIDTH) $(TILE_DIE_HEIGHT)" | cmp -s - $(DESIGN_INPUTS)/tile_outline \
   || echo "$(TILE_DIE_WIDTH) $(TILE_DIE_HEIGHT)" > $(DESIGN_INPUTS)/tile_outline)
 
+# The levels' makefiles export their folders, so the derivative's make starts without them and sets its own.
+DESIGN_EXPORTS = TILE_DIE_WIDTH TILE_DIE_HEIGHT TILE_BUILD TILE_NETLIST TILE_SDC TILE_IMAGE TOP_BUILD TOP_NETLIST \
+  TOP_SDC TOP_TILE_LEF TOP_TILE_LIB TOP_TILE_LIB_FAST TOP_TILE_GDS TOP_IMAGE TILE_VIEWS CHECK_TILE_NETLIST \
+  CHECK_TILE_SPEF CHECK_TOP_NETLIST CHECK_TOP_SPEF
 ctx8-%:
-	$(MAKE) DESIGN=ctx8 $*
+	env $(addprefix -u ,$(DESIGN_EXPORTS)) $(MAKE) DESIGN=ctx8 $*
 
 include tools/tools.mk
 -include flow/tile.mk
