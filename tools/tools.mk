@@ -10,6 +10,9 @@ TIME_NETLIST = laypnr -exit -threads 4 -no_splash
 PNR = laypnr -exit -no_init -no_splash -threads 4
 PLACE_AND_ROUTE = laypnr -threads 4
 OPENROAD_EXE = /usr/local/bin/laypnr
+# Repairs from the clock tree on run under laypnr's coupling model with timing windows.
+COUPLING_MODEL := tools/coupling_aim.tcl
+export COUPLING_MODEL
 
 # SIMULATION
 SIMULATE = poppy sim
