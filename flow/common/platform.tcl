@@ -79,6 +79,53 @@ proc open_stage {db_file sdc_file {corners {}}} {
   set_dont_use $repair_dont_use
 }
 
+# MODE SCENES
+# The flow SDC leaves scan_en and scan_mode free, so its registers carry the functional and the shift clock
+# at once. The coupling model then reads a tile's multiplier path 43 ps faster than the functional mode
+# does, so repairs also time every sign-off mode at every corner, each as a scene of its own. The first
+# named mode takes over the session's constraints, so the flow SDC is read again under its own name.
+proc add_mode_scenes {flow_sdc mode_sdcs scene_libs} {
+  read_sdc -mode flow $flow_sdc
+  set_mode flow
+  set_propagated_clock [all_clocks]
+  dict for {mode sdc} $mode_sdcs {
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    dict for {corner libs} $scene_libs {
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
+  }
+  set_mode flow
+  puts "scenes: [lmap scene [sta::scenes] {$scene name}]"
+}
+
+proc scene_names {} {
+  return [lmap scene [sta::scenes] {$scene name}]
+}
+
+proc mode_sdcs {flow_sdc} {
+  set sdcs [dict create]
+  foreach mode {func shift capture} {
+    dict set sdcs $mode [file rootname $flow_sdc].$mode.sdc
+  }
+  return $sdcs
+}
+
+# Crosstalk with timing windows, where the layout tool models it. The tools' make include names the script
+# that turns the model on. It is sourced after the SDC, and an empty name leaves coupling grounded.
+proc apply_coupling_model {{state on}} {
+  set ::coupling_model $state
+  if {![info exists ::env(COUPLING_MODEL)]} {
+    error "COUPLING_MODEL is not set: name the coupling model's script, or set it empty for none"
+  }
+  if {$::env(COUPLING_MODEL) eq ""} {
+    puts "coupling model: none"
+    return
+  }
+  source $::env(COUPLING_MODEL)
+}
+
 proc write_stage {stage_dir name} {
   file mkdir $stage_dir
   write_db $stage_dir/$name.odb

@@ -19,7 +19,9 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
 estimate_parasitics -placement
+apply_coupling_model
 
 # REPAIR
 repair_design
@@ -30,6 +32,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+apply_coupling_model off
 write_stage $build_dir/cts $design_name
 
 # REPORTS

@@ -7,6 +7,8 @@ source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/cts/$design_name.odb $sdc_file $repair_corners
 set_propagated_clock [all_clocks]
+add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
+apply_coupling_model
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_dir $build_dir/route/reports
 file mkdir $report_dir
@@ -14,7 +16,7 @@ file mkdir $report_dir
 # GLOBAL ROUTE
 tee -file $report_dir/global_route.rpt {global_route -verbose}
 estimate_parasitics -global_routing
-report_stage $report_dir/global_route $repair_corners
+report_stage $report_dir/global_route [scene_names]
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
@@ -26,7 +28,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_stage $report_dir/global_route_repaired $repair_corners
+report_stage $report_dir/global_route_repaired [scene_names]
 
 # DECAP AND FILL
 # Fill goes in before detailed routing, because decap cells added later can break spacing to wires. The
@@ -41,4 +43,5 @@ set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
 puts "Antenna violations: $antenna_count"
 
 report_fill $report_dir/fill.rpt
+apply_coupling_model off
 write_stage $build_dir/route $design_name

@@ -4,6 +4,9 @@ source [file dirname [info script]]/../common/stitch.tcl
 
 set ::clock_tree_built 1
 open_top_stage $build_dir/cts/$design_name.odb {slow fast}
+add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
+  fast [list {*}$fast_libs $sram_lib $tile_lib_fast]]
+apply_coupling_model
 set out $build_dir/route
 file mkdir $out
 
@@ -50,4 +53,5 @@ detailed_route -output_drc $out/drc.rpt -bottom_routing_layer [lindex [split $si
 check_antennas -report_file $out/antenna.rpt
 
 report_fill $out/fill.rpt
+apply_coupling_model off
 write_stage $out $design_name
