@@ -80,24 +80,38 @@ proc open_stage {db_file sdc_file {corners {}}} {
 }
 
 # MODE SCENES
-# The flow SDC leaves scan_en and scan_mode free, so its registers carry the functional and the shift clock
-# at once. The coupling model then reads a tile's multiplier path 43 ps faster than the functional mode
-# does, so repairs also time every sign-off mode at every corner, each as a scene of its own. The first
-# named mode takes over the session's constraints, so the flow SDC is read again under its own name.
-proc add_mode_scenes {flow_sdc mode_sdcs scene_libs} {
-  read_sdc -mode flow $flow_sdc
-  set_mode flow
-  set_propagated_clock [all_clocks]
+# Repairs time each sign-off mode at each corner, as a scene of its own, in place of the flow SDC. That SDC
+# leaves scan_en and scan_mode free, so registers carry the functional and the shift clock at once and the
+# clock muxes pass data into clocks, which the coupling model reads as 360 ps lost on the top's spine paths
+# and 43 ps gained on a tile's multiplier path, neither of which any mode has. The first mode takes over
+# the session's scenes, which keep their corner names, and the others get scenes named MODE_CORNER.
+proc add_mode_scenes {mode_sdcs scene_libs} {
+  set first 1
   dict for {mode sdc} $mode_sdcs {
-    read_sdc -mode $mode $sdc
     set_mode $mode
-    set_propagated_clock [all_clocks]
-    dict for {corner libs} $scene_libs {
-      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    if {!$first} {
+      dict for {corner libs} $scene_libs {
+        define_scene ${mode}_$corner -mode $mode -liberty $libs
+      }
     }
+    set first 0
+    # The mode's scenes stand before its SDC is read, so that at_mean_arrival finds the mode's own clock
+    # arrivals. Read ahead of them, its port delays counted from an arbitrary register or from none, and
+    # every tile input took ten hold buffers.
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
   }
-  set_mode flow
-  puts "scenes: [lmap scene [sta::scenes] {$scene name}]"
+  set_mode [lindex [dict keys $mode_sdcs] 0]
+  set ::session_modes [dict keys $mode_sdcs]
+  puts "scenes: [scene_names], modes [dict keys $mode_sdcs]"
+}
+
+# Modes of the session, or one empty name where the session holds one SDC only
+proc session_modes {} {
+  if {[info exists ::session_modes]} {
+    return $::session_modes
+  }
+  return {""}
 }
 
 proc scene_names {} {

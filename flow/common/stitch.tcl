@@ -300,30 +300,67 @@ proc restitch_chains {chains record_file window} {
 # left. This runs after setup repair, which may size flops, and the session must hold both corners.
 proc size_short_links {hold_margin setup_floor twin} {
   set block [ord::get_db_block]
-  set swapped {}
-  set kept 0
+  set links {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
     foreach pin {SI D} {
       set source [stitch_driver [[$inst findITerm $pin] getNet]]
-      if {$source eq "" || $source in $swapped || ![string match SDFH* [[$source getMaster] getName]]
+      if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]
           || [[$source getMaster] getName] eq $twin} {
         continue
       }
-      if {[get_property [get_pins [$inst getName]/$pin] slack_min] >= $hold_margin} {
-        continue
-      }
-      if {[get_property [get_pins [$source getName]/QN] slack_max] < $setup_floor} {
-        incr kept
-        continue
-      }
-      replace_cell [get_cells [$source getName]] $twin
-      set_dont_touch [get_cells [$source getName]]
-      lappend swapped $source
+      lappend links [list [$inst getName]/$pin $source]
     }
+  }
+
+  # Worst hold at each link and worst setup at its launching flop, over every mode of the session. Shift
+  # times the SI pins and the functional modes the D pins, so one mode alone would miss half the links.
+  set hold [dict create]
+  set setup [dict create]
+  foreach mode [session_modes] {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    foreach link $links {
+      lassign $link pin source
+      keep_worst hold $pin [get_property [get_pins $pin] slack_min]
+      set output [$source getName]/QN
+      keep_worst setup $output [get_property [get_pins $output] slack_max]
+    }
+  }
+  if {[lindex [session_modes] 0] ne ""} {
+    set_mode [lindex [session_modes] 0]
+  }
+
+  set swapped {}
+  set kept 0
+  foreach link $links {
+    lassign $link pin source
+    if {$source in $swapped || ![dict exists $hold $pin] || [dict get $hold $pin] >= $hold_margin} {
+      continue
+    }
+    set output [$source getName]/QN
+    if {[dict exists $setup $output] && [dict get $setup $output] < $setup_floor} {
+      incr kept
+      continue
+    }
+    replace_cell [get_cells [$source getName]] $twin
+    set_dont_touch [get_cells [$source getName]]
+    lappend swapped $source
   }
   puts "direct links short of $hold_margin ps: [llength $swapped] launching flops made $twin,\
     $kept kept for their setup slack"
+}
+
+# The smaller of a stored slack and a new one, where the new one is a number (an untimed pin has none)
+proc keep_worst {table_name key slack} {
+  upvar $table_name table
+  if {![string is double -strict $slack]} {
+    return
+  }
+  if {![dict exists $table $key] || $slack < [dict get $table $key]} {
+    dict set table $key $slack
+  }
 }

@@ -19,7 +19,7 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
+add_mode_scenes [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
 estimate_parasitics -placement
 apply_coupling_model
 

@@ -7,7 +7,7 @@ source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/cts/$design_name.odb $sdc_file $repair_corners
 set_propagated_clock [all_clocks]
-add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
+add_mode_scenes [mode_sdcs $sdc_file] [dict create SS [corner_libs SS] FF [corner_libs FF]]
 apply_coupling_model
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_dir $build_dir/route/reports

@@ -5,7 +5,7 @@ source [file dirname [info script]]/../common/stitch.tcl
 # Port delays count from the mean clock arrival at the registers, so the SDC is read with the tree in place.
 set ::clock_tree_built 1
 open_top_stage $build_dir/stitch/$design_name.odb {slow fast}
-add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
+add_mode_scenes [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
   fast [list {*}$fast_libs $sram_lib $tile_lib_fast]]
 apply_coupling_model
 set_routing_layers -signal $signal_layers

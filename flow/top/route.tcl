@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/stitch.tcl
 
 set ::clock_tree_built 1
 open_top_stage $build_dir/cts/$design_name.odb {slow fast}
-add_mode_scenes $sdc_file [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
+add_mode_scenes [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
   fast [list {*}$fast_libs $sram_lib $tile_lib_fast]]
 apply_coupling_model
 set out $build_dir/route
