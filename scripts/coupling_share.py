@@ -328,57 +328,6 @@ def aggressor_text(net, count=3):
     return " ".join(f"{name}:{value:.2f}" for name, value in ranked)
 
 
-def control(arguments):
-    levels = dict(item.split("=", 1) for item in arguments.level)
-    limit = arguments.margin / arguments.vdd
-    rows = []
-    for level, spef in levels.items():
-        nets = read_spef(spef)
-        files = sorted(glob.glob(os.path.join(arguments.nets, f"{level}_*_control_nets.txt")))
-        if not files:
-            raise Refusal(f"no control net lists for {level} in {arguments.nets}")
-        kinds = {}
-        for file_name in files:
-            mode = os.path.basename(file_name).split("_")[1]
-            with open(file_name) as handle:
-                for line in handle:
-                    fields = line.split()
-                    if len(fields) != 2:
-                        raise Refusal(f"{file_name}: unparsed line: {line.strip()}")
-                    kinds.setdefault((fields[0], plain(fields[1])), set()).add(mode)
-        for (kind, name), modes in sorted(kinds.items()):
-            if name not in nets:
-                raise Refusal(f"{level}: net {name} is not in {spef}")
-            rows.append((level, kind, name, ",".join(sorted(modes)), nets[name]))
-
-    with open(arguments.out, "w") as out:
-        out.write(f"# peak noise bound: share x {arguments.vdd:.0f} mV, screen {arguments.margin:.0f} mV "
-                  f"(share {100 * limit:.1f}%)\n")
-        out.write(f"{'level':5} {'kind':9} {'net':48} {'modes':20} {'total_fF':>9} {'coupled_fF':>10} "
-                  f"{'share':>6} {'peak_mV':>7}  aggressors_fF\n")
-        for level, kind, name, modes, net in sorted(rows, key=lambda row: (row[0], row[1], -row[4].share)):
-            flag = "  OVER" if net.share > limit else ""
-            out.write(f"{level:5} {kind:9} {name:48} {modes:20} {net.total:9.2f} {net.coupled:10.2f} "
-                      f"{100 * net.share:5.1f}% {net.share * arguments.vdd:7.0f}  {aggressor_text(net)}{flag}\n")
-
-    print(f"screen: share x {arguments.vdd:.0f} mV against {arguments.margin:.0f} mV (share {100 * limit:.1f}%), "
-          f"table in {arguments.out}")
-    print(f"{'level':5} {'kind':9} {'nets':>5} {'median':>7} {'largest':>8} {'peak_mV':>7} {'over':>5}  largest net")
-    over = 0
-    for level in levels:
-        for kind in ("clock", "reset", "scan_en", "scan_mode"):
-            group = [row for row in rows if row[0] == level and row[1] == kind]
-            if not group:
-                continue
-            shares = sorted(row[4].share for row in group)
-            worst = max(group, key=lambda row: row[4].share)
-            count = sum(1 for share in shares if share > limit)
-            over += count
-            print(f"{level:5} {kind:9} {len(group):5d} {100 * shares[len(shares) // 2]:6.1f}% "
-                  f"{100 * shares[-1]:7.1f}% {shares[-1] * arguments.vdd:7.0f} {count:5d}  {worst[2]}")
-    print(f"control nets over the screen: {over}")
-
-
 def paths(arguments):
     sources = []
     for item in arguments.spef:
@@ -450,12 +399,6 @@ def main():
     command.add_argument("--factor", type=float, required=True)
     command.add_argument("spef")
     command.add_argument("out")
-    command = commands.add_parser("control", help="clock, reset and scan nets against the noise screen")
-    command.add_argument("--level", action="append", required=True, help="LEVEL=SPEF")
-    command.add_argument("--nets", required=True, help="folder of LEVEL_MODE_control_nets.txt")
-    command.add_argument("--vdd", type=float, required=True, help="supply in mV")
-    command.add_argument("--margin", type=float, required=True, help="noise screen in mV")
-    command.add_argument("--out", required=True)
     command = commands.add_parser("paths", help="nets of the failing or worst paths by coupling share")
     command.add_argument("--spef", action="append", required=True, help="[INSTANCE_REGEX=]SPEF")
     command.add_argument("--tile-spef", required=True)
@@ -471,7 +414,7 @@ def main():
     command.add_argument("out")
     arguments = parser.parse_args()
     try:
-        {"summary": summary, "scale": scale, "control": control, "paths": paths, "merge": merge}[arguments.command](arguments)
+        {"summary": summary, "scale": scale, "paths": paths, "merge": merge}[arguments.command](arguments)
     except Refusal as refusal:
         print(f"coupling share: {refusal}", file=sys.stderr)
         sys.exit(1)

@@ -27,23 +27,24 @@ XTALK_SDC_DIR ?= constraints
 
 XTALK_LATE_FACTOR ?= 2
 XTALK_EARLY_FACTOR ?= 0
-# Charge-sharing screen of the control nets at SS (0.63 V). The margin is the smallest unity-gain low
-# margin of the kit's inverters there (SLVT, 232 mV in make crosstalk-noise-margin), rounded down.
-XTALK_VDD_MV ?= 630
-XTALK_NOISE_MARGIN_MV ?= 230
+# The SDCs drive every input port with this cell, and the noise screen takes it for the ports' driver.
+XTALK_PORT_DRIVER ?= BUFx4_ASAP7_75t_R
 
 XTALK_TIMER ?= openroad -exit -no_splash -threads 4
 XTALK_LEVELS := tile top flat
 XTALK_MODES := func shift capture
 XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(level).$(mode).slow $(level).$(mode).fast))
 XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
+XTALK_NOISE_RUNS := tile.slow tile.fast top.slow top.fast
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
-  crosstalk-merge crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad
+  crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
+  crosstalk-noise-screen crosstalk-share \
+  crosstalk-bad
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
-	  crosstalk-noise-margin crosstalk-share; do \
+	  crosstalk-noise crosstalk-share; do \
 	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -94,8 +95,7 @@ crosstalk-merge:
 	  --instances '$(XTALK_TILE_INSTANCES)' --probe $(basename $(XTALK_FLAT_SPEF_EARLY)).probe $(XTALK_FLAT_SPEF_EARLY)
 
 # TIMING
-# Two sessions at a time, each on four threads. The tile's and the top's sessions at SS also list the
-# control nets of their mode for the coupling screen.
+# Two sessions at a time, each on four threads.
 crosstalk-timing: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(XTALK_BUILD)/timing
 	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-timing-,$(XTALK_RUNS)) > $(XTALK_BUILD)/timing.log 2>&1; \
@@ -119,26 +119,60 @@ crosstalk-timing-%: $(CHECK_SEQ_LIBS)
 	  || { grep -h '^Error' $(XTALK_BUILD)/timing/$*.log; echo "crosstalk: session $* failed"; exit 1; }
 	@grep -h '^RESULT' $(XTALK_BUILD)/timing/$*.log
 
-# NOISE MARGIN
-# DC transfer of the kit's inverter in each threshold voltage at SS and TT.
+# CONTROL NET NOISE
+# Peak noise on the clock, reset, scan_en and scan_mode nets with their holding drivers, against the DC
+# noise margin of the pins that they drive, at SS and at FF. Each level's session at each corner lists the
+# nets' drivers and slews and the control nets' receivers, and the kit's models give the receivers' margins.
+crosstalk-noise: crosstalk-noise-sessions crosstalk-noise-margin
+	@$(CHECK_MAKE) crosstalk-noise-screen
+
+XTALK_NOISE_DIR ?= $(XTALK_BUILD)/noise
+XTALK_NOISE_LEVELS ?= tile=$(XTALK_TILE_SPEF) top=$(XTALK_TOP_SPEF)
+crosstalk-noise-screen:
+	@mkdir -p $(XTALK_BUILD)/noise
+	@$(PYTHON) scripts/control_noise.py $(addprefix --spef ,$(XTALK_NOISE_LEVELS)) --sessions $(XTALK_NOISE_DIR) \
+	  --pins $(XTALK_NOISE_DIR)/receiver_margins.txt --inverters $(XTALK_NOISE_DIR)/inverter_margins.txt \
+	  --tile-instances '$(XTALK_TILE_INSTANCES)' --out $(XTALK_BUILD)/noise/control_noise.txt
+
+crosstalk-noise-sessions: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/noise
+	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-noise-session-,$(XTALK_NOISE_RUNS)) \
+	  > $(XTALK_BUILD)/noise/sessions.log 2>&1 || { grep -h '^Error\|^crosstalk' $(XTALK_BUILD)/noise/sessions.log; \
+	  echo "crosstalk: noise sessions failed"; exit 1; }
+
+crosstalk-noise-session-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/noise
+	@XTALK_LEVEL=$(word 1,$(subst ., ,$*)) XTALK_CORNER=$(word 2,$(subst ., ,$*)) XTALK_SDC_DIR=$(XTALK_SDC_DIR) \
+	  XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_BUILD)/noise XTALK_PORT_DRIVER=$(XTALK_PORT_DRIVER) \
+	  XTALK_TILE_NETLIST=$(XTALK_TILE_NETLIST) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_TILE_LEF=$(XTALK_TILE_LEF) \
+	  XTALK_TILE_LIB=$(XTALK_TILE_LIB_$(word 2,$(subst ., ,$*))) \
+	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  $(XTALK_TIMER) scripts/control_noise.tcl > $(XTALK_BUILD)/noise/$*.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_BUILD)/noise/$*.log; echo "crosstalk: noise session $* failed"; exit 1; }
+	@grep -h '^drivers\|^control nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
+
+# DC transfer of the kit's inverter in each threshold voltage at SS, TT and FF, and of the first stages of
+# every cell pin that a control net drives at SS and FF.
 crosstalk-noise-margin:
-	@mkdir -p $(XTALK_BUILD)
-	@$(PYTHON) scripts/noise_margin.py --out $(XTALK_BUILD)/noise_margin.txt
+	@mkdir -p $(XTALK_BUILD)/noise
+	@$(PYTHON) scripts/noise_margin.py --out $(XTALK_BUILD)/noise/inverter_margins.txt \
+	  --receivers $(foreach run,$(XTALK_NOISE_RUNS),$(XTALK_BUILD)/noise/$(subst .,_,$(run))_control.txt) \
+	  --pins-out $(XTALK_BUILD)/noise/receiver_margins.txt
 
 # COUPLING SHARES
-# The control nets of each level against the charge-sharing screen, and the nets of the paths that fail
-# under the bound (or of the worst paths where none fails) with their largest aggressors.
+# The nets of the paths that fail under the bound (or of the worst paths where none fails) with their
+# largest aggressors.
 crosstalk-share:
-	@$(XTALK_SHARE) control --vdd $(XTALK_VDD_MV) --margin $(XTALK_NOISE_MARGIN_MV) \
-	  --level tile=$(XTALK_TILE_SPEF) --level top=$(XTALK_TOP_SPEF) \
-	  --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/control_nets.txt
 	@$(XTALK_SHARE) paths --spef $(XTALK_TOP_SPEF) --spef 'u_tile_[0-9]+/=$(XTALK_TILE_SPEF)' \
 	  --tile-spef $(XTALK_TILE_SPEF) --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/path_nets.txt
 
 # BAD INPUTS
-# A SPEF without couplings, a missing layout and an early flat SPEF without u_tile_7 must each stop the run
-# with their own message. The last needs this build's early copies from crosstalk-scale.
+# A SPEF without couplings, a missing layout, an early flat SPEF without u_tile_7 and a control net's SPEF
+# with a line that the noise screen cannot read must each stop the run with their own message. The third
+# needs this build's early copies from crosstalk-scale.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
+	$(call expect_failure,crosstalk-noise-screen,XTALK_NOISE_DIR=tests/cases/crosstalk/noise \
+	  XTALK_NOISE_LEVELS=tile=tests/cases/crosstalk/noise/bad_resistor.spef XTALK_BUILD=$(CHECK_BAD)/crosstalk,unparsed resistance line)
 	$(call expect_failure,crosstalk-extract-tile,XTALK_TILE_DB=$(CHECK_BAD)/missing.odb XTALK_BUILD=$(CHECK_BAD)/crosstalk,cannot read)
 	$(call expect_failure,crosstalk-scale,XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef \
 	  XTALK_BUILD=$(CHECK_BAD)/crosstalk,has no coupling capacitance)

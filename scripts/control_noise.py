@@ -1,0 +1,507 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import heapq
+import math
+import os
+import re
+import sys
+
+UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9}
+CORNERS = {"slow": "SS", "fast": "FF"}
+KINDS = ("clock", "reset", "scan_en", "scan_mode")
+
+
+class Refusal(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Net:
+    __slots__ = ("name", "total", "conns", "couplings", "resistors")
+
+    def __init__(self, name, total):
+        self.name = name
+        self.total = total
+        self.conns = []
+        self.couplings = []
+        self.resistors = []
+
+
+# SPEF
+# Every net's pins, so that a coupling to a pin node finds its net, and the couplings and resistors of the
+# nets asked for. Capacitances in fF, resistances in ohm.
+def read_spef(path, wanted):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    name_map, pin_nets, nets = {}, {}, {}
+    unit = resistance = None
+    section = None
+    current = None
+    keep = False
+    with open(path) as spef:
+        for number, line in enumerate(spef, 1):
+            fields = line.split()
+            if not fields or line.startswith("//"):
+                continue
+            keyword = fields[0]
+            if keyword == "*C_UNIT":
+                if len(fields) != 3 or fields[2].upper() not in UNITS:
+                    raise Refusal(f"{path}:{number}: unparsed unit line: {line.strip()}")
+                unit = float(fields[1]) * UNITS[fields[2].upper()] / 1e-15
+            elif keyword == "*R_UNIT":
+                if len(fields) != 3 or fields[2].upper() not in ("OHM", "KOHM"):
+                    raise Refusal(f"{path}:{number}: unparsed unit line: {line.strip()}")
+                resistance = float(fields[1]) * (1000 if fields[2].upper() == "KOHM" else 1)
+            elif keyword == "*NAME_MAP":
+                section = "map"
+            elif keyword in ("*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+                section = "skip"
+            elif keyword == "*D_NET":
+                if unit is None or resistance is None:
+                    raise Refusal(f"{path}: no *C_UNIT or *R_UNIT ahead of the first net")
+                name = plain(name_map.get(fields[1], fields[1]))
+                current = Net(name, float(fields[2]) * unit)
+                keep = name in wanted
+                if keep:
+                    nets[name] = current
+                section = None
+            elif keyword == "*CONN":
+                section = "conn"
+            elif keyword == "*CAP":
+                section = "cap"
+            elif keyword == "*RES":
+                section = "res"
+            elif keyword == "*END":
+                section = current = None
+            elif section == "map":
+                if len(fields) != 2:
+                    raise Refusal(f"{path}:{number}: unparsed name map line: {line.strip()}")
+                name_map[fields[0]] = fields[1]
+            elif section == "skip":
+                continue
+            elif current is None:
+                if keyword.startswith("*") and keyword[1:].isupper():
+                    continue
+                raise Refusal(f"{path}:{number}: unparsed line outside a net: {line.strip()}")
+            elif section == "conn":
+                if keyword not in ("*I", "*P") or len(fields) < 3:
+                    raise Refusal(f"{path}:{number}: unparsed connection line: {line.strip()}")
+                pin_nets[fields[1]] = current.name
+                if keep:
+                    current.conns.append((fields[1], fields[2]))
+            elif section == "cap":
+                if len(fields) == 4 and keep:
+                    current.couplings.append((fields[1], fields[2], float(fields[3]) * unit))
+                elif len(fields) not in (3, 4):
+                    raise Refusal(f"{path}:{number}: unparsed capacitance line: {line.strip()}")
+            elif section == "res":
+                if len(fields) != 4:
+                    raise Refusal(f"{path}:{number}: unparsed resistance line: {line.strip()}")
+                if keep:
+                    current.resistors.append((fields[1], fields[2], float(fields[3]) * resistance))
+            else:
+                raise Refusal(f"{path}:{number}: unparsed line: {line.strip()}")
+    missing = sorted(set(wanted) - set(nets))
+    if missing:
+        raise Refusal(f"{path}: no net {missing[0]} ({len(missing)} control nets missing)")
+
+    def net_of(node):
+        if node in pin_nets:
+            return pin_nets[node]
+        head = node.rsplit(":", 1)[0]
+        return plain(name_map.get(head, head))
+
+    return nets, net_of, name_map
+
+
+# LIBERTY
+# The holding resistance of an output pin is the steepest slope against load of its delay (over ln 2) and
+# of its transition (over the log of the slew thresholds' ratio), over every arc, edge and input slew.
+BRACE = re.compile(r"[{}]")
+
+
+def liberty_groups(text, start, end):
+    groups = []
+    pattern = re.compile(r"(\w+)\s*\(([^)]*)\)\s*\{")
+    position = start
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return groups
+        depth, index = 1, match.end()
+        while depth:
+            brace = BRACE.search(text, index, end)
+            if not brace:
+                raise Refusal(f"unbalanced group {match.group(1)} ({match.group(2)})")
+            depth += 1 if brace.group() == "{" else -1
+            index = brace.end()
+        groups.append((match.group(1), match.group(2).strip().strip('"'), match.end(), index - 1))
+        position = index
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text)]
+
+
+class Liberty:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise Refusal(f"cannot read {path}")
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            self.text = re.sub(r"\\\n", " ", handle.read())
+        self.path = path
+        self.cells = {}
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", self.text):
+            self.cells[match.group(1)] = match.end()
+        head = self.text[:min(self.cells.values(), default=len(self.text))]
+        self.templates = {}
+        for match in re.finditer(r"\w+_template\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", head):
+            self.templates[match.group(1)] = re.findall(r"variable_\d\s*:\s*(\w+)", match.group(2))
+        thresholds = {}
+        for key in ("slew_lower_threshold_pct_rise", "slew_upper_threshold_pct_rise", "slew_derate_from_library"):
+            match = re.search(rf"\b{key}\s*:\s*([0-9.]+)", head)
+            if not match:
+                raise Refusal(f"{path}: no {key}")
+            thresholds[key] = float(match.group(1))
+        for unit, expected in (("time_unit", "1ps"), ("capacitive_load_unit", "(1,ff)")):
+            match = re.search(rf"\b{unit}\s*:?\s*([^;]+);", head)
+            if not match or match.group(1).replace(" ", "").replace('"', "").lower() != expected:
+                raise Refusal(f"{path}: {unit} is not {expected}")
+        lower = thresholds["slew_lower_threshold_pct_rise"] / 100
+        upper = thresholds["slew_upper_threshold_pct_rise"] / 100
+        self.slew_log = math.log((1 - lower) / (1 - upper)) / thresholds["slew_derate_from_library"]
+
+    # kohm, from ps per fF
+    def holding_resistance(self, cell, pin):
+        if cell not in self.cells:
+            raise Refusal(f"{self.path}: no cell {cell}")
+        start = self.cells[cell]
+        cell_end = self._group_end(start)
+        steepest = None
+        for kind, name, pin_start, pin_end in liberty_groups(self.text, start, cell_end):
+            if kind != "pin" or name != pin:
+                continue
+            for timing, _, timing_start, timing_end in liberty_groups(self.text, pin_start, pin_end):
+                if timing != "timing":
+                    continue
+                for table, template, table_start, table_end in liberty_groups(self.text, timing_start, timing_end):
+                    if table not in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+                        continue
+                    slope = self._slope(self.text[table_start:table_end], template, f"{cell}/{pin} {table}")
+                    scale = math.log(2) if table.startswith("cell") else self.slew_log
+                    value = slope / scale
+                    steepest = value if steepest is None else max(steepest, value)
+        if steepest is None:
+            raise Refusal(f"{self.path}: {cell} pin {pin} has no delay or transition table")
+        return steepest
+
+    def _group_end(self, start):
+        depth, index = 1, start
+        while depth:
+            match = BRACE.search(self.text, index)
+            if not match:
+                raise Refusal(f"{self.path}: unbalanced cell group")
+            depth += 1 if match.group() == "{" else -1
+            index = match.end()
+        return index - 1
+
+    def _slope(self, body, template, label):
+        variables = self.templates.get(template)
+        if variables is None:
+            raise Refusal(f"{self.path}: {label} has no template {template}")
+        if "total_output_net_capacitance" not in variables:
+            raise Refusal(f"{self.path}: {label} has no load axis")
+        indices = {}
+        for number in (1, 2):
+            match = re.search(rf"index_{number}\s*\(\s*\"([^\"]*)\"", body)
+            if match:
+                indices[number] = numbers(match.group(1))
+        values_match = re.search(r"values\s*\(([^;]*)\)\s*;", body)
+        if not values_match or len(indices) != len(variables):
+            raise Refusal(f"{self.path}: {label}: unparsed table")
+        rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values_match.group(1))]
+        load_axis = variables.index("total_output_net_capacitance") + 1
+        loads = indices[load_axis]
+        if load_axis == 1:
+            rows = [list(column) for column in zip(*rows)]
+        steepest = 0.0
+        for row in rows:
+            if len(row) != len(loads):
+                raise Refusal(f"{self.path}: {label}: a row of {len(row)} values for {len(loads)} loads")
+            for index in range(1, len(loads)):
+                steepest = max(steepest, (row[index] - row[index - 1]) / (loads[index] - loads[index - 1]))
+        return steepest
+
+
+# SESSION FILES
+def read_drivers(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    drivers, port_driver = {}, None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:2] == ["#", "port_driver"] and len(fields) == 4:
+                port_driver = (fields[2], fields[3])
+            elif len(fields) == 5:
+                slew = None if fields[4] == "-" else float(fields[4])
+                drivers[plain(fields[0])] = (fields[1], fields[2], fields[3], slew)
+            else:
+                raise Refusal(f"{path}: unparsed line: {line.strip()}")
+    if port_driver is None:
+        raise Refusal(f"{path}: no port_driver line")
+    return drivers, port_driver
+
+
+def read_control(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    nets = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == "net" and fields[1] in KINDS:
+                current = plain(fields[2])
+                nets.setdefault(current, [fields[1], []])
+            elif len(fields) == 4 and fields[0] == "load" and current:
+                nets[current][1].append((fields[1], fields[2]))
+            else:
+                raise Refusal(f"{path}: unparsed line: {line.strip()}")
+    if not nets:
+        raise Refusal(f"{path} lists no control net")
+    return nets
+
+
+def read_margins(pins_path, inverters_path):
+    margins, floor = {}, {}
+    for path in (pins_path, inverters_path):
+        if not os.path.isfile(path):
+            raise Refusal(f"cannot read {path}")
+    with open(pins_path) as handle:
+        next(handle)
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 9:
+                raise Refusal(f"{pins_path}: unparsed line: {line.strip()}")
+            margins[(fields[0], fields[1], fields[2])] = (float(fields[3]), min(float(fields[4]), float(fields[5])))
+    with open(inverters_path) as handle:
+        next(handle)
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 7:
+                raise Refusal(f"{inverters_path}: unparsed line: {line.strip()}")
+            margin = min(float(fields[5]), float(fields[6]))
+            floor[fields[1]] = min(floor.get(fields[1], margin), margin)
+    return margins, floor
+
+
+# VICTIM
+# Resistance in ohm from the driver's node to every node of the net over its resistors.
+def path_resistance(net, source):
+    graph = {}
+    for first, second, value in net.resistors:
+        graph.setdefault(first, []).append((second, value))
+        graph.setdefault(second, []).append((first, value))
+    distance = {source: 0.0}
+    queue = [(0.0, source)]
+    while queue:
+        value, node = heapq.heappop(queue)
+        if value > distance.get(node, math.inf):
+            continue
+        for other, step in graph.get(node, []):
+            if value + step < distance.get(other, math.inf):
+                distance[other] = value + step
+                heapq.heappush(queue, (value + step, other))
+    return distance
+
+
+# Devgan's bound: each aggressor drives Cc x VDD / slew into the victim, which flows to ground through the
+# wire up to the coupling node and the holding driver. Summed over all aggressors at once, in mV.
+def devgan(net, net_of, source, holding, vdd, slews, fastest, extra=0.0):
+    distance = path_resistance(net, source) if source else {}
+    worst_wire = max(distance.values(), default=0.0)
+    peak, contributions, coupled, unread = 0.0, {}, 0.0, set()
+    for first, second, value in net.couplings:
+        names = [net_of(first), net_of(second)]
+        if net.name not in names:
+            raise Refusal(f"a coupling of {net.name} joins {names[0]} and {names[1]}")
+        node, other = (first, second) if names[0] == net.name else (second, first)
+        names.remove(net.name)
+        aggressor = names[0]
+        slew = slews.get(aggressor)
+        if slew is None:
+            unread.add(aggressor)
+            slew = fastest
+        resistance = holding + extra + distance.get(node, worst_wire)
+        noise = 1000 * resistance * value * 1e-15 * vdd / (slew * 1e-12)
+        peak += noise
+        coupled += value
+        contributions[aggressor] = contributions.get(aggressor, 0.0) + noise
+    return peak, contributions, coupled, worst_wire, unread
+
+
+def screen(arguments):
+    spefs = dict(item.split("=", 1) for item in arguments.spef)
+    margins, floor = read_margins(arguments.pins, arguments.inverters)
+    tile_pattern = re.compile(arguments.tile_instances)
+    libraries = {}
+
+    def holding_resistance(library, cell, pin):
+        if library not in libraries:
+            libraries[library] = Liberty(library)
+        return 1000 * libraries[library].holding_resistance(cell, pin)
+
+    rows = []
+    top_pins = {}
+    for level in ("top", "tile"):
+        if level not in spefs:
+            continue
+        sessions = {corner: (read_drivers(os.path.join(arguments.sessions, f"{level}_{corner}_drivers.txt")),
+                             read_control(os.path.join(arguments.sessions, f"{level}_{corner}_control.txt")))
+                    for corner in CORNERS}
+        control = sessions["slow"][1]
+        for corner in CORNERS:
+            if set(sessions[corner][1]) != set(control):
+                raise Refusal(f"{level}: the control nets differ between the slow and the fast session")
+        nets, net_of, name_map = read_spef(spefs[level], set(control))
+        instances = {token: name for token, name in name_map.items() if tile_pattern.fullmatch(name)}
+
+        for corner, code in CORNERS.items():
+            (drivers, port_driver), _ = sessions[corner]
+            slews = {name: row[3] for name, row in drivers.items() if row[3] is not None}
+            if not slews:
+                raise Refusal(f"{level} {corner}: no slew in the session")
+            fastest = min(slews.values())
+            vdd_rows = [value[0] for key, value in margins.items() if key[2] == code]
+            if not vdd_rows:
+                raise Refusal(f"no receiver margin at {code}")
+            vdd = vdd_rows[0] / 1000
+            for name, (kind, loads) in sorted(control.items()):
+                net = nets[name]
+                if name not in drivers:
+                    raise Refusal(f"{level}: control net {name} is not in the {corner} session")
+                driver, cell, library, _ = drivers[name]
+                if cell == "port" and level == "tile" and "top" in spefs:
+                    # A tile port is driven by the top's driver through the top's wire, and the top's own
+                    # coupling current on that wire adds to the noise at the pin. The worst tile instance counts.
+                    feeds = top_pins.get((corner, driver))
+                    if not feeds:
+                        raise Refusal(f"tile: no top net drives tile pin {driver}")
+                    results = []
+                    for label, wire_to_pin, upstream, holding in feeds:
+                        result = devgan(net, net_of, driver, holding, vdd, slews, fastest, wire_to_pin)
+                        results.append((result[0] + upstream, label, holding, wire_to_pin, result))
+                    peak, label, holding, extra, (_, contributions, coupled, wire, unread) = max(results)
+                else:
+                    if cell == "port":
+                        label = f"{port_driver[0]} (port)"
+                        holding = holding_resistance(port_driver[1], port_driver[0], "Y")
+                        source = driver
+                    else:
+                        instance, _, pin = driver.rpartition("/")
+                        label = cell
+                        holding = holding_resistance(library, cell, pin)
+                        source = next((node for node, direction in net.conns if direction == "O"
+                                       and plain(name_map.get(node.split(":")[0], "")) == instance
+                                       and node.split(":")[-1] == pin), None)
+                        if source is None:
+                            raise Refusal(f"{level}: driver {driver} of {name} is not in the SPEF")
+                    extra = 0.0
+                    peak, contributions, coupled, wire, unread = devgan(net, net_of, source, holding, vdd, slews,
+                                                                        fastest)
+
+                margin, stand_in = None, []
+                for pin_name, load_cell in loads:
+                    instance, _, pin = pin_name.rpartition("/")
+                    if "ASAP7" in load_cell:
+                        key = (load_cell, pin, code)
+                        if key not in margins:
+                            raise Refusal(f"no margin for {load_cell} pin {pin} at {code}")
+                        value = margins[key][1]
+                    else:
+                        value = floor[code]
+                        stand_in.append(load_cell)
+                    margin = value if margin is None else min(margin, value)
+                    if level == "top" and tile_pattern.fullmatch(instance):
+                        top_pins.setdefault((corner, pin), []).append(
+                            (label, distance_to(net, pin_name, source, name_map), peak, holding))
+                if margin is None:
+                    raise Refusal(f"{level}: control net {name} drives no pin")
+                slew_values = [slews.get(aggressor, fastest) for aggressor in contributions]
+                rows.append(dict(level=level, kind=kind, net=name, corner=code, driver=label, holding=holding,
+                                 wire=wire + extra, coupled=coupled, total=net.total,
+                                 slew=min(slew_values) if slew_values else None, peak=peak, margin=margin,
+                                 share=coupled / net.total * vdd * 1000 if net.total else 0.0,
+                                 unread=len(unread), stand_in=sorted(set(stand_in)),
+                                 aggressors=sorted(contributions.items(), key=lambda item: -item[1])[:3]))
+    return rows
+
+
+def distance_to(net, pin_name, source, name_map):
+    instance, _, pin = pin_name.rpartition("/")
+    nodes = [node for node, _ in net.conns
+             if plain(name_map.get(node.split(":")[0], "")) == instance and node.endswith(f":{pin}")]
+    if not nodes:
+        raise Refusal(f"pin {pin_name} is not on net {net.name} in the SPEF")
+    distance = path_resistance(net, source)
+    return distance.get(nodes[0], max(distance.values(), default=0.0))
+
+
+def report(rows, out_path):
+    with open(out_path, "w") as out:
+        out.write(f"{'level':5} {'kind':9} {'corner':6} {'net':44} {'driver':30} {'R_hold':>7} {'R_wire':>7} "
+                  f"{'Cc_fF':>6} {'Ct_fF':>6} {'slew_ps':>7} {'peak_mV':>7} {'margin':>6} {'share_mV':>8}  "
+                  f"result  aggressors_mV\n")
+        for row in sorted(rows, key=lambda row: (row["level"], row["kind"], row["margin"] - row["peak"])):
+            result = "pass" if row["peak"] <= row["margin"] else "FAIL"
+            slew = f"{row['slew']:7.1f}" if row["slew"] is not None else f"{'-':>7}"
+            aggressors = " ".join(f"{name}:{value:.0f}" for name, value in row["aggressors"])
+            notes = (f" unread_slews:{row['unread']}" if row["unread"] else "") + \
+                    (f" stand_in:{','.join(row['stand_in'])}" if row["stand_in"] else "")
+            out.write(f"{row['level']:5} {row['kind']:9} {row['corner']:6} {row['net']:44} {row['driver']:30} "
+                      f"{row['holding']:7.0f} {row['wire']:7.0f} {row['coupled']:6.2f} {row['total']:6.2f} {slew} "
+                      f"{row['peak']:7.0f} {row['margin']:6.0f} {row['share']:8.0f}  {result:6}  {aggressors}{notes}\n")
+
+    print(f"{'level':5} {'kind':9} {'nets':>5} {'over':>5}  worst net (corner, driver, peak against margin)")
+    failing = 0
+    for level in ("tile", "top"):
+        for kind in KINDS:
+            group = [row for row in rows if row["level"] == level and row["kind"] == kind]
+            if not group:
+                continue
+            names = {row["net"] for row in group}
+            over = {row["net"] for row in group if row["peak"] > row["margin"]}
+            failing += len(over)
+            worst = min(group, key=lambda row: row["margin"] - row["peak"])
+            print(f"{level:5} {kind:9} {len(names):5d} {len(over):5d}  {worst['net']} ({worst['corner']}, "
+                  f"{worst['driver']}, {worst['peak']:.0f} mV against {worst['margin']:.0f} mV)")
+    print(f"control nets over their noise margin: {failing}, table in {out_path}")
+    return failing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--spef", action="append", required=True, help="LEVEL=SPEF, tile and top")
+    parser.add_argument("--sessions", required=True, help="folder of LEVEL_CORNER_drivers.txt and _control.txt")
+    parser.add_argument("--pins", required=True, help="first-stage margins of the receiving pins")
+    parser.add_argument("--inverters", required=True, help="inverter margins, for pins of macros and ports")
+    parser.add_argument("--tile-instances", default=r"u_tile_\d+")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        failing = report(screen(arguments), arguments.out)
+    except Refusal as refusal:
+        print(f"control noise: {refusal}", file=sys.stderr)
+        sys.exit(1)
+    if failing:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
