@@ -120,7 +120,9 @@ def read_spef(path, wanted):
 
 # LIBERTY
 # The holding resistance of an output pin is the steepest slope against load of its delay (over ln 2) and
-# of its transition (over the log of the slew thresholds' ratio), over every arc, edge and input slew.
+# of its transition (over the log of the slew thresholds' ratio), over every arc, edge and input slew. Only
+# the two largest loads count, because at small loads a slow input edge sets the slope (INVx2 at SS gives
+# 18.1 kohm there against 4.6 kohm at the largest loads).
 BRACE = re.compile(r"[{}]")
 
 
@@ -229,12 +231,13 @@ class Liberty:
         loads = indices[load_axis]
         if load_axis == 1:
             rows = [list(column) for column in zip(*rows)]
+        if len(loads) < 2:
+            raise Refusal(f"{self.path}: {label}: fewer than two loads")
         steepest = 0.0
         for row in rows:
             if len(row) != len(loads):
                 raise Refusal(f"{self.path}: {label}: a row of {len(row)} values for {len(loads)} loads")
-            for index in range(1, len(loads)):
-                steepest = max(steepest, (row[index] - row[index - 1]) / (loads[index] - loads[index - 1]))
+            steepest = max(steepest, (row[-1] - row[-2]) / (loads[-1] - loads[-2]))
         return steepest
 
 
