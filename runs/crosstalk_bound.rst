@@ -523,6 +523,9 @@ pairs.
 Control nets against a glitch screen
 ------------------------------------
 
+This screen is kept for comparison. The screen that ``make crosstalk`` now
+runs is in the section Noise on the control nets.
+
 A victim that its driver holds can see at most Cc / Ctotal x VDD from
 aggressors switching at once (charge sharing). The screen compares that with
 the receivers' noise margin, taken from the DC transfer of the kit's inverter
@@ -671,6 +674,397 @@ sampled at clock edges only, so on them a pulse counts as a delay, which the
 timing bound covers. ``scan_mode`` selects the clock muxes, so a pulse on its
 tree would reach the clocks.
 
+Noise on the control nets
+-------------------------
+
+The charge-sharing screen above takes the victim as floating, so it clears
+no net. We now bound the peak noise with the driver that holds each clock,
+reset, ``scan_en`` and ``scan_mode`` net, after Devgan:
+
+::
+
+   V_peak <= sum_i (R_hold + R_wire,i) x Cc_i x VDD / t_i
+
+Each buffered segment of a tree is a victim of its own, with its own driver.
+The terms come from these sources:
+
+- ``Cc_i`` is each coupling capacitor of the victim in the coupled SPEF of
+  ``crosstalk-extract``, with the aggressor net at its other end.
+- ``t_i`` is the faster of the rise and fall slews at the aggressor's driver
+  pin, read from a session of each level at each corner that reads the
+  coupled SPEF and the flow SDC (all clocks and no case analysis, so that
+  every net has a slew). The 10 to 90% slew stands for the whole ramp, which
+  overstates the ramp's rate by 1.25. Where no slew can be read (the tie
+  cells' nets, which never switch) the fastest slew of the design is taken
+  (3.6 ps at FF).
+- ``R_hold`` is the driver's output resistance from its Liberty at the same
+  corner: the larger of the delay slope against load over ln 2 and the
+  transition slope over ln 9, over every arc, edge and input slew, between
+  the two largest loads of the table. That is the effective resistance of a
+  full switching edge, which is higher than that of a driver holding its rail
+  with full gate drive, so it is conservative. At small loads a slow input
+  edge sets the slope (INVx2 at SS would give 18.1 kohm against 4.6 kohm), so
+  those points are not used.
+- ``R_wire,i`` is the resistance of the victim's own wire from the driver to
+  the node of ``Cc_i``. It bounds the shared resistance of the Elmore sum.
+- A top input port is driven by BUFx4_ASAP7_75t_R, the SDCs' driving cell. A
+  tile's input port is driven by the top's driver of that pin, through the
+  top's wire to the pin, and the noise of that top net is added. The worst of
+  the eight tile instances counts. No control net is driven by a tile pin.
+- VDD is 0.63 V at SS (100 C) and 0.77 V at FF (0 C). Both corners are run
+  with their own drivers, slews and margins, and the worse counts. FF gives
+  the faster edges and SS the weaker drivers.
+
+The margin of a net is the smallest DC margin of the pins that it drives.
+``crosstalk-noise-margin`` sweeps the first stage of each receiving pin of
+the kit's cells in ngspice (the kit's BSIM-CMG models and the cells'
+transistor netlists) with the pin's other gates tied to each rail in every
+combination, and takes the inputs where the stage's gain reaches -1. The
+receivers are flops' ``CLK`` pins and buffers (an inverter stage, RVT 286
+and 275 mV at SS), ``SE`` of the scan flops (its own inverter, the same),
+clock gates (``CLK`` into an inverter and a NAND-like stage, ``SE`` into a
+NOR-like stage, 275 to 281 mV at SS), and on the reset nets the AND, AO, OA,
+OR and NOR gates of the synchronous resets, whose stacks move the threshold
+(down to 217 mV on OA211x2's ``C`` pin in LVT at SS). The inverter is a fair
+stand-in for the clock and ``SE`` pins, but not for these gates. A flop's
+``D`` or ``SI`` pin sits behind a clocked stage that cannot be swept alone
+and takes the inverter of its threshold voltage. Pins of the tiles and SRAMs
+at the top take the smallest inverter margin of the kit (SLVT, 232 mV at SS
+and 281 mV at FF). A DC margin held against a peak ignores the pulse's
+width, which is conservative.
+
+Results
+~~~~~~~
+
+From ``make crosstalk-noise`` and ``make DESIGN=ctx8 crosstalk-noise`` at
+commit ``506a28b``, in ``$(BUILD_ROOT)/crosstalk/noise/control_noise.txt``,
+which lists every net at both corners with its three largest aggressors in
+mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - nets, release 1.2
+     - over margin
+     - nets, depth 8
+     - over margin
+   * - tile
+     - clock
+     - 332
+     - 0
+     - 242
+     - 0
+   * - tile
+     - reset
+     - 19
+     - 13
+     - 19
+     - 11
+   * - tile
+     - ``scan_en``
+     - 171
+     - 4
+     - 155
+     - 25
+   * - top
+     - clock
+     - 315
+     - 14
+     - 332
+     - 12
+   * - top
+     - reset
+     - 170
+     - 28
+     - 187
+     - 62
+   * - top
+     - ``scan_en``
+     - 203
+     - 93
+     - 197
+     - 88
+   * - top
+     - ``scan_mode``
+     - 23
+     - 8
+     - 21
+     - 5
+   * - all
+     - 
+     - 1,233
+     - 160
+     - 1,153
+     - 203
+
+The worst net of each class, release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - net
+     - driver cell
+     - corner
+     - R_hold (ohm)
+     - R_wire (ohm)
+     - sum Cc (fF)
+     - fastest aggressor slew (ps)
+     - peak (mV)
+     - margin (mV)
+     - result
+   * - tile
+     - clock
+     - ``clk`` (port)
+     - BUFx2_ASAP7_75t_L at the top
+     - SS
+     - 3,674
+     - 776
+     - 1.70
+     - 9.1
+     - 144
+     - 275
+     - pass
+   * - tile
+     - reset
+     - ``net595``
+     - INVx2_ASAP7_75t_R
+     - FF
+     - 2,350
+     - 1,553
+     - 6.71
+     - 4.6
+     - 793
+     - 267
+     - fail
+   * - tile
+     - ``scan_en``
+     - ``scan_en`` (port)
+     - BUFx2_ASAP7_75t_R at the top
+     - FF
+     - 1,901
+     - 1,464
+     - 6.11
+     - 4.8
+     - 700
+     - 334
+     - fail
+   * - top
+     - clock
+     - ``clknet_2_0__f_clk_core``
+     - BUFx12f_ASAP7_75t_L
+     - FF
+     - 314
+     - 1,475
+     - 14.29
+     - 4.1
+     - 768
+     - 305
+     - fail
+   * - top
+     - reset
+     - ``net65756``
+     - BUFx3_ASAP7_75t_L
+     - SS
+     - 2,452
+     - 720
+     - 6.58
+     - 8.4
+     - 720
+     - 259
+     - fail
+   * - top
+     - ``scan_en``
+     - ``net63584``
+     - BUFx2_ASAP7_75t_R
+     - SS
+     - 4,621
+     - 612
+     - 4.14
+     - 7.9
+     - 609
+     - 259
+     - fail
+   * - top
+     - ``scan_mode``
+     - ``net63653``
+     - BUFx3_ASAP7_75t_R
+     - FF
+     - 1,278
+     - 946
+     - 7.25
+     - 4.4
+     - 535
+     - 304
+     - fail
+
+Depth 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - net
+     - driver cell
+     - corner
+     - R_hold (ohm)
+     - R_wire (ohm)
+     - sum Cc (fF)
+     - fastest aggressor slew (ps)
+     - peak (mV)
+     - margin (mV)
+     - result
+   * - tile
+     - clock
+     - ``_02793_``
+     - ICGx1_ASAP7_75t_R
+     - SS
+     - 9,254
+     - 191
+     - 0.44
+     - 11.8
+     - 131
+     - 275
+     - pass
+   * - tile
+     - reset
+     - ``net571``
+     - INVx2_ASAP7_75t_R
+     - FF
+     - 2,350
+     - 1,444
+     - 6.02
+     - 4.1
+     - 836
+     - 267
+     - fail
+   * - tile
+     - ``scan_en``
+     - ``scan_en`` (port)
+     - BUFx2_ASAP7_75t_R at the top
+     - FF
+     - 1,901
+     - 1,979
+     - 6.81
+     - 4.5
+     - 762
+     - 334
+     - fail
+   * - top
+     - clock
+     - ``clknet_0_scan_clk``
+     - BUFx12f_ASAP7_75t_L
+     - FF
+     - 314
+     - 1,529
+     - 8.61
+     - 3.6
+     - 595
+     - 305
+     - fail
+   * - top
+     - reset
+     - ``_09537_``
+     - BUFx6f_ASAP7_75t_R
+     - FF
+     - 651
+     - 1,572
+     - 9.10
+     - 5.2
+     - 648
+     - 324
+     - fail
+   * - top
+     - ``scan_en``
+     - ``net60597``
+     - BUFx2_ASAP7_75t_R
+     - SS
+     - 4,621
+     - 1,476
+     - 5.57
+     - 9.2
+     - 838
+     - 259
+     - fail
+   * - top
+     - ``scan_mode``
+     - ``net60650``
+     - BUFx8_ASAP7_75t_R
+     - FF
+     - 500
+     - 1,913
+     - 10.29
+     - 4.9
+     - 722
+     - 304
+     - fail
+
+The tiles' clock nets pass, because their drivers are BUFx12f on short
+leaves. The charge-sharing screen had failed 327 of them in release 1.2.
+Where a bound is over VDD, the aggressors' edges are faster than the
+victim's own time constant, and the true peak is lower still, which
+Devgan's bound does not take into account.
+
+Causes and proposed fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The failing nets fall into four groups. No single aggressor holds more than
+half of a failing net's noise, except on one ``scan_mode`` net of release
+1.2, so spacing one neighbour away would not help.
+
+- Weak drivers on the top's ``scan_en`` tree (93 and 88 nets). The leaves
+  are BUFx4 (64 and 57 nets) and the repair's BUFx2 (22 each), with 964 and
+  1,900 ohm at FF against 2 to 6 fF of coupling. The same leaves drive the
+  tiles' ``scan_en`` pins, which is why the tile's port net fails. We propose
+  ``set scan_enable_leaf_buffer BUFx8_ASAP7_75t_R`` in the top's placement
+  settings, with BUFx2 and BUFx4 kept off that tree's repair. With the driver
+  alone changed, 4 of 93 nets stay over (by up to 84 mV) in release 1.2 and 1
+  of 88 (by 105 mV) at depth 8.
+- Weak drivers on the resets (28 and 62 nets at the top, 13 and 11 in the
+  tile). They are BUFx3 to BUFx6f repair buffers at the top and INVx2, INVx4,
+  BUFx3 and BUFx4 in the tile's reset tree. BUFx8 clears all but 9 and 20 at
+  the top and 7 in each tile. What is left are long runs with more wire
+  resistance than driver (1.4 to 1.6 kohm), which need a buffer halfway or
+  double spacing. The top's stream reset buffers (``insert_buffer
+  -buffer_cell BUFx4_ASAP7_75t_R`` in the top's placement script) should be
+  BUFx8.
+- Long clock trunks at the top (14 and 12 nets). The drivers are BUFx12f
+  (314 ohm at FF), but the trunks carry 1.2 to 1.5 kohm of wire and 8 to 14 fF
+  of coupling, so the wire is the cause in 13 of 14 nets. We propose the
+  clock tree's non-default rule of double width and double spacing on the
+  trunks (``clock_tree_synthesis -apply_ndr``), or shields on M4 to M7.
+  Halving both the wire resistance and the coupling takes
+  ``clknet_2_0__f_clk_core`` from 768 to about 225 mV at FF.
+- ``scan_mode`` (8 and 5 nets) is buffered with BUFx3 over long runs. BUFx8
+  clears all but 2 in each design. Its tree selects the clock muxes, so it
+  comes first.
+
+The estimates change the driver's resistance alone and keep the routing.
+They are not a rerun of the screen.
+
+What was not analysed
+~~~~~~~~~~~~~~~~~~~~~
+
+- Coupling between the top's wires and the tile's own wires, as for the
+  timing bound. The top's nets that end at a tile pin are screened at the
+  top, and their noise is carried into the tile's port nets.
+- Timing windows and logic correlation. Every aggressor is taken as switching
+  at once, at its fastest edge, against each victim.
+- The pulse's width and the receivers' dynamic noise immunity. The margin is
+  DC, and the kit's Liberty views carry no noise tables.
+- The input stages of the SRAM and of the tile behind their pins, which take
+  the smallest inverter margin of the kit.
+- Flop ``D`` and ``SI`` pins, and the stages of clock gates and flops that are
+  clocked from inside the cell. These take the inverter's margin.
+- ``make crosstalk-bad`` was not run whole, because its flat case needs the
+  merged SPEFs of ``crosstalk-merge``, which were not built. The new case (an
+  unparsed resistor line) was run alone and stops the screen with
+  ``unparsed resistance line``.
+
 Proposed fixes
 --------------
 
@@ -708,6 +1102,4 @@ What was not run
   are searched a second time, which no tile session needed, and the depth-8
   tile sessions ran again on the final script with the same figures as
   before.
-- A noise analysis with the drivers' holding resistance. The charge-sharing
-  screen is all that was run on the control nets.
 - Any fix of the flow. The proposals above are untried.
