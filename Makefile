@@ -174,10 +174,10 @@ signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts spare-cluster
 signoff-step-handoff = $(MAKE) handoff handoff-check
 # The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.
 signoff-step-eco-proof = $(MAKE) eco-tile-proof eco-top-proof eco-refusals
-signoff-tile-eco = signoff run signoff/finkel_tile_eco.toml --only logic,timing,decks,routing -j 4 \
-  --out $(SIGNOFF_OUT)/finkel_tile_eco
-signoff-top-eco = signoff run signoff/finkel_top_eco.toml --only logic,timing,decks,routing -j 4 \
-  --out $(SIGNOFF_OUT)/finkel_top_eco
+signoff-tile-eco = signoff run signoff/$(SIGNOFF_TILE)_eco.toml --only logic,timing,decks,routing -j 4 \
+  --out $(SIGNOFF_OUT)/$(SIGNOFF_TILE)_eco
+signoff-top-eco = signoff run signoff/$(SIGNOFF_TOP)_eco.toml --only logic,timing,decks,routing -j 4 \
+  --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP)_eco
 
 # RECORD
 # The sign-off command renews runs/signoff.csv only in a run without the release bars, so after a change that

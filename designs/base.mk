@@ -6,6 +6,7 @@ SIGNOFF_TILE := finkel_tile
 SIGNOFF_TOP := finkel_top
 TARGET_PREFIX := 
 IMAGE_DIR := doc/images
+ECO_LISTS := eco
 
 # TILE OUTLINE
 # Frozen with the RTL. The routed tile at the derived outline held 2,707 um2 of cells, so the core is sized

@@ -6,6 +6,7 @@ SIGNOFF_TILE := finkel_tile_ctx8
 SIGNOFF_TOP := finkel_top_ctx8
 TARGET_PREFIX := ctx8-
 IMAGE_DIR := doc/images/ctx8
+ECO_LISTS := eco/ctx8
 
 # TILE OUTLINE
 # Frozen as the base's was. The routed tile at the derived outline held 2,430 um2 of cells, so the core is
@@ -18,4 +19,5 @@ IR_MAP_GEOMETRY_TILE := --width 84.672 --height 56.16 --pixel 1.08 --scale 5
 IR_MAP_GEOMETRY_TOP := --width 361.152 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps \
+  eco-proof signoff-tile-eco signoff-top-eco

@@ -4,12 +4,14 @@
 #   make eco-tile ECO_TILE_EDITS=eco/NAME.edits ECO_TILE_OUT=build/eco/NAME
 ECO_FLOW := flow/eco
 
+# Each design has its own proof lists, since net and cell names differ between the designs' layouts.
+ECO_BUILD := $(BUILD_ROOT)/eco
 ECO_TILE_BASE ?= $(TILE_BUILD)/final/finkel_tile
-ECO_TILE_EDITS ?= eco/proof_tile.edits
-ECO_TILE_OUT ?= build/eco/tile
+ECO_TILE_EDITS ?= $(ECO_LISTS)/proof_tile.edits
+ECO_TILE_OUT ?= $(ECO_BUILD)/tile
 ECO_TOP_BASE ?= $(TOP_BUILD)/final/finkel_top
-ECO_TOP_EDITS ?= eco/proof_top.edits
-ECO_TOP_OUT ?= build/eco/top
+ECO_TOP_EDITS ?= $(ECO_LISTS)/proof_top.edits
+ECO_TOP_OUT ?= $(ECO_BUILD)/top
 
 .PHONY: eco-tile eco-top eco-tile-proof eco-top-proof eco-refusals FORCE
 
@@ -17,10 +19,10 @@ eco-tile: $(ECO_TILE_OUT)/final/finkel_tile.gds $(ECO_TILE_OUT)/final/finkel_til
 eco-top: $(ECO_TOP_OUT)/final/finkel_top.gds $(ECO_TOP_OUT)/final/finkel_top.spef
 
 eco-tile-proof:
-	$(MAKE) eco-tile ECO_TILE_EDITS=eco/proof_tile.edits ECO_TILE_OUT=build/eco/tile
+	$(MAKE) eco-tile ECO_TILE_EDITS=$(ECO_LISTS)/proof_tile.edits ECO_TILE_OUT=$(ECO_BUILD)/tile
 
 eco-top-proof:
-	$(MAKE) eco-top ECO_TOP_EDITS=eco/proof_top.edits ECO_TOP_OUT=build/eco/top
+	$(MAKE) eco-top ECO_TOP_EDITS=$(ECO_LISTS)/proof_top.edits ECO_TOP_OUT=$(ECO_BUILD)/top
 
 # STAGES
 # $(1) design, $(2) base layout without suffix, $(3) edit list, $(4) output folder, $(5) signal layers,
@@ -81,17 +83,18 @@ $(ECO_TOP_OUT)/final/finkel_top.gds: $(ECO_TOP_OUT)/final/finkel_top.def $(TOP_F
 # REFUSALS
 # Each list must stop the edit step with its message: a cell that is no spare, a spare that the proof's
 # edit has taken (read from that edit's database), and a net that does not exist.
-ECO_REFUSALS := not_spare:eco/refused/not_spare.edits:start:'is not a spare cell' \
-  in_use:eco/refused/in_use.edits:edit:'is in use already' \
-  no_net:eco/refused/no_net.edits:start:'no net '
+ECO_REFUSALS := not_spare:$(ECO_LISTS)/refused/not_spare.edits:start:'is not a spare cell' \
+  in_use:$(ECO_LISTS)/refused/in_use.edits:edit:'is in use already' \
+  no_net:$(ECO_LISTS)/refused/no_net.edits:start:'no net '
 
 eco-refusals:
-	@$(MAKE) --no-print-directory build/eco/tile/edit/finkel_tile.odb ECO_TILE_EDITS=eco/proof_tile.edits ECO_TILE_OUT=build/eco/tile
-	@mkdir -p build/eco/refused
+	@$(MAKE) --no-print-directory $(ECO_BUILD)/tile/edit/finkel_tile.odb ECO_TILE_EDITS=$(ECO_LISTS)/proof_tile.edits \
+	  ECO_TILE_OUT=$(ECO_BUILD)/tile
+	@mkdir -p $(ECO_BUILD)/refused
 	@for case in $(ECO_REFUSALS); do \
 	  name=$${case%%:*}; rest=$${case#*:}; edits=$${rest%%:*}; rest=$${rest#*:}; stage=$${rest%%:*}; \
-	  message=$${rest#*:}; log=build/eco/refused/$$name.log; \
-	  if ECO_DESIGN=finkel_tile ECO_DIR=build/eco/refused/$$name ECO_START_DB=build/eco/tile/$$stage/finkel_tile.odb \
+	  message=$${rest#*:}; log=$(ECO_BUILD)/refused/$$name.log; \
+	  if ECO_DESIGN=finkel_tile ECO_DIR=$(ECO_BUILD)/refused/$$name ECO_START_DB=$(ECO_BUILD)/tile/$$stage/finkel_tile.odb \
 	    ECO_EDITS=$$edits $(PNR) $(ECO_FLOW)/edit.tcl > $$log 2>&1; then \
 	    echo "$$edits: accepted, but must be refused"; exit 1; \
 	  fi; \
