@@ -8,6 +8,10 @@ TARGET_PREFIX :=
 IMAGE_DIR := doc/images
 ECO_LISTS := eco
 
+# HAND-OFF NAMES
+# The base's views keep the RTL's level names.
+LEVEL_SUFFIX :=
+
 # TILE OUTLINE
 # Frozen with the RTL. The routed tile at the derived outline held 2,707 um2 of cells, so the core is sized
 # for 54% of that after routing: 92.88 x 54.00 um core, 95.04 x 56.16 um die, 1.69:1 on the height grid.

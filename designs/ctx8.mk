@@ -8,6 +8,11 @@ TARGET_PREFIX := ctx8-
 IMAGE_DIR := doc/images/ctx8
 ECO_LISTS := eco/ctx8
 
+# HAND-OFF NAMES
+# The layouts keep the RTL's level names. The hand-off views add this suffix to them, so that an SoC can
+# hold both designs in one library.
+LEVEL_SUFFIX := _ctx8
+
 # TILE OUTLINE
 # Frozen as the base's was. The routed tile at the derived outline held 2,430 um2 of cells, so the core is
 # sized for 54% of that after routing: 82.512 x 54.00 um core, 84.672 x 56.16 um die, 1.51:1 on the height grid.
@@ -19,5 +24,5 @@ IR_MAP_GEOMETRY_TILE := --width 84.672 --height 56.16 --pixel 1.08 --scale 5
 IR_MAP_GEOMETRY_TOP := --width 361.152 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps \
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
   eco-proof signoff-tile-eco signoff-top-eco

@@ -1,8 +1,8 @@
-# Usage: tclsh flatten_sdc.tcl MODE_SDC ARRIVALS CORNER OUT
+# Usage: tclsh flatten_sdc.tcl MODE_SDC ARRIVALS CORNER OUT DESIGN
 #
 # The mode's SDC is evaluated here with each SDC command written out as it is called and object queries
 # kept as queries. at_mean_arrival is resolved to a virtual clock whose latency is the measured mean.
-lassign $argv mode_sdc arrivals_file corner out_file
+lassign $argv mode_sdc arrivals_file corner out_file design
 
 # MODE FILE
 # A mode file sets the mode and sources the top's SDC, and nothing else.
@@ -224,7 +224,7 @@ set header [list \
   "# corner $corner. The sign-off SDC refers port delays to the register nearest the mean clock arrival. Here" \
   "# each such clock has a virtual twin (CLOCK_io) whose source latency is the mean arrival at this corner," \
   "# and the port delays refer to the twin. Times in ps." \
-  "" "set sdc_version 2.1" "current_design finkel_top"]
+  "" "set sdc_version 2.1" "current_design $design"]
 set handle [open $out_file w]
 puts $handle [join [concat $header $lines] "\n"]
 close $handle

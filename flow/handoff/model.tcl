@@ -10,7 +10,8 @@ read_sdc $::env(HANDOFF_MODEL_SDC)
 read_top_parasitics
 
 # TIMING MODEL
-set view_name ${design_name}_[string tolower $corner]
-write_timing_model -library_name $view_name -cell_name $design_name $::env(HANDOFF_MODEL)
+set cell_name $::env(HANDOFF_MODEL_CELL)
+set view_name ${cell_name}_[string tolower $corner]
+write_timing_model -library_name $view_name -cell_name $cell_name $::env(HANDOFF_MODEL)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
