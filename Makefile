@@ -171,7 +171,8 @@ signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
 signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts spare-clusters tile-image-final top-image-final \
   tile-image-spares top-image-spares
-signoff-step-handoff = $(MAKE) handoff handoff-check
+# Both designs' views must share one library, so the merge check reads the other design's views too.
+signoff-step-handoff = $(MAKE) handoff handoff-check handoff-merge-check
 # The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.
 signoff-step-eco-proof = $(MAKE) eco-tile-proof eco-top-proof eco-refusals
 signoff-tile-eco = signoff run signoff/$(SIGNOFF_TILE)_eco.toml --only logic,timing,decks,routing -j 4 \

@@ -263,3 +263,43 @@ handoff-check: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_READBACK)/blo
 	$(PYTHON) $(HANDOFF_FLOW)/compare.py --tolerance $(HANDOFF_TOLERANCE_PS) --out $(HANDOFF_READBACK)/readback.rst \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner) $(HANDOFF_READBACK)/block.$(corner).slack \
 	  $(HANDOFF_READBACK)/model.$(corner).slack)
+
+# MERGE
+# The base's and the derivative's views go into one library and one netlist, as an SoC that holds both
+# designs would have them, and any name that both define fails the check, except the kit's cells and the
+# SRAM's empty cell, which must then be equal. The two folders are those of designs/base.mk and
+# designs/ctx8.mk. Neither design's views are built here, so a folder that is missing fails the check.
+HANDOFF_MERGE := build/handoff-merge
+HANDOFF_MERGE_BASE := build/handoff
+HANDOFF_MERGE_DERIVATIVE := build/ctx8/handoff
+HANDOFF_KIT_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+# $(1) folder, $(2) top, $(3) tile
+handoff_merge_views = $(addprefix $(1)/,$(2).gds $(3).gds $(2).v $(3).v $(2).lef $(3).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(3)_$(corner).lib))
+handoff_merge = $(PYTHON) $(HANDOFF_FLOW)/merge.py --out $(1) --kit-gds $(HANDOFF_KIT_GDS) --kit-lef $(HANDOFF_KIT_LEF) \
+  --shared fakeram7_256x34 --side base $(call handoff_merge_views,$(HANDOFF_MERGE_BASE),finkel_top,finkel_tile) \
+  --side $(2)
+
+.PHONY: handoff-merge-check handoff-merge-check-bad
+handoff-merge-check: $(HANDOFF_FLOW)/merge.py $(HANDOFF_FLOW)/rename.py
+	$(call handoff_merge,$(HANDOFF_MERGE),ctx8 \
+	  $(call handoff_merge_views,$(HANDOFF_MERGE_DERIVATIVE),finkel_top_ctx8,finkel_tile_ctx8))
+
+# The bad case is the derivative's GDS and netlists written without the renaming, into a folder of their own.
+HANDOFF_MERGE_PLAIN := build/ctx8/handoff-plain
+HANDOFF_MERGE_PLAIN_VIEWS := $(addprefix $(HANDOFF_MERGE_PLAIN)/,finkel_top.gds finkel_tile.gds finkel_top.v finkel_tile.v)
+
+handoff-merge-check-bad: $(HANDOFF_FLOW)/merge.py $(HANDOFF_FLOW)/rename.py
+	env $(addprefix -u ,$(DESIGN_EXPORTS)) $(MAKE) DESIGN=ctx8 LEVEL_SUFFIX= HANDOFF_DIR=$(HANDOFF_MERGE_PLAIN) \
+	  HANDOFF_WORK=$(HANDOFF_MERGE_PLAIN)-work $(HANDOFF_MERGE_PLAIN_VIEWS)
+	@mkdir -p $(HANDOFF_MERGE)-bad
+	@if $(call handoff_merge,$(HANDOFF_MERGE)-bad,ctx8-plain $(HANDOFF_MERGE_PLAIN_VIEWS)) \
+	  > $(HANDOFF_MERGE)-bad/merge.log 2>&1; then \
+	  cat $(HANDOFF_MERGE)-bad/merge.log; echo "handoff-merge-check: passed views without the renaming"; exit 1; \
+	elif grep -q '^CLASH' $(HANDOFF_MERGE)-bad/merge.log; then \
+	  grep '^CLASH' $(HANDOFF_MERGE)-bad/merge.log | cut -c 1-160; \
+	  echo "handoff-merge-check: fails as it should, $$(grep -c '^CLASH' $(HANDOFF_MERGE)-bad/merge.log) clashes"; \
+	else \
+	  tail -n 5 $(HANDOFF_MERGE)-bad/merge.log; echo "handoff-merge-check: failed for another reason"; exit 1; \
+	fi

@@ -41,18 +41,23 @@ def rename_text(args):
 
 
 # GDS
-# A cell's own content: its shapes by layer and datatype, and its instances by cell name and placement
-def cell_digest(layout, cell):
+# A cell's content: its shapes by layer and datatype, and its instances by placement and by the content of
+# the cell that each one places, so that copies of a cell under other names compare equal
+def cell_digest(layout, cell, known=None):
     import hashlib
 
+    known = {} if known is None else known
+    if cell.cell_index() in known:
+        return known[cell.cell_index()]
     lines = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         lines += [f"{info.layer}/{info.datatype} {shape}" for shape in cell.shapes(index).each()]
     for instance in cell.each_inst():
-        lines.append(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} {instance.a} {instance.b} "
-                     f"{instance.na} {instance.nb}")
-    return hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest()
+        child = cell_digest(layout, layout.cell(instance.cell_index), known)
+        lines.append(f"{child} {instance.cplx_trans} {instance.a} {instance.b} {instance.na} {instance.nb}")
+    known[cell.cell_index()] = hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest()
+    return known[cell.cell_index()]
 
 
 # The mapped cells take their new names. Every other cell is either a kit cell, which must match the kit's
