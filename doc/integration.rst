@@ -13,8 +13,10 @@ A derivative at the planned context depth of 8 is built from the same
 sources (``finkel_top_ctx8``). Its ports, pin order, clocks, modes and
 budgets are the base's, its die is 361.152 x 178.2 um with 21 bumps, and its
 register map differs only in the identification register's depth and in
-the fields whose width follows the depth (interface specification). Its
-hand-off views are not yet written, so these notes cover the base design.
+the fields whose width follows the depth (interface specification). Both
+designs are delivered with their own views under their own names, and an
+SoC can hold either of them or both (see Hand-off views). The figures in
+these notes are the base design's unless a row names the derivative.
 
 Every figure below names the run that made it. ``release_1_2`` is the
 ``make signoff`` run of release 1.2 from a clean checkout in the table of
@@ -742,9 +744,35 @@ capacitance is not known, and no timing, power or IR figure counts it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of ``finkel_top`` into ``build/handoff``
-from the final databases, and ``MANIFEST.txt`` there names each file, the
-step that wrote it and the commit of the sources.
+Each design's views are written from its final databases into its own
+folder, and ``MANIFEST.txt`` there names each file, the step that wrote it
+and the commit of the sources. Every name that a view gives to a level
+carries the design's own name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - make target
+     - folder
+     - top
+     - tile
+     - Liberty libraries
+   * - base, context depth 12
+     - ``make handoff``
+     - ``build/handoff``
+     - ``finkel_top``
+     - ``finkel_tile``
+     - ``finkel_top_ss`` and so on, ``finkel_tile_ss`` and so on
+   * - derivative, context depth 8
+     - ``make ctx8-handoff``
+     - ``build/ctx8/handoff``
+     - ``finkel_top_ctx8``
+     - ``finkel_tile_ctx8``
+     - ``finkel_top_ctx8_ss`` and so on, ``finkel_tile_ctx8_ss`` and so on
+
+Both folders hold the same set of views, named after the design's top and
+tile (``finkel_top_ctx8.gds``, ``finkel_top_ctx8.func.ss.sdc`` and so on):
 
 .. list-table::
    :header-rows: 1
@@ -760,8 +788,8 @@ step that wrote it and the commit of the sources.
        signal pins are on M4 and M6, and VDD and VSS are pins on every M9
        strap.
    * - Liberty
-     - timing models of ``finkel_top`` in ``func`` at SS, TT and FF, one
-       corner a file
+     - timing models of the top in ``func`` at SS, TT and FF, one corner a
+       file
    * - netlists
      - the final netlists of the top and the tile, with scan flops, taps and
        fillers
@@ -778,6 +806,41 @@ step that wrote it and the commit of the sources.
        chain's length and inversion
    * - manifest
      - the list of the delivered files
+
+The derivative's layouts name their levels ``finkel_top`` and
+``finkel_tile``, as the RTL does, so its views are renamed as they are
+written. The renaming covers the LEF macro, the Liberty library and cell,
+the GDS cells, the Verilog module and the masters of the top's eight tile
+instances, the DEF and SPEF design and masters, and the SDC's
+``current_design``. Instance, port, pin and net names are those of the
+base. The vias that the GDS writers made are cells of their own, and they
+take their level's name as a prefix (``finkel_top_ctx8_VIA_VIA12``,
+``finkel_tile_ctx8_VIA_VIA12``). The kit's cells keep the kit's names and
+layouts. The derivative's databases cannot be renamed in place, so they are
+read again from its renamed DEF, and they time exactly as the layout's own.
+
+Holding one or both designs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SoC that holds one design reads that design's folder alone. An SoC that
+holds both reads both folders into one library. Apart from the kit's cells
+and the SRAM's empty cell ``fakeram7_256x34``, which are equal in both, no
+cell, macro, library or module name occurs in both designs, so the two GDS
+files stream into one library and the two pairs of netlists into one
+netlist without renaming. Each instance of a block is then timed with its
+own design's models, or with its own netlist, SPEF and SDC.
+``make handoff-merge-check`` reads both folders in this way and fails on a
+shared name other than these, on a cell whose definitions differ, on a
+module defined twice, and on a master that resolves to nothing.
+
+The base's top GDS holds a second copy of the kit's cells and of the tile's
+vias under names that the GDS merge made (``AND2x2_ASAP7_75t_L$1``,
+``VIA_VIA12$1``), because the tile's layout brought its own copies. They
+are equal to the kit's cells and occur only in the base, so they do not
+clash. A tool that knows standard cells by their names sees them as other
+cells, however, so an SoC flow that swaps or abstracts standard cells by
+name should map them to the kit's names first. The derivative's views hold
+no such copies.
 
 The Liberty models represent ``func`` only. Test-mode timing at the SoC
 level must use the netlists with the SPEF and the test modes' SDC. Their
@@ -799,6 +862,9 @@ register instead, so the hand-off SDC reads inputs up to 31 ps better and
 outputs up to 31 ps worse than sign-off at SS. ``make handoff-check`` reads
 the views back in a second timer and fails if a port group's slack differs
 from the block's own timing by more than 10 ps (``runs/handoff_readback.rst``).
+The derivative's SDC files hold its own mean arrivals, which at SS are
+407.3 ps for ``clk_core`` and 422.8 ps for ``clk_axi`` in ``func``
+(``make ctx8-handoff``, run record Derivative hand-off views and ECO proof).
 
 Not checked
 -----------
@@ -818,6 +884,9 @@ Not checked
   scan outputs were not compared. The chains are checked by the scan flush
   simulation.
 - No test patterns were generated and no fault coverage was measured.
+- The merge check compares GDS cells, Verilog modules and masters, LEF
+  macros and Liberty libraries and cells. The DEF, SPEF and database
+  names of the two designs are renamed alike but not merged.
 - The flat timing check runs in OpenROAD and reads copies of the kit's
   sequential libraries whose clock gates pass edges under case analysis.
 - Power comes from activity without cell delays, so glitch power is left

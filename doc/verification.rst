@@ -215,6 +215,13 @@ each run are in ``runs/``.
      - Each port group of the top's timing models is within 10 ps of the
        block's own timing at SS, TT and FF (``make handoff-check``).
      - the FF model read at SS
+   * - hand-off merge
+     - The base's and the derivative's GDS, netlists, abstracts and models
+       read into one library and one netlist share no name but the kit's
+       cells and the SRAM, which are equal, and every module is defined
+       once (``make handoff-merge-check``).
+     - the derivative's GDS and netlists written without their own names
+       (``make handoff-merge-check-bad``)
    * - power breakdown
      - Every line of each run's instance table is read, and the groups add
        up to the run's power (``make power-breakdown``).
@@ -274,7 +281,8 @@ mutants at both levels. The bench must print ``FIGURE context_depth`` 8,
 which a goal of the derivative's limits checks, so a build that fell back to
 the base's depth fails. The project's own checks run on the derivative with
 ``make ctx8-checks``, and the equivalence proofs and the four-state check
-read the RTL with the same define.
+read the RTL with the same define. Its hand-off views are read back by
+``make ctx8-handoff-check`` with the base's tolerance.
 
 Known gaps
 ----------
