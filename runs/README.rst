@@ -395,3 +395,29 @@ The records beside this file give the paths and the reasoning.
      - 
      - 
      - 
+   * - ``ctx8_handoff``
+     - ``569e2d0``
+     - both, depth 8
+     - hand-off views under ``finkel_top_ctx8`` and ``finkel_tile_ctx8``,
+       read back within 0.6 ps at SS and FF, merged with the base's views
+       with no clash (161 clashes without the renaming)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ctx8_eco_proof``
+     - ``ff6b567``
+     - both, depth 8
+     - metal-only ECO on the derivative's layouts, sign-off of logic,
+       timing, decks and routing: PARTIAL at both levels, every included
+       check passed
+     - +46.9 tile, +35.6 top
+     - 0
+     - +11.6 tile, +15.5 top
+     - 
+     - 0
+     - 
+     - 

@@ -107,6 +107,15 @@ is higher than the base's at the same power, since its shorter die holds 21
 bumps against 24. The scan flush went through all 18 chains (27,461 bits).
 The IR maps and layout pictures are in `doc/images/ctx8/`.
 
+The derivative's hand-off views are written under its own level names,
+`finkel_top_ctx8` and `finkel_tile_ctx8`, so that an SoC can hold both
+designs in one library (integration notes, Hand-off views). Read back, its
+models meet the block's own port timing within 0.6 ps at SS and FF, and
+the merge check finds no shared name between the two designs' views apart
+from the kit's cells and the SRAM. The ECO proof passed on both derivative
+levels, with the same sign-off groups as the base's and no change to the
+released slacks (run record Derivative hand-off views and ECO proof).
+
 ## Status
 
 Closed: the interface specification and the plan, the RTL of both levels at
@@ -133,8 +142,10 @@ repair at global route runs only on a broken limit
 Closed for the derivative at depth 8: its design files, sign-off
 configurations and make targets on the same sources, its frozen outlines,
 its first pass to GDS with SIGNOFF PASS at both levels, every project check,
-its cell counts, IR maps and pictures, and its bench in CI. Its hand-off
-views, ECO proof, outline goals and release run are not done yet.
+its cell counts, IR maps and pictures, its bench in CI, its hand-off views
+under its own names with their readback and the merge check against the
+base's, and its ECO proof at both levels. Its outline goals and release run
+are not done yet.
 
 Open: the crosstalk bound (`make crosstalk`, `runs/crosstalk_bound.rst`).
 With every coupling doubled on late arrivals and removed on early ones, and
@@ -173,7 +184,11 @@ against a target. Known weaknesses:
 - The hand-off SDC counts port delays from the mean clock arrival, so it
   reads inputs up to 31 ps better and outputs up to 31 ps worse than the
   block's sign-off at SS. The Liberty models cover the functional mode
-  only.
+  only. The shift and capture SDC files are read back for names only, and
+  on the block they show negative hold on the `scan_in` paths into the
+  tiles on phases 1 to 3 (-316.6 ps in the base and -328.3 ps in the
+  derivative at SS), whose virtual clocks carry no latency. This is
+  unexamined (run record Derivative hand-off views and ECO proof).
 - A BIST engine that also wrote in its read cycles would pass unseen at the
   ports, and its mutant survives at the top (`doc/verification.rst`, known
   gaps). The BIST simulation with a stuck bit now compares the failing bank
@@ -202,9 +217,9 @@ against a target. Known weaknesses:
 - The ECO stage's edits cannot reach a net on a port, so a port buffer
   cannot yet be added as an ECO. Its retry after a router stop on a pin
   without access has never run (`runs/eco_proof.rst`).
-- The ECO variants were signed off with the logic, timing and decks groups
-  and the routing check only, so their function, power and `levels` checks
-  did not run.
+- The ECO variants of both designs were signed off with the logic, timing
+  and decks groups and the routing check only, so their function, power and
+  `levels` checks did not run.
 
 ## Use
 
@@ -223,7 +238,8 @@ each level with the release bars and on each IR workload, then the
 project's own checks, the IR maps (`make ir-maps`), the power breakdown
 (`make power-breakdown`), the cell counts (`make cell-counts`), the spare
 clusters (`make spare-clusters`), the layout pictures, the hand-off views
-with their readback (`make handoff handoff-check`), and the ECO proof of
+with their readback and the merge check against the other design's views
+(`make handoff handoff-check handoff-merge-check`), and the ECO proof of
 both levels (`make eco-tile-proof eco-top-proof eco-refusals`) with its
 sign-off. It took 84 minutes on 15 cores. Run from a clone with the lock
 files beside it, as CI has them, its lock check compares the limits, the
@@ -238,14 +254,19 @@ the file, and the new file is committed ahead of the release run.
 
 Every target builds the derivative with `make ctx8-TARGET` (or `make
 DESIGN=ctx8 TARGET`), in `build/ctx8`. Its `make ctx8-signoff` runs the
-same steps as the base's up to the IR maps, pictures and counts, and
-`make ctx8-signoff-record` renews its rows of `runs/signoff.csv`. The
-hand-off views and the ECO proof are the base's only.
+same steps as the base's, the hand-off views and the ECO proof among them,
+and `make ctx8-signoff-record` renews its rows of `runs/signoff.csv`. The
+derivative's views go to `build/ctx8/handoff`. The merge check reads both
+designs' views and builds neither, so it fails until `make handoff` and
+`make ctx8-handoff` have both run.
 
 Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make eco-tile eco-top` (the ECO stage on the edit lists
 in `eco/`), `make checks` (the project's own sign-off scripts) and
 `make checks-bad` (each of them failing on its bad input),
+`make handoff-merge-check` and `make handoff-merge-check-bad` (both
+designs' views in one library, and its refusal of the derivative's views
+written without their own names),
 `make tile-scan-links top-scan-links` (the hold of every direct scan link
 before and after the second stitch), `make repair-buffers` (the top's
 repair cells by the nets that they serve), and `make crosstalk` and
