@@ -817,7 +817,8 @@ base. The vias that the GDS writers made are cells of their own, and they
 take their level's name as a prefix (``finkel_top_ctx8_VIA_VIA12``,
 ``finkel_tile_ctx8_VIA_VIA12``). The kit's cells keep the kit's names and
 layouts. The derivative's databases cannot be renamed in place, so they are
-read again from its renamed DEF, and they time exactly as the layout's own.
+read again from its renamed DEF. The top's gave the same port slacks at SS
+as the layout's own database.
 
 Holding one or both designs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ def rename_text(args):
         return names[match.group(1)]
 
     text = pattern.sub(replace, text)
-    absent = [old for old, count in counts.items() if count == 0 and old not in args.optional]
+    absent = [old for old, count in counts.items() if count == 0]
     if absent:
         fail(f"{args.input}: no {', '.join(absent)} to rename")
     open(args.output, "w").write(text)
@@ -76,6 +76,7 @@ def rename_gds(args):
         if layout.has_cell(new):
             fail(f"{args.input}: holds {new} already")
 
+    # The kit's layouts are held, since a cell lives only as long as its layout.
     libraries = []
     kit_cells = {}
     for path in args.kit:
@@ -163,7 +164,6 @@ def main():
         command.add_argument("--in", dest="input", required=True)
         command.add_argument("--out", dest="output", required=True)
         command.add_argument("--map", action="append", required=True, metavar="OLD=NEW")
-    text.add_argument("--optional", nargs="*", default=[], help="names that the view need not hold")
     gds.add_argument("--kit", nargs="+", required=True, help="the kit's cell layouts")
     gds.add_argument("--keep", nargs="*", default=[], help="cells shared as they are")
     args = parser.parse_args()
