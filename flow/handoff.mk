@@ -1,5 +1,5 @@
 # HAND-OFF
-# The views of finkel_top for chip integration, from the final databases of both levels, into one folder
+# The views of the design's top for chip integration, from the final databases of both levels, into one folder
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_WORK ?= $(BUILD_ROOT)/handoff-work
 HANDOFF_FLOW := flow/handoff
