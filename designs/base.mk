@@ -6,6 +6,11 @@ SIGNOFF_TILE := finkel_tile
 SIGNOFF_TOP := finkel_top
 TARGET_PREFIX := 
 IMAGE_DIR := doc/images
+ECO_LISTS := eco
+
+# HAND-OFF NAMES
+# The base's views keep the RTL's level names.
+LEVEL_SUFFIX :=
 
 # TILE OUTLINE
 # Frozen with the RTL. The routed tile at the derived outline held 2,707 um2 of cells, so the core is sized
