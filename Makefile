@@ -171,8 +171,7 @@ signoff-step-top = $(MAKE) synth-top top-final top-check
 signoff-step-own-checks = $(MAKE) checks
 signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts spare-clusters tile-image-final top-image-final \
   tile-image-spares top-image-spares
-# Both designs' views must share one library, so the merge check reads the other design's views too.
-signoff-step-handoff = $(MAKE) handoff handoff-check handoff-merge-check
+signoff-step-handoff = $(MAKE) handoff handoff-check
 # The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.
 signoff-step-eco-proof = $(MAKE) eco-tile-proof eco-top-proof eco-refusals
 signoff-tile-eco = signoff run signoff/$(SIGNOFF_TILE)_eco.toml --only logic,timing,decks,routing -j 4 \
@@ -189,8 +188,28 @@ signoff-record:
 	signoff run signoff/$(SIGNOFF_TILE).toml -j 4 --record --out $(SIGNOFF_OUT)/$(SIGNOFF_TILE)
 	signoff run signoff/$(SIGNOFF_TOP).toml -j 4 --record --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
 
-.PHONY: signoff
+# The base's run also signs off the derivative, side by side, each design on its own steps and logs. The
+# libraries that both read are copied first. Both designs' hand-off views must share one library, so their
+# merge check runs once both are written.
+.PHONY: signoff signoff-design
 signoff:
+ifeq ($(DESIGN),base)
+	$(MAKE) --no-print-directory $(LIBS) $(CHECK_SEQ_LIBS)
+	@mkdir -p build/ctx8
+	@$(MAKE) --no-print-directory ctx8-signoff-design > build/ctx8/signoff.log 2>&1 & derivative=$$!; \
+	  $(MAKE) --no-print-directory signoff-design; base=$$?; \
+	  wait $$derivative; derivative=$$?; \
+	  echo "== derivative (build/ctx8/signoff.log)"; grep -h '^pass\|^fail' build/ctx8/signoff.log; \
+	  echo "== handoff-merge-check"; \
+	  if $(MAKE) --no-print-directory handoff-merge-check > build/signoff/handoff-merge-check.log 2>&1; \
+	  then merge=0; echo "pass handoff-merge-check"; else merge=1; echo "fail handoff-merge-check"; fi; \
+	  tail -n 5 build/signoff/handoff-merge-check.log; \
+	  [ $$base -eq 0 ] && [ $$derivative -eq 0 ] && [ $$merge -eq 0 ]
+else
+	$(MAKE) --no-print-directory signoff-design
+endif
+
+signoff-design:
 	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/steps.txt
 	@status=0; \
@@ -198,6 +217,6 @@ signoff:
 	  command='$(or $(signoff-step-$(step)),$($(step)))'; echo "== $(step): $$command"; \
 	  if $$command > $(SIGNOFF_LOGS)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
 	  tail -n 5 $(SIGNOFF_LOGS)/$(step).log; \
-	  echo "$$result $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt;) \
+	  echo "$$result $(DESIGN) $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt;) \
 	exit $$status
 -include scripts/crosstalk.mk
