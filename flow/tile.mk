@@ -47,7 +47,8 @@ $(call TILE_DB,scan): $(call TILE_DB,pdn)
 $(call TILE_DB,place): $(call TILE_DB,scan) flow/common/spares.tcl
 $(call TILE_DB,tree): $(call TILE_DB,place)
 $(call TILE_DB,stitch): $(call TILE_DB,tree) flow/common/stitch.tcl
-$(call TILE_DB,cts): $(call TILE_DB,stitch) $(TILE_FLOW)/reports.tcl flow/common/stitch.tcl $(COUPLING_MODEL)
+$(call TILE_DB,cts): $(call TILE_DB,stitch) $(TILE_FLOW)/reports.tcl flow/common/stitch.tcl flow/common/control_drivers.tcl \
+  $(COUPLING_MODEL)
 $(call TILE_DB,route): $(call TILE_DB,cts) $(TILE_FLOW)/reports.tcl flow/common/stitch.tcl $(COUPLING_MODEL)
 
 # FINAL

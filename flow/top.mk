@@ -50,7 +50,7 @@ $(call TOP_DB,pdn): $(call TOP_DB,scan)
 $(call TOP_DB,place): $(call TOP_DB,pdn) flow/common/spares.tcl
 $(call TOP_DB,tree): $(call TOP_DB,place)
 $(call TOP_DB,stitch): $(call TOP_DB,tree) flow/common/stitch.tcl
-$(call TOP_DB,cts): $(call TOP_DB,stitch) flow/common/stitch.tcl $(COUPLING_MODEL)
+$(call TOP_DB,cts): $(call TOP_DB,stitch) flow/common/stitch.tcl flow/common/control_drivers.tcl $(COUPLING_MODEL)
 $(call TOP_DB,route): $(call TOP_DB,cts) flow/common/stitch.tcl $(COUPLING_MODEL)
 $(call TOP_DB,final): $(call TOP_DB,route)
 

@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stitch.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/../common/control_drivers.tcl
 
 open_stage $build_dir/stitch/$design_name.odb $sdc_file $repair_corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -25,6 +26,7 @@ apply_coupling_model
 
 # REPAIR
 repair_design
+size_control_drivers [list rst_n scan_en {*}[register_output_nets tile_rst_n*]]
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin

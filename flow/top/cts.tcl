@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stitch.tcl
+source [file dirname [info script]]/../common/control_drivers.tcl
 
 # Port delays count from the mean clock arrival at the registers, so the SDC is read with the tree in place.
 set ::clock_tree_built 1
@@ -17,6 +18,8 @@ estimate_parasitics -placement
 # The tree and its balance buffers are kept as built, so that repairs do not shift the tiles' clocks.
 set_dont_touch [get_cells {clkbuf_* balance*}]
 repair_design
+size_control_drivers [list rst_core_n rst_axil_n scan_en scan_mode {*}[register_output_nets u_core_reset_sync.*] \
+  {*}[register_output_nets u_axi_reset_sync.*]]
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
