@@ -172,6 +172,8 @@ signoff-step-own-checks = $(MAKE) checks
 signoff-step-ir-maps = $(MAKE) ir-maps power-breakdown cell-counts spare-clusters tile-image-final top-image-final \
   tile-image-spares top-image-spares
 signoff-step-handoff = $(MAKE) handoff handoff-check
+# Crosstalk on the final layouts: the bound, the timing-window analysis and the noise screen
+signoff-step-crosstalk = $(MAKE) crosstalk
 # The metal-only ECO stage is proven on an unreleased variant of each level, with the base layers frozen.
 signoff-step-eco-proof = $(MAKE) eco-tile-proof eco-top-proof eco-refusals
 signoff-tile-eco = signoff run signoff/$(SIGNOFF_TILE)_eco.toml --only logic,timing,decks,routing -j 4 \

@@ -25,4 +25,4 @@ IR_MAP_GEOMETRY_TOP := --width 361.152 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
 SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
-  eco-proof signoff-tile-eco signoff-top-eco
+  eco-proof signoff-tile-eco signoff-top-eco crosstalk
