@@ -52,6 +52,8 @@ proc size_control_drivers {start_nets} {
       if {[[ord::get_db] findMaster $target] eq "NULL"} {
         set target ${function}x${control_driver_drive}f_ASAP7_75t_$vt
       }
+      # The scan_en tree is kept from the repairs, so its hold is lifted for the swap alone.
+      $inst setDoNotTouch 0
       replace_cell [get_cells [$inst getName]] $target
       set_dont_touch [get_cells [$inst getName]]
       incr sized
