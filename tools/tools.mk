@@ -27,3 +27,10 @@ tools-check:
 	@for tool in $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# CROSSTALK WITH TIMING WINDOWS
+# laypnr's coupling model (set_signoff_aim -coupling) on the routed databases of make crosstalk-windows, and
+# its probes. The scripts are in tools/; the make rules name only these variables.
+XTALK_WINDOW_TIMER = laypnr -exit -no_init -no_splash -threads 4
+XTALK_WINDOW_SESSION = $(XTALK_WINDOW_TIMER) tools/coupling_windows.tcl
+XTALK_WINDOW_PROBE = $(XTALK_WINDOW_TIMER) tools/coupling_probes.tcl
