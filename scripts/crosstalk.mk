@@ -33,17 +33,27 @@ XTALK_VDD_MV ?= 630
 XTALK_NOISE_MARGIN_MV ?= 230
 
 XTALK_TIMER ?= openroad -exit -no_splash -threads 4
+# Timing windows: the layout tool's coupling model at XTALK_WINDOW_COUPLING, its sessions and probes named by
+# XTALK_WINDOW_SESSION and XTALK_WINDOW_PROBE (tools/tools.mk). Each session and the bound's write every
+# endpoint's slack down to XTALK_ENDPOINT_LIMIT ps for the comparison endpoint by endpoint.
+XTALK_WINDOWS ?= $(XTALK_BUILD)/windows
+XTALK_WINDOW_COUPLING ?= 2
+XTALK_ENDPOINT_LIMIT ?= 100
+XTALK_WINDOW_TABLE = $(PYTHON) scripts/crosstalk_windows.py
 XTALK_LEVELS := tile top flat
 XTALK_MODES := func shift capture
 XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(level).$(mode).slow $(level).$(mode).fast))
+XTALK_WINDOW_LEVEL_RUNS := $(filter-out flat.%,$(XTALK_RUNS))
+XTALK_WINDOW_FLAT_RUNS := $(filter flat.%,$(XTALK_RUNS))
 XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
-  crosstalk-merge crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad
+  crosstalk-merge crosstalk-timing crosstalk-noise-margin crosstalk-share crosstalk-bad crosstalk-windows \
+  crosstalk-windows-levels crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
-	  crosstalk-noise-margin crosstalk-share; do \
+	  crosstalk-windows crosstalk-windows-probes crosstalk-noise-margin crosstalk-share; do \
 	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -119,6 +129,70 @@ crosstalk-timing-%: $(CHECK_SEQ_LIBS)
 	  || { grep -h '^Error' $(XTALK_BUILD)/timing/$*.log; echo "crosstalk: session $* failed"; exit 1; }
 	@grep -h '^RESULT' $(XTALK_BUILD)/timing/$*.log
 
+# TIMING WINDOWS
+# Each level is timed in the layout tool on its routed database and the coupled SPEF: nominal, with the coupling
+# model at 1 and its other factors neutral (which must give the nominal figures), and at XTALK_WINDOW_COUPLING.
+# The level sessions write both aimed timings as SDF, and the flat sessions read them onto the flat netlist with
+# the wires across the tiles' boundaries joined (scripts/flat_sdf.py). The table sets each run next to the
+# bound's and fails where the neutral session of a level differs from its nominal one.
+crosstalk-windows:
+	@$(CHECK_MAKE) crosstalk-windows-levels && $(CHECK_MAKE) crosstalk-windows-flat; status=$$?; \
+	  $(CHECK_MAKE) crosstalk-windows-table || status=1; \
+	  if [ $$status -ne 0 ]; then echo "crosstalk: timing windows failed"; exit 1; fi
+
+crosstalk-windows-levels crosstalk-windows-flat: crosstalk-windows-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_WINDOWS)
+	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-windows-,$(XTALK_WINDOW_$(if $(filter levels,$*),LEVEL,FLAT)_RUNS)) \
+	  > $(XTALK_WINDOWS)/$*.log 2>&1; status=$$?; grep -h '^WINDOWS\|^Error\|^crosstalk\|^flat sdf' $(XTALK_WINDOWS)/$*.log; \
+	  if [ $$status -ne 0 ]; then echo "crosstalk: window sessions ($*) failed"; exit 1; fi
+
+crosstalk-windows-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_WINDOWS)/sdf
+	@level=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); corner=$(word 3,$(subst ., ,$*)); \
+	  if [ $$level = flat ]; then for aim in neutral windows; do \
+	    $(PYTHON) scripts/flat_sdf.py --tile $(XTALK_WINDOWS)/sdf/tile.$$mode.$$corner.$$aim.sdf.gz \
+	      --top $(XTALK_WINDOWS)/sdf/top.$$mode.$$corner.$$aim.sdf.gz \
+	      --tile-out $(XTALK_WINDOWS)/sdf/tile.$$mode.$$corner.$$aim.flat.sdf.gz \
+	      --top-out $(XTALK_WINDOWS)/sdf/top.$$mode.$$corner.$$aim.flat.sdf.gz \
+	      || { echo "crosstalk: window session $* failed"; exit 1; }; done; fi; \
+	  XTALK_LEVEL=$$level XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_SDC_DIR=$(XTALK_SDC_DIR) \
+	  XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_WINDOWS) XTALK_SDF_DIR=$(XTALK_WINDOWS)/sdf \
+	  XTALK_WINDOW_COUPLING=$(XTALK_WINDOW_COUPLING) XTALK_ENDPOINT_LIMIT=$(XTALK_ENDPOINT_LIMIT) \
+	  XTALK_TILE_DB=$(XTALK_TILE_DB) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_TILE_NETLIST=$(XTALK_TILE_NETLIST) \
+	  XTALK_TILE_LIB=$(XTALK_TILE_LIB_$(word 3,$(subst ., ,$*))) XTALK_TOP_DB=$(XTALK_TOP_DB) \
+	  XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
+	  $(XTALK_WINDOW_SESSION) > $(XTALK_WINDOWS)/$*.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_WINDOWS)/$*.log; echo "crosstalk: window session $* failed"; exit 1; }
+	@grep -h '^WINDOWS' $(XTALK_WINDOWS)/$*.log
+
+# Nominal, timing windows and the bound side by side, by level, mode and check, from the sessions' logs
+crosstalk-windows-table:
+	@$(XTALK_WINDOW_TABLE) table --windows $(XTALK_WINDOWS) --bound $(XTALK_BUILD)/timing \
+	  --design $(DESIGN) --out $(XTALK_WINDOWS)/results.txt --rst $(XTALK_WINDOWS)/results.rst
+
+# PROBES OF THE COUPLING MODEL
+# (a) a victim whose largest aggressor is held constant in the mode gets no delay from it, (b) the same victim
+# gets some once that aggressor switches in its window, and so does a victim of a switching data net, and (c) no
+# endpoint comes out worse under the windows than under the bound. The tile in func at SS.
+crosstalk-windows-probes: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_WINDOWS)/probes
+	@XTALK_LEVEL=tile XTALK_MODE=func XTALK_CORNER=slow XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) \
+	  XTALK_REPORT_DIR=$(XTALK_WINDOWS)/probes XTALK_SDF_DIR=$(XTALK_WINDOWS)/probes XTALK_WINDOW_COUPLING=$(XTALK_WINDOW_COUPLING) \
+	  XTALK_ENDPOINT_LIMIT=$(XTALK_ENDPOINT_LIMIT) XTALK_TILE_DB=$(XTALK_TILE_DB) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) \
+	  XTALK_PROBE_STEP=quiet XTALK_PROBE_DIR=$(XTALK_WINDOWS)/probes \
+	  $(XTALK_WINDOW_PROBE) > $(XTALK_WINDOWS)/probes/quiet.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_WINDOWS)/probes/quiet.log; echo "crosstalk: probe session failed"; exit 1; }
+	@$(XTALK_WINDOW_TABLE) victims --spef $(XTALK_TILE_SPEF) --quiet $(XTALK_WINDOWS)/probes/quiet_nets.txt \
+	  --timed $(XTALK_WINDOWS)/probes/timed_nets.txt --out $(XTALK_WINDOWS)/probes/victims.txt
+	@XTALK_LEVEL=tile XTALK_MODE=func XTALK_CORNER=slow XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) \
+	  XTALK_REPORT_DIR=$(XTALK_WINDOWS)/probes XTALK_SDF_DIR=$(XTALK_WINDOWS)/probes XTALK_WINDOW_COUPLING=$(XTALK_WINDOW_COUPLING) \
+	  XTALK_ENDPOINT_LIMIT=$(XTALK_ENDPOINT_LIMIT) XTALK_TILE_DB=$(XTALK_TILE_DB) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) \
+	  XTALK_PROBE_STEP=measure XTALK_PROBE_DIR=$(XTALK_WINDOWS)/probes \
+	  $(XTALK_WINDOW_PROBE) > $(XTALK_WINDOWS)/probes/measure.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_WINDOWS)/probes/measure.log; echo "crosstalk: probe session failed"; exit 1; }
+	@$(XTALK_WINDOW_TABLE) probes --measured $(XTALK_WINDOWS)/probes/measured.txt --windows $(XTALK_WINDOWS) \
+	  --bound $(XTALK_BUILD)/timing --out $(XTALK_WINDOWS)/probes.txt
+
 # NOISE MARGIN
 # DC transfer of the kit's inverter in each threshold voltage at SS and TT.
 crosstalk-noise-margin:
@@ -137,7 +211,8 @@ crosstalk-share:
 
 # BAD INPUTS
 # A SPEF without couplings, a missing layout and an early flat SPEF without u_tile_7 must each stop the run
-# with their own message. The last needs this build's early copies from crosstalk-scale.
+# with their own message, and the timing windows' session must stop on a missing layout and on a SPEF without
+# couplings. The last needs this build's early copies from crosstalk-scale.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-extract-tile,XTALK_TILE_DB=$(CHECK_BAD)/missing.odb XTALK_BUILD=$(CHECK_BAD)/crosstalk,cannot read)
 	$(call expect_failure,crosstalk-scale,XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef \
@@ -148,3 +223,7 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	  $(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef > /dev/null
 	$(call expect_failure,crosstalk-timing-flat.func.fast,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
 	  XTALK_FLAT_SPEF_LATE=$(XTALK_FLAT_SPEF_LATE) XTALK_FLAT_SPEF_EARLY=$(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef,not annotated)
+	$(call expect_failure,crosstalk-windows-tile.func.slow,XTALK_BUILD=$(CHECK_BAD)/crosstalk \
+	  XTALK_TILE_DB=$(CHECK_BAD)/missing.odb,coupling windows: XTALK_TILE_DB: cannot read)
+	$(call expect_failure,crosstalk-windows-tile.func.slow,XTALK_BUILD=$(CHECK_BAD)/crosstalk \
+	  XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef,has no coupling capacitance between nets)
