@@ -45,8 +45,8 @@ proc arrival {pin side} {
   return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
 }
 
-# The stage of a victim: latest (or earliest) arrival at its loads less that at its driver's inputs
-proc stage {net side} {
+# A victim's arrivals: the latest (or earliest) at its loads, and at each input of its driver
+proc arrivals {net side} {
   set driver [driver_of $net]
   if {$driver eq ""} {
     return ""
@@ -58,28 +58,48 @@ proc stage {net side} {
       lappend loads $value
     }
   }
+  if {![llength $loads]} {
+    return ""
+  }
+  set load [expr {$side eq "max" ? [tcl::mathfunc::max {*}$loads] : [tcl::mathfunc::min {*}$loads]}]
   set inputs {}
-  set instance [expr {[get_property $driver object_type] eq "pin" ? [$driver instance] : "NULL"}]
+  if {[catch {$driver instance} instance]} {
+    set instance NULL
+  }
   if {$instance ne "NULL"} {
     foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-      if {[sta::is_clock $pin] && ![string match *CLK [get_full_name $pin]]} {
-        continue
-      }
       set value [arrival $pin $side]
       if {$value ne ""} {
-        lappend inputs $value
+        dict set inputs [get_full_name $pin] $value
       }
     }
   } else {
-    set inputs [list [arrival $driver $side]]
+    set value [arrival $driver $side]
+    if {$value ne ""} {
+      dict set inputs [get_full_name $driver] $value
+    }
   }
-  if {![llength $loads] || ![llength $inputs] || [lindex $inputs 0] eq ""} {
+  if {![dict size $inputs]} {
     return ""
   }
-  if {$side eq "max"} {
-    return [expr {[tcl::mathfunc::max {*}$loads] - [tcl::mathfunc::max {*}$inputs]}]
+  return [list $load $inputs]
+}
+
+# What the aim adds to the victim's stage (its driver and its wire): the change of the arrival at its loads less
+# that at the driver's input which sets them under the aim (the latest input for late, the earliest for early).
+# Positive is a later late edge or an earlier early one.
+proc push {before after side} {
+  lassign $before load1 inputs1
+  lassign $after load2 inputs2
+  set pick ""
+  dict for {pin value} $inputs2 {
+    if {$pick eq "" || ($side eq "max" ? $value > $best : $value < $best)} {
+      set pick $pin
+      set best $value
+    }
   }
-  return [expr {[tcl::mathfunc::min {*}$loads] - [tcl::mathfunc::min {*}$inputs]}]
+  set change [expr {($load2 - $load1) - ([dict get $inputs2 $pick] - [dict get $inputs1 $pick])}]
+  return [format %.3f [expr {$side eq "max" ? $change : -$change}]]
 }
 
 proc buffer_tree {net} {
@@ -120,7 +140,7 @@ switch $step {
     set handle [open $probe_dir/timed_nets.txt w]
     foreach net [get_nets *] {
       set driver [driver_of $net]
-      if {$driver eq "" || [sta::is_clock $driver]} {
+      if {$driver eq "" || ([catch {sta::is_clock $driver} clock] == 0 && $clock)} {
         continue
       }
       if {[arrival $driver max] ne ""} {
@@ -150,18 +170,17 @@ switch $step {
         set_signoff_aim -coupling $aim {*}$neutral
         foreach victim $victims {
           set net [get_nets [lindex $victim 1]]
-          dict set stages [lindex $victim 1] $aim [list [stage $net max] [stage $net min]]
+          dict set found [lindex $victim 1] $aim [list [arrivals $net max] [arrivals $net min]]
         }
       }
       foreach victim $victims {
         lassign $victim kind name aggressor
-        lassign [dict get $stages $name 1] late early
-        lassign [dict get $stages $name $coupling] late2 early2
-        if {$late eq "" || $late2 eq ""} {
+        lassign [dict get $found $name 1] late early
+        lassign [dict get $found $name $coupling] late2 early2
+        if {$late eq "" || $late2 eq "" || $early eq "" || $early2 eq ""} {
           lappend rows [list $kind $name $aggressor $state untimed untimed]
         } else {
-          lappend rows [list $kind $name $aggressor $state [format %.3f [expr {$late2 - $late}]] \
-            [format %.3f [expr {$early - $early2}]]]
+          lappend rows [list $kind $name $aggressor $state [push $late $late2 max] [push $early $early2 min]]
         }
       }
       return $rows

@@ -5,9 +5,10 @@
 # neutral (which must give the nominal figures), and under the same aim with coupling at XTALK_WINDOW_COUPLING
 # (2, "as sign-off finds it": late edges pushed by the net's share of coupled wire and by the neighbours whose
 # timing windows meet them, early edges hastened by that share, the input's slew and the gate). Both aimed
-# timings are written as SDF. The flat session has no routed database of the whole, so it reads the tile's
-# and the top's SDF of the same mode and corner onto the flat netlist (each level's window delays are those of
-# its own layout and its own neighbours). Port paths get the common-clock credit of scripts/port_credit.tcl
+# timings are written as SDF. The flat session has no routed database of the whole, so it adds to its own
+# delays what the model changed on each arc in the tile's and the top's session of the same mode and corner
+# (windows less neutral, SDF INCREMENT from scripts/flat_sdf.py), the tile's under every tile instance: each
+# level's window delays are those of its own layout, its own neighbours and its own constraints' windows. Port paths get the common-clock credit of scripts/port_credit.tcl
 # where the timer gives them none.
 foreach name {XTALK_LEVEL XTALK_MODE XTALK_CORNER XTALK_SDC_DIR XTALK_SEQ_LIB_DIR XTALK_REPORT_DIR XTALK_SDF_DIR
               XTALK_WINDOW_COUPLING XTALK_ENDPOINT_LIMIT} {
@@ -238,7 +239,8 @@ if {$level ne "flat"} {
 
   set_signoff_aim -off
 } else {
-  # FLAT: each level's SDF of the same aim, the tile's under every tile instance
+  # FLAT: each level's changes under the aim, the tile's under every tile instance. The neutral files add
+  # nothing, and must leave the nominal figures.
   set tiles [lsearch -all -inline -regexp [lmap cell [get_cells u_tile_*] {get_full_name $cell}] {^u_tile_\d+$}]
   if {![llength $tiles]} {
     error "coupling windows: the flat design has no tile instance"
