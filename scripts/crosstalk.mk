@@ -132,8 +132,9 @@ crosstalk-timing-%: $(CHECK_SEQ_LIBS)
 # TIMING WINDOWS
 # Each level is timed in the layout tool on its routed database and the coupled SPEF: nominal, with the coupling
 # model at 1 and its other factors neutral (which must give the nominal figures), and at XTALK_WINDOW_COUPLING.
-# The level sessions write both aimed timings as SDF, and the flat sessions read them onto the flat netlist with
-# the wires across the tiles' boundaries joined (scripts/flat_sdf.py). The table sets each run next to the
+# The level sessions write both aimed timings as SDF. The flat sessions add what the coupling model changed on
+# each arc (windows less neutral, as SDF INCREMENT) to the flat session's own delays, with the wires across the
+# tiles' boundaries joined (scripts/flat_sdf.py); the neutral files add nothing and must give the nominal figures. The table sets each run next to the
 # bound's and fails where the neutral session of a level differs from its nominal one.
 crosstalk-windows:
 	@$(CHECK_MAKE) crosstalk-windows-levels && $(CHECK_MAKE) crosstalk-windows-flat; status=$$?; \
@@ -152,6 +153,8 @@ crosstalk-windows-%: $(CHECK_SEQ_LIBS)
 	  if [ $$level = flat ]; then for aim in neutral windows; do \
 	    $(PYTHON) scripts/flat_sdf.py --tile $(XTALK_WINDOWS)/sdf/tile.$$mode.$$corner.$$aim.sdf.gz \
 	      --top $(XTALK_WINDOWS)/sdf/top.$$mode.$$corner.$$aim.sdf.gz \
+	      --tile-base $(XTALK_WINDOWS)/sdf/tile.$$mode.$$corner.neutral.sdf.gz \
+	      --top-base $(XTALK_WINDOWS)/sdf/top.$$mode.$$corner.neutral.sdf.gz \
 	      --tile-out $(XTALK_WINDOWS)/sdf/tile.$$mode.$$corner.$$aim.flat.sdf.gz \
 	      --top-out $(XTALK_WINDOWS)/sdf/top.$$mode.$$corner.$$aim.flat.sdf.gz \
 	      || { echo "crosstalk: window session $* failed"; exit 1; }; done; fi; \

@@ -162,8 +162,8 @@ def victims(arguments):
         aggressor, value = ranked[0]
         rest = ranked[1][1] if len(ranked) > 1 else 0.0
         if aggressor in quiet:
-            # the quiet aggressor holds most of the coupling, and no other aggressor is large
-            if value >= 0.5 * net.coupled and value >= 0.3:
+            # the quiet aggressor is the largest by far (the others together hold less than it)
+            if value >= 0.5 * net.coupled and value >= 0.2:
                 chosen["quiet"].append((value / net.total, name, aggressor, value, rest, net))
         elif aggressor in timed and value >= 0.5:
             chosen["switching"].append((value / net.total, name, aggressor, value, rest, net))
@@ -203,17 +203,25 @@ def probes(arguments):
     if not quiet:
         verdicts.append(("a", False, "no timed victim of a quiet aggressor was measured"))
     else:
+        # the model leaves the quiet aggressor out of the late push: it adds once the aggressor switches
+        paired = [row for row in quiet if row[1] in freed]
+        gained = [row for row in paired if float(freed[row[1]][4]) > float(row[4]) + tolerance]
+        verdicts.append(("a1", bool(paired) and len(gained) == len(paired),
+                         f"{len(gained)} of {len(paired)} victims of a quiet scan_en net gain late push once scan_en "
+                         f"switches (quiet {', '.join(row[4] for row in paired)} ps; switching "
+                         f"{', '.join(freed[row[1]][4] for row in paired)} ps): the window takes the quiet aggressor out"))
         worst = max(float(row[4]) for row in quiet)
-        bigger = [row[1] for row in quiet if row[1] in freed and float(freed[row[1]][4]) > float(row[4]) + tolerance]
-        verdicts.append(("a", worst <= tolerance,
-                         f"{len(quiet)} victims of a quiet scan_en net: largest late push {worst:.3f} ps "
-                         f"(tolerance {tolerance} ps); {len(bigger)} of them gain more once scan_en switches"))
+        worst_early = max(float(row[5]) for row in quiet)
+        verdicts.append(("a2", worst <= tolerance and worst_early <= tolerance,
+                         f"victims of a quiet aggressor get no coupling delay at all: largest late push {worst:.3f} ps, "
+                         f"early {worst_early:.3f} ps (tolerance {tolerance} ps), from their other aggressors and "
+                         f"their share of coupled wire, which count whatever switches"))
     if not switching:
         verdicts.append(("b", False, "no timed victim of a switching aggressor was measured"))
     else:
         pushed = [row for row in switching if float(row[4]) > tolerance]
         verdicts.append(("b", len(pushed) == len(switching),
-                         f"{len(pushed)} of {len(switching)} victims of a switching aggressor pushed by more than "
+                         f"{len(pushed)} of {len(switching)} victims of a switching aggressor pushed late by more than "
                          f"{tolerance} ps (smallest {min(float(row[4]) for row in switching):.3f}, largest "
                          f"{max(float(row[4]) for row in switching):.3f} ps)"))
     # (c)
@@ -259,6 +267,72 @@ def probes(arguments):
         sys.exit(1)
 
 
+def failing(path):
+    """Endpoints of a RUN_path_nets.txt file with their credited slack"""
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            slacks[fields[1]] = float(fields[0])
+    return slacks
+
+
+def domain(name, tile_pattern):
+    match = tile_pattern.match(name)
+    if match:
+        return "tile", match.group(1), name[len(match.group(0)):]
+    if "/" not in name or name.split("/")[0] in ("",):
+        return ("port", "", name) if "/" not in name else ("top", "", name)
+    return "top", "", name
+
+
+def trace(arguments):
+    """The flat run's failing endpoints that neither the tile's run (under any tile instance) nor the top's has"""
+    tile_pattern = re.compile(r"^(u_tile_\d+)/")
+    flat = failing(arguments.flat)
+    tile = failing(arguments.tile)
+    top = failing(arguments.top)
+    starts = {}
+    with open(arguments.endpoints) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            starts[fields[1]] = fields[2]
+    extra = []
+    for end, slack in flat.items():
+        kind, instance, inner = domain(end, tile_pattern)
+        if (kind == "tile" and inner in tile) or (kind != "tile" and end in top):
+            continue
+        start = starts.get(end, "?")
+        start_kind, start_instance, _ = domain(start, tile_pattern)
+        if start_kind == "top" and "/" not in start:
+            start_kind = "port"
+        start_text = start_instance or start_kind
+        end_text = instance or ("top" if "/" in end else "port")
+        crossing = ("inside " + end_text) if start_text == end_text else f"{start_text} to {end_text}"
+        extra.append((slack, crossing, start, end))
+    groups = {}
+    for slack, crossing, start, end in extra:
+        key = re.sub(r"u_tile_\d+", "u_tile_N", crossing)
+        groups.setdefault(key, []).append((slack, start, end))
+    with open(arguments.out, "w") as handle:
+        handle.write(f"# {len(flat)} failing flat endpoints, {len(extra)} that fail neither in the tile's run nor in "
+                     f"the top's\n# crossing endpoints worst_ps example_start example_end\n")
+        for key, items in sorted(groups.items(), key=lambda item: min(x[0] for x in item[1])):
+            items.sort()
+            slack, start, end = items[0]
+            handle.write(f"{key}\t{len(items)}\t{slack:.1f}\t{start}\t{end}\n")
+        handle.write("# every endpoint: slack crossing start end\n")
+        for slack, crossing, start, end in sorted(extra):
+            handle.write(f"{slack:.1f}\t{crossing}\t{start}\t{end}\n")
+    with open(arguments.out) as handle:
+        lines = handle.read().split("# every endpoint")[0]
+    sys.stdout.write(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -282,9 +356,15 @@ def main():
                          help="ps by which the two timers' nominal figures may differ")
     command.add_argument("--quiet-tolerance", type=float, default=0.05)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("trace")
+    command.add_argument("--flat", required=True, help="the flat run's RUN_path_nets.txt")
+    command.add_argument("--tile", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--endpoints", required=True, help="the flat run's endpoint slacks, for the startpoints")
+    command.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        {"table": table, "victims": victims, "probes": probes}[arguments.command](arguments)
+        {"table": table, "victims": victims, "probes": probes, "trace": trace}[arguments.command](arguments)
     except Refusal as refusal:
         print(f"crosstalk windows: {refusal}", file=sys.stderr)
         sys.exit(1)

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Two SDF files for a flat session from the tile's SDF and the top's SDF of one timing.
 
+With --tile-base and --top-base, the files hold each delay less that of the base files (the same session's
+other timing) as INCREMENT, without timing checks, so that a flat session adds the difference to its own delays.
+
 The tile's file is read under every tile instance (read_sdf -path), so it keeps its cells and its own nets and
 loses the wires that start or end at a tile port, which are pins of a module once the tile is flat. The top's
 file loses the tile instances' model arcs and the wires to and from tile pins. In their place it gets, for each
@@ -13,7 +16,7 @@ import gzip
 import re
 import sys
 
-TRIPLE = re.compile(r"\(([^()]*)\)")
+TRIPLE = re.compile(r"\((-?[0-9.eE+]*:-?[0-9.eE+]*(?::-?[0-9.eE+]*)?)\)")
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
 
 
@@ -51,6 +54,84 @@ def add(first, second):
 def text_of(values):
     return " ".join("(" + ":".join("" if value is None else f"{value:.4f}" for value in triple) + ")"
                     for triple in values)
+
+
+def minus(lines, base_lines, source, base):
+    """Each delay of lines less the same delay of base_lines, line by line, as INCREMENT rows. The files must
+    have one layout. Timing checks are left out, so that the flat session computes them."""
+    if len(lines) != len(base_lines):
+        raise Refusal(f"{source} and {base} have {len(lines)} and {len(base_lines)} lines")
+    delta = []
+    depth = 0
+    changed_checks = 0
+    for line, base_line in zip(lines, base_lines):
+        if TRIPLE.sub("", line).split() != TRIPLE.sub("", base_line).split():
+            raise Refusal(f"{source} and {base} differ beyond their delays: {line.strip()}")
+        if depth or "(TIMINGCHECK" in line:
+            if TRIPLE.findall(line) != TRIPLE.findall(base_line):
+                changed_checks += 1
+            depth += line.count("(") - line.count(")")
+            if depth < 0:
+                # the line closed the check and the block around it
+                delta.append(")" * -depth)
+                depth = 0
+            continue
+        spans = list(TRIPLE.finditer(line))
+        if "(ABSOLUTE" in line:
+            delta.append(line.replace("(ABSOLUTE", "(INCREMENT"))
+        elif not spans or not line.lstrip().startswith(("(IOPATH", "(INTERCONNECT", "(COND")):
+            delta.append(line)
+        else:
+            negative = [[None if value is None else -value for value in triple] for triple in triples(base_line)]
+            values = add(triples(line), negative)
+            delta.append(line[:spans[0].start()] + text_of(values) + line[spans[-1].end():])
+    return merge_conditions(delta), changed_checks
+
+
+def merge_conditions(lines):
+    """An increment is added once for each row that names an arc, so the conditional rows of a pin pair go: the
+    unconditional row stays where there is one, and elsewhere one row takes the largest late and the smallest
+    early increment of the pair's conditional rows."""
+    cells = []
+    cell = -1
+    for line in lines:
+        if line.lstrip().startswith("(CELL"):
+            cell += 1
+        cells.append(cell)
+    plain = set()
+    previous = ""
+    for line, cell in zip(lines, cells):
+        match = re.match(r"\s*\(IOPATH (\S+) (\S+)", line)
+        if match and not previous.lstrip().startswith("(COND"):
+            plain.add((cell, match.group(1), match.group(2)))
+        previous = line
+    out = []
+    merged = {}
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if line.lstrip().startswith("(COND") and "(IOPATH" not in line and index + 1 < len(lines):
+            row = lines[index + 1]
+            match = re.match(r"\s*\(IOPATH (\S+) (\S+)", row)
+            if match:
+                key = (cells[index], match.group(1), match.group(2))
+                if key not in plain:
+                    values = triples(row)
+                    if key in merged:
+                        slot, old = merged[key]
+                        if len(old) != len(values):
+                            old, values = add(old, [[0.0, None, 0.0]] * len(values)), add(values, [[0.0, None, 0.0]] * len(old))
+                        merged[key] = (slot, [[min(a[0], b[0]), None, max(a[-1], b[-1])] for a, b in zip(old, values)])
+                    else:
+                        out.append(None)
+                        merged[key] = (len(out) - 1, values)
+                index += 2
+                continue
+        out.append(line)
+        index += 1
+    for (cell, source, sink), (slot, values) in merged.items():
+        out[slot] = f"    (IOPATH {source} {sink} {text_of(values)})"
+    return out
 
 
 def is_port(name):
@@ -100,12 +181,24 @@ def main():
     parser.add_argument("--top", required=True, help="the top's SDF, with the tile as a model")
     parser.add_argument("--tile-out", required=True)
     parser.add_argument("--top-out", required=True)
+    parser.add_argument("--tile-base", help="with --top-base: write the delays less those of these files, as INCREMENT")
+    parser.add_argument("--top-base")
     arguments = parser.parse_args()
     try:
         with opener(arguments.tile) as handle:
             tile_lines = handle.read().splitlines()
         with opener(arguments.top) as handle:
             top_lines = handle.read().splitlines()
+        changed_checks = 0
+        if arguments.tile_base or arguments.top_base:
+            if not (arguments.tile_base and arguments.top_base):
+                raise Refusal("--tile-base and --top-base go together")
+            with opener(arguments.tile_base) as handle:
+                tile_lines, changed = minus(tile_lines, handle.read().splitlines(), arguments.tile, arguments.tile_base)
+                changed_checks += changed
+            with opener(arguments.top_base) as handle:
+                top_lines, changed = minus(top_lines, handle.read().splitlines(), arguments.top, arguments.top_base)
+                changed_checks += changed
         design = None
         for line in tile_lines[:20]:
             match = re.search(r'\(DESIGN\s+"([^"]*)"\)', line)
@@ -191,13 +284,16 @@ def main():
             handle.write("\n".join(header) + "\n")
             for block in kept_blocks:
                 handle.write("\n".join(block) + "\n")
-            handle.write(f' (CELL\n  (CELLTYPE "{top_design}")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n')
+            kind = "INCREMENT" if arguments.tile_base else "ABSOLUTE"
+            handle.write(f' (CELL\n  (CELLTYPE "{top_design}")\n  (INSTANCE)\n  (DELAY\n   ({kind}\n')
             for (start, end), values in joined.items():
                 handle.write(f"    (INTERCONNECT {start} {end} {text_of(values)})\n")
             handle.write("   )\n  )\n )\n")
             handle.write("\n".join(trailer) + "\n")
         print(f"flat sdf: {len(instances)} instances of {design}, {dropped_tile} tile wires at ports and "
-              f"{dropped_top} top wires at tile pins joined into {len(joined)} wires across the boundary")
+              f"{dropped_top} top wires at tile pins joined into {len(joined)} wires across the boundary"
+              + (f", as differences (INCREMENT) without the timing checks, {changed_checks} of which differed"
+                 if arguments.tile_base else ""))
     except Refusal as refusal:
         print(f"flat sdf: {refusal}", file=sys.stderr)
         sys.exit(1)
