@@ -2,11 +2,10 @@
 # Run by make crosstalk-windows-probes on the tile in func at SS, in two steps.
 #   quiet:   lists the nets held constant in the mode (the scan_en port's buffer tree, constant by case
 #            analysis), and the nets that are timed, with their driver, for the choice of victims.
-#   measure: for each victim of victims.txt, the delay that the coupling model adds to its stage (the latest
-#            arrival at its loads less the latest at its driver's inputs, under set_signoff_aim -coupling 2
-#            against -coupling 1, with the neutral factors of coupling_windows.tcl). Victims of a quiet
-#            aggressor are measured again once that aggressor switches: case analysis off scan_en and an input
-#            delay on it that spans the cycle.
+#   measure: the SDF of set_signoff_aim -coupling 1 and 2 (neutral factors of coupling_windows.tcl) once the
+#            quiet aggressor switches: case analysis off scan_en and an input delay on it that spans the cycle.
+#            scripts/crosstalk_windows.py reads what the model adds to each victim's driver and wire from these
+#            and from the level session's own pair.
 foreach name {XTALK_PROBE_STEP XTALK_PROBE_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -43,63 +42,6 @@ proc arrival {pin side} {
     return ""
   }
   return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
-}
-
-# A victim's arrivals: the latest (or earliest) at its loads, and at each input of its driver
-proc arrivals {net side} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set value [arrival $pin $side]
-    if {$value ne ""} {
-      lappend loads $value
-    }
-  }
-  if {![llength $loads]} {
-    return ""
-  }
-  set load [expr {$side eq "max" ? [tcl::mathfunc::max {*}$loads] : [tcl::mathfunc::min {*}$loads]}]
-  set inputs {}
-  if {[catch {$driver instance} instance]} {
-    set instance NULL
-  }
-  if {$instance ne "NULL"} {
-    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-      set value [arrival $pin $side]
-      if {$value ne ""} {
-        dict set inputs [get_full_name $pin] $value
-      }
-    }
-  } else {
-    set value [arrival $driver $side]
-    if {$value ne ""} {
-      dict set inputs [get_full_name $driver] $value
-    }
-  }
-  if {![dict size $inputs]} {
-    return ""
-  }
-  return [list $load $inputs]
-}
-
-# What the aim adds to the victim's stage (its driver and its wire): the change of the arrival at its loads less
-# that at the driver's input which sets them under the aim (the latest input for late, the earliest for early).
-# Positive is a later late edge or an earlier early one.
-proc push {before after side} {
-  lassign $before load1 inputs1
-  lassign $after load2 inputs2
-  set pick ""
-  dict for {pin value} $inputs2 {
-    if {$pick eq "" || ($side eq "max" ? $value > $best : $value < $best)} {
-      set pick $pin
-      set best $value
-    }
-  }
-  set change [expr {($load2 - $load1) - ([dict get $inputs2 $pick] - [dict get $inputs1 $pick])}]
-  return [format %.3f [expr {$side eq "max" ? $change : -$change}]]
 }
 
 proc buffer_tree {net} {
@@ -144,7 +86,7 @@ switch $step {
         continue
       }
       if {[arrival $driver max] ne ""} {
-        puts $handle [get_full_name $net]
+        puts $handle "[get_full_name $net] [get_full_name $driver]"
         incr timed
       }
     }
@@ -163,47 +105,19 @@ switch $step {
     if {![llength $victims]} {
       error "coupling probes: victims.txt lists no victim"
     }
-    proc measure_all {state} {
-      global victims neutral coupling
-      set rows {}
-      foreach aim [list 1 $coupling] {
-        set_signoff_aim -coupling $aim {*}$neutral
-        foreach victim $victims {
-          set net [get_nets [lindex $victim 1]]
-          dict set found [lindex $victim 1] $aim [list [arrivals $net max] [arrivals $net min]]
-        }
-      }
-      foreach victim $victims {
-        lassign $victim kind name aggressor
-        lassign [dict get $found $name 1] late early
-        lassign [dict get $found $name $coupling] late2 early2
-        if {$late eq "" || $late2 eq "" || $early eq "" || $early2 eq ""} {
-          lappend rows [list $kind $name $aggressor $state untimed untimed]
-        } else {
-          lappend rows [list $kind $name $aggressor $state [push $late $late2 max] [push $early $early2 min]]
-        }
-      }
-      return $rows
-    }
+    # What the model adds to each arc is read from SDF (windows less neutral): the level's own session wrote the
+    # pair of the SDC's case; here the pair with the quiet aggressor made to switch, scan_en free with a window
+    # over the whole cycle.
     align_virtual_clocks -stop
-    set rows [measure_all as_sdc]
-    # The quiet aggressor made to switch: scan_en free, with a window over the whole cycle
     unset_case_analysis [get_ports scan_en]
     set_input_delay -clock clk_core -max [expr {0.9 * 1017}] [get_ports scan_en]
     set_input_delay -clock clk_core -min 0 -add_delay [get_ports scan_en]
-    foreach row [measure_all scan_en_switching] {
-      if {[lindex $row 0] eq "quiet"} {
-        lappend rows $row
-      }
+    foreach {aim name} [list 1 neutral $coupling windows] {
+      set_signoff_aim -coupling $aim {*}$neutral
+      write_sdf -gzip -digits 4 -include_arcs_from_outputs $probe_dir/tile.func.slow.$name.scan_en_switching.sdf.gz
     }
     set_signoff_aim -off
-    set handle [open $probe_dir/measured.txt w]
-    puts $handle "# kind victim aggressor state late_push_ps early_push_ps"
-    foreach row $rows {
-      puts $handle [join $row " "]
-    }
-    close $handle
-    puts "probes: [llength $rows] measurements"
+    puts "probes: SDF of both aims with scan_en switching, for [llength $victims] victims"
   }
   default {
     error "XTALK_PROBE_STEP must be quiet or measure, not $step"
