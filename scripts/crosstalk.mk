@@ -176,7 +176,8 @@ crosstalk-windows-table:
 # PROBES OF THE COUPLING MODEL
 # (a) a victim whose largest aggressor is held constant in the mode gets no delay from it, (b) the same victim
 # gets some once that aggressor switches in its window, and so does a victim of a switching data net, and (c) no
-# endpoint comes out worse under the windows than under the bound. The tile in func at SS.
+# endpoint comes out worse under the windows than under the bound. The tile in func at SS; what the model adds to
+# a victim's driver and wire is read from the SDF of both aims.
 crosstalk-windows-probes: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(XTALK_WINDOWS)/probes
 	@XTALK_LEVEL=tile XTALK_MODE=func XTALK_CORNER=slow XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) \
@@ -193,7 +194,10 @@ crosstalk-windows-probes: $(CHECK_SEQ_LIBS)
 	  XTALK_PROBE_STEP=measure XTALK_PROBE_DIR=$(XTALK_WINDOWS)/probes \
 	  $(XTALK_WINDOW_PROBE) > $(XTALK_WINDOWS)/probes/measure.log 2>&1 \
 	  || { grep -h '^Error' $(XTALK_WINDOWS)/probes/measure.log; echo "crosstalk: probe session failed"; exit 1; }
-	@$(XTALK_WINDOW_TABLE) probes --measured $(XTALK_WINDOWS)/probes/measured.txt --windows $(XTALK_WINDOWS) \
+	@$(XTALK_WINDOW_TABLE) probes --victims $(XTALK_WINDOWS)/probes/victims.txt \
+	  --case-windows $(XTALK_WINDOWS)/sdf/tile.func.slow.windows.sdf.gz --case-neutral $(XTALK_WINDOWS)/sdf/tile.func.slow.neutral.sdf.gz \
+	  --free-windows $(XTALK_WINDOWS)/probes/tile.func.slow.windows.scan_en_switching.sdf.gz \
+	  --free-neutral $(XTALK_WINDOWS)/probes/tile.func.slow.neutral.scan_en_switching.sdf.gz --windows $(XTALK_WINDOWS) \
 	  --bound $(XTALK_BUILD)/timing --out $(XTALK_WINDOWS)/probes.txt
 
 # NOISE MARGIN

@@ -104,7 +104,10 @@ def table(arguments):
                         differing = sum(1 for value in differences if value > 0.0015)
                         row["neutral_endpoints_differing"] = differing
                         row["neutral_largest_difference"] = f"{max(differences, default=0.0):.3f}"
-                        same = (nwns, ntns, nfail, ncwns, nctns, ncfail) == (uwns, utns, ufail, ucwns, uctns, ucfail)
+                        # the raw figures must match; the credited ones within the rounding of the printed
+                        # reports that the credit is read from
+                        same = ((nwns, ntns, nfail, ncfail) == (uwns, utns, ufail, ucfail)
+                                and abs(float(ncwns) - float(ucwns)) <= 0.15 and abs(float(nctns) - float(uctns)) <= 0.15)
                         if level != "flat" and (differing or not same):
                             problems.append(f"{run}: the neutral aim differs from nominal on {differing} endpoints "
                                             f"(wns {nwns} against {uwns})")
@@ -150,8 +153,13 @@ def victims(arguments):
     nets = read_spef(arguments.spef)
     with open(arguments.quiet) as handle:
         quiet = {line.strip() for line in handle if line.strip()}
+    drivers = {}
     with open(arguments.timed) as handle:
-        timed = {line.strip() for line in handle if line.strip()}
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                drivers[fields[0]] = fields[1]
+    timed = set(drivers)
     if not quiet:
         raise Refusal(f"{arguments.quiet} lists no net")
     chosen = {"quiet": [], "switching": []}
@@ -168,24 +176,73 @@ def victims(arguments):
         elif aggressor in timed and value >= 0.5:
             chosen["switching"].append((value / net.total, name, aggressor, value, rest, net))
     with open(arguments.out, "w") as handle:
-        handle.write("# kind victim aggressor aggressor_fF next_aggressor_fF victim_coupled_fF victim_total_fF\n")
+        handle.write("# kind victim aggressor aggressor_fF next_aggressor_fF victim_coupled_fF victim_total_fF driver\n")
         for kind in ["quiet", "switching"]:
             picks = sorted(chosen[kind], key=lambda item: -item[0])[:arguments.count]
             if not picks:
                 raise Refusal(f"no victim whose largest aggressor is {kind}")
             for share, name, aggressor, value, rest, net in picks:
-                handle.write(f"{kind} {name} {aggressor} {value:.3f} {rest:.3f} {net.coupled:.3f} {net.total:.3f}\n")
+                handle.write(f"{kind} {name} {aggressor} {value:.3f} {rest:.3f} {net.coupled:.3f} {net.total:.3f} "
+                             f"{drivers[name]}\n")
     print(f"victims: {min(len(chosen['quiet']), arguments.count)} of {len(chosen['quiet'])} with a quiet aggressor, "
           f"{min(len(chosen['switching']), arguments.count)} of {len(chosen['switching'])} with a switching one")
 
 
+def arc_changes(windows_path, neutral_path, drivers):
+    """What the aim added to each driver's cell arcs into the driver pin and to its wires: the late push (largest
+    increase of a late delay) and the early push (largest decrease of an early delay), in ps."""
+    import gzip
+    from flat_sdf import minus, triples, INTERCONNECT
+    with gzip.open(windows_path, "rt") as handle:
+        windows = handle.read().splitlines()
+    with gzip.open(neutral_path, "rt") as handle:
+        neutral = handle.read().splitlines()
+    delta, _ = minus(windows, neutral, windows_path, neutral_path)
+    wanted = {driver.replace("\\", "") for driver in drivers}
+    cell_push, wire_push = {}, {}
+    instance = ""
+    for line in delta:
+        match = re.search(r"\(INSTANCE\s*([^)]*)\)", line)
+        if match:
+            instance = match.group(1).strip().replace("\\", "")
+            continue
+        match = INTERCONNECT.match(line)
+        if match:
+            source = match.group(1).replace("\\", "")
+            if source in wanted:
+                values = triples(match.group(3))
+                late, early = max(t[-1] for t in values), min(t[0] for t in values)
+                old = wire_push.get(source, (0.0, 0.0))
+                wire_push[source] = (max(old[0], late), max(old[1], -early))
+            continue
+        match = re.match(r"\s*\(IOPATH (\S+) (\S+) (.*)", line)
+        if match:
+            pin = f"{instance}/{match.group(2)}"
+            if pin in wanted:
+                values = triples(match.group(3))
+                late, early = max(t[-1] for t in values), min(t[0] for t in values)
+                old = cell_push.get(pin, (0.0, 0.0))
+                cell_push[pin] = (max(old[0], late), max(old[1], -early))
+    return {pin: (cell_push.get(pin, (0.0, 0.0))[0] + wire_push.get(pin, (0.0, 0.0))[0],
+                  cell_push.get(pin, (0.0, 0.0))[1] + wire_push.get(pin, (0.0, 0.0))[1]) for pin in wanted}
+
+
 def probes(arguments):
-    rows = []
-    with open(arguments.measured) as handle:
+    victims_list = []
+    with open(arguments.victims) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            rows.append(line.split())
+            victims_list.append(line.split())
+    drivers = [fields[7] for fields in victims_list]
+    states = {"as_sdc": arc_changes(arguments.case_windows, arguments.case_neutral, drivers),
+              "scan_en_switching": arc_changes(arguments.free_windows, arguments.free_neutral, drivers)}
+    rows = []
+    for fields in victims_list:
+        kind, name, aggressor, driver = fields[0], fields[1], fields[2], fields[7].replace("\\", "")
+        for state in (["as_sdc", "scan_en_switching"] if kind == "quiet" else ["as_sdc"]):
+            late, early = states[state][driver]
+            rows.append([kind, name, aggressor, state, f"{late:.3f}", f"{early:.3f}"])
     verdicts = []
     lines = []
     # (a) and (b)
@@ -349,7 +406,11 @@ def main():
     command.add_argument("--count", type=int, default=5)
     command.add_argument("--out", required=True)
     command = commands.add_parser("probes")
-    command.add_argument("--measured", required=True)
+    command.add_argument("--victims", required=True)
+    command.add_argument("--case-windows", required=True, help="the level session's SDF under the windows")
+    command.add_argument("--case-neutral", required=True)
+    command.add_argument("--free-windows", required=True, help="the probe session's SDF with scan_en switching")
+    command.add_argument("--free-neutral", required=True)
     command.add_argument("--windows", required=True)
     command.add_argument("--bound", required=True)
     command.add_argument("--tolerance", type=float, default=2.0,
