@@ -711,3 +711,587 @@ What was not run
 - A noise analysis with the drivers' holding resistance. The charge-sharing
   screen is all that was run on the control nets.
 - Any fix of the flow. The proposals above are untried.
+
+Timing windows
+--------------
+
+The bound takes every aggressor as switching against its victim at the same
+moment. ``make crosstalk-windows`` (a step of ``make crosstalk`` after the
+bound's sessions, which stay as they were) times the same layouts with the
+layout tool's own coupling model, which pushes a late edge by the net's share
+of coupled wire and by the neighbours whose timing windows meet it, and
+hastens an early edge by that share, the input's slew and the gate. Outputs
+are in ``$(BUILD_ROOT)/crosstalk/windows``: one log and report set per
+session ``crosstalk-windows-LEVEL.MODE.CORNER``, ``results.txt`` (one row per
+level, mode and check, tab-separated, with the uncredited and neutral figures
+beside the three below) and ``results.rst`` (the tables below).
+
+Method
+~~~~~~
+
+Each tile and top session reads the cell views of one corner (the sequential
+copies of the bound), the level's routed database from ``final/``, the
+coupled SPEF of ``crosstalk-extract`` and the mode's SDC, read on the nominal
+parasitics as in the bound, with the SDCs' 5% derates and 30 and 10 ps
+uncertainty. Setup is timed at SS and hold at FF. The session times the level
+three times: nominal; under the coupling model at factor 1 with every other
+factor neutral; and at factor 2 ("as sign-off finds it") with the same
+factors. ``align_virtual_clocks -stop`` is given first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - why it is neutral
+   * - ``-coupling``
+     - 2 (1 in the check)
+     - the one factor under study; 1 is no coupling at all
+   * - ``-share``
+     - 1
+     - late data as the tables give them; left unset it is 1.15 on designs
+       with clock gates, a margin
+   * - ``-early``
+     - 1
+     - early data as the tables give them
+   * - ``-stacks``
+     - 0
+     - no delay for a gate whose other inputs arrive with the edge (default 1)
+   * - ``-ports``
+     - 0
+     - port delays stay as the SDC gives them, not grown with a longer period
+       (default 1)
+   * - ``-pins``
+     - 0
+     - no resistance inside the cells' pins (the default)
+   * - ``-cover``
+     - 1
+     - routed wires keep their early load over blocks (the default)
+   * - ``align_virtual_clocks -stop``
+     - given before the aim
+     - the aim would otherwise have virtual clocks follow the clock tree with
+       their late arrival and no port clock derates. No SDC here has a virtual
+       clock (every port delay names a real clock, with a reference register
+       where the SDC finds one), so this is a guard
+
+At factor 1 the tool also counts the reconvergence mode as
+``same_transition`` (ours is ``same_pin``). The check at factor 1 gave the
+nominal worst slack, TNS and failing endpoints of every tile, top and flat
+run of both designs, and the same slack to 0.001 ps at every endpoint under
+100 ps (``neutral_endpoints_differing`` 0 in ``results.txt``). The credited
+figure of the depth-8 tile in shift and capture setup moved by 0.1 ps, the
+rounding of the printed path that the credit is read from. Over factor 1 the
+tool names effects that come with coupling and have no factor of their own.
+One shows here: at 0.63 V slow edges at output ports cost time, so the
+output external delay of the tile's ``east_out[24]`` grows from 406.8 to
+411.6 ps at SS.
+
+The coupling model does not read the SPEF's couplings. On the tile at SS it
+gave -16.0 ps with the coupled SPEF and with the flow's SPEF, which keeps a
+quarter of the coupling. It finds the neighbours in the routed database: with
+the netlist linked from Verilog and the same SPEF it gave -8.8 ps, the nets'
+own share alone. A flat session of both netlists, on the merged flat SPEF or
+on per-instance reads, therefore cannot see the neighbours, and its figure
+would be optimistic. The flat sessions use the closest method that keeps each
+level's neighbours: the tile's and the top's sessions write the timing of both
+aims as SDF, and the flat session adds what the model changed on each arc
+(windows less neutral) to its own nominal delays, as SDF increments, the
+tile's under every tile instance. A net that crosses a tile's boundary gets
+the sum of its two levels' changes on one wire from driver to load. The
+neutral increments are zero and gave the flat nominal figures at every
+endpoint. Read onto the tile's own netlist, the increments gave the live
+session's worst setup slack (-16.0 ps), TNS -102.5 against -100.7 ps:
+register endpoints within 1.8 ps on the pessimistic side (an SDF row holds
+one delay per output edge), output ports up to 7.5 ps optimistic (the cost
+of slow edges at output ports is no arc delay). The windows of each level
+are those of its own constraints: a tile's inputs switch in the windows that
+the tile's SDC gives them, not in the top's arrivals. The tool-specific
+details are in ``tools/README.rst`` (Coupling with timing windows).
+
+Port paths keep the bound's common-clock credit (``scripts/port_credit.tcl``,
+moved there from the bound's script unchanged). The tool's timer gives its own
+reconvergence credit to about half of the worst port paths under the aim
+(50 of the tile's 100, 91 of the top's 191, the output ports') and none to the
+input ports (``west_in[16]`` into ``in_link[0][0]``, 0.00 ps). The procedure
+subtracts the timer's credit from its own, so it adds credit only where the
+timer gave none. All three figures below are with the credit.
+
+The two timers differ a little on the same nominal inputs: the tile's func
+setup is +42.1 ps in the layout tool and +42.3 ps in the bound's sessions, the
+base top's +39.4 and +41.2 ps. In shift and capture setup the top and flat
+nominal figures are +974.3 ps here and +559.8 ps in the bound, on the reset
+inputs under ``set_max_delay``, whose input delay the sign-off SDC helper's
+branch for the layout tool evaluates to 2.4 ps and its branch for the bound's
+timer to 414.5 ps. Each cost is read against the same session's nominal.
+
+Results
+~~~~~~~
+
+Worst slack in ps, with TNS in ps and failing endpoints in parentheses where
+it is negative, each with the port credit. Nominal and timing windows are the
+layout tool's sessions, the bound the sessions above.
+
+Release 1.2, from ``build/crosstalk/windows/results.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - check
+     - nominal
+     - timing windows
+     - bound
+   * - tile
+     - func
+     - setup (SS)
+     - +42.1
+     - -16.0 (-100.7, 11)
+     - -60.1 (-3,255.1, 236)
+   * - tile
+     - func
+     - hold (FF)
+     - +11.9
+     - +0.7
+     - -8.6 (-52.1, 23)
+   * - tile
+     - shift
+     - setup (SS)
+     - +4,740.9
+     - +4,729.2
+     - +4,699.3
+   * - tile
+     - shift
+     - hold (FF)
+     - +11.9
+     - +0.7
+     - -8.6 (-52.1, 23)
+   * - tile
+     - capture
+     - setup (SS)
+     - +4,740.9
+     - +4,729.2
+     - +4,699.3
+   * - tile
+     - capture
+     - hold (FF)
+     - +11.9
+     - +0.7
+     - -8.6 (-52.1, 23)
+   * - top
+     - func
+     - setup (SS)
+     - +39.4
+     - -30.3 (-293.9, 29)
+     - -51.6 (-1,142.3, 54)
+   * - top
+     - func
+     - hold (FF)
+     - +18.6
+     - -16.4 (-301.8, 55)
+     - -25.4 (-678.3, 146)
+   * - top
+     - shift
+     - setup (SS)
+     - +974.3
+     - +916.5
+     - +509.2
+   * - top
+     - shift
+     - hold (FF)
+     - +18.6
+     - -16.4 (-291.7, 53)
+     - -28.5 (-3,231.1, 437)
+   * - top
+     - capture
+     - setup (SS)
+     - +974.3
+     - +915.9
+     - +509.2
+   * - top
+     - capture
+     - hold (FF)
+     - +18.6
+     - -16.4 (-304.4, 56)
+     - -28.5 (-3,237.8, 438)
+   * - flat
+     - func
+     - setup (SS)
+     - +41.1
+     - -90.3 (-1,444.5, 122)
+     - -60.1 (-27,182.9, 1942)
+   * - flat
+     - func
+     - hold (FF)
+     - +11.9
+     - -17.8 (-358.1, 58)
+     - -25.4 (-2,766.3, 530)
+   * - flat
+     - shift
+     - setup (SS)
+     - +974.3
+     - +916.5
+     - not run
+   * - flat
+     - shift
+     - hold (FF)
+     - +11.9
+     - -17.8 (-343.0, 55)
+     - -30.1 (-4,046.0, 558)
+   * - flat
+     - capture
+     - setup (SS)
+     - +974.3
+     - +915.9
+     - not run
+   * - flat
+     - capture
+     - hold (FF)
+     - +11.9
+     - -17.8 (-361.6, 59)
+     - -30.1 (-4,052.7, 559)
+
+Depth 8, from ``build/ctx8/crosstalk/windows/results.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - check
+     - nominal
+     - timing windows
+     - bound
+   * - tile
+     - func
+     - setup (SS)
+     - +38.4
+     - -10.4 (-69.3, 13)
+     - -64.3 (-6,800.1, 374)
+   * - tile
+     - func
+     - hold (FF)
+     - +12.9
+     - +3.5
+     - -11.4 (-97.8, 27)
+   * - tile
+     - shift
+     - setup (SS)
+     - +4,746.2
+     - +4,723.7
+     - +4,703.9
+   * - tile
+     - shift
+     - hold (FF)
+     - +12.9
+     - +3.5
+     - -11.4 (-97.8, 27)
+   * - tile
+     - capture
+     - setup (SS)
+     - +4,746.2
+     - +4,723.7
+     - +4,703.9
+   * - tile
+     - capture
+     - hold (FF)
+     - +12.9
+     - +3.5
+     - -11.4 (-97.8, 27)
+   * - top
+     - func
+     - setup (SS)
+     - +68.3
+     - -54.7 (-150.6, 11)
+     - -54.0 (-1,237.8, 67)
+   * - top
+     - func
+     - hold (FF)
+     - +16.8
+     - -20.6 (-342.8, 68)
+     - -21.2 (-917.7, 136)
+   * - top
+     - shift
+     - setup (SS)
+     - +975.4
+     - +918.3
+     - +536.6
+   * - top
+     - shift
+     - hold (FF)
+     - +16.8
+     - -20.6 (-349.3, 68)
+     - -21.2 (-1,518.3, 247)
+   * - top
+     - capture
+     - setup (SS)
+     - +975.4
+     - +918.3
+     - +536.6
+   * - top
+     - capture
+     - hold (FF)
+     - +16.8
+     - -20.6 (-358.3, 71)
+     - -21.2 (-1,540.3, 250)
+   * - flat
+     - func
+     - setup (SS)
+     - +38.4
+     - -54.7 (-710.6, 113)
+     - -64.3 (-55,596.4, 3057)
+   * - flat
+     - func
+     - hold (FF)
+     - +12.9
+     - -22.3 (-408.7, 76)
+     - -21.2 (-2,216.6, 438)
+   * - flat
+     - shift
+     - setup (SS)
+     - +975.4
+     - +918.3
+     - +536.6
+   * - flat
+     - shift
+     - hold (FF)
+     - +12.9
+     - -22.3 (-407.6, 75)
+     - -21.2 (-2,230.5, 434)
+   * - flat
+     - capture
+     - setup (SS)
+     - +975.4
+     - +918.3
+     - +536.6
+   * - flat
+     - capture
+     - hold (FF)
+     - +12.9
+     - -22.3 (-422.3, 79)
+     - -21.2 (-2,252.5, 437)
+
+The worst failing paths under the timing windows, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - run
+     - path
+     - slack (ps)
+     - what is hit
+   * - release 1.2
+     - tile func setup
+     - ``g_pe[3].u_pe.instr[26]`` to ``alu_q[12]`` (and ``rf[*][12]``)
+     - -16.0 (11 endpoints)
+     - the PE's ALU data path, the class of the bound's tile failures, at a
+       quarter of the bound's cost (58 against 102 ps)
+   * - depth 8
+     - tile func setup
+     - ``g_pe[1].u_pe.instr[25]`` to ``rf[2][4]``
+     - -10.4 (13)
+     - the same data path
+   * - release 1.2
+     - tile hold
+     - ``west_in[16]`` to ``g_pe[2].u_pe.in_link[0][0]``
+     - -2.9, +0.7 with the credit
+     - input port into the link register; depth 8 +3.5 with the credit
+       (``cfg_iso[3]`` to ``closed[3]``, -1.4 uncredited)
+   * - release 1.2
+     - top func setup
+     - ``u_spine.next_slot[7][1]`` to ``g_lane[3].u_lane.in_credit[3]``,
+       ``u_axil_slave.req`` to ``u_core_regs.core_active`` (-29.3),
+       ``region_steps``
+     - -30.3 (29)
+     - spine register paths and the AXI-to-core crossing
+   * - depth 8
+     - top func setup
+     - ``u_axil_slave.req`` to ``u_core_regs.core_active``, then
+       ``u_axil_slave.axil_rdata[0]`` to ``scan_out[17]`` (-35.1)
+     - -54.7 (11)
+     - the clk_axi to clk_core crossing (44.0 ps of reconvergence credit
+       kept), and an output port
+   * - both
+     - top hold, every mode
+     - ``gen_bank[3].u_bist.busy`` (depth 8 ``gen_bank[0]``) to
+       ``u_ctx_sram_*.u_ram/addr_in``
+     - -16.4 (55) and -20.6 (68)
+     - the SRAMs' address pins, as in the bound
+   * - release 1.2
+     - flat func setup
+     - ``u_tile_1/g_pe[0].u_pe.u_mac.operand_c[12]`` through the tile's
+       ``scan_out[0]`` and the top's buffers to ``scan_out[2]``, and the same
+       in ``u_tile_5``, ``u_tile_2``, ``u_tile_6``
+     - -90.3 (122)
+     - the register's CLK to QN arc, which drives 7 fF at a 124 ps slew: the
+       model puts it from 130.7 to 207.8 ps late. The tile's own session
+       times that path against its output budget with over 100 ps to spare,
+       so only the flat run shows it. The bound gives the same endpoint
+       +61.6 ps
+   * - depth 8
+     - flat func setup
+     - the top's ``u_axil_slave.req`` to ``core_active``
+     - -54.7 (113)
+     - the top's failure; the tiles' 13 repeat in each tile
+   * - both
+     - flat hold, every mode
+     - ``gen_bank[*].u_bist.busy`` and ``u_load_channel.busy`` to
+       ``addr_in``
+     - -17.8 and -22.3
+     - the top's SRAM hold failures, 1.4 and 1.7 ps worse flat
+
+Under the timing windows the tile's failures fall from 236 (374 at depth 8)
+to 11 (13) endpoints and its hold passes with the credit. The top still fails
+setup and hold in both designs, and in setup at depth 8 by as much as the
+bound (-54.7 against -54.0 ps, on 11 endpoints against 67). The flat setup of
+release 1.2 is worse under the windows than under the bound, on the scan
+outputs in func mode.
+
+Probes
+~~~~~~
+
+``make crosstalk-windows-probes`` probes the model on the tile in func at SS
+and fails if a probe fails. Victims are taken from the coupled SPEF: nets
+whose largest aggressor belongs to the ``scan_en`` buffer tree (constant 0 by
+case analysis in func, so without a timing window) and holds more of their
+coupling than all their other aggressors together, and the five nets with the
+largest share held by one switching aggressor. What the model adds to a
+victim is read from the SDF of both aims, on its driver's arcs and its wire.
+A second probe session frees ``scan_en`` (case analysis off, an input window
+over the whole cycle) and writes the SDF again. Results
+(``crosstalk/windows/probes.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - release 1.2
+     - depth 8
+   * - (a1) a quiet aggressor adds nothing until it switches
+     - pass: 2 victims (``_01022_`` of ``net516``, ``_08044_`` of
+       ``net498``), late push 9.1 and 3.5 ps quiet, 11.4 and 4.7 ps once
+       ``scan_en`` switches
+     - pass: 4 victims, 1.6 to 15.5 ps quiet, 1.8 to 17.7 ps switching
+   * - (a2) a victim of a quiet aggressor gets no coupling delay
+     - fail: up to 9.1 ps late and 31.4 ps early
+     - fail: up to 15.5 ps late and 24.4 ps early
+   * - (b) a victim of a switching aggressor gets some
+     - pass: 5 of 5, 5.4 to 21.2 ps late
+     - pass: 5 of 5, 6.4 to 13.7 ps late
+   * - (c) no endpoint worse under the windows than under the bound (2 ps
+       for the timers' difference)
+     - fail: 16 runs compared, worse in setup at 73 tile endpoints (all
+       output ports, worst ``east_out[24]`` +27.3 against over +100 ps), 71
+       at the top (57 ports) and 68 flat (``scan_out[2]`` -90.3 against
+       +61.6 ps), and in hold at 1,771 tile and about 6,500 top and 20,000
+       flat endpoints
+     - fail: 18 runs compared, setup 69 tile (67 ports), 55 top
+       (``scan_out[17]`` -35.1 against +85.2 ps) and 68 flat endpoints, hold
+       1,577 tile and about 7,400 top and 19,500 flat endpoints
+
+Probe (a) holds in the model's own terms: a quiet aggressor adds nothing
+until it switches (a1). A victim of a quiet aggressor still gets coupling
+delay (a2 fails): late from its share of coupled wire and its other, smaller
+aggressors, and early by up to 31 ps whatever the aggressor does, since the
+early side counts the share, the slew and the gate and no windows. Probe (c)
+fails in both designs: the windows come out worse than the bound on many
+endpoints. In setup they are mostly output ports (all 73 at the base tile)
+and the scan outputs at the top and flat: a slow edge is pushed further than
+a doubled capacitance pushes it, and output ports pay for slow edges on
+top. In hold the
+model hastens early edges by more than removing the coupling does (1,771
+tile endpoints, worst ``west_out[20]`` +41.3 against +82.6 ps, none of them
+failing). So the factor-2 model is no subset of the bound, and the bound is no
+bound against it.
+
+Flat hold beyond the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 530 flat func hold endpoints that fail under the bound with the
+credit in release 1.2 (438 at depth 8), 343 (122) fail in neither the tile's
+nor the top's run under any name, from ``crosstalk/windows/flat_hold_trace.txt``
+(each endpoint with the startpoint of its worst path). Every one is a
+register path across a tile's boundary, which the tile's and the top's runs
+time as port paths against the SDCs' budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - from
+     - to
+     - endpoints
+     - worst (ps)
+     - tiles
+   * - release 1.2
+     - tile ``in_link``, ``closed``, ``alu_q`` registers
+     - spine ``g_hop[*].hop_west``, ``hop_east``, lane ``capture``
+     - 194
+     - -22.9
+     - ``u_tile_6`` 92, ``u_tile_7`` 44, ``u_tile_2`` 40, ``u_tile_3`` 16,
+       ``u_tile_5`` 2
+   * - release 1.2
+     - spine ``g_hop[*].hop_near``, ``hop_west``, ``hop_east``
+     - tile ``g_pe[*].u_pe.in_link``
+     - 149
+     - -12.2
+     - ``u_tile_2`` 71, ``u_tile_3`` 36, ``u_tile_6`` 28, ``u_tile_7`` 14
+   * - depth 8
+     - tile ``link_select``, ``in_link``, ``closed`` registers
+     - spine ``hop_east``, ``hop_west``, ``hop_near``
+     - 95
+     - -18.8
+     - ``u_tile_6`` 35, ``u_tile_7`` 26, ``u_tile_2`` 12, ``u_tile_3`` 11,
+       ``u_tile_5`` 8, ``u_tile_4`` 3
+   * - depth 8
+     - spine ``cfg_iso_q``, load channel ``load_data``
+     - tile ``closed``, ``load_data_q``
+     - 25
+     - -14.3
+     - ``u_tile_3`` 15, ``u_tile_7`` 5, ``u_tile_2`` 5
+   * - depth 8
+     - ``scan_in[9]``
+     - ``u_tile_4/load_data_q[9]/SI``
+     - 2
+     - -6.3
+     - ``u_tile_4``
+
+They are the hop links between a tile and the spine in both directions (and,
+at depth 8, the spine's configuration and load registers into the tile). Their
+two registers sit on different branches of the clock tree, one of them
+through the tile's clock mux, so the reconvergence credit stops at the last
+common buffer and the bound's difference of the branches stays; we read this
+from the start and end points and did not check it path by path. The earlier count of about 200 extra endpoints came from the
+totals; traced by endpoint, 187 of the 330 level failures also fail flat and
+343 new ones are added. Under the timing windows flat hold fails on 58 (76)
+endpoints (58 and 75 uncredited), none of them inside a tile.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The bound's flat shift and capture setup sessions of release 1.2 (SS),
+  cut for time; the earlier record gives
+  +509.2 ps for both, and the timing windows keep +916 ps there. The depth-8 flat
+  shift and capture sessions, left out before, ran for the bound and the
+  windows in both corners: hold -21.2 ps (434 and 437 endpoints) under the
+  bound, -22.3 ps under the windows.
+- Nothing here ran as one ``make crosstalk``: the steps ran as their own make
+  targets (``crosstalk-extract``, ``-scale``, ``-merge``, each
+  ``crosstalk-timing-RUN`` and ``crosstalk-windows-RUN``,
+  ``crosstalk-windows-table``, ``crosstalk-windows-probes``) two sessions at a
+  time, on the final layouts of ``build`` and ``build/ctx8``. The bound's
+  sessions ran with the session script of this commit and gave the figures of
+  the earlier record. ``make crosstalk-bad`` was not run whole; its two new
+  cases were run alone and stopped with "coupling windows: XTALK_TILE_DB:
+  cannot read" and "has no coupling capacitance between nets".
+- The flat windows hold only what each level's session saw: a tile's inputs
+  switch in the windows of the tile's SDC, and the cost of slow edges at the
+  top's output ports, which is not an arc delay, is missing flat (up to 7.5
+  ps optimistic on the tile's own ports).
+- The probes ran on the tile in func at SS only. The cause of the early
+  pushes (up to 31 ps on one stage) was not traced further than the help.
+- The difference of the depth-8 top's nominal func setup between the two
+  timers (+33.1 ps uncredited in the bound, +33.4 uncredited and +68.3 ps with
+  the credit here) is the port credit on ``m_axis_tready[3]``; the other
+  nominal differences are given under Method.

@@ -146,6 +146,12 @@ fails by 51.6 and 54.0 ps and its hold by 25.4 and 21.2 ps, on spine nets
 and SRAM inputs, and its hold in shift and capture by 28.5 and 21.2 ps.
 Flat timing under the bound repeats the tile's misses in all eight tiles.
 Shift and capture keep over 500 ps of setup.
+With the layout tool's timing-window coupling model in place of the bound
+(`make crosstalk-windows`, `runs/crosstalk_bound.rst`, Timing windows), the
+tile's func setup fails by 16.0 and 10.4 ps and its hold passes, the top
+fails setup by 30.3 and 54.7 ps and hold by 16.4 and 20.6 ps, and the flat
+func setup of the base fails by 90.3 ps on the scan outputs; the model is no
+subset of the bound.
 Double spacing on the critical nets did not help, a tile setup margin of
 60 ps closed the tile's bound but cost the flat hold of the scan inputs
 into the tiles, and top margins did not close the top's
