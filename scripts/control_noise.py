@@ -10,6 +10,7 @@ import sys
 UNITS = {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9}
 CORNERS = {"slow": "SS", "fast": "FF"}
 KINDS = ("clock", "reset", "scan_en", "scan_mode")
+MODES = ("func", "shift", "capture")
 
 
 class Refusal(Exception):
@@ -37,7 +38,7 @@ class Net:
 def read_spef(path, wanted):
     if not os.path.isfile(path):
         raise Refusal(f"cannot read {path}")
-    name_map, pin_nets, nets = {}, {}, {}
+    name_map, pin_nets, nets, supplies = {}, {}, {}, set()
     unit = resistance = None
     section = None
     current = None
@@ -58,7 +59,10 @@ def read_spef(path, wanted):
                 resistance = float(fields[1]) * (1000 if fields[2].upper() == "KOHM" else 1)
             elif keyword == "*NAME_MAP":
                 section = "map"
-            elif keyword in ("*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+            elif keyword in ("*POWER_NETS", "*GROUND_NETS"):
+                supplies.update(plain(name_map.get(field, field)) for field in fields[1:])
+                section = "supply"
+            elif keyword == "*PORTS":
                 section = "skip"
             elif keyword == "*D_NET":
                 if unit is None or resistance is None:
@@ -81,6 +85,8 @@ def read_spef(path, wanted):
                 if len(fields) != 2:
                     raise Refusal(f"{path}:{number}: unparsed name map line: {line.strip()}")
                 name_map[fields[0]] = fields[1]
+            elif section == "supply":
+                supplies.update(plain(name_map.get(field, field)) for field in fields)
             elif section == "skip":
                 continue
             elif current is None:
@@ -115,7 +121,7 @@ def read_spef(path, wanted):
         head = node.rsplit(":", 1)[0]
         return plain(name_map.get(head, head))
 
-    return nets, net_of, name_map
+    return nets, net_of, name_map, supplies
 
 
 # LIBERTY
@@ -161,6 +167,17 @@ class Liberty:
         for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", self.text):
             self.cells[match.group(1)] = match.end()
         head = self.text[:min(self.cells.values(), default=len(self.text))]
+        self.head = head
+        match = re.search(r"\bcapacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*\"?(\w+)\"?\s*\)", head)
+        if not match or match.group(2).upper() not in UNITS:
+            raise Refusal(f"{path}: no capacitive_load_unit")
+        self.capacitance_unit = float(match.group(1)) * UNITS[match.group(2).upper()] / 1e-15
+        self.timing = False
+
+    def _read_timing_units(self):
+        if self.timing:
+            return
+        path, head = self.path, self.head
         self.templates = {}
         for match in re.finditer(r"\w+_template\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", head):
             self.templates[match.group(1)] = re.findall(r"variable_\d\s*:\s*(\w+)", match.group(2))
@@ -177,9 +194,29 @@ class Liberty:
         lower = thresholds["slew_lower_threshold_pct_rise"] / 100
         upper = thresholds["slew_upper_threshold_pct_rise"] / 100
         self.slew_log = math.log((1 - lower) / (1 - upper)) / thresholds["slew_derate_from_library"]
+        if thresholds["slew_derate_from_library"] != 1:
+            raise Refusal(f"{path}: slew_derate_from_library is not 1")
+        self.ramp_share = upper - lower
+        self.timing = True
+
+    # fF, the largest of the pin's capacitance, rise_capacitance and fall_capacitance
+    def pin_capacitance(self, cell, pin):
+        if cell not in self.cells:
+            raise Refusal(f"{self.path}: no cell {cell}")
+        start = self.cells[cell]
+        for kind, name, pin_start, pin_end in liberty_groups(self.text, start, self._group_end(start)):
+            if kind == "pin" and name == pin:
+                body = self.text[pin_start:pin_end]
+                values = [float(value) for value in
+                          re.findall(r"\b(?:rise_|fall_)?capacitance\s*:\s*([0-9.eE+-]+)\s*;", body)]
+                if not values:
+                    raise Refusal(f"{self.path}: {cell} pin {pin} has no capacitance")
+                return max(values) * self.capacitance_unit
+        raise Refusal(f"{self.path}: {cell} has no pin {pin}")
 
     # kohm, from ps per fF
     def holding_resistance(self, cell, pin):
+        self._read_timing_units()
         if cell not in self.cells:
             raise Refusal(f"{self.path}: no cell {cell}")
         start = self.cells[cell]
@@ -273,7 +310,7 @@ def read_control(path):
                 current = plain(fields[2])
                 nets.setdefault(current, [fields[1], []])
             elif len(fields) == 4 and fields[0] == "load" and current:
-                nets[current][1].append((fields[1], fields[2]))
+                nets[current][1].append((fields[1], fields[2], fields[3]))
             else:
                 raise Refusal(f"{path}: unparsed line: {line.strip()}")
     if not nets:
@@ -324,43 +361,99 @@ def path_resistance(net, source):
     return distance
 
 
-# Devgan's bound: each aggressor drives Cc x VDD / slew into the victim, which flows to ground through the
-# wire up to the coupling node and the holding driver. Summed over all aggressors at once, in mV.
-def devgan(net, net_of, source, holding, vdd, slews, fastest, extra=0.0):
+# Each coupling as a term of resistance from the holding driver to its node (ohm), coupling (fF), aggressor
+# and the aggressor's full ramp (ps, None where the aggressor cannot switch).
+def victim_terms(net, net_of, source, holding, edges, extra=0.0):
     distance = path_resistance(net, source) if source else {}
     worst_wire = max(distance.values(), default=0.0)
-    peak, contributions, coupled, unread = 0.0, {}, 0.0, set()
+    terms = []
     for first, second, value in net.couplings:
         names = [net_of(first), net_of(second)]
         if net.name not in names:
             raise Refusal(f"a coupling of {net.name} joins {names[0]} and {names[1]}")
-        node, other = (first, second) if names[0] == net.name else (second, first)
+        node = first if names[0] == net.name else second
         names.remove(net.name)
         aggressor = names[0]
-        slew = slews.get(aggressor)
-        if slew is None:
-            unread.add(aggressor)
-            slew = fastest
-        resistance = holding + extra + distance.get(node, worst_wire)
-        noise = 1000 * resistance * value * 1e-15 * vdd / (slew * 1e-12)
-        peak += noise
-        coupled += value
+        terms.append((holding + extra + distance.get(node, worst_wire), value, aggressor, edges(aggressor)))
+    return terms, worst_wire
+
+
+# Peak of a lumped RC victim (R to the coupling node, C_v in all) under a saturated ramp of length t, which
+# the victim reaches at the ramp's end, and Devgan's bound R Cc VDD / t, both in mV and summed over the
+# aggressors as if their peaks coincided.
+def lumped_peak(resistance, coupling, ramp, capacitance, vdd):
+    current_peak = devgan_peak(resistance, coupling, ramp, vdd)
+    constant = resistance * capacitance * 1e-3
+    return current_peak * -math.expm1(-ramp / constant)
+
+
+def devgan_peak(resistance, coupling, ramp, vdd):
+    return 1000 * resistance * coupling * vdd / (ramp * 1e3)
+
+
+def peaks(terms, capacitance, vdd):
+    lumped = devgan = 0.0
+    contributions = {}
+    for resistance, coupling, aggressor, ramp in terms:
+        if ramp is None:
+            continue
+        noise = lumped_peak(resistance, coupling, ramp, capacitance, vdd)
+        lumped += noise
+        devgan += devgan_peak(resistance, coupling, ramp, vdd)
         contributions[aggressor] = contributions.get(aggressor, 0.0) + noise
-    return peak, contributions, coupled, worst_wire, unread
+    return lumped, devgan, contributions
+
+
+def read_constant(sessions, level):
+    held = None
+    for mode in MODES:
+        path = os.path.join(sessions, f"{level}_{mode}_constant.txt")
+        if not os.path.isfile(path):
+            raise Refusal(f"cannot read {path}")
+        names = set()
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 2 or fields[1] not in ("0", "1"):
+                    raise Refusal(f"{path}: unparsed line: {line.strip()}")
+                names.add(plain(fields[0]))
+        held = names if held is None else held & names
+    return held
+
+
+def read_sizing(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    sized = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:2] != ["kind", "net"]:
+            raise Refusal(f"{path}: no header")
+        for line in handle:
+            fields = line.split()
+            if len(fields) < 6:
+                raise Refusal(f"{path}: unparsed line: {line.strip()}")
+            if fields[5] == "sized":
+                sized[plain(fields[1])] = (fields[2], fields[3], fields[4])
+    return sized
 
 
 def screen(arguments):
     spefs = dict(item.split("=", 1) for item in arguments.spef)
+    sizings = {level: read_sizing(path) for level, path in (item.split("=", 1) for item in arguments.sizing)}
     margins, floor = read_margins(arguments.pins, arguments.inverters)
     tile_pattern = re.compile(arguments.tile_instances)
     libraries = {}
 
-    def holding_resistance(library, cell, pin):
-        if library not in libraries:
-            libraries[library] = Liberty(library)
-        return 1000 * libraries[library].holding_resistance(cell, pin)
+    def library(path):
+        if path not in libraries:
+            libraries[path] = Liberty(path)
+        return libraries[path]
 
-    rows = []
+    def holding_resistance(path, cell, pin):
+        return 1000 * library(path).holding_resistance(cell, pin)
+
+    rows, unread, quiet, unmatched, resized = [], {}, {}, set(), set()
     top_pins = {}
     for level in ("top", "tile"):
         if level not in spefs:
@@ -372,8 +465,10 @@ def screen(arguments):
         for corner in CORNERS:
             if set(sessions[corner][1]) != set(control):
                 raise Refusal(f"{level}: the control nets differ between the slow and the fast session")
-        nets, net_of, name_map = read_spef(spefs[level], set(control))
-        instances = {token: name for token, name in name_map.items() if tile_pattern.fullmatch(name)}
+        nets, net_of, name_map, supplies = read_spef(spefs[level], set(control))
+        held = read_constant(arguments.sessions, level)
+        static_control = {name for name, (kind, _) in control.items() if kind in ("scan_en", "scan_mode")}
+        sized = sizings.get(level, {})
 
         for corner, code in CORNERS.items():
             (drivers, port_driver), _ = sessions[corner]
@@ -381,26 +476,57 @@ def screen(arguments):
             if not slews:
                 raise Refusal(f"{level} {corner}: no slew in the session")
             fastest = min(slews.values())
+            ramp_share = library(port_driver[1])
+            ramp_share._read_timing_units()
+            ramp_share = ramp_share.ramp_share
             vdd_rows = [value[0] for key, value in margins.items() if key[2] == code]
             if not vdd_rows:
                 raise Refusal(f"no receiver margin at {code}")
             vdd = vdd_rows[0] / 1000
+
+            def edges(aggressor):
+                row = drivers.get(aggressor)
+                if aggressor in static_control:
+                    reason = "scan_en or scan_mode"
+                elif aggressor in supplies:
+                    reason = "supply"
+                elif row and row[1].startswith("TIE"):
+                    reason = "tie cell"
+                elif aggressor in held:
+                    reason = "constant in every mode"
+                else:
+                    reason = None
+                if reason:
+                    quiet.setdefault((level, reason), set()).add(aggressor)
+                    return None
+                if aggressor in slews:
+                    return slews[aggressor] / ramp_share
+                unread.setdefault((level, aggressor), "no driver" if not row or row[0] == "-" else "no slew")
+                return fastest / ramp_share
+
             for name, (kind, loads) in sorted(control.items()):
                 net = nets[name]
                 if name not in drivers:
                     raise Refusal(f"{level}: control net {name} is not in the {corner} session")
-                driver, cell, library, _ = drivers[name]
+                driver, cell, library_path, _ = drivers[name]
+                load_capacitance = sum(library(path).pin_capacitance(load_cell, pin_name.rpartition("/")[2])
+                                       for pin_name, load_cell, path in loads if load_cell != "port")
+                capacitance = net.total + load_capacitance
                 if cell == "port" and level == "tile" and "top" in spefs:
                     # A tile port is driven by the top's driver through the top's wire, and the top's own
-                    # coupling current on that wire adds to the noise at the pin. The worst tile instance counts.
+                    # couplings act on the same node, which carries the top net's capacitance with the tile
+                    # pins' (each the tile's own net). The worst tile instance counts.
                     feeds = top_pins.get((corner, driver))
                     if not feeds:
                         raise Refusal(f"tile: no top net drives tile pin {driver}")
                     results = []
-                    for label, wire_to_pin, upstream, holding in feeds:
-                        result = devgan(net, net_of, driver, holding, vdd, slews, fastest, wire_to_pin)
-                        results.append((result[0] + upstream, label, holding, wire_to_pin, result))
-                    peak, label, holding, extra, (_, contributions, coupled, wire, unread) = max(results)
+                    for label, wire_to_pin, holding, top_terms, top_capacitance in feeds:
+                        terms, wire = victim_terms(net, net_of, driver, holding, edges, wire_to_pin)
+                        lumped, devgan, contributions = peaks(top_terms + terms, top_capacitance, vdd)
+                        results.append((lumped, devgan, label, holding, wire_to_pin + wire, top_terms + terms,
+                                        top_capacitance, contributions))
+                    lumped, devgan, label, holding, wire, terms, capacitance, contributions = max(
+                        results, key=lambda result: result[0])
                 else:
                     if cell == "port":
                         label = f"{port_driver[0]} (port)"
@@ -408,19 +534,30 @@ def screen(arguments):
                         source = driver
                     else:
                         instance, _, pin = driver.rpartition("/")
+                        if name in sized:
+                            sized_instance, old_cell, new_cell = sized[name]
+                            # The router's repairs may have changed the master since the clock tree stage, and
+                            # the new cell stands in for either.
+                            if sized_instance != instance:
+                                unmatched.add(f"{level} {name}: {sized_instance} sized, {instance} in the layout")
+                            else:
+                                if old_cell != cell:
+                                    resized.add(name)
+                                flavour = new_cell.rpartition("_")[2]
+                                library_path = re.sub(r"_(R|L|SL)VT_", f"_{flavour}VT_", library_path)
+                                cell = new_cell
                         label = cell
-                        holding = holding_resistance(library, cell, pin)
+                        holding = holding_resistance(library_path, cell, pin)
                         source = next((node for node, direction in net.conns if direction == "O"
                                        and plain(name_map.get(node.split(":")[0], "")) == instance
                                        and node.split(":")[-1] == pin), None)
                         if source is None:
                             raise Refusal(f"{level}: driver {driver} of {name} is not in the SPEF")
-                    extra = 0.0
-                    peak, contributions, coupled, wire, unread = devgan(net, net_of, source, holding, vdd, slews,
-                                                                        fastest)
+                    terms, wire = victim_terms(net, net_of, source, holding, edges)
+                    lumped, devgan, contributions = peaks(terms, capacitance, vdd)
 
                 margin, stand_in = None, []
-                for pin_name, load_cell in loads:
+                for pin_name, load_cell, _ in loads:
                     instance, _, pin = pin_name.rpartition("/")
                     if "ASAP7" in load_cell:
                         key = (load_cell, pin, code)
@@ -433,17 +570,19 @@ def screen(arguments):
                     margin = value if margin is None else min(margin, value)
                     if level == "top" and tile_pattern.fullmatch(instance):
                         top_pins.setdefault((corner, pin), []).append(
-                            (label, distance_to(net, pin_name, source, name_map), peak, holding))
+                            (label, distance_to(net, pin_name, source, name_map), holding, terms, capacitance))
                 if margin is None:
                     raise Refusal(f"{level}: control net {name} drives no pin")
-                slew_values = [slews.get(aggressor, fastest) for aggressor in contributions]
+                live = [term for term in terms if term[3] is not None]
+                switching = sum(term[1] for term in live)
                 rows.append(dict(level=level, kind=kind, net=name, corner=code, driver=label, holding=holding,
-                                 wire=wire + extra, coupled=coupled, total=net.total,
-                                 slew=min(slew_values) if slew_values else None, peak=peak, margin=margin,
-                                 share=coupled / net.total * vdd * 1000 if net.total else 0.0,
-                                 unread=len(unread), stand_in=sorted(set(stand_in)),
+                                 wire=wire, coupled=sum(term[1] for term in terms), switching=switching,
+                                 capacitance=capacitance, ramp=min((term[3] for term in live), default=None),
+                                 peak=lumped, devgan=devgan, margin=margin, share=switching / capacitance * vdd * 1000,
+                                 unread=len({term[2] for term in live if (level, term[2]) in unread}),
+                                 stand_in=sorted(set(stand_in)),
                                  aggressors=sorted(contributions.items(), key=lambda item: -item[1])[:3]))
-    return rows
+    return rows, unread, quiet, sorted(unmatched), resized
 
 
 def distance_to(net, pin_name, source, name_map):
@@ -456,22 +595,31 @@ def distance_to(net, pin_name, source, name_map):
     return distance.get(nodes[0], max(distance.values(), default=0.0))
 
 
-def report(rows, out_path):
+def report(result, out_path):
+    rows, unread, quiet, unmatched, resized = result
     with open(out_path, "w") as out:
         out.write(f"{'level':5} {'kind':9} {'corner':6} {'net':44} {'driver':30} {'R_hold':>7} {'R_wire':>7} "
-                  f"{'Cc_fF':>6} {'Ct_fF':>6} {'slew_ps':>7} {'peak_mV':>7} {'margin':>6} {'share_mV':>8}  "
-                  f"result  aggressors_mV\n")
+                  f"{'Cc_fF':>6} {'Csw_fF':>6} {'Cv_fF':>6} {'ramp_ps':>7} {'peak_mV':>7} {'devgan':>6} "
+                  f"{'margin':>6} {'share_mV':>8}  result  aggressors_mV\n")
         for row in sorted(rows, key=lambda row: (row["level"], row["kind"], row["margin"] - row["peak"])):
             result = "pass" if row["peak"] <= row["margin"] else "FAIL"
-            slew = f"{row['slew']:7.1f}" if row["slew"] is not None else f"{'-':>7}"
+            ramp = f"{row['ramp']:7.1f}" if row["ramp"] is not None else f"{'-':>7}"
             aggressors = " ".join(f"{name}:{value:.0f}" for name, value in row["aggressors"])
             notes = (f" unread_slews:{row['unread']}" if row["unread"] else "") + \
                     (f" stand_in:{','.join(row['stand_in'])}" if row["stand_in"] else "")
             out.write(f"{row['level']:5} {row['kind']:9} {row['corner']:6} {row['net']:44} {row['driver']:30} "
-                      f"{row['holding']:7.0f} {row['wire']:7.0f} {row['coupled']:6.2f} {row['total']:6.2f} {slew} "
-                      f"{row['peak']:7.0f} {row['margin']:6.0f} {row['share']:8.0f}  {result:6}  {aggressors}{notes}\n")
+                      f"{row['holding']:7.0f} {row['wire']:7.0f} {row['coupled']:6.2f} {row['switching']:6.2f} "
+                      f"{row['capacitance']:6.2f} {ramp} {row['peak']:7.0f} {row['devgan']:6.0f} "
+                      f"{row['margin']:6.0f} {row['share']:8.0f}  {result:6}  {aggressors}{notes}\n")
+        out.write("\n# aggressors that cannot switch\n")
+        for (level, reason), names in sorted(quiet.items()):
+            out.write(f"quiet {level} {reason.replace(' ', '_')} {len(names)}\n")
+        out.write("\n# aggressors without a slew, given the fastest slew of their level\n")
+        for (level, name), reason in sorted(unread.items()):
+            out.write(f"unread {level} {name} {reason.replace(' ', '_')}\n")
 
-    print(f"{'level':5} {'kind':9} {'nets':>5} {'over':>5}  worst net (corner, driver, peak against margin)")
+    print(f"{'level':5} {'kind':9} {'nets':>5} {'over':>5}  worst net (corner, driver, lumped peak and Devgan's "
+          f"bound against margin)")
     failing = 0
     for level in ("tile", "top"):
         for kind in KINDS:
@@ -483,8 +631,20 @@ def report(rows, out_path):
             failing += len(over)
             worst = min(group, key=lambda row: row["margin"] - row["peak"])
             print(f"{level:5} {kind:9} {len(names):5d} {len(over):5d}  {worst['net']} ({worst['corner']}, "
-                  f"{worst['driver']}, {worst['peak']:.0f} mV against {worst['margin']:.0f} mV)")
+                  f"{worst['driver']}, {worst['peak']:.0f} and {worst['devgan']:.0f} mV against "
+                  f"{worst['margin']:.0f} mV)")
+    for (level, reason), names in sorted(quiet.items()):
+        print(f"quiet aggressors: {level} {reason}: {len(names)}")
+    print(f"aggressors without a slew (fastest slew taken): {len(unread)}")
+    for (level, name), reason in sorted(unread.items()):
+        print(f"  {level} {name} ({reason})")
+    if resized:
+        print(f"sized drivers whose master changed after the clock tree stage: {len(resized)}")
+    for line in unmatched:
+        print(f"sizing not matched: {line}")
     print(f"control nets over their noise margin: {failing}, table in {out_path}")
+    if unmatched:
+        raise Refusal(f"{len(unmatched)} sized drivers do not match the layout")
     return failing
 
 
@@ -495,6 +655,8 @@ def main():
     parser.add_argument("--pins", required=True, help="first-stage margins of the receiving pins")
     parser.add_argument("--inverters", required=True, help="inverter margins, for pins of macros and ports")
     parser.add_argument("--tile-instances", default=r"u_tile_\d+")
+    parser.add_argument("--sizing", action="append", default=[],
+                        help="LEVEL=FILE, the drivers' new cells from size_control_drivers")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

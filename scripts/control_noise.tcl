@@ -57,10 +57,41 @@ if {$level eq "tile"} {
   read_spef $::env(XTALK_TOP_SPEF)
 }
 
+# CONSTANT NETS
+# A session given a sign-off mode lists the nets that the mode's case analysis holds at 0 or 1, and stops.
+# A net constant in every mode never switches, so it is no aggressor.
+set ::clock_tree_built 1
+if {[info exists ::env(XTALK_MODE)] && $::env(XTALK_MODE) ne ""} {
+  set mode $::env(XTALK_MODE)
+  set mode_sdc $::env(XTALK_SDC_DIR)/finkel_$level.$mode.sdc
+  if {![file readable $mode_sdc]} {
+    error "SDC: cannot read $mode_sdc"
+  }
+  read_sdc $mode_sdc
+  set handle [open $report_dir/${level}_${mode}_constant.txt w]
+  set count 0
+  foreach net [get_nets *] {
+    set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $pins]} {
+      set pins [lmap port [get_ports -quiet -of_objects $net -filter "direction == input"] {sta::get_port_pin $port}]
+    }
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [lindex $pins 0]]
+    if {$value in {0 1}} {
+      puts $handle "[get_full_name $net] $value"
+      incr count
+    }
+  }
+  close $handle
+  puts "constant nets: $count in $mode"
+  exit
+}
+
 # CONSTRAINTS
 # The flow's SDC holds the clocks of every mode and no case analysis, so that every net switches and has
 # a slew, scan_en and scan_mode included.
-set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -116,7 +147,7 @@ puts "drivers: $count nets"
 
 # RECEIVERS
 # Each control net with its kind and every pin that it drives.
-source [file join [file dirname [info script]] control_nets.tcl]
+source [file join [file dirname [info script]] .. flow common control_drivers.tcl]
 set handle [open $report_dir/${level}_${corner}_control.txt w]
 set count 0
 foreach {kind name} [control_nets $level] {
@@ -132,3 +163,4 @@ foreach {kind name} [control_nets $level] {
 }
 close $handle
 puts "control nets: $count"
+

@@ -36,6 +36,7 @@ XTALK_MODES := func shift capture
 XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(level).$(mode).slow $(level).$(mode).fast))
 XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
 XTALK_NOISE_RUNS := tile.slow tile.fast top.slow top.fast
+XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(level).$(mode)))
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
@@ -137,6 +138,7 @@ crosstalk-noise-screen:
 crosstalk-noise-sessions: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(XTALK_BUILD)/noise
 	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-noise-session-,$(XTALK_NOISE_RUNS)) \
+	  $(addprefix crosstalk-noise-constant-,$(XTALK_CONSTANT_RUNS)) \
 	  > $(XTALK_BUILD)/noise/sessions.log 2>&1 || { grep -h '^Error\|^crosstalk' $(XTALK_BUILD)/noise/sessions.log; \
 	  echo "crosstalk: noise sessions failed"; exit 1; }
 
@@ -149,7 +151,19 @@ crosstalk-noise-session-%: $(CHECK_SEQ_LIBS)
 	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
 	  $(XTALK_TIMER) scripts/control_noise.tcl > $(XTALK_BUILD)/noise/$*.log 2>&1 \
 	  || { grep -h '^Error' $(XTALK_BUILD)/noise/$*.log; echo "crosstalk: noise session $* failed"; exit 1; }
-	@grep -h '^drivers\|^control nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
+	@grep -h '^drivers\|^control nets\|^constant nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
+
+# The nets that each sign-off mode holds constant, on the slow views.
+crosstalk-noise-constant-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/noise
+	@XTALK_LEVEL=$(word 1,$(subst ., ,$*)) XTALK_MODE=$(word 2,$(subst ., ,$*)) XTALK_CORNER=slow \
+	  XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_BUILD)/noise \
+	  XTALK_PORT_DRIVER=$(XTALK_PORT_DRIVER) XTALK_TILE_NETLIST=$(XTALK_TILE_NETLIST) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) \
+	  XTALK_TILE_LEF=$(XTALK_TILE_LEF) XTALK_TILE_LIB=$(XTALK_TILE_LIB_slow) \
+	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  $(XTALK_TIMER) scripts/control_noise.tcl > $(XTALK_BUILD)/noise/$*.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_BUILD)/noise/$*.log; echo "crosstalk: constant net session $* failed"; exit 1; }
+	@grep -h '^constant nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
 
 # DC transfer of the kit's inverter in each threshold voltage at SS, TT and FF, and of the first stages of
 # every cell pin that a control net drives at SS and FF.
@@ -182,3 +196,4 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	  $(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef > /dev/null
 	$(call expect_failure,crosstalk-timing-flat.func.fast,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
 	  XTALK_FLAT_SPEF_LATE=$(XTALK_FLAT_SPEF_LATE) XTALK_FLAT_SPEF_EARLY=$(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef,not annotated)
+

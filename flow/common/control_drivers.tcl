@@ -75,3 +75,4 @@ proc control_nets {level} {
   }
   return $pairs
 }
+
