@@ -40,7 +40,7 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
-  crosstalk-noise-screen crosstalk-share \
+  crosstalk-noise-screen crosstalk-noise-sizing crosstalk-noise-sizing-tile crosstalk-noise-sizing-top crosstalk-share \
   crosstalk-bad
 
 crosstalk:
@@ -197,3 +197,18 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-timing-flat.func.fast,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_FLAT_SPEF=$(XTALK_FLAT_SPEF) \
 	  XTALK_FLAT_SPEF_LATE=$(XTALK_FLAT_SPEF_LATE) XTALK_FLAT_SPEF_EARLY=$(CHECK_BAD)/crosstalk/bound/seven_tiles.early.spef,not annotated)
 
+# DRIVER SIZING TRIAL
+# The flow's control driver sizing on each level's clock tree stage, in a session that writes nothing
+# back. The screen then takes the new drivers' holding resistance on the final layout's parasitics.
+crosstalk-noise-sizing: crosstalk-noise-sizing-tile crosstalk-noise-sizing-top
+	@$(PYTHON) scripts/control_noise.py $(addprefix --spef ,$(XTALK_NOISE_LEVELS)) --sessions $(XTALK_NOISE_DIR) \
+	  --pins $(XTALK_NOISE_DIR)/receiver_margins.txt --inverters $(XTALK_NOISE_DIR)/inverter_margins.txt \
+	  --tile-instances '$(XTALK_TILE_INSTANCES)' --sizing tile=$(XTALK_BUILD)/noise/tile_sizing.txt \
+	  --sizing top=$(XTALK_BUILD)/noise/top_sizing.txt --out $(XTALK_BUILD)/noise/control_noise_sized.txt
+
+crosstalk-noise-sizing-tile crosstalk-noise-sizing-top: crosstalk-noise-sizing-%:
+	@mkdir -p $(XTALK_BUILD)/noise
+	@TRIAL_LEVEL=$* TRIAL_REPORT=$(XTALK_BUILD)/noise/$*_sizing.txt \
+	  $(PNR) scripts/control_drivers_trial.tcl > $(XTALK_BUILD)/noise/$*_sizing.log 2>&1 \
+	  || { tail -n 20 $(XTALK_BUILD)/noise/$*_sizing.log; echo "crosstalk: sizing trial of $* failed"; exit 1; }
+	@grep -h '^control drivers\|^\[ERROR' $(XTALK_BUILD)/noise/$*_sizing.log | sed 's/^/$*: /'
