@@ -147,6 +147,7 @@ proc size_control_drivers {level {report_file ""}} {
     lappend lines [format "%-9s %-44s %-40s %-22s %-22s %s" {*}$row]
   }
   if {$report_file ne ""} {
+    file mkdir [file dirname $report_file]
     set handle [open $report_file w]
     puts $handle [join $lines "\n"]
     close $handle
