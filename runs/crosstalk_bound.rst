@@ -678,42 +678,91 @@ Noise on the control nets
 -------------------------
 
 The charge-sharing screen above takes the victim as floating, so it clears
-no net. We now bound the peak noise with the driver that holds each clock,
-reset, ``scan_en`` and ``scan_mode`` net, after Devgan:
+no net. We now screen each clock, reset, ``scan_en`` and ``scan_mode`` net
+with the driver that holds it. Each buffered segment of a tree is a victim
+of its own, with its own driver. The victim is taken as a lumped RC, and
+each aggressor as a saturated ramp of length ``t_i``. The victim's peak is
+then reached at the end of the ramp:
 
 ::
 
-   V_peak <= sum_i (R_hold + R_wire,i) x Cc_i x VDD / t_i
+   V_i = (R_i x Cc_i x VDD / t_i) x (1 - exp(-t_i / (R_i x C_v)))
+   V   = sum_i V_i
+   R_i = R_hold + R_wire,i
 
-Each buffered segment of a tree is a victim of its own, with its own driver.
-The terms come from these sources:
+For slow aggressors (``t_i`` much longer than ``R_i C_v``) the term tends to
+Devgan's bound ``R_i Cc_i VDD / t_i``, and for fast ones to the
+charge-sharing ratio ``Cc_i / C_v x VDD``, so it keeps the holding driver
+and no longer exceeds VDD. It is the exact peak of the lumped model for one
+aggressor, and the sum over aggressors is an upper bound for that model
+only. Devgan's figure is kept in the table beside it. The terms come from
+these sources:
 
 - ``Cc_i`` is each coupling capacitor of the victim in the coupled SPEF of
   ``crosstalk-extract``, with the aggressor net at its other end.
-- ``t_i`` is the faster of the rise and fall slews at the aggressor's driver
-  pin, read from a session of each level at each corner that reads the
-  coupled SPEF and the flow SDC (all clocks and no case analysis, so that
-  every net has a slew). The 10 to 90% slew stands for the whole ramp, which
-  overstates the ramp's rate by 1.25. Where no slew can be read (the tie
-  cells' nets, which never switch) the fastest slew of the design is taken
-  (3.6 ps at FF).
-- ``R_hold`` is the driver's output resistance from its Liberty at the same
-  corner: the larger of the delay slope against load over ln 2 and the
-  transition slope over ln 9, over every arc, edge and input slew, between
-  the two largest loads of the table. That is the effective resistance of a
-  full switching edge, which is higher than that of a driver holding its rail
-  with full gate drive, so it is conservative. At small loads a slow input
-  edge sets the slope (INVx2 at SS would give 18.1 kohm against 4.6 kohm), so
-  those points are not used.
-- ``R_wire,i`` is the resistance of the victim's own wire from the driver to
-  the node of ``Cc_i``. It bounds the shared resistance of the Elmore sum.
-- A top input port is driven by BUFx4_ASAP7_75t_R, the SDCs' driving cell. A
-  tile's input port is driven by the top's driver of that pin, through the
-  top's wire to the pin, and the noise of that top net is added. The worst of
-  the eight tile instances counts. No control net is driven by a tile pin.
+- ``C_v`` is the victim's total capacitance: the SPEF's total of the net
+  (ground and every coupling) and the Liberty capacitance of every pin that
+  it drives. The driver's own output capacitance is not in the kit's
+  Liberty and is left out, which raises the peak. A tile's input port takes
+  the capacitance of the top net that drives it, which holds the eight
+  tiles' pin capacitances.
+- ``t_i`` is the full ramp of the faster of the rise and fall slews at the
+  aggressor's driver pin, from a session of each level at each corner on the
+  coupled SPEF and the flow SDC. The slews are measured between 10 and 90%,
+  so ``t_i`` is the slew over 0.8 (the thresholds are read from the
+  Liberty, and a derate other than 1 stops the screen).
+- ``R_hold`` and ``R_wire,i`` are as before: the driver's output resistance
+  from its Liberty at the same corner (the steeper of the delay slope over
+  ln 2 and the transition slope over ln 9, between the two largest loads),
+  and the victim's wire from the driver to the node of ``Cc_i``. A top input
+  port is driven by BUFx4_ASAP7_75t_R, the SDCs' driving cell. A tile's input
+  port is driven by the top's driver of that pin through the top's wire, and
+  the top net's couplings act on the same node. The worst tile instance
+  counts.
 - VDD is 0.63 V at SS (100 C) and 0.77 V at FF (0 C). Both corners are run
-  with their own drivers, slews and margins, and the worse counts. FF gives
-  the faster edges and SS the weaker drivers.
+  and the worse counts.
+
+Aggressors that cannot switch contribute nothing. These are the nets of tie
+cells, supply nets, and nets that case analysis holds at 0 or 1 in each of
+the func, shift and capture SDCs. ``scan_en`` and ``scan_mode`` are static in
+every mode, because they change only while the scan clock is stopped, so
+their trees are no aggressor in any mode (and their own constant analysis
+agrees). Sessions on the slow views read each mode's SDC and list the
+constant nets. Any other aggressor without a slew would take the design's
+fastest slew and is listed by name in the report. In both designs no
+aggressor was left without a slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - quiet aggressors
+     - release 1.2
+     - depth 8
+   * - tile
+     - ``scan_en`` tree
+     - 171
+     - 155
+   * - tile
+     - tie cells
+     - 19
+     - 28
+   * - top
+     - ``scan_en`` and ``scan_mode`` trees
+     - 225
+     - 217
+   * - top
+     - tie cells
+     - 34
+     - 28
+   * - both
+     - without a slew, fastest slew taken
+     - 0
+     - 0
+
+The nets constant in every mode (201 in the tile and 427 to 473 at the top
+of release 1.2) that couple to a control net all belong to the two scan
+trees, and no supply net appears as an aggressor in the SPEFs.
 
 The margin of a net is the smallest DC margin of the pins that it drives.
 ``crosstalk-noise-margin`` sweeps the first stage of each receiving pin of
@@ -725,21 +774,21 @@ and 275 mV at SS), ``SE`` of the scan flops (its own inverter, the same),
 clock gates (``CLK`` into an inverter and a NAND-like stage, ``SE`` into a
 NOR-like stage, 275 to 281 mV at SS), and on the reset nets the AND, AO, OA,
 OR and NOR gates of the synchronous resets, whose stacks move the threshold
-(down to 217 mV on OA211x2's ``C`` pin in LVT at SS). The inverter is a fair
-stand-in for the clock and ``SE`` pins, but not for these gates. A flop's
-``D`` or ``SI`` pin sits behind a clocked stage that cannot be swept alone
-and takes the inverter of its threshold voltage. Pins of the tiles and SRAMs
-at the top take the smallest inverter margin of the kit (SLVT, 232 mV at SS
-and 281 mV at FF). A DC margin held against a peak ignores the pulse's
-width, which is conservative.
+(down to 217 mV on OA211x2's ``C`` pin in LVT at SS). A flop's ``D`` or
+``SI`` pin sits behind a clocked stage that cannot be swept alone and takes
+the inverter of its threshold voltage. Pins of the tiles and SRAMs at the
+top take the smallest inverter margin of the kit (SLVT, 232 mV at SS and
+281 mV at FF).
 
 Results
 ~~~~~~~
 
 From ``make crosstalk-noise`` and ``make DESIGN=ctx8 crosstalk-noise`` at
-commit ``506a28b``, in ``$(BUILD_ROOT)/crosstalk/noise/control_noise.txt``,
-which lists every net at both corners with its three largest aggressors in
-mV:
+commit ``e0876b5`` on the final layouts, in
+``$(BUILD_ROOT)/crosstalk/noise/control_noise.txt``,
+which lists every net at both corners with both figures and its three
+largest aggressors. Devgan's column counts the nets over their margin by
+that bound, with the same aggressors and ramps:
 
 .. list-table::
    :header-rows: 1
@@ -747,59 +796,62 @@ mV:
    * - level
      - class
      - nets, release 1.2
-     - over margin
+     - over (Devgan)
      - nets, depth 8
-     - over margin
+     - over (Devgan)
    * - tile
      - clock
      - 332
-     - 0
+     - 0 (0)
      - 242
-     - 0
+     - 0 (0)
    * - tile
      - reset
      - 19
-     - 13
+     - 0 (13)
      - 19
-     - 11
+     - 0 (10)
    * - tile
      - ``scan_en``
      - 171
-     - 4
+     - 0 (2)
      - 155
-     - 25
+     - 0 (11)
    * - top
      - clock
      - 315
-     - 14
+     - 0 (8)
      - 332
-     - 12
+     - 0 (5)
    * - top
      - reset
      - 170
-     - 28
+     - 1 (17)
      - 187
-     - 62
+     - 0 (24)
    * - top
      - ``scan_en``
      - 203
-     - 93
+     - 0 (26)
      - 197
-     - 88
+     - 1 (30)
    * - top
      - ``scan_mode``
      - 23
-     - 8
+     - 1 (7)
      - 21
-     - 5
+     - 2 (5)
    * - all
-     - 
+     -
      - 1,233
-     - 160
+     - 2 (73)
      - 1,153
-     - 203
+     - 3 (85)
 
-The worst net of each class, release 1.2:
+The previous figures (160 and 203 nets over by Devgan's bound) also gave
+the tie cells the fastest slew, counted the scan trees as aggressors and took
+the 10 to 90% slew for the whole edge. The worst net of each class, release
+1.2 (R in ohm, C in fF, ramp in ps, peaks and margin in mV):
 
 .. list-table::
    :header-rows: 1
@@ -809,25 +861,27 @@ The worst net of each class, release 1.2:
      - net
      - driver cell
      - corner
-     - R_hold (ohm)
-     - R_wire (ohm)
-     - sum Cc (fF)
-     - fastest aggressor slew (ps)
-     - peak (mV)
-     - margin (mV)
-     - result
+     - R_hold
+     - R_wire
+     - sum Cc
+     - C_v
+     - fastest ramp
+     - peak
+     - Devgan
+     - margin
    * - tile
      - clock
-     - ``clk`` (port)
-     - BUFx2_ASAP7_75t_L at the top
+     - ``clknet_leaf_17__03279_``
+     - BUFx12f_ASAP7_75t_R
      - SS
-     - 3,674
-     - 776
-     - 1.70
-     - 9.1
-     - 144
-     - 275
-     - pass
+     - 798
+     - 500
+     - 5.46
+     - 19.46
+     - 9.4
+     - 67
+     - 90
+     - 259
    * - tile
      - reset
      - ``net595``
@@ -836,22 +890,24 @@ The worst net of each class, release 1.2:
      - 2,350
      - 1,553
      - 6.71
-     - 4.6
-     - 793
+     - 14.46
+     - 5.7
+     - 236
+     - 617
      - 267
-     - fail
    * - tile
      - ``scan_en``
      - ``scan_en`` (port)
-     - BUFx2_ASAP7_75t_R at the top
-     - FF
-     - 1,901
-     - 1,464
-     - 6.11
-     - 4.8
-     - 700
-     - 334
-     - fail
+     - BUFx2_ASAP7_75t_L at the top
+     - SS
+     - 3,674
+     - 1,585
+     - 6.45
+     - 16.69
+     - 12.3
+     - 161
+     - 383
+     - 275
    * - top
      - clock
      - ``clknet_2_0__f_clk_core``
@@ -860,46 +916,50 @@ The worst net of each class, release 1.2:
      - 314
      - 1,475
      - 14.29
-     - 4.1
-     - 768
+     - 26.41
+     - 5.2
+     - 278
+     - 603
      - 305
-     - fail
    * - top
      - reset
-     - ``net65756``
-     - BUFx3_ASAP7_75t_L
+     - ``net65786``
+     - BUFx3_ASAP7_75t_R
      - SS
-     - 2,452
-     - 720
-     - 6.58
-     - 8.4
-     - 720
-     - 259
-     - fail
+     - 3,102
+     - 638
+     - 5.89
+     - 7.22
+     - 12.0
+     - 277
+     - 421
+     - 275
    * - top
      - ``scan_en``
-     - ``net63584``
+     - ``net63574``
      - BUFx2_ASAP7_75t_R
      - SS
      - 4,621
-     - 612
-     - 4.14
-     - 7.9
-     - 609
+     - 685
+     - 5.36
+     - 7.99
+     - 11.4
+     - 250
+     - 397
      - 259
-     - fail
    * - top
      - ``scan_mode``
      - ``net63653``
      - BUFx3_ASAP7_75t_R
-     - FF
-     - 1,278
+     - SS
+     - 3,102
      - 946
      - 7.25
-     - 4.4
-     - 535
-     - 304
-     - fail
+     - 9.89
+     - 10.5
+     - 258
+     - 373
+     - 255
 
 Depth 8:
 
@@ -911,49 +971,53 @@ Depth 8:
      - net
      - driver cell
      - corner
-     - R_hold (ohm)
-     - R_wire (ohm)
-     - sum Cc (fF)
-     - fastest aggressor slew (ps)
-     - peak (mV)
-     - margin (mV)
-     - result
+     - R_hold
+     - R_wire
+     - sum Cc
+     - C_v
+     - fastest ramp
+     - peak
+     - Devgan
+     - margin
    * - tile
      - clock
-     - ``_02793_``
-     - ICGx1_ASAP7_75t_R
+     - ``clknet_leaf_0__02770_``
+     - BUFx12f_ASAP7_75t_R
      - SS
-     - 9,254
-     - 191
-     - 0.44
-     - 11.8
-     - 131
+     - 798
+     - 597
+     - 6.52
+     - 14.50
+     - 10.5
+     - 80
+     - 95
      - 275
-     - pass
    * - tile
      - reset
      - ``net571``
      - INVx2_ASAP7_75t_R
-     - FF
-     - 2,350
+     - SS
+     - 4,630
      - 1,444
      - 6.02
-     - 4.1
-     - 836
-     - 267
-     - fail
+     - 15.05
+     - 10.4
+     - 174
+     - 492
+     - 222
    * - tile
      - ``scan_en``
      - ``scan_en`` (port)
      - BUFx2_ASAP7_75t_R at the top
-     - FF
-     - 1,901
-     - 1,979
-     - 6.81
-     - 4.5
-     - 762
-     - 334
-     - fail
+     - SS
+     - 4,621
+     - 1,748
+     - 6.93
+     - 13.97
+     - 11.4
+     - 177
+     - 394
+     - 275
    * - top
      - clock
      - ``clknet_0_scan_clk``
@@ -962,22 +1026,24 @@ Depth 8:
      - 314
      - 1,529
      - 8.61
-     - 3.6
-     - 595
+     - 15.40
+     - 4.5
+     - 255
+     - 471
      - 305
-     - fail
    * - top
      - reset
-     - ``_09537_``
-     - BUFx6f_ASAP7_75t_R
-     - FF
-     - 651
-     - 1,572
-     - 9.10
-     - 5.2
-     - 648
-     - 324
-     - fail
+     - ``net64798``
+     - BUFx3_ASAP7_75t_R
+     - SS
+     - 3,102
+     - 1,227
+     - 7.19
+     - 9.67
+     - 12.8
+     - 268
+     - 411
+     - 270
    * - top
      - ``scan_en``
      - ``net60597``
@@ -986,85 +1052,195 @@ Depth 8:
      - 4,621
      - 1,476
      - 5.57
-     - 9.2
-     - 838
+     - 8.95
+     - 11.5
+     - 271
+     - 669
      - 259
-     - fail
    * - top
      - ``scan_mode``
-     - ``net60650``
-     - BUFx8_ASAP7_75t_R
+     - ``net63455``
+     - BUFx3_ASAP7_75t_R
      - FF
-     - 500
-     - 1,913
-     - 10.29
-     - 4.9
-     - 722
+     - 1,278
+     - 1,387
+     - 7.55
+     - 10.69
+     - 5.8
+     - 328
+     - 546
      - 304
-     - fail
 
-The tiles' clock nets pass, because their drivers are BUFx12f on short
-leaves. The charge-sharing screen had failed 327 of them in release 1.2.
-Where a bound is over VDD, the aggressors' edges are faster than the
-victim's own time constant, and the true peak is lower still, which
-Devgan's bound does not take into account.
+The failing nets are short top nets whose capacitance is mostly coupling
+(``Cc / C_v`` of 0.7 to 0.8), driven by BUFx2 and BUFx3. The tile's reset and
+``scan_en`` nets carry 14 to 50 fF of pin load, so their peaks stay below
+the charge-sharing ratio and well under Devgan's bound.
 
-Causes and proposed fixes
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Driver sizing
+~~~~~~~~~~~~~
 
-The failing nets fall into four groups. No single aggressor holds more than
-half of a failing net's noise, except on one ``scan_mode`` net of release
-1.2, so spacing one neighbour away would not help.
+The fix is made where the nets are built. ``size_control_drivers`` in
+``flow/common/control_drivers.tcl`` finds the control nets with the same
+definition as the screen (the screen's session now sources that file) and
+replaces every buffer or inverter weaker than x8 on a reset, ``scan_en`` or
+``scan_mode`` net by BUFx8 or INVx8 of the same threshold voltage. Ports,
+flops, clock gates, the tile and SRAM macros and other logic keep their
+masters. The clock nets keep their drivers, because the tree has been
+balanced on them and the phase buffers carry the scan phase clocks, and no
+clock net is over its margin. The top's scan enable tree is dont-touch
+against the repairs and stays so once sized. The procedure writes a table of
+every control net with its driver, the old and new master and what was done.
 
-- Weak drivers on the top's ``scan_en`` tree (93 and 88 nets). The leaves
-  are BUFx4 (64 and 57 nets) and the repair's BUFx2 (22 each), with 964 and
-  1,900 ohm at FF against 2 to 6 fF of coupling. The same leaves drive the
-  tiles' ``scan_en`` pins, which is why the tile's port net fails. We propose
-  ``set scan_enable_leaf_buffer BUFx8_ASAP7_75t_R`` in the top's placement
-  settings, with BUFx2 and BUFx4 kept off that tree's repair. With the driver
-  alone changed, 4 of 93 nets stay over (by up to 84 mV) in release 1.2 and 1
-  of 88 (by 105 mV) at depth 8.
-- Weak drivers on the resets (28 and 62 nets at the top, 13 and 11 in the
-  tile). They are BUFx3 to BUFx6f repair buffers at the top and INVx2, INVx4,
-  BUFx3 and BUFx4 in the tile's reset tree. BUFx8 clears all but 9 and 20 at
-  the top and 7 in each tile. What is left are long runs with more wire
-  resistance than driver (1.4 to 1.6 kohm), which need a buffer halfway or
-  double spacing. The top's stream reset buffers (``insert_buffer
-  -buffer_cell BUFx4_ASAP7_75t_R`` in the top's placement script) should be
-  BUFx8.
-- Long clock trunks at the top (14 and 12 nets). The drivers are BUFx12f
-  (314 ohm at FF), but the trunks carry 1.2 to 1.5 kohm of wire and 8 to 14 fF
-  of coupling, so the wire is the cause in 13 of 14 nets. We propose the
-  clock tree's non-default rule of double width and double spacing on the
-  trunks (``clock_tree_synthesis -apply_ndr``), or shields on M4 to M7.
-  Halving both the wire resistance and the coupling takes
-  ``clknet_2_0__f_clk_core`` from 768 to about 225 mV at FF.
-- ``scan_mode`` (8 and 5 nets) is buffered with BUFx3 over long runs. BUFx8
-  clears all but 2 in each design. Its tree selects the clock muxes, so it
-  comes first.
+The clock tree stage of each level is to call it after the hold repair and
+ahead of ``detailed_placement``, which legalizes the larger cells, with the
+file sourced next to the stage's other sources:
 
-The estimates change the driver's resistance alone and keep the routing.
-They are not a rerun of the screen.
+::
+
+   source [file dirname [info script]]/../common/control_drivers.tcl
+   size_control_drivers tile $build_dir/cts/control_drivers.txt   ;# top in the top's stage
+
+``make crosstalk-noise-sizing`` (at commit ``daacb78``, both designs) runs
+the procedure on each level's clock tree
+database in a session that writes nothing back, legalizes, and screens the
+final layouts' parasitics with the new drivers' holding resistance. Drivers
+sized (R is x8 against the old master at SS, about 1.2 kohm against 2.3 to
+4.6 kohm):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - drivers sized, release 1.2
+     - drivers sized, depth 8
+   * - tile
+     - reset
+     - 16 of 18
+     - 17 of 19
+   * - tile
+     - ``scan_en``
+     - 155 of 171
+     - 145 of 155
+   * - top
+     - reset
+     - 151 of 166
+     - 169 of 182
+   * - top
+     - ``scan_en``
+     - 202 of 203
+     - 196 of 197
+   * - top
+     - ``scan_mode``
+     - 22 of 23
+     - 19 of 21
+
+The largest displacement of the legalization was 0.9 um in the tile and
+1.2 um at the top. Between the clock tree stage and the final layout the
+router's repairs changed the master of 24 sized drivers in release 1.2 and 18
+at depth 8, and the estimate gives those the x8 cell as well. Expected
+result after sizing, on the routing of the current layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - over, release 1.2
+     - worst peak (Devgan) against margin
+     - over, depth 8
+     - worst peak (Devgan) against margin
+   * - tile
+     - reset
+     - 0
+     - 166 (280) against 267, ``net595``
+     - 0
+     - 190 (489) against 258, ``net574``
+   * - tile
+     - ``scan_en``
+     - 0
+     - 119 (265) against 275, port
+     - 0
+     - 112 (177) against 275, port
+   * - top
+     - clock
+     - 0
+     - 278 (603) against 305, ``clknet_2_0__f_clk_core``
+     - 0
+     - 255 (471) against 305, ``clknet_0_scan_clk``
+   * - top
+     - reset
+     - 0
+     - 233 (371) against 305, ``net68271``
+     - 0
+     - 275 (420) against 305, ``net62985``
+   * - top
+     - ``scan_en``
+     - 0
+     - 138 (176) against 259, ``net63604``
+     - 0
+     - 218 (293) against 305, ``net60597``
+   * - top
+     - ``scan_mode``
+     - 0
+     - 153 (168) against 255, ``net63653``
+     - 1
+     - 318 (576) against 304, ``net60650``
+   * - all
+     -
+     - 0 of 1,233
+     -
+     - 1 of 1,153
+     -
+
+The estimate changes the drivers alone and keeps the routing, the slews and
+the receivers of the final layouts.
+
+Long wires
+~~~~~~~~~~
+
+The net that sizing leaves over is ``net60650`` at depth 8, a ``scan_mode``
+run that already has BUFx8 (500 ohm at FF) and carries 1.9 kohm of wire and
+10.3 fF of coupling in 15 fF. Its wire sets the peak, so a larger driver
+would not help. From the screen's own terms for this net at FF, taken apart
+by hand:
+
+- A BUFx8 repeater halfway, with each half keeping its own couplings,
+  gives about 176 and 177 mV on the two halves against 304 mV.
+- The non-default rule of double width and spacing, which halves the wire
+  resistance and about halves the coupling, gives about 157 mV.
+
+The repeater is the fit, because the net is no clock and the rule would cost
+routing tracks along the whole run. The top's clock trunks pass after this
+change (``clknet_2_0__f_clk_core`` at 278 mV against 305 mV is the closest),
+so ``clock_tree_synthesis -apply_ndr`` is kept in reserve for them.
 
 What was not analysed
 ~~~~~~~~~~~~~~~~~~~~~
 
+- The lumped model itself. The distributed RC of the victim, the timing
+  windows and logic correlation of the aggressors (every one switches at
+  once, at its fastest edge), and the pulse's width against the receivers'
+  dynamic noise margin are left out. The margin is DC, and the kit's
+  Liberty views carry no noise tables.
+- The sized drivers have not been through a flow run. The timing of the
+  reset and ``scan_en`` paths with the new cells, their area, and the faster
+  edges of the sized reset nets as aggressors of their neighbours are not
+  checked. The tile trials ran before the procedure left the clock nets out,
+  and sized no clock driver there either.
 - Coupling between the top's wires and the tile's own wires, as for the
-  timing bound. The top's nets that end at a tile pin are screened at the
-  top, and their noise is carried into the tile's port nets.
-- Timing windows and logic correlation. Every aggressor is taken as switching
-  at once, at its fastest edge, against each victim.
-- The pulse's width and the receivers' dynamic noise immunity. The margin is
-  DC, and the kit's Liberty views carry no noise tables.
+  timing bound.
 - The input stages of the SRAM and of the tile behind their pins, which take
-  the smallest inverter margin of the kit.
-- Flop ``D`` and ``SI`` pins, and the stages of clock gates and flops that are
-  clocked from inside the cell. These take the inverter's margin.
-- ``make crosstalk-bad`` was not run whole, because its flat case needs the
-  merged SPEFs of ``crosstalk-merge``, which were not built. The new case (an
-  unparsed resistor line) was run alone and stops the screen with
-  ``unparsed resistance line``.
-
+  the smallest inverter margin of the kit, and flop ``D`` and ``SI`` pins and
+  the internally clocked stages of clock gates and flops, which take the
+  inverter's margin.
+- ``make crosstalk-bad`` was not run whole (its flat case needs the merged
+  SPEFs). Its noise case still stops the screen with ``unparsed resistance
+  line``. A session folder without one mode's constant nets stopped the
+  screen once with ``cannot read .../tile_shift_constant.txt``, and a sizing
+  table naming another driver than the layout's stopped it with ``sized
+  drivers do not match the layout``. Neither is a case of ``crosstalk-bad``
+  yet.
 Proposed fixes
 --------------
 
