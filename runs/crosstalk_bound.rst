@@ -1241,6 +1241,7 @@ What was not analysed
   table naming another driver than the layout's stopped it with ``sized
   drivers do not match the layout``. Neither is a case of ``crosstalk-bad``
   yet.
+
 Proposed fixes
 --------------
 
