@@ -45,6 +45,7 @@ XTALK_WINDOW_LEVEL_RUNS := $(filter-out flat.%,$(XTALK_RUNS))
 XTALK_WINDOW_FLAT_RUNS := $(filter flat.%,$(XTALK_RUNS))
 XTALK_SHARE = $(PYTHON) scripts/coupling_share.py
 XTALK_NOISE_RUNS := tile.slow tile.fast top.slow top.fast
+XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(level).$(mode)))
 
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
@@ -146,6 +147,7 @@ crosstalk-noise-screen:
 crosstalk-noise-sessions: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(XTALK_BUILD)/noise
 	@$(CHECK_MAKE) -j 2 --keep-going $(addprefix crosstalk-noise-session-,$(XTALK_NOISE_RUNS)) \
+	  $(addprefix crosstalk-noise-constant-,$(XTALK_CONSTANT_RUNS)) \
 	  > $(XTALK_BUILD)/noise/sessions.log 2>&1 || { grep -h '^Error\|^crosstalk' $(XTALK_BUILD)/noise/sessions.log; \
 	  echo "crosstalk: noise sessions failed"; exit 1; }
 
@@ -158,7 +160,19 @@ crosstalk-noise-session-%: $(CHECK_SEQ_LIBS)
 	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
 	  $(XTALK_TIMER) scripts/control_noise.tcl > $(XTALK_BUILD)/noise/$*.log 2>&1 \
 	  || { grep -h '^Error' $(XTALK_BUILD)/noise/$*.log; echo "crosstalk: noise session $* failed"; exit 1; }
-	@grep -h '^drivers\|^control nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
+	@grep -h '^drivers\|^control nets\|^constant nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
+
+# The nets that each sign-off mode holds constant, on the slow views.
+crosstalk-noise-constant-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_BUILD)/noise
+	@XTALK_LEVEL=$(word 1,$(subst ., ,$*)) XTALK_MODE=$(word 2,$(subst ., ,$*)) XTALK_CORNER=slow \
+	  XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_BUILD)/noise \
+	  XTALK_PORT_DRIVER=$(XTALK_PORT_DRIVER) XTALK_TILE_NETLIST=$(XTALK_TILE_NETLIST) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) \
+	  XTALK_TILE_LEF=$(XTALK_TILE_LEF) XTALK_TILE_LIB=$(XTALK_TILE_LIB_slow) \
+	  XTALK_TOP_NETLIST=$(XTALK_TOP_NETLIST) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  $(XTALK_TIMER) scripts/control_noise.tcl > $(XTALK_BUILD)/noise/$*.log 2>&1 \
+	  || { grep -h '^Error' $(XTALK_BUILD)/noise/$*.log; echo "crosstalk: constant net session $* failed"; exit 1; }
+	@grep -h '^constant nets' $(XTALK_BUILD)/noise/$*.log | sed 's/^/$*: /'
 
 # TIMING WINDOWS
 # Each level is timed in the layout tool on its routed database and the coupled SPEF: nominal, with the coupling
