@@ -211,14 +211,29 @@ else
 	$(MAKE) --no-print-directory signoff-design
 endif
 
+# A step of SIGNOFF_BACKGROUND starts after the steps ahead of it and runs beside the later ones,
+# which only read the final layouts that it reads too. Its result is taken at the end.
+SIGNOFF_BACKGROUND := crosstalk
+
 signoff-design:
 	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/steps.txt
-	@status=0; \
+	@rm -f $(SIGNOFF_LOGS)/steps.txt $(SIGNOFF_LOGS)/*.status
+	@status=0; background=""; \
 	$(foreach step,$(SIGNOFF_STEPS),\
 	  command='$(or $(signoff-step-$(step)),$($(step)))'; echo "== $(step): $$command"; \
-	  if $$command > $(SIGNOFF_LOGS)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
-	  tail -n 5 $(SIGNOFF_LOGS)/$(step).log; \
-	  echo "$$result $(DESIGN) $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt;) \
+	  if [ "$(filter $(step),$(SIGNOFF_BACKGROUND))" ]; then \
+	    { if $$command > $(SIGNOFF_LOGS)/$(step).log 2>&1; then echo pass; else echo fail; fi \
+	      > $(SIGNOFF_LOGS)/$(step).status; } & background="$$background $(step)"; \
+	  else \
+	    if $$command > $(SIGNOFF_LOGS)/$(step).log 2>&1; then result=pass; else result=fail; status=1; fi; \
+	    tail -n 5 $(SIGNOFF_LOGS)/$(step).log; \
+	    echo "$$result $(DESIGN) $(step)" | tee -a $(SIGNOFF_LOGS)/steps.txt; \
+	  fi;) \
+	wait; \
+	for step in $$background; do \
+	  echo "== $$step (beside the later steps)"; tail -n 5 $(SIGNOFF_LOGS)/$$step.log; \
+	  result=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo fail); [ "$$result" = pass ] || status=1; \
+	  echo "$$result $(DESIGN) $$step" | tee -a $(SIGNOFF_LOGS)/steps.txt; \
+	done; \
 	exit $$status
 -include scripts/crosstalk.mk

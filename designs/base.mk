@@ -25,5 +25,5 @@ IR_MAP_GEOMETRY_TOP := --width 402.624 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
 # The release run also proves the metal-only ECO stage and writes the hand-off views.
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
-  eco-proof signoff-tile-eco signoff-top-eco crosstalk
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top crosstalk signoff-top signoff-top-shift own-checks ir-maps handoff \
+  eco-proof signoff-tile-eco signoff-top-eco

@@ -24,5 +24,5 @@ IR_MAP_GEOMETRY_TILE := --width 84.672 --height 56.16 --pixel 1.08 --scale 5
 IR_MAP_GEOMETRY_TOP := --width 361.152 --height 178.2 --pixel 2.16 --scale 3
 
 # SIGN-OFF
-SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top signoff-top signoff-top-shift own-checks ir-maps handoff \
-  eco-proof signoff-tile-eco signoff-top-eco crosstalk
+SIGNOFF_STEPS := tile signoff-tile signoff-tile-shift top crosstalk signoff-top signoff-top-shift own-checks ir-maps handoff \
+  eco-proof signoff-tile-eco signoff-top-eco
