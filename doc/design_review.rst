@@ -420,3 +420,80 @@ found these faults.
        checks in every tile. The nominal flat check annotates all eight
        tiles, which a probe confirmed.
      - ``make crosstalk``, ``make crosstalk-bad``
+
+Review of the derivative and the crosstalk bound (release 1.3)
+--------------------------------------------------------------
+
+A reading of the derivative's first pass and of the crosstalk bound found
+the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - The bound counts every aggressor as switching against its victim at
+       the same instant, and the flow repaired timing with every coupling
+       grounded, although the layout tool has a coupling model with timing
+       windows. Under that model release 1.2's tile failed func setup by
+       16.0 ps and the top by 30.3 ps, and the top's hold by 16.4 ps.
+     - high
+     - Every repair stage from the clock tree on runs under the model at the
+       factor named for sign-off, with the other factors neutral, and times
+       the three sign-off modes at both corners in place of the flow SDC.
+       The analysis with timing windows is the crosstalk criterion, and the
+       bound stays in the record as the outer figure.
+     - ``make crosstalk`` (``crosstalk-windows``), ``runs/crosstalk_fixes.rst``,
+       ``runs/release_1_3.rst``
+   * - 38
+     - The glitch screen of the clock, reset, ``scan_en`` and ``scan_mode``
+       nets was a charge-sharing ratio that ignored the holding driver, so
+       it cleared none of them and their noise was not analysed.
+     - medium
+     - The screen takes the peak of a lumped RC victim with its holding and
+       wire resistance under ramp aggressors, against the first-stage DC
+       margin of each receiving pin, at SS and FF, with aggressors that
+       cannot switch left out. Every buffer and inverter on the reset,
+       ``scan_en`` and ``scan_mode`` nets is sized to x8 in the flow.
+     - ``make crosstalk-noise``, ``make crosstalk-bad``,
+       ``runs/crosstalk_bound.rst``
+   * - 39
+     - The 60 ps tile setup margin that closed the tile's bound was reverted
+       for a flat hold miss on the scan inputs into the tiles, whose cause
+       (the top's last hold repair on estimated wires) was not fixed.
+     - low
+     - The margin stays at 10 ps. With repairs under the coupling model the
+       tile meets setup and hold under timing windows in every mode at that
+       margin, so the larger margin is not needed and its side effect does
+       not arise.
+     - ``make crosstalk``, ``runs/crosstalk_fixes.rst``
+   * - 40
+     - Under the bound, flat func hold failed on some 200 endpoints beyond
+       those of the tile and the top, taken from the counts alone, and the
+       derivative's flat shift and capture sessions had not run.
+     - low
+     - The flat endpoints that neither level fails are traced path by path:
+       all are register paths across a tile boundary, between the tiles'
+       link registers and the spine's hop registers. The derivative's flat
+       shift and capture sessions run in ``make crosstalk``.
+     - ``make crosstalk`` (``flat_hold_trace.txt``),
+       ``runs/crosstalk_bound.rst``
+   * - 41
+     - The derivative had no hand-off views, ECO proof or release run, and
+       its views would have defined ``finkel_tile``, ``finkel_top`` and the
+       writers' cells under the base's names in one SoC library.
+     - medium
+     - Its views carry its own level names, with the writers' via cells
+       prefixed by their level. A merge check reads both designs' GDS,
+       netlists, abstracts and models into one library and fails on any
+       shared name but the kit's and the SRAM's. The ECO proof runs on both
+       derivative levels with its own sign-off configurations, and the
+       release run covers both designs.
+     - ``make ctx8-handoff ctx8-handoff-check``, ``make handoff-merge-check``,
+       ``make handoff-merge-check-bad``, ``runs/ctx8_handoff.rst``,
+       ``runs/release_1_3.rst``
