@@ -421,3 +421,41 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 
+   * - ``coupling_repairs_trials``
+     - ``9f070b8`` to ``11012de``
+     - tile, base (scratch builds)
+     - repairs under the coupling model: with the flow SDC, with the flow
+       SDC and the modes, the modes alone, the modes' scenes before their
+       SDC, and the control drivers; func setup with timing windows -15.1,
+       +35.6, -1.0, +34.7 and +46.4 ps
+     - +46.4 (windows)
+     - 0
+     - +12.0 (windows)
+     - 
+     - 0
+     - 2,710
+     - 16,776
+   * - ``signoff_record_1_3``
+     - ``92ddbfd``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level without the release bars, record
+       renewed
+     - +67.3 tile, +28.3 top, +65.7 and +38.2 at depth 8
+     - 0
+     - +13.1, +22.9, +12.6, +23.2
+     - 
+     - 0
+     - 2,710, 4,729, 2,467, 4,527
+     - 16,776, 32,806, 15,952, 30,976
+   * - ``release_1_3``
+     - ``8c65e82``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check, every project check passed in both designs
+     - +67.3 tile, +28.3 top, +65.7 and +38.2 at depth 8
+     - 0
+     - +13.1, +22.9, +12.6, +23.2
+     - 
+     - 0
+     - 2,710, 4,729, 2,467, 4,527
+     - 16,776, 32,806, 15,952, 30,976
