@@ -102,8 +102,13 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLOW)/model.
 	  "$(call upper,$*). */"; cat $(HANDOFF_WORK)/model/$(HANDOFF_TOP)_$*.lib; } > $@
 
 # CONSTRAINTS
-# Each mode is read on the final top at each corner to measure the mean clock arrivals that its port budgets
-# refer to, and then written out with those means as numbers.
+# Each mode is read on the final top at each corner to measure the clock arrivals that its port budgets
+# refer to, and then written out with them. In func each such clock has a virtual twin at its mean arrival,
+# because the Liberty models hide the reference register. Shift and capture are timed on the netlist, so
+# their files name the reference register that the mode's SDC picks on the final top, and a phase that
+# reaches no register of the top (phases 1 to 3) keeps its own edge, as in the block's own timing.
+handoff_reference = $(if $(filter func,$(1)),twin,register)
+
 $(HANDOFF_WORK)/arrivals/%.txt: $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLOW)/block.tcl $(HANDOFF_FLOW)/ports.tcl \
   $(wildcard constraints/finkel_top*.sdc)
 	@mkdir -p $(@D)
@@ -118,7 +123,7 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP).%.sdc: $(HANDOFF_WORK)/arrivals/%.txt $(HANDOFF_FL
   $(wildcard constraints/finkel_top*.sdc)
 	@mkdir -p $(@D)
 	tclsh $(HANDOFF_FLOW)/flatten_sdc.tcl constraints/finkel_top.$(basename $*).sdc $< \
-	  $(call upper,$(subst .,,$(suffix $*))) $@ $(HANDOFF_TOP)
+	  $(call upper,$(subst .,,$(suffix $*))) $@ $(HANDOFF_TOP) $(call handoff_reference,$(basename $*))
 
 # NETLISTS
 # The top's final netlist holds its taps and fillers. The tile's leaves them out, so the tile's is written
