@@ -258,7 +258,53 @@ $(HANDOFF_READBACK)/sdc.%.log: $(HANDOFF_DIR)/$(HANDOFF_TOP).%.sdc $(HANDOFF_TOP
 	@if grep -E 'not found|matches nothing|does nothing' $@.tmp; then echo "$<: unmatched names"; exit 1; fi
 	mv $@.tmp $@
 
-handoff-check: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_READBACK)/block.$(corner).slack \
+# TEST MODES
+# Shift and capture have no model. Each one's hand-off SDC is read on the hand-off views of the top and the
+# tile, and each port group's slack is compared with the block's own timing at the same corner, which the
+# arrivals' session gives with the mode's sign-off SDC. The bad case gives the test modes virtual twins,
+# as the flattening did before phases 1 to 3 kept their own edge, and must fail.
+HANDOFF_TEST_MODES := shift capture
+HANDOFF_TEST_SDC_DIR ?= $(HANDOFF_DIR)
+HANDOFF_TEST_RUNS := $(foreach mode,$(HANDOFF_TEST_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(mode).$(corner)))
+
+$(HANDOFF_READBACK)/test.%.slack: $(HANDOFF_TEST_SDC_DIR)/$(HANDOFF_TOP).%.sdc $(HANDOFF_TOP_VIEWS) $(HANDOFF_BLOCK_VIEWS) \
+  $(HANDOFF_FLOW)/block.tcl $(HANDOFF_FLOW)/ports.tcl
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$(call upper,$(subst .,,$(suffix $*))) HANDOFF_SDC=$< HANDOFF_SLACKS=$@.tmp \
+	  $(HANDOFF_READ_VIEWS) $(TIME_NETLIST) $(HANDOFF_FLOW)/block.tcl > $(@D)/test.$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/test.$*.log; exit 1; }
+	@if grep -iE 'not found|matches nothing|does nothing' $(@D)/test.$*.log; then echo "$<: unmatched names"; exit 1; fi
+	mv $@.tmp $@
+
+$(HANDOFF_WORK)/twin/$(HANDOFF_TOP).%.sdc: $(HANDOFF_WORK)/arrivals/%.txt $(HANDOFF_FLOW)/flatten_sdc.tcl \
+  $(wildcard constraints/finkel_top*.sdc)
+	@mkdir -p $(@D)
+	tclsh $(HANDOFF_FLOW)/flatten_sdc.tcl constraints/finkel_top.$(basename $*).sdc $< \
+	  $(call upper,$(subst .,,$(suffix $*))) $@ $(HANDOFF_TOP) twin
+
+.PRECIOUS: $(HANDOFF_WORK)/twin/$(HANDOFF_TOP).%.sdc
+
+.PHONY: handoff-check-test handoff-check-bad
+handoff-check-test: $(addprefix $(HANDOFF_READBACK)/test.,$(addsuffix .slack,$(HANDOFF_TEST_RUNS))) \
+  $(addprefix $(HANDOFF_WORK)/arrivals/,$(addsuffix .txt,$(HANDOFF_TEST_RUNS))) $(HANDOFF_FLOW)/compare.py
+	$(PYTHON) $(HANDOFF_FLOW)/compare.py --tolerance $(HANDOFF_TOLERANCE_PS) --out $(HANDOFF_READBACK)/test_modes.rst \
+	  --heads "Hand-off SDC slack (ps)" "Sign-off SDC slack (ps)" \
+	  $(foreach run,$(HANDOFF_TEST_RUNS),--corner "$(subst ., ,$(run))" $(HANDOFF_WORK)/arrivals/$(run).slack \
+	  $(HANDOFF_READBACK)/test.$(run).slack)
+
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_WORK)/twin
+	@if $(MAKE) HANDOFF_TEST_SDC_DIR=$(HANDOFF_WORK)/twin HANDOFF_READBACK=$(HANDOFF_WORK)/twin/readback \
+	  handoff-check-test > $(HANDOFF_WORK)/twin/check.log 2>&1; then \
+	  tail -n 5 $(HANDOFF_WORK)/twin/check.log; echo "handoff-check-bad: passed the test modes' twins"; exit 1; \
+	elif grep -q '^FAIL .*exceeds' $(HANDOFF_WORK)/twin/check.log; then \
+	  grep '^FAIL' $(HANDOFF_WORK)/twin/check.log; \
+	  echo "handoff-check-bad: fails as it should, $$(grep -c '^FAIL' $(HANDOFF_WORK)/twin/check.log) port checks"; \
+	else \
+	  tail -n 20 $(HANDOFF_WORK)/twin/check.log; echo "handoff-check-bad: failed for another reason"; exit 1; \
+	fi
+
+handoff-check: handoff-check-test $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_READBACK)/block.$(corner).slack \
   $(HANDOFF_READBACK)/model.$(corner).slack) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READBACK)/sdc.$(mode).$(corner).log)) \
   $(HANDOFF_FLOW)/compare.py

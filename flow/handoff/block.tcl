@@ -48,8 +48,13 @@ if {[info exists ::env(HANDOFF_ARRIVALS)]} {
 }
 
 # PORT SLACK
+# The test modes add the scan ports, which func leaves without a setup check.
 if {[info exists ::env(HANDOFF_SLACKS)]} {
-  write_port_slacks $::env(HANDOFF_SLACKS)
+  set groups $port_groups
+  if {[get_clocks -quiet scan_ph0] ne "" && [get_clocks -quiet clk_core] eq ""} {
+    lappend groups {*}$scan_port_groups
+  }
+  write_port_slacks $::env(HANDOFF_SLACKS) $groups
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "BLOCK", "MODEL"),
                         help="corner name, the block's slack file and the model's slack file")
     parser.add_argument("--tolerance", type=float, required=True, help="largest gap allowed, ps")
+    parser.add_argument("--heads", nargs=2, default=("Model slack (ps)", "Block slack (ps)"),
+                        metavar=("MODEL", "BLOCK"), help="column heads of the two slack files")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -45,7 +47,7 @@ def main():
                 if abs(gap) > args.tolerance:
                     failures.append(f"{corner} {group} {check}: gap {gap:+.1f} ps exceeds {args.tolerance:g} ps")
 
-    heads = ("Corner", "Port group", "Check", "Model slack (ps)", "Block slack (ps)", "Gap (ps)")
+    heads = ("Corner", "Port group", "Check", *args.heads, "Gap (ps)")
     widths = [max(len(str(row[column])) for row in rows + [heads]) for column in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
     table = [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)), rule]

@@ -11,6 +11,18 @@ set port_groups {
   clk_axi_en  {from {clk_axi_en}}
 }
 
+# Scan ports by the phase that shifts their chain, read in shift and capture only
+set scan_port_groups {
+  scan_in_ph0   {from {scan_in[0] scan_in[1] scan_in[8] scan_in[9] scan_in[16] scan_in[17]}}
+  scan_in_ph1   {from {scan_in[2] scan_in[3] scan_in[10] scan_in[11]}}
+  scan_in_ph2   {from {scan_in[4] scan_in[5] scan_in[12] scan_in[13]}}
+  scan_in_ph3   {from {scan_in[6] scan_in[7] scan_in[14] scan_in[15]}}
+  scan_out_ph0  {to {scan_out[0] scan_out[1] scan_out[8] scan_out[9] scan_out[16] scan_out[17]}}
+  scan_out_ph1  {to {scan_out[2] scan_out[3] scan_out[10] scan_out[11]}}
+  scan_out_ph2  {to {scan_out[4] scan_out[5] scan_out[12] scan_out[13]}}
+  scan_out_ph3  {to {scan_out[6] scan_out[7] scan_out[14] scan_out[15]}}
+}
+
 proc group_slack {direction patterns side} {
   set ends [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -group_path_count 1 \
     -endpoint_path_count 1]
@@ -25,10 +37,13 @@ proc group_slack {direction patterns side} {
 }
 
 # One line a group: name, setup slack, hold slack in ps, or "none" where no path is constrained
-proc write_port_slacks {file_name} {
+proc write_port_slacks {file_name {groups ""}} {
   global port_groups
+  if {$groups eq ""} {
+    set groups $port_groups
+  }
   set out [open $file_name w]
-  foreach {group selection} $port_groups {
+  foreach {group selection} $groups {
     lassign $selection direction patterns
     set line $group
     foreach side {max min} {
