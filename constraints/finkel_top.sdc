@@ -115,7 +115,7 @@ if {$functional} {
 
 # SCAN CHAINS
 # Chain c belongs to tile c/2 and shifts on that tile's phase; chains 16 and 17 hold the top's flops on
-# phase 0. In func every chain is timed against clk_core like any other port.
+# phase 0.
 for {set chain 0} {$chain < 18} {incr chain} {
     set scan_in [get_ports "scan_in\[$chain\]"]
     set scan_out [get_ports "scan_out\[$chain\]"]
@@ -137,6 +137,13 @@ for {set chain 0} {$chain < 18} {incr chain} {
         set_output_delay {*}$outside -add_delay -max 4000 $scan_out
         set_output_delay {*}$outside -add_delay -min 0 $scan_out
     }
+}
+
+# In func scan_out carries the last flop of each chain, a functional register, and the SoC must not sample
+# it while scan_mode is low, so its setup from the functional clocks is false. The func output delays stay
+# so that the ports remain clocked endpoints with a hold check, and their -max binds nothing.
+if {$functional} {
+    set_false_path -setup -from [get_clocks {clk_core clk_axi}] -to [get_ports scan_out*]
 }
 
 # FUNCTIONAL PORTS IN TEST MODES

@@ -125,7 +125,7 @@ Port timing
      - phase 0, 0 to 4 ns
    * - scan data
      - ``scan_in[17:0]`` in, ``scan_out[17:0]`` out
-     - ``clk_core``, 0 to 102 ps in, 0 to 407 ps out
+     - ``clk_core``, 0 to 102 ps in, ``scan_out`` not to be sampled
      - the chain's phase, 0 to 4 ns
    * - resets
      - ``rst_core_n``, ``rst_axil_n``
@@ -145,7 +145,11 @@ phase that clocks no register of the top (phases 1 to 3) has no such
 arrival, and its scan ports count from the phase's own edge.
 
 In ``func`` the scan inputs reach only scan-data pins that ``scan_en`` = 0
-deselects, so the SoC should hold them static. The reset inputs reach only
+deselects, so the SoC should hold them static. ``scan_out`` then shows the last
+flop of each chain, a functional register, and the SoC must not sample it
+while ``scan_mode`` is low (interface specification, Scan chains). The block's
+SDC therefore sets a false path for setup from ``clk_core`` and ``clk_axi`` to
+``scan_out`` and keeps its hold check. The reset inputs reach only
 the first flop of their synchronizers, within one core period of the pin.
 Inputs are modeled as driven by ``BUFx4_ASAP7_75t_R``. Outputs are loaded
 with 5 fF on the stream ports and 10 fF on the AXI4-Lite and scan ports.

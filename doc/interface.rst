@@ -195,7 +195,9 @@ Scan chains
 There are 18 chains. Tile ``t`` holds chains ``2t`` and ``2t+1`` and shifts on
 phase ``t % 4``. Chains 16 and 17 hold the top's flops and shift on phase 0.
 ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the rising edge of the
-chain's phase. Every flop is on a chain except the reset synchronizers, the
+chain's phase. While ``scan_mode`` is low, ``scan_out[c]`` shows the last flop
+of the chain, a functional register, and has no defined timing, so the SoC must
+not sample it. Every flop is on a chain except the reset synchronizers, the
 ``clk_axi_en`` register and the phase counter. The scan flops have an inverting
 output, so a chain may invert data between ``scan_in`` and ``scan_out``. The
 chain lengths and the inversion of each chain are given with the netlist.
