@@ -142,7 +142,8 @@ given under Clocks, and not from the clock pin. An input with 0 to 410 ps may
 change from that arrival until 410 ps after it. An output with 510 ps is
 valid at the pin from 510 ps before the next arrival until that arrival. A
 phase that clocks no register of the top (phases 1 to 3) has no such
-arrival, and its scan ports count from the phase's own edge.
+arrival, and its scan ports count from the phase's own edge at the output of
+its phase buffer (Hand-off views).
 
 In ``func`` the scan inputs reach only scan-data pins that ``scan_en`` = 0
 deselects, so the SoC should hold them static. ``scan_out`` then shows the last
@@ -858,18 +859,64 @@ defined on the ``clk_core`` port with ``-add``, and paths between the two
 clocks at that pin are cut. Paths through the SRAMs inside the models rest
 on the macro's typical view.
 
-In each SDC file, every clock that the port budgets refer to has a virtual
-twin (``clk_core_io``, ``clk_axi_io``, ``scan_ph0_io`` and so on) whose
-source latency is the mean clock arrival at the block's registers at that
-corner, and the port delays are the specification's budgets against those
-twins. The block's own sign-off takes the derated arrival of a reference
-register instead, so the hand-off SDC reads inputs up to 31 ps better and
-outputs up to 31 ps worse than sign-off at SS. ``make handoff-check`` reads
-the views back in a second timer and fails if a port group's slack differs
-from the block's own timing by more than 10 ps (``runs/handoff_readback.rst``).
-The derivative's SDC files hold its own mean arrivals, which at SS are
-407.3 ps for ``clk_core`` and 422.8 ps for ``clk_axi`` in ``func``
-(``make ctx8-handoff``, run record Derivative hand-off views and ECO proof).
+The port delays in each SDC file are the budgets under Port timing. What they
+count from depends on the mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock, ports
+     - reference of the port delays
+   * - ``func``
+     - ``clk_core``, ``clk_axi``, every budgeted port
+     - a virtual twin (``clk_core_io``, ``clk_axi_io``) whose source latency
+       is the mean clock arrival at the block's registers at that corner
+   * - ``shift``, ``capture``
+     - ``scan_ph0``: the functional ports and chains 0, 1, 8, 9, 16 and 17
+     - the clock pin of the register that the block's SDC picks as nearest
+       the mean phase-0 arrival at the block's registers at that corner
+   * - ``shift``, ``capture``
+     - ``scan_ph1`` to ``scan_ph3``: chains 2 to 7 and 10 to 15
+     - the phase's own edge, where its generated clock is defined
+       (``u_scan_phase.u_ph1/Y`` and so on), which includes the ``scan_clk``
+       insertion up to that pin
+
+The functional models hide the reference register, so ``func`` keeps the
+twins. The block's own sign-off takes the derated arrival of the reference
+register instead, so the ``func`` files read inputs up to 31 ps better and
+outputs up to 31 ps worse than sign-off at SS. Test-mode timing runs on the
+netlist, which holds the register, so the ``shift`` and ``capture`` files name
+it and give the block's own timing. The reference registers of phase 0 are
+these (``make handoff`` and ``make ctx8-handoff`` at ``79cdb04``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - SS
+     - TT
+     - FF
+   * - base
+     - ``u_spine.g_hop[0].g_east.hop_east[0]$_SDFFE_PP0P_/CLK``
+     - ``u_spine.g_hop[0].hop_near[18]$_SDFFE_PP0P_/CLK``
+     - ``u_spine.g_hop[0].hop_near[18]$_SDFFE_PP0P_/CLK``
+   * - derivative
+     - ``u_spine.g_hop[2].g_east.hop_east[15]$_SDFFE_PP0P_/CLK``
+     - ``u_spine.region_steps[2][29]$_SDFFE_PP0P_/CLK``
+     - ``u_spine.g_hop[2].g_east.hop_east[10]$_SDFFE_PP0P_/CLK``
+
+The register can change with every layout. Each file names its own, and the
+shift and capture files of one corner name the same one. ``make
+handoff-check`` reads the ``func`` views back in a second timer and fails if
+a port group's slack differs from the block's own timing by more than 10 ps.
+It reads the ``shift`` and ``capture`` files on the hand-off database, SPEF
+and tile views at SS and FF and holds every port group, the scan ports of
+each phase included, to the same 10 ps against the block's timing with its
+own SDC (run record Hand-off views read back). The derivative's SDC files
+hold its own mean arrivals, which at SS are 407.3 ps for ``clk_core`` and
+422.8 ps for ``clk_axi`` in ``func`` (``make ctx8-handoff``, run record
+Derivative hand-off views and ECO proof).
 
 Not checked
 -----------

@@ -459,3 +459,30 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,710, 4,729, 2,467, 4,527
      - 16,776, 32,806, 15,952, 30,976
+   * - ``handoff_test_modes``
+     - ``34c993f``
+     - top, both designs
+     - hand-off SDC of shift and capture read back at SS and FF against the
+       block's own timing, every port group within 0.0 ps; the files with
+       twins read ``scan_in`` hold of -291.3 ps (base) and -292.3 ps (depth
+       8) at SS, and ``make handoff-check-bad`` fails on them
+     - 
+     - 
+     - +29.7, +17.3 (worst port group, FF)
+     - 
+     - 
+     - 
+     - 
+   * - ``scan_out_func``
+     - ``ad65857``
+     - top, base
+     - ``scan_out`` setup false in func; sign-off timing checks pass on the
+       built top, flat func with timing windows +7.6 ps setup (was -14.9 on
+       ``scan_out[4]``) and +12.0 ps hold; top not rebuilt
+     - +7.6 (flat, windows, credited)
+     - 0
+     - +12.0 (flat, windows, FF)
+     - 
+     - 
+     - 
+     - 

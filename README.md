@@ -169,8 +169,11 @@ Open, and listed in `signoff/pending` under the project's own keys:
 - Crosstalk with timing windows (`crosstalk_windows_flat`). Every level of
   both designs passes in every mode and corner, and flat passes at depth 8,
   but the base's flat func setup fails by 14.9 ps on one endpoint,
-  `scan_out[4]`, whose chain tail in `u_tile_2` also drives its MAC. A
-  buffer behind the chain tail is untried.
+  `scan_out[4]`, whose chain tail in `u_tile_2` also drives its MAC. The
+  SoC must not sample `scan_out` in func, whose setup is now a false path,
+  and on the layouts built before that change the flat func setup with
+  windows reads +7.6 ps (run record `scan_out` in func). The release run
+  has yet to confirm it.
 - Noise on the control nets (`crosstalk_noise_top`). One top reset net in
   each design stays over its margin on a BUFx8, set by its wire (293 mV
   against 247 mV, and 278 against 270), and one derivative `scan_mode` net
@@ -208,14 +211,13 @@ and depth 8), top func setup -6.8 and -20.6 ps, and flat func hold -21.2 and
   command's own sessions do (`runs/registers_by_mode.rst`), and runs in
   OpenROAD rather than the layout tool, whose timer gives port paths no
   clock reconvergence credit (`tools/README.rst`).
-- The hand-off SDC counts port delays from the mean clock arrival, so it
-  reads inputs up to 31 ps better and outputs up to 31 ps worse than the
+- The hand-off func SDC counts port delays from the mean clock arrival, so
+  it reads inputs up to 31 ps better and outputs up to 31 ps worse than the
   block's sign-off at SS. The Liberty models cover the functional mode
-  only. The shift and capture SDC files are read back for names only, and
-  on the block they show negative hold on the `scan_in` paths into the
-  tiles on phases 1 to 3 (-316.6 ps in the base and -328.3 ps in the
-  derivative at SS), whose virtual clocks carry no latency. This is
-  unexamined (run record Derivative hand-off views and ECO proof).
+  only. The shift and capture SDC files name the block's own reference
+  register and leave phases 1 to 3 on their own edge, and they read back
+  with the block's own port timing at SS and FF in the layout tool's timer
+  only (run record Hand-off views read back, Test modes).
 - A BIST engine that also wrote in its read cycles would pass unseen at the
   ports, and its mutant survives at the top (`doc/verification.rst`, known
   gaps). The BIST simulation with a stuck bit now compares the failing bank
