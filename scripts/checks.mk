@@ -250,6 +250,7 @@ checks-bad: check-placed-views $(CHECK_SIM)/cells.f
 	$(call expect_failure,check-control-x-rtl,CHECK_RTL="$(filter-out rtl/finkel_axil_slave.sv,$(CHECK_RTL)) \
 	  $(CHECK_BAD)/finkel_axil_slave.sv",control_x failed)
 	$(call expect_failure,handoff-check,HANDOFF_READBACK=$(CHECK_BAD)/handoff HANDOFF_READBACK_MODEL_ss=$(HANDOFF_DIR)/finkel_top_ff.lib,exceeds 10 ps)
+	$(call expect_failure,handoff-check-test,HANDOFF_TEST_SDC_DIR=$(HANDOFF_WORK)/twin HANDOFF_READBACK=$(CHECK_BAD)/handoff-twin,exceeds 10 ps)
 	@$(CHECK_MAKE) cell-counts-bad COUNTS_DIR=$(CHECK_BAD)/counts
 	@$(CHECK_MAKE) checks-bad-spares CHECK_BUILD=$(CHECK_BUILD)
 	$(call expect_failure,power-breakdown,POWER_RUNS=tests/cases/power_breakdown/finkel_tile,unparsed line)

@@ -301,6 +301,8 @@ Other targets: `make synth-tile synth-top`, `make tile-final tile-views`,
 `make top-final`, `make eco-tile eco-top` (the ECO stage on the edit lists
 in `eco/`), `make checks` (the project's own sign-off scripts) and
 `make checks-bad` (each of them failing on its bad input),
+`make handoff-check-bad` (the hand-off check's refusal of test-mode SDC
+files whose phases are virtual clocks at the mean arrival),
 `make handoff-merge-check` and `make handoff-merge-check-bad` (both
 designs' views in one library, and its refusal of the derivative's views
 written without their own names),
