@@ -28,8 +28,9 @@ cut setup alone. Three forms were read on the built base top:
      - result
    * - output delays kept, setup false path (committed)
      - placement check in ``func`` passes on the placed and the final
-       database; ``signoff run --only timing`` passes all eight timing
-       checks
+       database; ``make check-sdc-top`` keeps its two ``func`` findings,
+       the phase counter's flops, as before; ``signoff run --only timing``
+       passes all eight timing checks
    * - output delays dropped in ``func``
      - placement check fails: ``FAIL endpoint scan_out[0] is unconstrained``
        and so on, 18 endpoints
