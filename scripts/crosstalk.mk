@@ -50,7 +50,8 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
 .PHONY: crosstalk crosstalk-inputs crosstalk-extract crosstalk-extract-tile crosstalk-extract-top crosstalk-scale \
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
   crosstalk-noise-screen crosstalk-share crosstalk-bad crosstalk-windows crosstalk-windows-levels \
-  crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes
+  crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes \
+  crosstalk-over-tiles
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
@@ -253,6 +254,16 @@ crosstalk-noise-margin:
 	  --receivers $(foreach run,$(XTALK_NOISE_RUNS),$(XTALK_BUILD)/noise/$(subst .,_,$(run))_control.txt) \
 	  --pins-out $(XTALK_BUILD)/noise/receiver_margins.txt
 
+# BETWEEN THE LEVELS
+# Neither extraction sees the top's wires over or beside a tile. The top's signal wire inside each tile outline
+# and within each of XTALK_OVER_MARGIN um outside it on the tile's routing layers, layer by layer, from the routed top.
+XTALK_OVER_MARGIN ?= 0.1,0.25,1.0
+crosstalk-over-tiles:
+	@mkdir -p $(XTALK_BUILD)
+	@$(PYTHON) scripts/top_over_tiles.py --def $(XTALK_TOP_DEF) --tech-lef $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(XTALK_TILE_LEF) --instances '$(XTALK_TILE_INSTANCES)' --margin $(XTALK_OVER_MARGIN) --design $(DESIGN) \
+	  --tile-def $(XTALK_TILE_DEF) --rules $(XTALK_RULES) --out $(XTALK_BUILD)/over_tiles.txt
+
 # COUPLING SHARES
 # The nets of the paths that fail under the bound (or of the worst paths where none fails) with their
 # largest aggressors.
@@ -262,8 +273,9 @@ crosstalk-share:
 
 # BAD INPUTS
 # A SPEF without couplings, a missing layout, an early flat SPEF without u_tile_7 and a control net's SPEF
-# with a line that the noise screen cannot read must each stop the run with their own message, and the
-# timing windows' session must stop on a missing layout and on a SPEF without couplings. The early flat
+# with a line that the noise screen cannot read must each stop the run with their own message, the timing
+# windows' session must stop on a missing layout and on a SPEF without couplings, and the measure of the top's
+# wire beside the tiles on a top without tile instances. The early flat
 # case needs this build's early copies from crosstalk-scale.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-noise-screen,XTALK_NOISE_DIR=tests/cases/crosstalk/noise \
@@ -281,3 +293,4 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	  XTALK_TILE_DB=$(CHECK_BAD)/missing.odb,coupling windows: XTALK_TILE_DB: cannot read)
 	$(call expect_failure,crosstalk-windows-tile.func.slow,XTALK_BUILD=$(CHECK_BAD)/crosstalk \
 	  XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef,has no coupling capacitance between nets)
+	$(call expect_failure,crosstalk-over-tiles,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_TILE_INSTANCES='u_core_[0-9]+',no instance matches)
