@@ -1,9 +1,13 @@
 # PROBES OF LAYPNR'S COUPLING MODEL
 # Run by make crosstalk-windows-probes on the tile in func at SS, in two steps.
 #   quiet:   lists the nets held constant in the mode (the scan_en port's buffer tree, constant by case
-#            analysis), and the nets that are timed, with their driver, for the choice of victims.
-#   measure: the SDF of set_signoff_aim -coupling 1 and 2 (neutral factors of coupling_windows.tcl) once the
-#            quiet aggressor switches: case analysis off scan_en and an input delay on it that spans the cycle.
+#            analysis), and the nets that are timed, with their driver and its arrival window, for the choice
+#            of victims.
+#   measure: the SDF of set_signoff_aim -coupling 1 and 2 (neutral factors of coupling_windows.tcl) in three
+#            states. Silenced: each victim's aggressors without a timing window (their drivers held by case
+#            analysis), ports and clock nets left as they are. Switching: case analysis off scan_en
+#            and an input delay on it that spans the cycle. Swept: scan_en's input delay a single point, moved
+#            over the cycle, with the windows of the scan_en tree and of the victims at each point.
 #            scripts/crosstalk_windows.py reads what the model adds to each victim's driver and wire from these
 #            and from the level session's own pair.
 foreach name {XTALK_PROBE_STEP XTALK_PROBE_DIR} {
@@ -42,6 +46,21 @@ proc arrival {pin side} {
     return ""
   }
   return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+}
+
+proc pin_named {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
+proc net_named {name} {
+  set net [get_nets -quiet $name]
+  if {$net in {"" NULL}} {
+    error "coupling probes: no net $name in the design"
+  }
+  return $net
 }
 
 proc buffer_tree {net} {
@@ -85,8 +104,9 @@ switch $step {
       if {$driver eq "" || ([catch {sta::is_clock $driver} clock] == 0 && $clock)} {
         continue
       }
-      if {[arrival $driver max] ne ""} {
-        puts $handle "[get_full_name $net] [get_full_name $driver]"
+      set late [arrival $driver max]
+      if {$late ne ""} {
+        puts $handle "[get_full_name $net] [get_full_name $driver] [arrival $driver min] $late"
         incr timed
       }
     }
@@ -105,19 +125,119 @@ switch $step {
     if {![llength $victims]} {
       error "coupling probes: victims.txt lists no victim"
     }
-    # What the model adds to each arc is read from SDF (windows less neutral): the level's own session wrote the
-    # pair of the SDC's case; here the pair with the quiet aggressor made to switch, scan_en free with a window
-    # over the whole cycle.
+    set aggressors [dict create]
+    set handle [open $probe_dir/aggressors.txt]
+    foreach line [split [read $handle] "\n"] {
+      if {$line ne ""} {
+        dict set aggressors [lindex $line 0] [lrange $line 1 end]
+      }
+    }
+    close $handle
+    set handle [open $probe_dir/quiet_nets.txt]
+    set tree [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+    close $handle
     align_virtual_clocks -stop
+
+    # SILENCED
+    # Each victim's aggressors are held at 0 by case analysis on their drivers, as the SDC holds scan_en, so that
+    # they have no window. The victim's own driver, ports and clock nets are left alone and counted, and the
+    # scan_en tree is quiet already.
+    set handle [open $probe_dir/silenced.txt w]
+    puts $handle "# index victim held kept_clock kept_port aggressors_with_a_window victim_late_arrival_ps"
+    set index 0
+    foreach fields $victims {
+      lassign $fields kind victim
+      if {$kind ni {switching window}} {
+        continue
+      }
+      set own_driver [pin_named [lindex $fields 7]]
+      set own [expr {[string first / [lindex $fields 7]] < 0 ? "" : [$own_driver instance]}]
+      set held {}
+      set clocks 0
+      set ports 0
+      foreach aggressor [dict get $aggressors $victim] {
+        set driver [driver_of [net_named $aggressor]]
+        if {$driver eq ""} {
+          continue
+        }
+        if {$aggressor in $tree} {
+          continue
+        } elseif {[string first / [get_full_name $driver]] < 0} {
+          incr ports
+        } elseif {[catch {sta::is_clock $driver} clock] == 0 && $clock} {
+          incr clocks
+        } elseif {[$driver instance] ne $own && $driver ni $held} {
+          lappend held $driver
+        }
+      }
+      if {[llength $held]} {
+        set_case_analysis 0 $held
+      }
+      foreach {aim name} [list 1 neutral $coupling windows] {
+        set_signoff_aim -coupling $aim {*}$neutral
+        write_sdf -gzip -digits 4 -include_arcs_from_outputs $probe_dir/tile.func.slow.$name.silenced_$index.sdf.gz
+      }
+      set windowed [llength [lmap driver $held {expr {[arrival $driver max] eq "" ? [continue] : 1}}]]
+      set late [arrival $own_driver max]
+      puts $handle "$index $victim [llength $held] $clocks $ports $windowed [expr {$late eq {} ? {untimed} : $late}]"
+      set_signoff_aim -off
+      if {[llength $held]} {
+        unset_case_analysis $held
+      }
+      incr index
+    }
+    close $handle
+
+    # SWITCHING
+    # The quiet aggressor made to switch: scan_en free with a window over the whole cycle.
+    set period [get_property [get_clocks clk_core] period]
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk_core -max [expr {0.9 * 1017}] [get_ports scan_en]
+    set_input_delay -clock clk_core -max [expr {0.9 * $period}] [get_ports scan_en]
     set_input_delay -clock clk_core -min 0 -add_delay [get_ports scan_en]
     foreach {aim name} [list 1 neutral $coupling windows] {
       set_signoff_aim -coupling $aim {*}$neutral
       write_sdf -gzip -digits 4 -include_arcs_from_outputs $probe_dir/tile.func.slow.$name.scan_en_switching.sdf.gz
     }
     set_signoff_aim -off
-    puts "probes: SDF of both aims with scan_en switching, for [llength $victims] victims"
+
+    # SWEPT
+    # scan_en switches at one point of the cycle, moved in tenths of the period. The neutral aim does not read
+    # windows, so its file of the last point must equal that of the switching state.
+    # Every aggressor of the swept victims is watched too, for those whose windows move with scan_en's.
+    set watched [concat $tree [lmap fields $victims {lindex $fields 1}]]
+    foreach fields $victims {
+      if {[lindex $fields 0] in {quiet window}} {
+        foreach aggressor [dict get $aggressors [lindex $fields 1]] {
+          if {$aggressor ni $watched} {
+            lappend watched $aggressor
+          }
+        }
+      }
+    }
+    set handle [open $probe_dir/sweep.txt w]
+    puts $handle "# period $period\n# point delay_ps net min_arrival_ps max_arrival_ps"
+    set points 10
+    for {set point 0} {$point < $points} {incr point} {
+      set delay [expr {$point * $period / $points}]
+      set_input_delay -clock clk_core -max $delay [get_ports scan_en]
+      set_input_delay -clock clk_core -min $delay [get_ports scan_en]
+      set_signoff_aim -coupling $coupling {*}$neutral
+      write_sdf -gzip -digits 4 -include_arcs_from_outputs $probe_dir/tile.func.slow.windows.sweep_$point.sdf.gz
+      foreach name $watched {
+        set driver [driver_of [net_named $name]]
+        if {$driver ne ""} {
+          puts $handle "$point $delay $name [arrival $driver min] [arrival $driver max]"
+        }
+      }
+      if {$point == $points - 1} {
+        set_signoff_aim -coupling 1 {*}$neutral
+        write_sdf -gzip -digits 4 -include_arcs_from_outputs $probe_dir/tile.func.slow.neutral.sweep_$point.sdf.gz
+      }
+      set_signoff_aim -off
+    }
+    close $handle
+    puts "probes: SDF of both aims silenced for $index victims, with scan_en switching, and at $points points of\
+      scan_en's window, for [llength $victims] victims"
   }
   default {
     error "XTALK_PROBE_STEP must be quiet or measure, not $step"
