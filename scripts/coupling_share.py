@@ -328,25 +328,33 @@ def aggressor_text(net, count=3):
     return " ".join(f"{name}:{value:.2f}" for name, value in ranked)
 
 
-def paths(arguments):
-    sources = []
-    for item in arguments.spef:
-        prefix, _, spef = item.rpartition("=")
-        sources.append((re.compile(prefix) if prefix else None, read_spef(spef)))
+# A flat session names a net by the instances above it (u_tile_3/_04018_), or by the modules above it
+# (finkel_top/finkel_tile/east_out[29]) where the timer hands back the module's net. Either way a net inside a
+# tile is the tile SPEF's net of the same local name, and any other net is the top SPEF's.
+def flat_lookup(tile_nets, top_nets, instances, top_module, tile_module):
+    instance_prefix = re.compile(rf"^({instances})/(.+)$")
+    module_prefix = re.compile(rf"^(?:{re.escape(top_module)}/)?(?:{re.escape(tile_module)}(?:_\w+)?)/(.+)$")
 
-    # The flat session names a tile's port net by module and instance (finkel_top/finkel_tile_u_tile_7/...).
     def find(name):
-        name = re.sub(r"^[^/]+/[^/]+?_(u_tile_\d+)/", r"\1/", name)
-        for prefix, nets in sources:
-            if prefix is None:
-                continue
-            match = prefix.match(name)
-            if match:
-                return nets.get(name[match.end():])
-        for prefix, nets in sources:
-            if prefix is None and name in nets:
-                return nets[name]
-        return None
+        match = instance_prefix.match(name)
+        if match:
+            return "tile", match.group(2), tile_nets.get(match.group(2))
+        match = module_prefix.match(name)
+        if match:
+            return "tile", match.group(1), tile_nets.get(match.group(1))
+        local = name[len(top_module) + 1:] if name.startswith(top_module + "/") else name
+        return "top", local, top_nets.get(local)
+
+    return find
+
+
+def paths(arguments):
+    tile_nets = read_spef(arguments.tile_spef)
+    top_nets = read_spef(arguments.top_spef)
+    flat = flat_lookup(tile_nets, top_nets, arguments.instances, arguments.top_module, arguments.tile_module)
+    lookups = {"tile": lambda name: ("tile", name, tile_nets.get(name)),
+               "top": lambda name: ("top", name, top_nets.get(name)),
+               "flat": flat}
 
     files = sorted(glob.glob(os.path.join(arguments.nets, "*_path_nets.txt")))
     if not files:
@@ -354,10 +362,9 @@ def paths(arguments):
     with open(arguments.out, "w") as out:
         for file_name in files:
             run = os.path.basename(file_name)[:-len("_path_nets.txt")]
-            if run.split("_")[0] == "tile":
-                lookup = lambda name, nets=read_spef(arguments.tile_spef): nets.get(name)
-            else:
-                lookup = find
+            level = run.split("_")[0]
+            if level not in lookups:
+                raise Refusal(f"{file_name}: no level {level}")
             with open(file_name) as handle:
                 header = handle.readline()
                 match = re.match(r"# \S+: (\d+) failing endpoints", header)
@@ -374,15 +381,17 @@ def paths(arguments):
                         worst[name] = (slack, endpoint)
             ranked = []
             for name, (slack, endpoint) in worst.items():
-                net = lookup(name)
+                spef, local, net = lookups[level](name)
                 if net is None:
-                    raise Refusal(f"{run}: net {name} is in no SPEF")
-                ranked.append((net.share, name, slack, endpoint, net))
+                    raise Refusal(f"{run}: net {name} is in no SPEF (looked for {local} in the {spef} SPEF)")
+                ranked.append((net.share, name, slack, endpoint, net, spef))
             # A small net can couple wholly and still add little delay, so the nets are ranked by coupled fF.
             ranked.sort(key=lambda row: (-row[4].coupled, row[1]))
             title = f"{failing} failing endpoints" if failing else "no failing endpoint, the ten worst paths"
-            out.write(f"== {run}: {title}, {len(ranked)} nets\n")
-            for share, name, slack, endpoint, net in ranked[:arguments.top]:
+            levels = {spef: sum(1 for row in ranked if row[5] == spef) for spef in ("tile", "top")}
+            out.write(f"== {run}: {title}, {len(ranked)} nets ({levels['tile']} in the tile SPEF, "
+                      f"{levels['top']} in the top SPEF)\n")
+            for share, name, slack, endpoint, net, spef in ranked[:arguments.top]:
                 out.write(f"{name:50} {net.coupled:6.2f} of {net.total:6.2f} fF ({100 * share:5.1f}%)  slack {slack:7.1f} ps"
                           f"  {endpoint}  {aggressor_text(net)}\n")
             print(f"{run:22} {title}; most coupled {ranked[0][1]}, {ranked[0][4].coupled:.2f} fF of "
@@ -400,8 +409,11 @@ def main():
     command.add_argument("spef")
     command.add_argument("out")
     command = commands.add_parser("paths", help="nets of the failing or worst paths by coupling share")
-    command.add_argument("--spef", action="append", required=True, help="[INSTANCE_REGEX=]SPEF")
+    command.add_argument("--top-spef", required=True)
     command.add_argument("--tile-spef", required=True)
+    command.add_argument("--instances", default=r"u_tile_\d+", help="regular expression of the tile instances")
+    command.add_argument("--top-module", default="finkel_top")
+    command.add_argument("--tile-module", default="finkel_tile")
     command.add_argument("--nets", required=True, help="folder of RUN_path_nets.txt")
     command.add_argument("--top", type=int, default=15)
     command.add_argument("--out", required=True)

@@ -268,15 +268,17 @@ crosstalk-over-tiles:
 # The nets of the paths that fail under the bound (or of the worst paths where none fails) with their
 # largest aggressors.
 crosstalk-share:
-	@$(XTALK_SHARE) paths --spef $(XTALK_TOP_SPEF) --spef 'u_tile_[0-9]+/=$(XTALK_TILE_SPEF)' \
-	  --tile-spef $(XTALK_TILE_SPEF) --nets $(XTALK_BUILD)/timing --out $(XTALK_BUILD)/path_nets.txt
+	@$(XTALK_SHARE) paths --top-spef $(XTALK_TOP_SPEF) --tile-spef $(XTALK_TILE_SPEF) --instances '$(XTALK_TILE_INSTANCES)' \
+	  --nets $(XTALK_SHARE_NETS) --out $(XTALK_BUILD)/path_nets.txt
+
+XTALK_SHARE_NETS ?= $(XTALK_BUILD)/timing
 
 # BAD INPUTS
 # A SPEF without couplings, a missing layout, an early flat SPEF without u_tile_7 and a control net's SPEF
 # with a line that the noise screen cannot read must each stop the run with their own message, the timing
-# windows' session must stop on a missing layout and on a SPEF without couplings, and the measure of the top's
-# wire beside the tiles on a top without tile instances. The early flat
-# case needs this build's early copies from crosstalk-scale.
+# windows' session must stop on a missing layout and on a SPEF without couplings, the measure of the top's
+# wire beside the tiles on a top without tile instances, and the coupling shares on a path net that neither SPEF
+# holds. The early flat case and the shares need this build's outputs of crosstalk-scale.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-noise-screen,XTALK_NOISE_DIR=tests/cases/crosstalk/noise \
 	  XTALK_NOISE_LEVELS=tile=tests/cases/crosstalk/noise/bad_resistor.spef XTALK_BUILD=$(CHECK_BAD)/crosstalk,unparsed resistance line)
@@ -294,3 +296,5 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-windows-tile.func.slow,XTALK_BUILD=$(CHECK_BAD)/crosstalk \
 	  XTALK_TILE_SPEF=tests/cases/crosstalk/no_couplings.spef,has no coupling capacitance between nets)
 	$(call expect_failure,crosstalk-over-tiles,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_TILE_INSTANCES='u_core_[0-9]+',no instance matches)
+	$(call expect_failure,crosstalk-share,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	  XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_SHARE_NETS=tests/cases/crosstalk/share,is in no SPEF)

@@ -113,8 +113,14 @@ proc path_net_names {path_end} {
     if {$nets in {"" NULL}} {
       set nets [get_nets -quiet [get_full_name $pin]]
     }
+    # Flat, the timer names a tile's port net by its module (finkel_top/finkel_tile/east_out[29]), and the
+    # first tile's module carries no instance name. Such a net is named by the pin's instance path instead.
+    set parent [file dirname [file dirname [get_full_name $pin]]]
     foreach net $nets {
       set name [get_full_name $net]
+      if {$parent ne "." && [string first $parent/ $name] != 0} {
+        set name $parent/[lindex [split $name /] end]
+      }
       if {$name ni $names} {
         lappend names $name
       }
