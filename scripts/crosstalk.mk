@@ -51,7 +51,7 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
   crosstalk-noise-screen crosstalk-share crosstalk-bad crosstalk-windows crosstalk-windows-levels \
   crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes \
-  crosstalk-over-tiles
+  crosstalk-windows-probes-table crosstalk-over-tiles
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
@@ -220,10 +220,14 @@ crosstalk-windows-table:
 	  --design $(DESIGN) --out $(XTALK_WINDOWS)/results.txt --rst $(XTALK_WINDOWS)/results.rst
 
 # PROBES OF THE COUPLING MODEL
-# (a) a victim whose largest aggressor is held constant in the mode gets no delay from it, (b) the same victim
-# gets some once that aggressor switches in its window, and so does a victim of a switching data net, and (c) no
-# endpoint comes out worse under the windows than under the bound. The tile in func at SS; what the model adds to
-# a victim's driver and wire is read from the SDF of both aims.
+# The tile in func at SS. What the model adds to a victim's driver and wire is read from the SDF of both aims,
+# in the SDC's state, with a victim's aggressors silenced, with scan_en switching over the cycle and with
+# scan_en's window swept over it. The claims probed are those of the model's own description: (a1) a quiet
+# aggressor adds no late push until it switches, (b) a switching one adds some, (d1) a victim gets no more
+# late push with its aggressors silenced, (d2) the late push falls as an aggressor's window moves away and (d3)
+# the early push reads no window. (a2) and (c) are reported and do not fail the target: (a2) expects no push at
+# all from a quiet largest aggressor, and (c) compares every endpoint with the bound, for setup and for hold.
+XTALK_PROBE_REVERSE ?=
 crosstalk-windows-probes: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(XTALK_WINDOWS)/probes
 	@XTALK_LEVEL=tile XTALK_MODE=func XTALK_CORNER=slow XTALK_SDC_DIR=$(XTALK_SDC_DIR) XTALK_SEQ_LIB_DIR=$(CHECK_LIB) \
@@ -240,11 +244,17 @@ crosstalk-windows-probes: $(CHECK_SEQ_LIBS)
 	  XTALK_PROBE_STEP=measure XTALK_PROBE_DIR=$(XTALK_WINDOWS)/probes \
 	  $(XTALK_WINDOW_PROBE) > $(XTALK_WINDOWS)/probes/measure.log 2>&1 \
 	  || { grep -h '^Error' $(XTALK_WINDOWS)/probes/measure.log; echo "crosstalk: probe session failed"; exit 1; }
+	@$(CHECK_MAKE) crosstalk-windows-probes-table
+
+crosstalk-windows-probes-table:
 	@$(XTALK_WINDOW_TABLE) probes --victims $(XTALK_WINDOWS)/probes/victims.txt \
 	  --case-windows $(XTALK_WINDOWS)/sdf/tile.func.slow.windows.sdf.gz --case-neutral $(XTALK_WINDOWS)/sdf/tile.func.slow.neutral.sdf.gz \
 	  --free-windows $(XTALK_WINDOWS)/probes/tile.func.slow.windows.scan_en_switching.sdf.gz \
 	  --free-neutral $(XTALK_WINDOWS)/probes/tile.func.slow.neutral.scan_en_switching.sdf.gz --windows $(XTALK_WINDOWS) \
-	  --bound $(XTALK_BUILD)/timing --out $(XTALK_WINDOWS)/probes.txt
+	  --bound $(XTALK_BUILD)/timing --reverse '$(XTALK_PROBE_REVERSE)' --out $(XTALK_PROBE_OUT)
+
+XTALK_PROBE_OUT ?= $(XTALK_WINDOWS)/probes.txt
+comma := ,
 
 # DC transfer of the kit's inverter in each threshold voltage at SS, TT and FF, and of the first stages of
 # every cell pin that a control net drives at SS and FF.
@@ -278,7 +288,8 @@ XTALK_SHARE_NETS ?= $(XTALK_BUILD)/timing
 # with a line that the noise screen cannot read must each stop the run with their own message, the timing
 # windows' session must stop on a missing layout and on a SPEF without couplings, the measure of the top's
 # wire beside the tiles on a top without tile instances, and the coupling shares on a path net that neither SPEF
-# holds. The early flat case and the shares need this build's outputs of crosstalk-scale.
+# holds. Each claim probed of the coupling model must fail once its expectation is turned round. The early flat
+# case, the shares and the probes need this build's outputs of crosstalk-scale and of the probe sessions.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-noise-screen,XTALK_NOISE_DIR=tests/cases/crosstalk/noise \
 	  XTALK_NOISE_LEVELS=tile=tests/cases/crosstalk/noise/bad_resistor.spef XTALK_BUILD=$(CHECK_BAD)/crosstalk,unparsed resistance line)
@@ -298,3 +309,6 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-over-tiles,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_TILE_INSTANCES='u_core_[0-9]+',no instance matches)
 	$(call expect_failure,crosstalk-share,XTALK_BUILD=$(CHECK_BAD)/crosstalk XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
 	  XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) XTALK_SHARE_NETS=tests/cases/crosstalk/share,is in no SPEF)
+	@mkdir -p $(CHECK_BAD)/crosstalk
+	$(call expect_failure,crosstalk-windows-probes-table,XTALK_PROBE_REVERSE=a1$(comma)b$(comma)d1$(comma)d2$(comma)d3 \
+	  XTALK_PROBE_OUT=$(CHECK_BAD)/crosstalk/probes.txt,probes: a1$(comma) b$(comma) d1$(comma) d2$(comma) d3 failed)

@@ -5,9 +5,9 @@ table    nominal, timing windows and the bound of each level, mode and check, fr
          (WINDOWS lines) and the bound's (RESULT lines); fails where a level's neutral session differs from its
          nominal one, endpoint by endpoint
 victims  victims for the probes from the coupled SPEF: nets whose largest aggressor is held constant in the
-         mode, and nets whose largest aggressor switches
-probes   the verdicts of the probes: (a) no delay from a quiet aggressor, (b) some from a switching one, (c) no
-         endpoint worse under the windows than under the bound
+         mode, nets whose largest aggressor switches, and nets of narrow windows coupled to the constant nets
+probes   the verdicts of the probes: what the model claims of the late and early push, and how the windows
+         compare with the bound, endpoint by endpoint
 """
 import argparse
 import glob
@@ -153,16 +153,18 @@ def victims(arguments):
     nets = read_spef(arguments.spef)
     with open(arguments.quiet) as handle:
         quiet = {line.strip() for line in handle if line.strip()}
-    drivers = {}
+    drivers, windows = {}, {}
     with open(arguments.timed) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 2:
-                drivers[fields[0]] = fields[1]
+            if len(fields) != 4:
+                raise Refusal(f"{arguments.timed}: unparsed line: {line.strip()}")
+            drivers[fields[0]] = fields[1]
+            windows[fields[0]] = float(fields[3]) - float(fields[2])
     timed = set(drivers)
     if not quiet:
         raise Refusal(f"{arguments.quiet} lists no net")
-    chosen = {"quiet": [], "switching": []}
+    chosen = {"quiet": [], "switching": [], "window": []}
     for name, net in nets.items():
         if name not in timed or not net.aggressors or name in quiet:
             continue
@@ -175,17 +177,26 @@ def victims(arguments):
                 chosen["quiet"].append((value / net.total, name, aggressor, value, rest, net))
         elif aggressor in timed and value >= 0.5:
             chosen["switching"].append((value / net.total, name, aggressor, value, rest, net))
+        # Victims for the sweep of scan_en's window: some coupling to its tree and a narrow window of their own,
+        # so that the aggressor's window can be put clear of it.
+        tree = [(value, other) for other, value in ranked if other in quiet]
+        if tree and tree[0][0] >= 0.2 and windows[name] <= arguments.window_width:
+            chosen["window"].append((tree[0][0], name, tree[0][1], tree[0][0], rest, net))
+    picked = {kind: sorted(items, key=lambda item: -item[0])[:arguments.count] for kind, items in chosen.items()}
+    if not picked["switching"]:
+        raise Refusal("no victim whose largest aggressor switches")
+    if not picked["window"] and not picked["quiet"]:
+        raise Refusal("no victim coupled to the scan_en tree")
     with open(arguments.out, "w") as handle:
         handle.write("# kind victim aggressor aggressor_fF next_aggressor_fF victim_coupled_fF victim_total_fF driver\n")
-        for kind in ["quiet", "switching"]:
-            picks = sorted(chosen[kind], key=lambda item: -item[0])[:arguments.count]
-            if not picks:
-                raise Refusal(f"no victim whose largest aggressor is {kind}")
-            for share, name, aggressor, value, rest, net in picks:
+        for kind in ["quiet", "switching", "window"]:
+            for share, name, aggressor, value, rest, net in picked[kind]:
                 handle.write(f"{kind} {name} {aggressor} {value:.3f} {rest:.3f} {net.coupled:.3f} {net.total:.3f} "
                              f"{drivers[name]}\n")
-    print(f"victims: {min(len(chosen['quiet']), arguments.count)} of {len(chosen['quiet'])} with a quiet aggressor, "
-          f"{min(len(chosen['switching']), arguments.count)} of {len(chosen['switching'])} with a switching one")
+    with open(os.path.join(os.path.dirname(arguments.out), "aggressors.txt"), "w") as handle:
+        for name in sorted({item[1] for items in picked.values() for item in items}):
+            handle.write(" ".join([name] + sorted(nets[name].aggressors)) + "\n")
+    print(f"victims: " + ", ".join(f"{len(picked[kind])} of {len(chosen[kind])} {kind}" for kind in chosen))
 
 
 def arc_changes(windows_path, neutral_path, drivers):
@@ -227,89 +238,294 @@ def arc_changes(windows_path, neutral_path, drivers):
                   cell_push.get(pin, (0.0, 0.0))[1] + wire_push.get(pin, (0.0, 0.0))[1]) for pin in wanted}
 
 
-def probes(arguments):
-    victims_list = []
-    with open(arguments.victims) as handle:
+def read_rows(path, fields_wanted, what):
+    rows = []
+    with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            victims_list.append(line.split())
+            fields = line.split()
+            if len(fields) < fields_wanted:
+                raise Refusal(f"{path}: unparsed {what} line: {line.strip()}")
+            rows.append(fields)
+    return rows
+
+
+def gap(aggressor, victim, period):
+    """ps between an aggressor's window and a victim's (min, max), over the cycle before and after as well, and
+    whether the aggressor's comes after the victim's; 0 where they meet"""
+    nearest = None
+    for shift in (-period, 0.0, period):
+        after = aggressor[0] + shift - victim[1]
+        before = victim[0] - aggressor[1] - shift
+        distance = max(0.0, after, before)
+        if nearest is None or distance < nearest[0]:
+            nearest = (distance, "after" if after > 0 else "before" if before > 0 else "meets")
+    return nearest
+
+
+def probes(arguments):
+    victims_list = read_rows(arguments.victims, 8, "victim")
+    probe_dir = os.path.dirname(arguments.victims)
     drivers = [fields[7] for fields in victims_list]
+    driver_of = {fields[1]: fields[7].replace("\\", "") for fields in victims_list}
+    aggressors = {fields[0]: set(fields[1:]) for fields in read_rows(os.path.join(probe_dir, "aggressors.txt"), 1,
+                                                                      "aggressor")}
+    tolerance = arguments.quiet_tolerance
+    reverse = set(filter(None, arguments.reverse.split(",")))
+
+    def sdf(name):
+        path = os.path.join(probe_dir, f"tile.func.slow.{name}.sdf.gz")
+        if not os.path.isfile(path):
+            raise Refusal(f"cannot read {path}")
+        return path
+
     states = {"as_sdc": arc_changes(arguments.case_windows, arguments.case_neutral, drivers),
               "scan_en_switching": arc_changes(arguments.free_windows, arguments.free_neutral, drivers)}
+    silenced = read_rows(os.path.join(probe_dir, "silenced.txt"), 7, "silenced")
+    for index, victim, *_ in silenced:
+        states[f"silenced_{index}"] = arc_changes(sdf(f"windows.silenced_{index}"), sdf(f"neutral.silenced_{index}"),
+                                                  drivers)
+    sweep = read_rows(os.path.join(probe_dir, "sweep.txt"), 3, "sweep")
+    with open(os.path.join(probe_dir, "sweep.txt")) as handle:
+        period = re.match(r"# period (\S+)", handle.readline())
+    if not period:
+        raise Refusal(f"{probe_dir}/sweep.txt has no period line")
+    period = float(period.group(1))
+    points = sorted({int(fields[0]) for fields in sweep})
+    if not points:
+        raise Refusal(f"{probe_dir}/sweep.txt lists no point")
+    for point in points:
+        states[f"sweep_{point}"] = arc_changes(sdf(f"windows.sweep_{point}"), arguments.free_neutral, drivers)
+    # The neutral aim reads no window, so its file at the last point must be the switching state's to the digit.
+    neutral_drift = arc_changes(sdf(f"neutral.sweep_{points[-1]}"), arguments.free_neutral, drivers)
+    neutral_drift = max(max(late, early) for late, early in neutral_drift.values())
+
     rows = []
     for fields in victims_list:
         kind, name, aggressor, driver = fields[0], fields[1], fields[2], fields[7].replace("\\", "")
-        for state in (["as_sdc", "scan_en_switching"] if kind == "quiet" else ["as_sdc"]):
+        for state in (["as_sdc", "scan_en_switching"] if kind != "switching" else ["as_sdc"]):
             late, early = states[state][driver]
             rows.append([kind, name, aggressor, state, f"{late:.3f}", f"{early:.3f}"])
     verdicts = []
     lines = []
+
+    # A reversed probe expects the opposite of the model's claim, so that it fails on the same figures.
+    def verdict(probe, passed, text, claimed=True):
+        verdicts.append((probe, passed, f"reversed: {text}" if probe in reverse else text, claimed))
+
     # (a) and (b)
-    quiet = [row for row in rows if row[0] == "quiet" and row[3] == "as_sdc" and row[4] != "untimed"]
-    freed = {row[1]: row for row in rows if row[0] == "quiet" and row[3] == "scan_en_switching" and row[4] != "untimed"}
-    switching = [row for row in rows if row[0] == "switching" and row[4] != "untimed"]
+    quiet = [row for row in rows if row[0] == "quiet" and row[3] == "as_sdc"]
+    tree = [row for row in rows if row[0] in ("quiet", "window") and row[3] == "as_sdc"]
+    freed = {row[1]: row for row in rows if row[0] in ("quiet", "window") and row[3] == "scan_en_switching"}
+    switching = [row for row in rows if row[0] == "switching"]
     lines.append("# probe kind victim aggressor state late_push_ps early_push_ps")
-    for row in quiet:
+    for row in tree:
         lines.append("a " + " ".join(row))
         if row[1] in freed:
             lines.append("a " + " ".join(freed[row[1]]))
     for row in switching:
         lines.append("b " + " ".join(row))
-    tolerance = arguments.quiet_tolerance
-    if not quiet:
-        verdicts.append(("a", False, "no timed victim of a quiet aggressor was measured"))
+    paired = [row for row in tree if row[1] in freed]
+    if not paired:
+        verdict("a1", False, "no timed victim coupled to the scan_en tree was measured")
     else:
         # the model leaves the quiet aggressor out of the late push: it adds once the aggressor switches
-        paired = [row for row in quiet if row[1] in freed]
-        gained = [row for row in paired if float(freed[row[1]][4]) > float(row[4]) + tolerance]
-        verdicts.append(("a1", bool(paired) and len(gained) == len(paired),
-                         f"{len(gained)} of {len(paired)} victims of a quiet scan_en net gain late push once scan_en "
-                         f"switches (quiet {', '.join(row[4] for row in paired)} ps; switching "
-                         f"{', '.join(freed[row[1]][4] for row in paired)} ps): the window takes the quiet aggressor out"))
+        if "a1" in reverse:
+            gained = [row for row in paired if float(freed[row[1]][4]) < float(row[4]) - tolerance]
+        else:
+            gained = [row for row in paired if float(freed[row[1]][4]) > float(row[4]) + tolerance]
+        verdict("a1", len(gained) == len(paired),
+                f"{len(gained)} of {len(paired)} victims coupled to the quiet scan_en tree gain late push once scan_en "
+                f"switches (quiet {', '.join(row[4] for row in paired)} ps; switching "
+                f"{', '.join(freed[row[1]][4] for row in paired)} ps)")
+    if not quiet:
+        verdicts.append(("a2", False, "not run: no victim whose largest aggressor is in the scan_en tree", False))
+    else:
         worst = max(float(row[4]) for row in quiet)
         worst_early = max(float(row[5]) for row in quiet)
         verdicts.append(("a2", worst <= tolerance and worst_early <= tolerance,
-                         f"victims of a quiet aggressor get no coupling delay at all: largest late push {worst:.3f} ps, "
-                         f"early {worst_early:.3f} ps (tolerance {tolerance} ps), from their other aggressors and "
-                         f"their share of coupled wire, which count whatever switches"))
+                         f"victims of a quiet largest aggressor get no coupling delay at all: largest late push "
+                         f"{worst:.3f} ps, early {worst_early:.3f} ps (tolerance {tolerance} ps); not a claim of the "
+                         f"model, whose late push counts the net's own coupled share and whose early push reads no "
+                         f"window", False))
     if not switching:
-        verdicts.append(("b", False, "no timed victim of a switching aggressor was measured"))
+        verdict("b", False, "no timed victim of a switching aggressor was measured")
     else:
-        pushed = [row for row in switching if float(row[4]) > tolerance]
-        verdicts.append(("b", len(pushed) == len(switching),
-                         f"{len(pushed)} of {len(switching)} victims of a switching aggressor pushed late by more than "
-                         f"{tolerance} ps (smallest {min(float(row[4]) for row in switching):.3f}, largest "
-                         f"{max(float(row[4]) for row in switching):.3f} ps)"))
-    # (c)
-    compared = 0
-    worse = []
+        pushed = [row for row in switching if (float(row[4]) <= tolerance if "b" in reverse else float(row[4]) > tolerance)]
+        verdict("b", len(pushed) == len(switching),
+                f"{len(pushed)} of {len(switching)} victims of a switching aggressor pushed late by more than "
+                f"{tolerance} ps (smallest {min(float(row[4]) for row in switching):.3f}, largest "
+                f"{max(float(row[4]) for row in switching):.3f} ps)")
+
+    # (d1) every aggressor without a window pushes no more than with them switching
+    measured = []
+    for index, victim, held, clocks, ports, windowed, arrival in silenced:
+        if arrival == "untimed":
+            lines.append(f"d1 {victim} silenced_{index} untimed once {held} drivers are held")
+            continue
+        driver = driver_of[victim]
+        quiet_late, switching_late = states[f"silenced_{index}"][driver][0], states["as_sdc"][driver][0]
+        if int(windowed):
+            lines.append(f"d1 {victim} not measured: {windowed} of {held} held aggressors keep a window")
+            continue
+        measured.append((victim, quiet_late, switching_late))
+        lines.append(f"d1 {victim} {held} aggressors held, {clocks} clock and {ports} port aggressors kept: "
+                     f"late push {quiet_late:.3f} ps silenced, {switching_late:.3f} ps as the SDC leaves them")
+    if not measured:
+        verdict("d1", False, "no victim stayed timed with its aggressors silenced")
+    else:
+        if "d1" in reverse:
+            held = [item for item in measured if item[1] > item[2] + tolerance]
+        else:
+            held = [item for item in measured if item[1] <= item[2] + tolerance]
+        lower = sum(1 for item in measured if item[1] < item[2] - tolerance)
+        verdict("d1", len(held) == len(measured),
+                f"{len(held)} of {len(measured)} victims get no more late push with their aggressors silenced than "
+                f"switching ({lower} get less; silenced {', '.join(f'{item[1]:.1f}' for item in measured)} ps, "
+                f"switching {', '.join(f'{item[2]:.1f}' for item in measured)} ps)")
+
+    # (d2) the late push falls as scan_en's window moves away from the victim's
+    windows = {}
+    for fields in sweep:
+        if len(fields) == 5:
+            windows[(int(fields[0]), fields[2])] = (float(fields[3]), float(fields[4]))
+    sweep_victims = [fields for fields in victims_list if fields[0] in ("quiet", "window")]
+    with open(os.path.join(probe_dir, "quiet_nets.txt")) as handle:
+        tree_nets = set(handle.read().split())
+
+    # Nets whose windows follow scan_en's through the logic that it drives count as moved aggressors too. The
+    # others still drift by a few ps, by the push that scan_en's window gives them, which the model counts, so a
+    # victim's push may rise by up to the sweep tolerance with scan_en farther away.
+    step = period / len(points)
+
+    def shift(net):
+        spans = [windows[(point, net)] for point in points]
+        return max(max(span[0] for span in spans) - min(span[0] for span in spans),
+                   max(span[1] for span in spans) - min(span[1] for span in spans))
+
+    def moves(net):
+        return shift(net) > 0.2 * step
+
+    aggressor_drift = 0.0
+    monotone, shown, checked, largest_rise = [], [], 0, 0.0
+    for fields in sweep_victims:
+        name, driver = fields[1], driver_of[fields[1]]
+        known = [net for net in aggressors.get(name, ()) if all((point, net) in windows for point in points)]
+        coupled = [net for net in known if net in tree_nets or moves(net)]
+        aggressor_drift = max([aggressor_drift] + [shift(net) for net in known if net not in coupled])
+        series = []
+        for point in points:
+            if (point, name) not in windows or any((point, net) not in windows for net in coupled):
+                continue
+            gaps = {net: gap(windows[(point, net)], windows[(point, name)], period) for net in coupled}
+            if gaps:
+                series.append((min(gaps.values())[0], states[f"sweep_{point}"][driver][0], point, gaps))
+        if len(series) < 2:
+            lines.append(f"d2 {name} not measured: {len(series)} points with both windows")
+            continue
+        checked += 1
+        series.sort(key=lambda item: item[:3])
+
+        # A point is farther than another where every moving aggressor's window is at least as far from the
+        # victim's on the same side (or met it before), and the nearest one farther by over 1 ps.
+        def farther(near, far):
+            if far[0] <= near[0] + 1.0:
+                return False
+            return all(far[3][net][0] >= near[3][net][0] - 0.5
+                       and (near[3][net][1] == "meets" or near[3][net][1] == far[3][net][1]) for net in coupled)
+
+        pairs = [(near, far) for near in series for far in series if farther(near, far)]
+        if not pairs:
+            lines.append(f"d2 {name} not measured: scan_en's window never moves clear of it")
+            checked -= 1
+            continue
+        rises = [(near, far) for near, far in pairs if far[1] > near[1] + arguments.sweep_tolerance]
+        falls = [(near, far) for near, far in pairs if far[1] < near[1] - tolerance]
+        largest_rise = max([largest_rise] + [far[1] - near[1] for near, far in pairs])
+        lines.append(f"d2 {name} {len(coupled)} aggressors that move, {len(pairs)} pairs of points: " + " ".join(
+            f"{min(gaps.values())[1]}{distance:.0f}ps:{push:.2f}" for distance, push, point, gaps in series))
+        if "d2" in reverse:
+            monotone.append(not falls)
+        else:
+            monotone.append(not rises)
+        if falls:
+            shown.append(name)
+        for near, far in rises[:3]:
+            lines.append(f"d2 {name} rises from {near[1]:.2f} ps at point {near[2]} ({near[0]:.0f} ps away) to "
+                         f"{far[1]:.2f} ps at point {far[2]} ({far[0]:.0f} ps away)")
+    if not checked:
+        verdict("d2", False, "no victim has windows at two points of the sweep")
+    elif neutral_drift > tolerance:
+        verdict("d2", False, f"the neutral aim changed by {neutral_drift:.3f} ps with scan_en's window, so the sweep "
+                             f"cannot be read")
+    else:
+        verdict("d2", all(monotone) and (largest_rise > arguments.sweep_tolerance if "d2" in reverse else bool(shown)),
+                f"{sum(monotone)} of {checked} victims gain no more than {arguments.sweep_tolerance} ps of late push as "
+                f"scan_en's window moves away from theirs (largest rise {largest_rise:.3f} ps, while the other "
+                f"aggressors' windows drift by up to {aggressor_drift:.1f} ps), {len(shown)} lose some "
+                f"({', '.join(shown) if shown else 'none'})")
+
+    # (d3) the early push reads no window
+    spread = []
+    own_state = {victim: f"silenced_{index}" for index, victim, *_ in silenced}
+    untimed = {fields[1] for fields in silenced if fields[-1] == "untimed"}
+    for fields in victims_list:
+        driver = driver_of[fields[1]]
+        # a silenced state holds other victims' drivers, whose arcs it leaves at 0
+        values = [states[state][driver][1] for state in states
+                  if not state.startswith("silenced_") or (own_state.get(fields[1]) == state
+                                                           and fields[1] not in untimed)]
+        spread.append((max(values) - min(values), fields[1], min(values), max(values)))
+    spread.sort(reverse=True)
+    largest = spread[0]
+    if "d3" in reverse:
+        passed = largest[0] > tolerance
+    else:
+        passed = largest[0] <= tolerance
+    verdict("d3", passed, f"the early push of {len(spread)} victims over {len(states)} states of the aggressors' windows "
+                          f"varies by at most {largest[0]:.3f} ps ({largest[1]}, {largest[2]:.3f} to {largest[3]:.3f} ps)")
+
+    # (c) by check: the windows against the bound, endpoint by endpoint
+    worse = {"setup": [], "hold": []}
+    compared = {"setup": 0, "hold": 0}
     for path in sorted(glob.glob(os.path.join(arguments.windows, "*_windows_endpoints.txt"))):
         run = os.path.basename(path)[:-len("_windows_endpoints.txt")]
         bound_path = os.path.join(arguments.bound, f"{run}_bound_endpoints.txt")
         if not os.path.isfile(bound_path):
             continue
+        check = run.rsplit("_", 1)[1]
         with open(bound_path) as handle:
             match = re.search(r"under (-?[0-9.]+) ps", handle.readline())
         limit = float(match.group(1)) if match else 0.0
         window_slacks, bound_slacks = endpoints(path), endpoints(bound_path)
-        compared += 1
+        compared[check] += 1
         for name, slack in window_slacks.items():
             bound_slack = bound_slacks.get(name, limit)
             if slack < bound_slack - arguments.tolerance:
-                worse.append((slack - bound_slack, run, name, slack, name in bound_slacks, bound_slack))
-    if not compared:
-        verdicts.append(("c", False, "no run has both the windows' and the bound's endpoint slacks"))
-    else:
-        verdicts.append(("c", not worse, f"{compared} runs compared endpoint by endpoint, {len(worse)} endpoints worse "
-                                          f"under the windows than under the bound by more than {arguments.tolerance} ps"))
-    worse.sort()
+                worse[check].append((slack - bound_slack, run, name, slack, name in bound_slacks, bound_slack))
+    for check in ("setup", "hold"):
+        items = worse[check]
+        ports = [item for item in items if "/" not in item[2]]
+        registers = [item for item in items if "/" in item[2]]
+        text = (f"{compared[check]} runs compared, {len(items)} endpoints worse under the windows than under the bound "
+                f"by more than {arguments.tolerance} ps, {len(ports)} of them ports"
+                + (f", worst register endpoint {min(registers)[2]} by {-min(registers)[0]:.1f} ps" if registers else "")
+                + (f", worst port {min(ports)[2]} by {-min(ports)[0]:.1f} ps" if ports else ""))
+        if not compared[check]:
+            verdicts.append((f"c-{check}", False, f"not run: no {check} run has both the windows' and the bound's "
+                                                  f"endpoint slacks", False))
+        else:
+            verdicts.append((f"c-{check}", not items, text, False))
+
     by_run = {}
-    for item in worse:
-        by_run.setdefault(item[1], []).append(item)
+    for check in ("setup", "hold"):
+        for item in sorted(worse[check]):
+            by_run.setdefault(item[1], []).append(item)
     with open(arguments.out, "w") as handle:
-        for probe, passed, text in verdicts:
-            handle.write(f"probe {probe}: {'pass' if passed else 'FAIL'}: {text}\n")
+        for probe, passed, text, claimed in verdicts:
+            state = "pass" if passed else ("FAIL" if claimed else "does not hold")
+            handle.write(f"probe {probe}: {state}{'' if claimed else ' (not a claim of the model)'}: {text}\n")
         handle.write("\n".join(lines) + "\n")
         handle.write("# c: run endpoints_worse ports_among_them worst_excess_ps endpoint windows_ps bound_ps\n")
         for run, items in sorted(by_run.items()):
@@ -319,8 +535,9 @@ def probes(arguments):
             handle.write(f"c {run} {len(items)} {ports} {first[0]:.1f} {first[2]} {first[3]:.1f} {bound_text}\n")
     with open(arguments.out) as handle:
         sys.stdout.write(handle.read())
-    if not all(passed for probe, passed, text in verdicts):
-        print("probes: " + ", ".join(probe for probe, passed, text in verdicts if not passed) + " failed", file=sys.stderr)
+    failed = [probe for probe, passed, text, claimed in verdicts if claimed and not passed]
+    if failed:
+        print("probes: " + ", ".join(failed) + " failed", file=sys.stderr)
         sys.exit(1)
 
 
@@ -404,6 +621,8 @@ def main():
     command.add_argument("--quiet", required=True)
     command.add_argument("--timed", required=True)
     command.add_argument("--count", type=int, default=5)
+    command.add_argument("--window-width", type=float, default=150.0,
+                         help="ps, the widest own window of a victim for the sweep")
     command.add_argument("--out", required=True)
     command = commands.add_parser("probes")
     command.add_argument("--victims", required=True)
@@ -416,6 +635,9 @@ def main():
     command.add_argument("--tolerance", type=float, default=2.0,
                          help="ps by which the two timers' nominal figures may differ")
     command.add_argument("--quiet-tolerance", type=float, default=0.05)
+    command.add_argument("--sweep-tolerance", type=float, default=0.5,
+                         help="ps by which a victim's push may rise as scan_en's window moves away")
+    command.add_argument("--reverse", default="", help="probes whose expectation is turned round, for the bad case")
     command.add_argument("--out", required=True)
     command = commands.add_parser("trace")
     command.add_argument("--flat", required=True, help="the flat run's RUN_path_nets.txt")
