@@ -408,7 +408,7 @@ def probes(arguments):
         return shift(net) > 0.2 * step
 
     aggressor_drift = 0.0
-    monotone, shown, checked, largest_rise = [], [], 0, 0.0
+    monotone, shown, checked, largest_rise, largest_step = [], [], 0, 0.0, 0.0
     for fields in sweep_victims:
         name, driver = fields[1], driver_of[fields[1]]
         known = [net for net in aggressors.get(name, ()) if all((point, net) in windows for point in points)]
@@ -427,22 +427,27 @@ def probes(arguments):
         checked += 1
         series.sort(key=lambda item: item[:3])
 
-        # A point is farther than another where every moving aggressor's window is at least as far from the
-        # victim's on the same side (or met it before), and the nearest one farther by over 1 ps.
-        def farther(near, far):
+        # A point is farther than another where every moving aggressor's window is clear of the victim's on the
+        # same side at both, at least as far at the second, and the nearest one farther by over 1 ps. Between
+        # windows that meet by their arrivals and the first clear point the model's own window, which may count
+        # the edges' slews, is not known, so that step is listed and not judged.
+        def farther(near, far, clear=True):
             if far[0] <= near[0] + 1.0:
                 return False
-            return all(far[3][net][0] >= near[3][net][0] - 0.5
-                       and (near[3][net][1] == "meets" or near[3][net][1] == far[3][net][1]) for net in coupled)
+            return all(far[3][net][0] >= near[3][net][0] - 0.5 and far[3][net][1] != "meets"
+                       and (near[3][net][1] == far[3][net][1] or not clear and near[3][net][1] == "meets")
+                       for net in coupled)
 
         pairs = [(near, far) for near in series for far in series if farther(near, far)]
-        if not pairs:
+        steps = [(near, far) for near in series for far in series if farther(near, far, False)]
+        if not steps:
             lines.append(f"d2 {name} not measured: scan_en's window never moves clear of it")
             checked -= 1
             continue
         rises = [(near, far) for near, far in pairs if far[1] > near[1] + arguments.sweep_tolerance]
-        falls = [(near, far) for near, far in pairs if far[1] < near[1] - tolerance]
+        falls = [(near, far) for near, far in steps if far[1] < near[1] - tolerance]
         largest_rise = max([largest_rise] + [far[1] - near[1] for near, far in pairs])
+        largest_step = max([largest_step] + [far[1] - near[1] for near, far in steps if (near, far) not in pairs])
         lines.append(f"d2 {name} {len(coupled)} aggressors that move, {len(pairs)} pairs of points: " + " ".join(
             f"{min(gaps.values())[1]}{distance:.0f}ps:{push:.2f}" for distance, push, point, gaps in series))
         if "d2" in reverse:
@@ -462,9 +467,10 @@ def probes(arguments):
     else:
         verdict("d2", all(monotone) and (largest_rise > arguments.sweep_tolerance if "d2" in reverse else bool(shown)),
                 f"{sum(monotone)} of {checked} victims gain no more than {arguments.sweep_tolerance} ps of late push as "
-                f"scan_en's window moves away from theirs (largest rise {largest_rise:.3f} ps, while the other "
-                f"aggressors' windows drift by up to {aggressor_drift:.1f} ps), {len(shown)} lose some "
-                f"({', '.join(shown) if shown else 'none'})")
+                f"scan_en's window moves away from theirs on one side (largest rise {largest_rise:.3f} ps, while the "
+                f"other aggressors' windows drift by up to {aggressor_drift:.1f} ps), {len(shown)} lose some "
+                f"({', '.join(shown) if shown else 'none'}); from meeting to the first clear point the push rises by "
+                f"up to {largest_step:.3f} ps")
 
     # (d3) the early push reads no window
     spread = []
