@@ -2,7 +2,9 @@
 # A buffer or inverter that drives a reset, scan_en or scan_mode net must hold it against the coupling of
 # its neighbours, and the x2 to x4 cells that synthesis and repair leave there let a glitch past the
 # receivers' noise margin on the longer runs. Each is sized to the x8 cell of its own function and threshold
-# voltage, and kept from later resizing. Flops, clock gates, macros and ports keep their drivers.
+# voltage, and kept from later resizing. Flops, clock gates, macros and ports keep their drivers. The
+# repairs after the first sizing add buffers of their own to these nets (setup rebuffering, slew repair and
+# hold chains), so the sizing runs again behind the last repair of each level.
 set control_driver_drive 8
 
 proc control_net_tree {net} {
@@ -60,6 +62,142 @@ proc size_control_drivers {start_nets} {
     }
   }
   puts "control drivers: [llength [lsort -unique $nets]] nets, $sized drivers sized to x$control_driver_drive, $kept kept"
+}
+
+# LONG CONTROL NETS
+# Where a control net's wire carries most of its capacitance, the coupled share of that capacitance sets
+# the glitch, and an x8 driver cannot hold it down. Such a net (few loads, far from its driver) is split
+# by an x8 repeater, which takes the loads beyond half the distance to the farthest one. The far side is
+# examined again, so a very long run gets a repeater every half span until none is longer than the limit.
+set control_split_length 35       ;# um from the driver's pin to the farthest load pin
+set control_split_loads 8         ;# more loads carry enough pin capacitance of their own
+
+proc pin_distance {first second} {
+  lassign [lrange [$first getAvgXY] 1 2] x1 y1
+  lassign [lrange [$second getAvgXY] 1 2] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# The first point along the line from (x1, y1) to (x2, y2), from its middle outwards, that no macro covers
+proc repeater_location {macros x1 y1 x2 y2} {
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+    set x [expr {round($x1 + $share * ($x2 - $x1))}]
+    set y [expr {round($y1 + $share * ($y2 - $y1))}]
+    set free 1
+    foreach box $macros {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y]
+    }
+  }
+  return [list [expr {round(($x1 + $x2) / 2.0)}] [expr {round(($y1 + $y2) / 2.0)}]]
+}
+
+proc split_control_nets {start_nets} {
+  global control_driver_drive control_split_length control_split_loads
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set limit [expr {$control_split_length * [$block getDbUnitsPerMicron]}]
+  set work {}
+  foreach name $start_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "control nets: no net $name"
+    }
+    lappend work {*}[control_net_tree $net]
+  }
+  set work [lsort -unique $work]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set count 0
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || ![llength $loads] || [llength $loads] > $control_split_loads} {
+      continue
+    }
+    set span [tcl::mathfunc::max {*}[lmap load $loads {pin_distance $driver $load}]]
+    if {$span <= $limit} {
+      continue
+    }
+
+    # Loads beyond half the span go to the repeater, placed halfway to their centre
+    set far {}
+    foreach load $loads {
+      if {[pin_distance $driver $load] > $span / 2.0} {
+        lappend far $load
+      }
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $far {
+      lassign [lrange [$load getAvgXY] 1 2] load_x load_y
+      set x [expr {$x + $load_x / double([llength $far])}]
+      set y [expr {$y + $load_y / double([llength $far])}]
+    }
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    lassign [repeater_location $macros $driver_x $driver_y $x $y] x y
+
+    set vt R
+    regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> vt
+    set master [$db findMaster BUFx${control_driver_drive}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      set master [$db findMaster BUFx${control_driver_drive}f_ASAP7_75t_$vt]
+    }
+    set index [incr count]
+    while {[$block findInst control_repeater_$index] ne "NULL" || [$block findNet control_repeater_net_$index] ne "NULL"} {
+      incr index
+    }
+    set repeater [odb::dbInst_create $block $master control_repeater_$index]
+    set split [odb::dbNet_create $block control_repeater_net_$index]
+
+    # A net or load kept from the repairs refuses new connections, so each hold is lifted and put back.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach load $far {
+      set inst [$load getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $load disconnect
+      $load connect $split
+      $inst setDoNotTouch $held
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $split
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    $net setDoNotTouch $kept
+    $split setDoNotTouch $kept
+    lappend work $split
+  }
+  puts "control nets: $count repeaters on nets over $control_split_length um"
+}
+
+# Nets where each level's reset, scan_en and scan_mode trees start
+proc control_net_starts {level} {
+  if {$level eq "tile"} {
+    return [list rst_n scan_en {*}[register_output_nets tile_rst_n*]]
+  }
+  return [list rst_core_n rst_axil_n scan_en scan_mode {*}[register_output_nets u_core_reset_sync.*] \
+    {*}[register_output_nets u_axi_reset_sync.*]]
 }
 
 proc register_output_nets {pattern} {
