@@ -18,7 +18,7 @@ ADDED_KINDS = [
     ("setup logic rebuilt", r"remap"),
     ("design repair", r"load_slew|max_length|wire\d"),
     ("port buffers", r"input\d|output\d"),
-    ("script buffers", r"stream_reset_|output_buffer\d|scan_enable_tree"),
+    ("script buffers", r"stream_reset_|output_buffer\d|scan_enable_tree|control_repeater"),
 ]
 PLACED_KINDS = ["synthesized"] + [kind for kind, _ in ADDED_KINDS] + ["tie copies", "spare cells", "spare ties"]
 OTHER_KINDS = ["taps", "edge cells", "decap", "fillers", "blocks"]

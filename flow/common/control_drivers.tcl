@@ -101,7 +101,8 @@ proc split_control_nets {start_nets} {
   global control_driver_drive control_split_length control_split_loads
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set limit [expr {$control_split_length * [$block getDbUnitsPerMicron]}]
+  set micron [$block getDbUnitsPerMicron]
+  set limit [expr {$control_split_length * $micron}]
   set work {}
   foreach name $start_nets {
     set net [$block findNet $name]
@@ -157,35 +158,38 @@ proc split_control_nets {start_nets} {
 
     set vt R
     regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> vt
-    set master [$db findMaster BUFx${control_driver_drive}_ASAP7_75t_$vt]
-    if {$master eq "NULL"} {
-      set master [$db findMaster BUFx${control_driver_drive}f_ASAP7_75t_$vt]
+    set cell BUFx${control_driver_drive}_ASAP7_75t_$vt
+    if {[$db findMaster $cell] eq "NULL"} {
+      set cell BUFx${control_driver_drive}f_ASAP7_75t_$vt
     }
-    set index [incr count]
-    while {[$block findInst control_repeater_$index] ne "NULL" || [$block findNet control_repeater_net_$index] ne "NULL"} {
-      incr index
-    }
-    set repeater [odb::dbInst_create $block $master control_repeater_$index]
-    set split [odb::dbNet_create $block control_repeater_net_$index]
 
-    # A net or load kept from the repairs refuses new connections, so each hold is lifted and put back.
+    # A net or load kept from the repairs refuses the buffer, so each hold is lifted and put back.
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
+    set held {}
     foreach load $far {
-      set inst [$load getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $load disconnect
-      $load connect $split
-      $inst setDoNotTouch $held
+      lappend held [$load getInst] [[$load getInst] isDoNotTouch]
+      [$load getInst] setDoNotTouch 0
     }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $split
-    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
-    $repeater setPlacementStatus PLACED
-    $repeater setDoNotTouch 1
+    set names [lmap load $far {$load getName}]
+    set pins [get_pins $names]
+    if {[llength $pins] != [llength $far]} {
+      error "control nets: [llength $pins] of the pins $names found"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name control_repeater -net_name control_repeater
+    foreach {inst state} $held {
+      $inst setDoNotTouch $state
+    }
+    set split [[lindex $far 0] getNet]
+    foreach term [$split getITerms] {
+      if {[$term isOutputSignal]} {
+        set_dont_touch [get_cells [[$term getInst] getName]]
+      }
+    }
     $net setDoNotTouch $kept
     $split setDoNotTouch $kept
+    incr count
     lappend work $split
   }
   puts "control nets: $count repeaters on nets over $control_split_length um"
