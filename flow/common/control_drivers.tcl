@@ -45,8 +45,13 @@ proc size_control_drivers {start_nets} {
       }
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast vt]
-          || $drive >= $control_driver_drive} {
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast vt]} {
+        incr kept
+        continue
+      }
+      # A buffer that is strong enough already is held as well, or setup repair sizes it down.
+      if {$drive >= $control_driver_drive} {
+        set_dont_touch [get_cells [$inst getName]]
         incr kept
         continue
       }
