@@ -4,7 +4,7 @@
 # receivers' noise margin on the longer runs. Each is sized to the x8 cell of its own function and threshold
 # voltage, and kept from later resizing. Flops, clock gates, macros and ports keep their drivers. The
 # repairs after the first sizing add buffers of their own to these nets (setup rebuffering, slew repair and
-# hold chains), so the sizing runs again behind the last repair of each level.
+# hold chains), so the top's route stage sizes them again behind its last repair.
 set control_driver_drive 8
 
 proc control_net_tree {net} {
@@ -45,13 +45,8 @@ proc size_control_drivers {start_nets} {
       }
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast vt]} {
-        incr kept
-        continue
-      }
-      # A buffer that is strong enough already is held as well, or setup repair sizes it down.
-      if {$drive >= $control_driver_drive} {
-        set_dont_touch [get_cells [$inst getName]]
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast vt]
+          || $drive >= $control_driver_drive} {
         incr kept
         continue
       }

@@ -2,7 +2,6 @@ source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stitch.tcl
 source [file dirname [info script]]/reports.tcl
-source [file dirname [info script]]/../common/control_drivers.tcl
 
 # The tree is built, so the SDC puts the port delays on its mean arrival.
 set ::clock_tree_built 1
@@ -21,12 +20,10 @@ report_stage $report_dir/global_route [scene_names]
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-split_control_nets [control_net_starts tile]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin
-size_control_drivers [control_net_starts tile]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
