@@ -25,7 +25,6 @@ report_worst_slack -min
 # limit asks for, so it runs only where the global routes break a slew, capacitance or fanout limit. Hold
 # repair may spend setup slack down to nothing, so setup is repaired once more behind it.
 global_route -start_incremental
-split_control_nets [control_net_starts top]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
   + [sta::max_fanout_violation_count]}]
 puts "limit violations on the global routes: $limit_violations"
@@ -36,6 +35,7 @@ repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
+split_control_nets [control_net_starts top]
 size_control_drivers [control_net_starts top]
 detailed_placement
 check_placement
