@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/platform.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/stitch.tcl
+source [file dirname [info script]]/../common/control_drivers.tcl
 
 set ::clock_tree_built 1
 open_top_stage $build_dir/cts/$design_name.odb {slow fast}
@@ -34,6 +35,8 @@ repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
+split_control_nets [control_net_starts top]
+size_control_drivers [control_net_starts top]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
