@@ -55,3 +55,31 @@ repair-buffers:
 	$(PYTHON) scripts/repair_buffers.py $(COUNTS_DIR)/repair_nets_$(REPAIR_BEFORE).tsv \
 	  $(COUNTS_DIR)/repair_nets_$(REPAIR_AFTER).tsv --nets 12 > $(COUNTS_DIR)/repair_buffers.tsv
 	cat $(COUNTS_DIR)/repair_buffers.tsv
+
+# HOLD BUFFER CHAINS
+# A sample of the top's hold-buffer chains by the load or port that they serve, each on its worst hold path
+# read nominally and under the coupling model, with the buffers' own delay apart. The final layout is read
+# with its extraction; a stage's layout (HOLD_CHAIN_STAGE=cts) with placement estimates, as its repair saw it.
+HOLD_CHAIN_STAGE ?= final
+HOLD_CHAIN_WIRES ?= $(if $(filter final,$(HOLD_CHAIN_STAGE)),extracted,placement)
+HOLD_CHAIN_SAMPLE ?= 30
+HOLD_CHAIN_MARGIN ?= $(shell awk '$$1 == "set" && $$2 == "window_hold_margin" {print $$3}' flow/top/settings.tcl)
+HOLD_CHAIN_FILE = $(COUNTS_DIR)/hold_chains_$(HOLD_CHAIN_STAGE)_$(HOLD_CHAIN_WIRES)
+
+.PHONY: hold-chains hold-chains-bad
+
+hold-chains:
+	@mkdir -p $(COUNTS_DIR)
+	HOLD_CHAIN_STAGE=$(HOLD_CHAIN_STAGE) HOLD_CHAIN_WIRES=$(HOLD_CHAIN_WIRES) HOLD_CHAIN_SAMPLE=$(HOLD_CHAIN_SAMPLE) \
+	  HOLD_CHAIN_OUT=$(HOLD_CHAIN_FILE).tsv $(PNR) scripts/hold_chains.tcl > $(HOLD_CHAIN_FILE).log 2>&1 \
+	  || { tail -n 20 $(HOLD_CHAIN_FILE).log; exit 1; }
+	grep -h '^hold buffers: .*class' $(HOLD_CHAIN_FILE).log > $(HOLD_CHAIN_FILE).txt
+	$(PYTHON) scripts/hold_chains.py top=$(HOLD_CHAIN_FILE).tsv --margin $(HOLD_CHAIN_MARGIN) >> $(HOLD_CHAIN_FILE).txt
+	cat $(HOLD_CHAIN_FILE).txt
+
+# A slack that is no number must stop the table.
+hold-chains-bad:
+	@mkdir -p $(COUNTS_DIR)
+	! $(PYTHON) scripts/hold_chains.py top=tests/cases/hold_chains/unparsed.tsv --margin 3 > $(COUNTS_DIR)/hold_chains_bad.log 2>&1
+	grep -q 'unparsed line for hold72062' $(COUNTS_DIR)/hold_chains_bad.log
+	@echo "hold-chains-bad: the unparsed slack stopped the table"
