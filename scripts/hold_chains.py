@@ -4,7 +4,7 @@ import csv
 import statistics
 import sys
 
-PARTS = ["launch", "capture", "data", "buffers", "requirement", "slack", "credit"]
+PARTS = ["launch", "capture", "data", "buffers", "requirement", "slack", "credit", "crpr"]
 CLASSES = ["logic", "flop", "scan_link", "sram", "tile", "port", "output_port"]
 CAUSES = ["nominal", "margin", "data coupling", "clock coupling", "port credit"]
 
@@ -53,7 +53,7 @@ def parts(chain, margin, signoff_bar, window_bar):
     return {
         "chain buffers": float(chain["buffers_in_chain"]),
         "buffer delay": chain["buffers_model"],
-        "skew": chain["capture_nominal"] - chain["launch_nominal"],
+        "skew": chain["capture_nominal"] - chain["launch_nominal"] - abs(chain["crpr_nominal"]),
         "slack w/o chain, nominal": bare_nominal,
         "slack w/o chain, model": bare_model,
         "data change": data_change,

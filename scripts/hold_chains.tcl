@@ -13,8 +13,8 @@ set db_file [expr {[info exists ::env(HOLD_CHAIN_DB)] ? $::env(HOLD_CHAIN_DB) : 
 if {$stage ni {cts route final}} {
   error "HOLD_CHAIN_STAGE must be cts, route or final, not $stage"
 }
-if {$wires ni {extracted placement}} {
-  error "HOLD_CHAIN_WIRES must be extracted or placement, not $wires"
+if {$wires ni {extracted placement global_route}} {
+  error "HOLD_CHAIN_WIRES must be extracted, placement or global_route, not $wires"
 }
 set spef [file rootname $db_file].spef
 if {$wires eq "extracted" && ($stage ne "final" || ![file readable $spef])} {
@@ -22,17 +22,22 @@ if {$wires eq "extracted" && ($stage ne "final" || ![file readable $spef])} {
 }
 
 # SESSION
-# The repair stages' scenes, on the final layout's extraction or on estimates from the placement as the
-# repair at the clock tree sees them
+# The repair stages' scenes, on the final layout's extraction or on estimates from the placement or the
+# global routes, as the repairs at the clock tree and at global route see them
 set ::clock_tree_built 1
 open_top_stage $db_file {slow fast}
 add_mode_scenes [mode_sdcs $sdc_file] [dict create slow [list {*}$slow_libs $sram_lib $tile_lib] \
   fast [list {*}$fast_libs $sram_lib $tile_lib_fast]]
 if {$wires eq "extracted"} {
   read_spef $spef
-} else {
+} elseif {$wires eq "placement"} {
   set_routing_layers -signal $signal_layers
   estimate_parasitics -placement
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route
+  estimate_parasitics -global_routing
 }
 set block [ord::get_db_block]
 
@@ -184,8 +189,8 @@ proc pico {seconds} {
 
 # Parts of one path, in ps: launch clock at the startpoint's clock pin (the reference register's for a port),
 # capture clock, data delay after the launch clock, the part of it in hold buffers, the requirement over the
-# capture clock (uncertainty, hold time and common-path credit), slack, and the credit that the common part
-# of a port's reference clock path and the capture clock path would give.
+# capture clock (uncertainty, hold time and common-path credit), slack, the credit that the common part of a
+# port's reference clock path and the capture clock path would give, and the timer's own common-path credit.
 # The checks of a JSON report as dicts of their times and of their three paths, each a list of pin and arrival
 # pairs. The report holds one key or one point's field on each line.
 proc report_checks_parts {text} {
@@ -203,7 +208,7 @@ proc report_checks_parts {text} {
     } elseif {[regexp {^\s*"pin": "([^"]+)"} $line -> pin]} {
     } elseif {$section ne "" && [regexp {^\s*"arrival": (\S+?),?$} $line -> time]} {
       dict lappend check $section [list $pin $time]
-    } elseif {[regexp {^  "(data_arrival_time|required_time|slack)": (\S+?),?$} $line -> key time]} {
+    } elseif {[regexp {^  "(data_arrival_time|crpr|required_time|slack)": (\S+?),?$} $line -> key time]} {
       dict set check $key $time
       set section ""
     }
@@ -212,7 +217,7 @@ proc report_checks_parts {text} {
     lappend checks $check
   }
   foreach check $checks {
-    foreach key {data_arrival_time required_time slack} {
+    foreach key {data_arrival_time crpr required_time slack} {
       if {![dict exists $check $key] || ![string is double -strict [dict get $check $key]]} {
         error "hold chains: unparsed JSON report, no $key"
       }
@@ -277,7 +282,7 @@ proc path_parts {start pin end scene} {
     }
   }
   return [lmap value [list $launch $capture [expr {$arrival - $launch}] $buffers [expr {$required - $capture}] \
-    [expr {$arrival - $required}] $credit] {pico $value}]
+    [expr {$arrival - $required}] $credit [dict get $check crpr]] {pico $value}]
 }
 
 set rows {}
@@ -310,7 +315,7 @@ foreach row $rows {
 apply_coupling_model off
 
 set handle [open $::env(HOLD_CHAIN_OUT) w]
-set parts {launch capture data buffers requirement slack credit}
+set parts {launch capture data buffers requirement slack credit crpr}
 puts $handle [join [list class tail root buffers_in_chain scene startpoint endpoint \
   {*}[lmap part $parts {string cat ${part}_nominal}] {*}[lmap part $parts {string cat ${part}_model}]] "\t"]
 foreach row $rows {
