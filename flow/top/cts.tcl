@@ -21,8 +21,13 @@ repair_design
 size_control_drivers [list rst_core_n rst_axil_n scan_en scan_mode {*}[register_output_nets u_core_reset_sync.*] \
   {*}[register_output_nets u_axi_reset_sync.*]]
 repair_timing -setup -setup_margin $setup_margin
-size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
+size_short_links $link_hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
+
+# Hold on nominal timing, then under the model
+apply_coupling_model off
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+apply_coupling_model
+repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
 detailed_placement
 check_placement
 

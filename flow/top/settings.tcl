@@ -116,8 +116,16 @@ set hold_twin SDFHx2_ASAP7_75t_R
 set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin that the twin may take
 
 # REPAIR
+# Hold is repaired twice. With the model off, the aim is the sign-off bar of 10 ps with the tile's guard of
+# 2 ps. Under the coupling model, which already hastens the early edges, the aim is the windows' own bar of 0
+# with a small guard, because a margin kept for crosstalk would be paid again on top of the model.
 set setup_margin 20
-set hold_margin 20
+set hold_margin 12
+set window_hold_margin 3
+# A twin costs no cell, so scan links take it up to the margin that release 1.3 gave them. Held to the hold
+# margin, 166 links took the twin in place of 3,612, and their hold repairs took setup slack that the
+# model's port paths lack, so most were taken back.
+set link_hold_margin 20
 # The top's repairs may size its scan flops. Held at x1, a flop that repair wanted faster got a buffer
 # behind it instead, some 1,200 in all.
 set repair_flops {SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_L}
