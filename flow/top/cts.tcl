@@ -23,11 +23,13 @@ size_control_drivers [list rst_core_n rst_axil_n scan_en scan_mode {*}[register_
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $link_hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 
-# Hold on nominal timing, then under the model
+# Hold under the model, then on nominal timing
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
 apply_coupling_model off
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 apply_coupling_model
-repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -22,7 +22,7 @@ report_worst_slack -min
 # REPAIR AT GLOBAL ROUTE
 # repair_design also buffers and sizes nets into and over the tiles and SRAMs against crosstalk, which no
 # limit asks for, so it runs only where the global routes break a slew, capacitance or fanout limit. Hold
-# is repaired nominally and then under the model, as at the clock tree. Hold repair may spend setup slack
+# is repaired under the model and then nominally, as at the clock tree. Hold repair may spend setup slack
 # down to nothing, so setup is repaired once more behind it.
 global_route -start_incremental
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
@@ -33,10 +33,12 @@ if {$limit_violations > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $link_hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
 apply_coupling_model off
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 apply_coupling_model
-repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

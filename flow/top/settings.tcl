@@ -116,9 +116,10 @@ set hold_twin SDFHx2_ASAP7_75t_R
 set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin that the twin may take
 
 # REPAIR
-# Hold is repaired twice. With the model off, the aim is the sign-off bar of 10 ps with the tile's guard of
-# 2 ps. Under the coupling model, which already hastens the early edges, the aim is the windows' own bar of 0
-# with a small guard, because a margin kept for crosstalk would be paid again on top of the model.
+# Hold is repaired twice. Under the coupling model, which already hastens the early edges, the aim is the
+# windows' own bar of 0 with a small guard, because a margin kept for crosstalk would be paid again on top of
+# the model. With the model off, the aim is the sign-off bar of 10 ps with the tile's guard of 2 ps. The pass
+# under the model goes first, so that its setup check keeps the setup slack that the model's paths need.
 set setup_margin 20
 set hold_margin 12
 set window_hold_margin 3
@@ -126,6 +127,10 @@ set window_hold_margin 3
 # margin, 166 links took the twin in place of 3,612, and their hold repairs took setup slack that the
 # model's port paths lack, so most were taken back.
 set link_hold_margin 20
+# The hold passes may use the kit's hold buffers, which give two to two and a half times the delay of a
+# BUFx2 for the same area, so that a path that needs several buffers takes fewer cells. Setup and design
+# repair would take them for weak buffers, so they are offered to the hold passes alone.
+set hold_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The top's repairs may size its scan flops. Held at x1, a flop that repair wanted faster got a buffer
 # behind it instead, some 1,200 in all.
 set repair_flops {SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_L}
