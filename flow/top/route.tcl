@@ -34,7 +34,9 @@ if {$limit_violations > 0} {
 repair_timing -setup -setup_margin $setup_margin
 size_short_links $link_hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 unset_dont_use $hold_cells
+set port_credit [concat [credit_ports min] [credit_ports max]]
 repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
+restore_ports $port_credit
 apply_coupling_model off
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 apply_coupling_model

@@ -225,3 +225,163 @@ proc select_clocks {which} {
     }
   }
 }
+
+# PORT CREDIT
+# An input port's delays count from a reference register's clock pin, and the timer gives no credit for the
+# part of that clock path which the capture register shares. Under the coupling model that part reads late
+# on one side and early on the other, and the windows' sessions add the credit back, so the hold pass under
+# the model gets it too, on its hold checks and on the setup checks that it must keep. Each input port's
+# delays in each mode are moved by the smallest credit over its paths, and put back before the nominal pass.
+# Each mode gives a port one clock, so a delay of one side replaces that side's alone.
+# The credit is taken at the last buffer that both clock paths share below the top's clock mux, late less
+# early arrival, at whichever of the mode's corners gives less. Paths into the tiles, whose clocks leave
+# the tree above that mux, get none.
+
+# Driver pins of the clock path from a register's clock pin up to the top's clock mux, the nearest first
+proc clock_ancestors {pin_name} {
+  global clock_ancestor_cache
+  if {![info exists clock_ancestor_cache($pin_name)]} {
+    set ancestors {}
+    set pin [get_pins $pin_name]
+    while 1 {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set name [get_full_name $driver]
+      lappend ancestors $name
+      if {$name eq "u_top_clock_mux.u_mux/Y"} {
+        break
+      }
+      set pin [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $pin] != 1} {
+        set ancestors {}
+        break
+      }
+    }
+    if {[lindex $ancestors end] ne "u_top_clock_mux.u_mux/Y"} {
+      set ancestors {}
+    }
+    set clock_ancestor_cache($pin_name) $ancestors
+  }
+  return $clock_ancestor_cache($pin_name)
+}
+
+# Late less early clock arrival at a pin in a scene
+proc clock_spread {pin_name scene} {
+  global clock_spread_cache
+  if {![info exists clock_spread_cache($scene,$pin_name)]} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin_name]]
+    set spread ""
+    foreach {match early late} [regexp -all -inline {\(\S+ \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text] {
+      set spread [expr {$spread eq "" ? $late - $early : min($spread, $late - $early)}]
+    }
+    if {$spread eq ""} {
+      error "port credit: no clock arrival at $pin_name in $scene"
+    }
+    set clock_spread_cache($scene,$pin_name) $spread
+  }
+  return $clock_spread_cache($scene,$pin_name)
+}
+
+# Clock, reference register's clock pin and external delay of a path from an input port, or nothing where the
+# port has no reference register
+proc port_reference {path_end} {
+  with_output_to_variable text [list sta::report_path_end $path_end]
+  set reference ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]?\s*input external delay} $line -> external]} {
+      if {$reference eq ""} {
+        return {}
+      }
+      return [list [get_name [get_property $path_end startpoint_clock]] $reference $external]
+    }
+    if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+/\S+)\s+\(} $line -> pin]} {
+      set reference $pin
+    }
+  }
+  return {}
+}
+
+# Moves the early (min) or late (max) delays and returns what puts them back
+proc credit_ports {side} {
+  set restore {}
+  set credits {}
+  # A path end is reported in the format of the last report_checks.
+  with_output_to_variable ignored [list report_checks -path_delay $side -format full_clock_expanded -group_path_count 1]
+  foreach mode [session_modes] {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set scenes [expr {$mode eq [lindex [session_modes] 0] ? {slow fast} : [list ${mode}_slow ${mode}_fast]}]
+    foreach port [all_inputs -no_clocks] {
+      set path_ends [find_timing_paths -path_delay $side -from $port -scenes $scenes -group_path_count 100000 \
+        -endpoint_path_count 1]
+      if {![llength $path_ends] || [lindex $path_ends 0] eq "NULL"} {
+        continue
+      }
+      set found [port_reference [lindex $path_ends 0]]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found clock reference external
+      set shared [clock_ancestors $reference]
+      set credit ""
+      foreach path_end $path_ends {
+        set clock_pin [get_property $path_end endpoint_clock_pin]
+        set common ""
+        if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+          foreach pin [clock_ancestors [get_full_name $clock_pin]] {
+            if {$pin in $shared} {
+              set common $pin
+              break
+            }
+          }
+        }
+        set value 0.0
+        if {$common ne ""} {
+          set value [tcl::mathfunc::min {*}[lmap scene $scenes {clock_spread $common $scene}]]
+        }
+        set credit [expr {$credit eq "" ? $value : min($credit, $value)}]
+        if {$credit <= 0} {
+          break
+        }
+      }
+      if {$credit <= 0} {
+        continue
+      }
+      set name [get_full_name $port]
+      set moved [expr {$side eq "min" ? $external + $credit : $external - $credit}]
+      set_input_delay -clock $clock -reference_pin [get_pins $reference] -$side $moved [get_ports $name]
+      lappend restore [list $mode $side $clock $reference $external $name]
+      lappend credits $credit
+    }
+  }
+  if {[lindex [session_modes] 0] ne ""} {
+    set_mode [lindex [session_modes] 0]
+  }
+  if {[llength $credits]} {
+    puts [format "port credit, %s: %d delays moved by %.1f to %.1f ps" $side [llength $credits] \
+      [tcl::mathfunc::min {*}$credits] [tcl::mathfunc::max {*}$credits]]
+  } else {
+    puts "port credit, $side: no delay moved"
+  }
+  return $restore
+}
+
+proc restore_ports {restore} {
+  foreach entry $restore {
+    lassign $entry mode side clock reference external name
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_input_delay -clock $clock -reference_pin [get_pins $reference] -$side $external [get_ports $name]
+  }
+  if {[lindex [session_modes] 0] ne ""} {
+    set_mode [lindex [session_modes] 0]
+  }
+}
