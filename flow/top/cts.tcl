@@ -29,7 +29,7 @@ set port_credit [concat [credit_ports min] [credit_ports max]]
 repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
 restore_ports $port_credit
 apply_coupling_model off
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 apply_coupling_model
 set_dont_use $hold_cells
 detailed_placement

@@ -119,7 +119,9 @@ set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin tha
 # Hold is repaired twice. Under the coupling model, which already hastens the early edges, the aim is the
 # windows' own bar of 0 with a small guard, because a margin kept for crosstalk would be paid again on top of
 # the model. With the model off, the aim is the sign-off bar of 10 ps with the tile's guard of 2 ps. The pass
-# under the model goes first, so that its setup check keeps the setup slack that the model's paths need.
+# under the model goes first, so that its setup check keeps the setup slack that the model's paths need, and
+# the nominal pass keeps the setup margin, because it cannot see the late push of the model. With none kept,
+# its buffers on the stream ports' paths left func setup with timing windows at -8.6 ps (base) and -10.9 ps.
 set setup_margin 20
 set hold_margin 12
 set window_hold_margin 3
