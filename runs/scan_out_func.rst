@@ -55,10 +55,16 @@ setup-only form, which leaves ``scan_out`` a hold check in ``func`` too, as
 the sign-off help asks of a clocked port, and that check passes. Dropping
 the output delays fails the placement check, and its sign-off was not run.
 
-The exception adds one to the count of exceptions (10 to 11) and 18 to the
-excepted endpoints (12 to 30) against ``runs/signoff.csv``, so the record
-check of the next whole run fails until ``make signoff-record`` and ``make
-ctx8-signoff-record`` renew the file.
+The derivative's top gives the same with ``signoff run
+signoff/finkel_top_ctx8.toml --only timing``
+(``build/signoff-try/ctx8_setup_false``): all eight timing checks pass, with
+``setup_slack_ns=0.038181 hold_slack_ns=0.023217 exceptions=11
+excepted_endpoints=30``.
+
+In both designs the exception adds one to the count of exceptions (10 to 11)
+and 18 to the excepted endpoints (12 to 30) against ``runs/signoff.csv``, so
+the record check of the next whole run fails until ``make signoff-record``
+and ``make ctx8-signoff-record`` renew the file.
 
 Sign-off picks its own reference registers after its extraction
 (``u_spine.g_lane[1].u_lane.u_out_fifo.entry[7][20]$_SDFFE_PP0P_/CLK`` for
@@ -74,7 +80,8 @@ Flat timing with timing windows
 
 ``make crosstalk-extract crosstalk-scale crosstalk-merge`` and then
 ``crosstalk-windows-RUN`` for the tile, the top and the flat design in
-``func`` at SS and FF, at ``ad65857`` on the base layouts built before it.
+``func`` at SS and FF, at ``ad65857`` on the base layouts built before it,
+and the same ``ctx8-`` targets on the derivative's.
 The top was not built again, so its repairs still saw the old budget.
 
 ::
@@ -86,14 +93,17 @@ The top was not built again, so its repairs still saw the old budget.
    :header-rows: 1
 
    * - run
-     - release 1.3: nominal, windows
-     - now: nominal, windows
+     - base, release 1.3: nominal, windows
+     - base, now: nominal, windows
+     - depth 8, now: nominal, windows
    * - flat func setup (SS), with the port credit
      - +62.0, -14.9 (1)
      - +62.0, +7.6
+     - +60.6, +1.0
    * - flat func hold (FF)
      - +13.6, +12.0
      - +13.6, +12.0
+     - +12.8, +11.8
 
 The worst flat setup with windows is now that of the top alone (+7.6 ps),
 and no ``scan_out`` endpoint is timed for setup in ``func``. Without the port
@@ -106,6 +116,7 @@ Not run
 
 - The top flow was not run again with the new SDC, and its repairs read it.
   The figures above are those of the layouts built before the change.
-- The derivative was neither signed off nor timed flat with the change.
+- The derivative's figures match release 1.3's, whose flat timing already
+  passed at depth 8.
 - The bound's sessions (``crosstalk-timing``) and the windows table were not
   run, so the pending item for the flat miss stays until the release run.
