@@ -475,10 +475,11 @@ The records beside this file give the paths and the reasoning.
      - 
    * - ``scan_out_func``
      - ``ad65857``
-     - top, base
-     - ``scan_out`` setup false in func; sign-off timing checks pass on the
-       built top, flat func with timing windows +7.6 ps setup (was -14.9 on
-       ``scan_out[4]``) and +12.0 ps hold; top not rebuilt
+     - top, both designs
+     - ``scan_out`` setup false in func; sign-off timing checks pass on both
+       built tops, base flat func with timing windows +7.6 ps setup (was
+       -14.9 on ``scan_out[4]``) and +12.0 ps hold, depth 8 unchanged; tops
+       not rebuilt
      - +7.6 (flat, windows, credited)
      - 0
      - +12.0 (flat, windows, FF)

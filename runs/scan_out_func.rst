@@ -105,7 +105,9 @@ The top was not built again, so its repairs still saw the old budget.
      - +13.6, +12.0
      - +12.8, +11.8
 
-The worst flat setup with windows is now that of the top alone (+7.6 ps),
+The derivative's figures are release 1.3's, whose flat timing already
+passed at depth 8. In the base the worst flat setup with windows is now that
+of the top alone (+7.6 ps),
 and no ``scan_out`` endpoint is timed for setup in ``func``. Without the port
 credit the worst paths are ``m_axis_tready[3]`` into lane 3's output FIFO
 (-12.9 ps, 24 endpoints), which the credit of 35.3 ps covers, as in release
@@ -116,7 +118,5 @@ Not run
 
 - The top flow was not run again with the new SDC, and its repairs read it.
   The figures above are those of the layouts built before the change.
-- The derivative's figures match release 1.3's, whose flat timing already
-  passed at depth 8.
 - The bound's sessions (``crosstalk-timing``) and the windows table were not
   run, so the pending item for the flat miss stays until the release run.
