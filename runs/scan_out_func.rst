@@ -81,8 +81,8 @@ Flat timing with timing windows
 ``make crosstalk-extract crosstalk-scale crosstalk-merge`` and then
 ``crosstalk-windows-RUN`` for the tile, the top and the flat design in
 ``func`` at SS and FF, at ``ad65857`` on the base layouts built before it,
-and the same ``ctx8-`` targets on the derivative's.
-The top was not built again, so its repairs still saw the old budget.
+and the same ``ctx8-`` targets on the derivative's. Neither top was built
+again, so their repairs still saw the old budget.
 
 ::
 
@@ -107,16 +107,16 @@ The top was not built again, so its repairs still saw the old budget.
 
 The derivative's figures are release 1.3's, whose flat timing already
 passed at depth 8. In the base the worst flat setup with windows is now that
-of the top alone (+7.6 ps),
-and no ``scan_out`` endpoint is timed for setup in ``func``. Without the port
-credit the worst paths are ``m_axis_tready[3]`` into lane 3's output FIFO
-(-12.9 ps, 24 endpoints), which the credit of 35.3 ps covers, as in release
-1.3.
+of the top alone (+7.6 ps), and no ``scan_out`` endpoint is timed for setup
+in ``func``. Without the port credit the worst paths are ``m_axis_tready[3]``
+into lane 3's output FIFO (-12.9 ps, 24 endpoints), which the credit of
+35.3 ps covers, as in release 1.3.
 
 Not run
 -------
 
 - The top flow was not run again with the new SDC, and its repairs read it.
-  The figures above are those of the layouts built before the change.
+  The figures above are those of the layouts built before the change, in
+  both designs.
 - The bound's sessions (``crosstalk-timing``) and the windows table were not
   run, so the pending item for the flat miss stays until the release run.
