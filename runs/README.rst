@@ -459,3 +459,43 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,710, 4,729, 2,467, 4,527
      - 16,776, 32,806, 15,952, 30,976
+   * - ``crosstalk_share_1_4``, on release 1.3's layouts
+     - ``9f224d3``
+     - both, flat
+     - ``make crosstalk-share`` and ``make ctx8-crosstalk-share`` on the
+       bound's func sessions: every failing path's nets with their coupled
+       share, flat names looked up through the hierarchy (1,598 and 2,398
+       flat hold nets)
+     - -9.5 flat, -20.6 at depth 8 (bound, credited)
+     - -76.5, -59.0
+     - -21.2 flat, -24.1 at depth 8 (bound, credited)
+     - 
+     - 
+     - 
+     - 
+   * - ``crosstalk_probes_1_4``
+     - ``a216fbc``
+     - tile, both designs
+     - ``make crosstalk-windows-probes``: the coupling model's own claims
+       (a1, b, d1, d2, d3) pass in both designs; the bound is no outer bound
+       in setup or hold (probe c, up to 35.4 and 51.8 ps)
+     - +46.4, +42.3 (windows)
+     - 0
+     - +12.0, +11.8 (windows)
+     - 
+     - 
+     - 
+     - 
+   * - ``top_over_tiles``
+     - ``1da322e``
+     - top, both designs
+     - ``make crosstalk-over-tiles``: no top signal wire over a tile beyond
+       the pin ends (54.5 um on M3 and M5), 1,447 and 1,511 um within
+       0.25 um beside the outlines, 0 and 0.23 fF facing the tiles' wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
