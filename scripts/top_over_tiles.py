@@ -224,7 +224,7 @@ def kind(net, tiles):
     return "spine"
 
 
-def _count_kinds(names, nets, tiles):
+def kinds_of(names, nets, tiles):
     counts = {}
     for name in names:
         counts[kind(nets[name], tiles)] = counts.get(kind(nets[name], tiles), 0) + 1
@@ -377,7 +377,7 @@ def measure(arguments):
         all_names = set().union(*(entry[2] for entry in facing.values()))
         lines.append(f"facing: {sum(entry[0] for entry in facing.values()):.3f} um, "
                      f"{sum(entry[1] for entry in facing.values()):.3f} fF over all tiles, on {len(all_names)} top nets "
-                     f"({', '.join(f'{key} {value}' for key, value in sorted(_count_kinds(all_names, nets, tiles).items())) or 'none'})")
+                     f"({', '.join(f'{key} {value}' for key, value in sorted(kinds_of(all_names, nets, tiles).items())) or 'none'})")
         lines.append("# pair: top_net kind tile_net layer facing_um coupling_fF separation_um")
         for (name, tile_net, layer), (length, coupling, separation) in sorted(pairs.items(), key=lambda item: -item[1][1]):
             lines.append(f"pair {name} {kind(nets[name], tiles)} {tile_net} {layer} {length:.3f} {coupling:.4f} "
