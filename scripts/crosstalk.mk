@@ -55,7 +55,7 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
-	  crosstalk-windows crosstalk-windows-probes crosstalk-noise crosstalk-share; do \
+	  crosstalk-windows crosstalk-windows-probes crosstalk-noise crosstalk-share crosstalk-over-tiles; do \
 	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
