@@ -475,13 +475,54 @@ The records beside this file give the paths and the reasoning.
      - 
    * - ``scan_out_func``
      - ``ad65857``
-     - top, base
-     - ``scan_out`` setup false in func; sign-off timing checks pass on the
-       built top, flat func with timing windows +7.6 ps setup (was -14.9 on
-       ``scan_out[4]``) and +12.0 ps hold; top not rebuilt
+     - top, both designs
+     - ``scan_out`` setup false in func; sign-off timing checks pass on both
+       built tops, base flat func with timing windows +7.6 ps setup (was
+       -14.9 on ``scan_out[4]``) and +12.0 ps hold, depth 8 unchanged; tops
+       not rebuilt
      - +7.6 (flat, windows, credited)
      - 0
      - +12.0 (flat, windows, FF)
+     - 
+     - 
+     - 
+     - 
+   * - ``crosstalk_share_1_4``, on release 1.3's layouts
+     - ``9f224d3``
+     - both, flat
+     - ``make crosstalk-share`` and ``make ctx8-crosstalk-share`` on the
+       bound's func sessions: every failing path's nets with their coupled
+       share, flat names looked up through the hierarchy (1,598 and 2,398
+       flat hold nets)
+     - -9.5 flat, -20.6 at depth 8 (bound, credited)
+     - -76.5, -59.0
+     - -21.2 flat, -24.1 at depth 8 (bound, credited)
+     - 
+     - 
+     - 
+     - 
+   * - ``crosstalk_probes_1_4``
+     - ``a216fbc``
+     - tile, both designs
+     - ``make crosstalk-windows-probes``: the coupling model's own claims
+       (a1, b, d1, d2, d3) pass in both designs; the bound is no outer bound
+       in setup or hold (probe c, up to 35.4 and 51.8 ps)
+     - +46.4, +42.3 (windows)
+     - 0
+     - +12.0, +11.8 (windows)
+     - 
+     - 
+     - 
+     - 
+   * - ``top_over_tiles``
+     - ``1da322e``
+     - top, both designs
+     - ``make crosstalk-over-tiles``: no top signal wire over a tile beyond
+       the pin ends (54.5 um on M3 and M5), 1,447 and 1,511 um within
+       0.25 um beside the outlines, 0 and 0.23 fF facing the tiles' wires
+     - 
+     - 
+     - 
      - 
      - 
      - 
