@@ -459,3 +459,16 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,710, 4,729, 2,467, 4,527
      - 16,776, 32,806, 15,952, 30,976
+   * - ``control_noise_repeaters``
+     - ``958da15``
+     - top, both designs
+     - GDS, crosstalk-noise: no control net over its noise margin (1 and 2
+       in release 1.3), 53 and 33 repeaters, 47 and 52 drivers sized after
+       the last repair
+     - +25.2 top, +33.4 at depth 8
+     - 0
+     - +23.1, +20.8
+     - 
+     - 0
+     - 
+     - 32,859, 31,009

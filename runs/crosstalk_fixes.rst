@@ -181,3 +181,201 @@ buffers cost the same ports' func setup. The scan links took 351 buffers,
 against 63 in release 1.2, beside 3,502 launching flops made x2. We keep
 the growth, because it holds hold under the model in every mode, and we list
 the missing port credit in the repairs as the cause of most of it.
+
+Control-net noise after the repairs
+-----------------------------------
+
+Release 1.3's noise screen (``make crosstalk-noise``, method in Crosstalk
+bound on release 1.2 and the derivative at context depth 8, Noise on the
+control nets) left three top control nets over their margin. We screened the final layouts of commit ``73dbc7e``
+again with ``make crosstalk-noise`` and ``make ctx8-crosstalk-noise`` and
+found the same nets with the same figures:
+
+=========  ==========  ==============  ====================  ======  =====  ======
+design     net         class           driver                corner  peak   margin
+=========  ==========  ==============  ====================  ======  =====  ======
+base       net68177    reset           BUFx8_ASAP7_75t_R     SS      293    247
+depth 8    net65588    reset           BUFx8_ASAP7_75t_R     FF      278    270
+depth 8    net63628    ``scan_mode``   BUFx2_ASAP7_75t_R     FF      387    334
+=========  ==========  ==============  ====================  ======  =====  ======
+
+Peaks and margins are in mV. The misses have two causes.
+
+Weak drivers from the later repairs. The clock tree stage sizes the trees'
+buffers and inverters to x8 after its first design repair. The repairs
+behind it add cells of their own: setup rebuffering (``rebuffer*``, BUFx2 to
+BUFx6f) at the clock tree and route stages, slew repair at the route stage
+(``load_slew*``) and, in the tile, a chain of hold buffers on the reset
+input. The screen's driver column listed 47 control nets of the base top and
+52 of the derivative's top behind a buffer or inverter under x8, and 15 and
+18 in the tiles. A buffer that was x8 already at the sizing was left as it
+was and not held, so setup repair could size it down. ``net63628`` is driven
+by ``load_slew63627``, which placement's design repair made a BUFx8 and the
+clock tree stage's setup repair a BUFx2.
+
+Long wires. The two reset nets are on BUFx8 and their wires set the peak.
+From the final DEFs:
+
+- ``net68177`` runs 52.6 um from ``rebuffer68176`` beside its first load to
+  an AO32 50 um along the spine, 49.2 um of it on M4. On the next M4 track
+  (48 nm) it has ``_05541_`` for 21 um, which alone gives 142 of its 293 mV.
+  Its coupling is 6.84 fF of 8.67 fF.
+- ``net65588`` runs 47.0 um, 34.9 um of it on M4. Its coupling is spread over
+  many neighbours, none of them along more than 6.2 um.
+
+We compared the three fixes on the screen's own terms, in a scratch
+calculation on the released SPEFs. The repeater splits the RC tree at the
+node that gives the lowest worse half, and each half is held by a BUFx8. A
+higher layer is taken as half the wire resistance (M4 to M6). Double spacing
+is taken as half the coupling to the largest aggressor:
+
+==================  ======  ====  ==============  ===============  ==================
+net, corner         margin  now   repeater        wire R halved    largest Cc halved
+==================  ======  ====  ==============  ===============  ==================
+net68177, SS        247     293   170 and 167     270              223
+net68177, FF        298     310   146 and 135     257              213
+net65588, FF        270     278   135 and 144     234              219
+==================  ======  ====  ==============  ===============  ==================
+
+These victims sit near the charge-sharing limit (``Cc / C_v`` of 0.8), so a
+lower wire resistance hardly moves the peak, and spacing takes off one
+neighbour of many. The repeater halves both the capacitance and the
+resistance that each driver holds and clears the nets by the widest margin,
+at one cell per net and no routing tracks. We took the repeater.
+
+The fix
+~~~~~~~
+
+Both steps run in the top's route stage, behind its last setup repair and
+before the incremental global route ends (``flow/common/control_drivers.tcl``,
+two calls in ``flow/top/route.tcl``):
+
+- ``split_control_nets`` finds every net of the reset, ``scan_en`` and
+  ``scan_mode`` trees with at most 8 loads whose farthest load pin lies more
+  than 35 um (Manhattan) from its driver's pin. Each gets a BUFx8 of the
+  driver's threshold voltage, placed off the macros halfway to the centre of
+  the loads that lie beyond half that distance, and those loads move to it.
+  The far side is examined again. On the base's release 1.3 layouts every
+  top control net that reached 0.75 of its margin spans more than 35 um,
+  and the worst net with more than 8 loads stays at 0.75. Repeaters carry dont_touch, and
+  a net under dont_touch (the ``scan_en`` tree) keeps it on both halves.
+- ``size_control_drivers`` runs again after the split, so every buffer or
+  inverter that a repair put on these nets, or sized down, becomes x8.
+
+We sized after the last repair and did not keep the nets out of the repairs
+with dont_touch. The reset trees carry timed paths (the synchronous resets
+of the spine, and the tiles' reset inputs), and setup repair rebuffered them
+in release 1.3. With the nets under dont_touch that repair could not run,
+and the tile's hold repair could not buffer its reset input either. Sizing
+afterwards keeps what the repairs built and only strengthens its cells. The
+split comes after the repairs too, so that they run on the released netlist:
+the hold buffers and the final repair of the top are the same as in release
+1.3, and only the control nets and their neighbours' placement change.
+
+Results
+~~~~~~~
+
+From ``make top-final``, ``make ctx8-top-final``, ``make crosstalk-noise`` and
+``make ctx8-crosstalk-noise`` at commit ``958da15``. The tiles are the
+released ones (their DEFs and netlists are bit for bit those of release
+1.3), so only the top was rebuilt. The route stage added 53 repeaters and
+sized 47 drivers at the base top, and 33 and 52 at the derivative's. Worst
+peak against margin in mV, by the top's classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design, class
+     - before: over, worst
+     - after: over, worst
+   * - base, reset
+     - 1, 293 against 247 (``net68177``, SS)
+     - 0, 207 against 275 (``net65532``, SS)
+   * - base, ``scan_en``
+     - 0, 198 against 305
+     - 0, 213 against 305
+   * - base, ``scan_mode``
+     - 0, 204 against 304
+     - 0, 204 against 304
+   * - base, clock
+     - 0, 274 against 305
+     - 0, 264 against 305
+   * - depth 8, reset
+     - 1, 278 against 270 (``net65588``, FF)
+     - 0, 179 against 268 (``net69257``, FF)
+   * - depth 8, ``scan_en``
+     - 0, 246 against 305
+     - 0, 181 against 259
+   * - depth 8, ``scan_mode``
+     - 1, 387 against 334 (``net63628``, FF)
+     - 0, 135 against 275 (``control_repeater77692``, SS)
+   * - depth 8, clock
+     - 0, 264 against 291
+     - 0, 287 against 305
+   * - all control nets, both levels
+     - 1 of 1,334 and 2 of 1,198
+     - 0 of 1,387 and 0 of 1,231
+   * - top control nets behind a driver under x8
+     - 47 and 52
+     - 0 and 0
+
+The three nets of release 1.3 now keep their driver's half of the run:
+``net68177`` 154 mV against 275 mV at SS, ``net65588`` 107 mV against 334 mV
+at FF, and ``net63628``, on a BUFx8 again, 156 mV against 334 mV at FF. The
+far halves are repeater nets, the worst of them at 199 mV against 334 mV.
+The tiles pass as before (worst reset 209 mV against 270 mV in the base and
+230 mV against 258 mV at depth 8). The closest net is now a clock trunk of
+the derivative, ``clknet_2_0__f_clk_core`` at 287 mV against 305 mV, which
+the change does not touch but whose neighbours moved.
+
+Timing from the flow's final reports (nominal, both corners, worst of the
+sign-off modes) and cells from ``make cell-counts`` and ``make
+ctx8-cell-counts``:
+
+==========================  ==============  ==============  ==============  ==============
+top                         base, before    base, after     depth 8, before depth 8, after
+==========================  ==============  ==============  ==============  ==============
+setup WNS (ps)              +24.2           +25.2           +35.7           +33.4
+hold WNS (ps)               +23.1           +23.1           +20.1           +20.8
+TNS, limit violations       0, 0            0, 0            0, 0            0, 0
+design area (um2)           50,518          50,530          45,650          45,660
+placed cells                32,806          32,859          30,976          31,009
+hold buffers                4,699           4,699           3,757           3,757
+==========================  ==============  ==============  ==============  ==============
+
+The hold buffers are unchanged, because the repairs ran on the same netlist
+as in release 1.3. The derivative's setup lost 2.3 ps on the
+``m_axis_tready[0]`` port path, which no control net touches: the repeaters
+moved their neighbours at legalization, and the routes with them. The base
+hold moved by 0.02 ps. The router left no DRC or antenna violation at either
+top.
+
+What was tried and is not in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The same two calls in the tile's route stage, with the drivers that are
+  x8 already held at the clock tree stage (commit ``b5e9f6c``). The base
+  tile took 1 repeater and 15 sized drivers, and its final setup fell from
+  +62.9 to +58.0 ps. Its new views sent the whole base top down another
+  path: 1,700 setup endpoints under the coupling model at the clock tree
+  stage against 888, and a final setup of -87.7 ps on the ``m_axis_tready``
+  port paths. The tiles' control nets pass with room (worst 209 mV against
+  270 mV in the base, 230 mV against 258 mV at depth 8), so the tile keeps
+  its released flow and its weak drivers for now. The derivative built the
+  same way ended at +6.5 ps of setup against +35.7 ps.
+- The split ahead of the route stage's repairs (commit ``1c586fb``). The base
+  top ended at +25.4 ps of setup, but the derivative's repairs went another
+  way and its setup fell from +35.7 to +19.2 ps on the same port paths.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off, the crosstalk bound, the timing windows and the hand-off were
+  not run on these layouts.
+- The screen's lumped model keeps the limits that its own record lists
+  (What was not analysed).
+- The tiles' control nets keep the weak drivers that their repairs add (15
+  in the base tile and 17 in the derivative's).
+- The scratch calculation that chose the repeater is not part of the
+  project. It used the screen's own model, so the screen's results above are
+  the check of the choice.

@@ -162,7 +162,11 @@ slack in every level, mode and corner and flat. The noise of every clock,
 reset, `scan_en` and `scan_mode` net is screened by the peak of a lumped RC
 victim with its holding driver against the first-stage margin of its
 receivers (same record, Noise on the control nets). Both ran in release
-1.3's run.
+1.3's run. Release 1.3 left three top control nets over their noise margin.
+The top's route stage now splits every long control run with an x8
+repeater and sizes those nets' drivers to x8 again behind its last repair,
+and no control net of either design is over its margin (Trials of fixes
+against the crosstalk bound, Control-net noise after the repairs).
 
 Open, and listed in `signoff/pending` under the project's own keys:
 
@@ -171,11 +175,6 @@ Open, and listed in `signoff/pending` under the project's own keys:
   but the base's flat func setup fails by 14.9 ps on one endpoint,
   `scan_out[4]`, whose chain tail in `u_tile_2` also drives its MAC. A
   buffer behind the chain tail is untried.
-- Noise on the control nets (`crosstalk_noise_top`). One top reset net in
-  each design stays over its margin on a BUFx8, set by its wire (293 mV
-  against 247 mV, and 278 against 270), and one derivative `scan_mode` net
-  is driven by a BUFx2 that a later repair put there (387 against 334 mV).
-  Repeaters, and sizing after the last repair, are untried.
 - Probes of the coupling model (`crosstalk_window_probes`). A quiet
   aggressor's victim still gets coupling delay from its own coupled share,
   70,106 endpoints at depth 8 read worse with windows than under the bound,
