@@ -176,8 +176,9 @@ proc split_control_nets {start_nets} {
     if {[llength $pins] != [llength $far]} {
       error "control nets: [llength $pins] of the pins $names found"
     }
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name control_repeater -net_name control_repeater
+    set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name control_repeater \
+      -net_name control_repeater
     foreach {inst state} $held {
       $inst setDoNotTouch $state
     }
@@ -195,11 +196,8 @@ proc split_control_nets {start_nets} {
   puts "control nets: $count repeaters on nets over $control_split_length um"
 }
 
-# Nets where each level's reset, scan_en and scan_mode trees start
-proc control_net_starts {level} {
-  if {$level eq "tile"} {
-    return [list rst_n scan_en {*}[register_output_nets tile_rst_n*]]
-  }
+# Nets where the top's reset, scan_en and scan_mode trees start
+proc top_control_starts {} {
   return [list rst_core_n rst_axil_n scan_en scan_mode {*}[register_output_nets u_core_reset_sync.*] \
     {*}[register_output_nets u_axi_reset_sync.*]]
 }

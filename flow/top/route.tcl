@@ -35,8 +35,8 @@ repair_timing -setup -setup_margin $setup_margin
 size_short_links $hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 repair_timing -setup -setup_margin $setup_margin
-split_control_nets [control_net_starts top]
-size_control_drivers [control_net_starts top]
+split_control_nets [top_control_starts]
+size_control_drivers [top_control_starts]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
