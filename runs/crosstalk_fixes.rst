@@ -277,9 +277,10 @@ Results
 
 From ``make top-final``, ``make ctx8-top-final``, ``make crosstalk-noise`` and
 ``make ctx8-crosstalk-noise`` at commit ``958da15``. The tiles came out bit
-for bit as in release 1.3 (DEFs and netlists), so only the tops changed. The
-base rebuilt whole from commit ``5ab3048``, which only renames the procedure
-that lists the trees' start nets, gave the same final DEF and netlist. The
+for bit as in release 1.3 (DEFs and netlists), so only the tops changed.
+Both designs rebuilt whole from commit ``5ab3048``, which only renames the
+procedure that lists the trees' start nets, gave the same final DEFs and
+netlists. The
 route stage added 53 repeaters and sized 47 drivers at the base top, and 33
 and 52 at the derivative's. Worst peak against margin in mV, by the top's
 classes:
