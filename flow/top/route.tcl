@@ -43,8 +43,8 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 apply_coupling_model
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin
-split_control_nets [control_net_starts top]
-size_control_drivers [control_net_starts top]
+split_control_nets [top_control_starts]
+size_control_drivers [top_control_starts]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
