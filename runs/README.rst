@@ -459,3 +459,52 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 2,710, 4,729, 2,467, 4,527
      - 16,776, 32,806, 15,952, 30,976
+   * - ``top_hold_split``
+     - ``b368b5d`` (working tree)
+     - base and depth-8 tops (clock tree)
+     - hold repaired under the model to 3 ps and nominally to 12 ps, twins
+       at 12 ps; stopped at the clock tree, 2,010 repairs taken back for
+       setup, hold -22.1 ps under the model
+     - 
+     - 
+     - -22.1 (model)
+     - 
+     - 
+     - 
+     - 1,776 hold buffers at the clock tree
+   * - ``top_hold_nominal_first``
+     - ``9d39fcd``
+     - base and depth-8 tops
+     - nominal hold pass at 12 ps, then under the model at 3 ps, twins at
+       20 ps; 3,504 and 2,776 hold buffers
+     - +8.9, +49.0
+     - 0
+     - +15.3, +11.6
+     - 
+     - 0
+     - 
+     - 31,611, 30,444
+   * - ``top_hold_cells``
+     - ``2dcc6ba``
+     - base and depth-8 tops
+     - pass under the model first, kit hold buffers offered to the hold
+       passes; 2,608 and 2,561 hold buffers
+     - +1.9, +45.1
+     - 0
+     - +14.8, +15.0
+     - 
+     - 0
+     - 
+     - 30,715, 29,780
+   * - ``top_hold_port_credit``
+     - ``f0798e6``
+     - base and depth-8 tops
+     - port credit in the pass under the model; 1,720 and 1,468 hold
+       buffers
+     - +8.1, +21.4
+     - 0
+     - +14.7, +14.7
+     - 
+     - 0
+     - 
+     - 29,827, 28,687

@@ -1,0 +1,384 @@
+Hold buffers at the top
+=======================
+
+Release 1.3 repairs both levels under the layout tool's coupling model from
+the clock tree on (Crosstalk fixes, Repairs under the coupling model). At the
+top it kept the hold margin of 20 ps that the flow had used without the
+model, and the base top went from 922 to 4,699 hold buffers and from 28,850
+to 32,806 placed cells; the depth-8 top took 3,757 and 30,976. The targets
+are at most 1,530 hold buffers and 31,570 placed cells at each top.
+
+Trace of the chains
+-------------------
+
+``make hold-chains`` (``scripts/hold_chains.tcl`` and ``.py``) takes up to
+30 hold-buffer chains of each class from the top's final layout, where a
+chain is a run of hold buffers from the net that repair put them on to the
+last one ahead of another load. The class is the kind of load that the chain
+ends on (spine logic, flop D pin, scan link, SRAM pin, tile pin, output
+port), or ``port`` where the chain starts at an input port. Each chain is
+read on its worst hold path over the six scenes (three modes at SS and FF),
+nominally and under the model, with the extracted SPEF. The table gives
+medians. Slack without the chain takes the hold buffers' own delay off the
+path. The sign-off need is what the path needs to reach +10 ps nominally,
+the windows need what it needs to reach 0 under the model with the port
+credit of the timing-window sessions, and the flow need what it needs to
+reach the repair's margin under the model without that credit.
+
+Release 1.3 base top (``73dbc7e``'s layout, run with the script of
+``be0cdd3``, ``HOLD_CHAIN_MARGIN=20``), 4,699 hold buffers in 1,578 logic,
+775 flop, 49 SRAM, 9 tile and 59 port chain tails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - chains
+     - start at a port
+     - buffer delay (ps)
+     - slack w/o chain, nominal / model (ps)
+     - data change under the model (ps)
+     - port credit (ps)
+     - need: flow / sign-off / windows (ps)
+     - needed by neither bar
+   * - spine logic
+     - 30
+     - 9
+     - 24.1
+     - +36.8 / +24.6
+     - -10.6
+     - 0
+     - 0 / 0 / 0
+     - 26
+   * - flop D pin
+     - 30
+     - 14
+     - 31.4
+     - +31.4 / +15.5
+     - -11.6
+     - 0
+     - 4.5 / 0 / 0
+     - 24
+   * - scan link
+     - 30
+     - 0
+     - 14.4
+     - +20.6 / +16.2
+     - -3.7
+     - 0
+     - 3.8 / 0 / 0
+     - 30
+   * - SRAM pin
+     - 30
+     - 0
+     - 60.0
+     - +45.4 / -2.3
+     - -45.9
+     - 0
+     - 22.3 / 0 / 2.3
+     - 14
+   * - tile pin
+     - 9
+     - 9
+     - 99.0
+     - -47.0 / -72.0
+     - -25.0
+     - 0
+     - 92 / 57 / 72
+     - 0
+   * - input port
+     - 30
+     - 30
+     - 79.8
+     - -36.0 / -46.3
+     - -11.5
+     - 45.1
+     - 66.3 / 46.0 / 1.8
+     - 4
+
+The model leaves every clock arrival as it is on the routed top (the clock
+change is 0 on every sampled path), so clock-path coupling and skew are not
+the cause. What it changes is the early data edge: spine logic and flops
+lose 10 to 12 ps, SRAM inputs 46 ps. A 20 ps margin on top of that asks each
+path for 30 ps or more over the nominal bar, and on the port paths the
+missing credit of about 45 ps comes on top again. Of the sampled logic,
+flop and scan-link chains, 80 of 90 are needed by neither sign-off bar on
+the final layout, and most would not be needed at the 20 ps margin either:
+these paths read better on the final layout than when the buffers went in,
+and no later step takes a hold buffer out. The tile and port
+chains are needed nominally (the scan inputs into the tiles by 57 ps, the
+stream inputs by 46 ps), so neither the margin nor the credit would remove
+them. The same trace with placement estimates in place of the extraction
+gives medians within 1 ps for spine logic and up to 14 ps better for flops
+and tile pins, so the placement estimates of the clock-tree stage are not
+more pessimistic than the extraction.
+
+The same trace on trial 3's base top (``2dcc6ba``, 2,608 hold buffers in
+1,330 logic, 477 flop, 27 scan-link, 20 SRAM, 11 tile and 56 port chain
+tails) still finds 19 of 30 logic and 25 of 30 flop chains needed by
+neither bar, their medians at +33.7 ps nominal and +10.6 ps under the model
+without the chain, with the data edge hastened by 17.5 ps. The port and tile
+chains stay needed nominally (46 and 52 ps).
+
+Depth 8 against the base
+------------------------
+
+The base top needs 942 hold buffers more than the depth-8 top, and 908 of
+them come from the clock-tree stage (3,584 against 2,676; route adds 1,607
+against 1,526). The two tops have the same spine logic, but the base's
+tiles are 10.4 um wider, so its spine is 41.5 um longer (402.6 against
+361.2 um die). Its hold repair at the clock tree starts from -51.6 ns of
+hold TNS under the model against -44.9 ns, and 515 more of its chains end on
+spine logic, most of them on the output FIFOs' entries. With the repair split
+into a nominal and a model pass (trial 2 below), the nominal pass takes the
+same number of buffers in both designs (873 and 865), and the difference
+moves into the passes under the model (1,251 against 1,145 at the clock
+tree, 1,009 against 631 at global route). The extra buffers of the base are
+therefore paid for the early coupling on its longer spine wires, not for
+skew: the longest clock latency at the clock tree is 533 ps against 495 ps,
+but the net skew of the sampled register paths, common path taken off, is a
+few ps in both. The same length gives the base 488 more design-repair
+buffers (2,716 against 2,228).
+
+Trials
+------
+
+All trials restart the top at the clock tree from release 1.3's stitched
+database (``make -o build/top/stitch/finkel_top.odb top-final`` and the same
+for ``DESIGN=ctx8``); the tile is unchanged.
+
+1. Split margin (working tree after ``b368b5d``): hold repaired under the
+   model to 3 ps, then nominally to 12 ps, with the scan-link twins held to
+   the 12 ps margin as well. Only 166 launching flops took the twin (3,612
+   in release 1.3), and the pass under the model had 2,010 of its repairs
+   taken back because they took setup slack that the model's port paths do
+   not have. The clock-tree stage ended at -22.1 ps of hold under the model
+   with 1,776 hold buffers in the base; the run was stopped there.
+2. Split margin, nominal pass first, twins at 20 ps (``9d39fcd``).
+3. As 2 with the pass under the model first, and the kit's hold buffers
+   (HB2xp67 to HB4xp67, RVT) offered to the hold passes (``2dcc6ba``).
+4. As 3 with the port credit in the pass under the model (``f0798e6``).
+5. As 4 with the nominal pass keeping the 20 ps setup margin (``24205d3``).
+
+Placed cells and hold buffers come from ``scripts/cell_counts.py`` on each
+final layout. Slack is as the flow reports it: the final stage's nominal
+reports (flow SDC, all modes together, setup at SS and hold at FF), and the
+global-route stage's reports under the model without the port credit, by
+mode (setup at SS, hold at FF). The tile is not changed by any trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - placed cells
+     - hold buffers
+     - final setup / hold (ps)
+     - route under the model: func setup / func, shift, capture hold (ps)
+   * - base tile, release 1.3
+     - 16,776
+     - 820
+     - +67.3 / +13.1 (sign-off)
+     -
+   * - depth-8 tile, release 1.3
+     - 15,952
+     - 736
+     - +65.7 / +12.6 (sign-off)
+     -
+   * - base top, release 1.3
+     - 32,806
+     - 4,699
+     - +24.2 / +23.1
+     - -47.5 / +20.0, +1.2, +1.2
+   * - base top, trial 1 (stopped)
+     -
+     - 1,776 at the clock tree
+     -
+     - clock tree: hold -22.1
+   * - base top, trial 2
+     - 31,611
+     - 3,504
+     - +8.9 / +15.3
+     - -74.0 / +10.6, +1.4, +1.4
+   * - base top, trial 3
+     - 30,715
+     - 2,608
+     - +1.9 / +14.8
+     - -84.5 / +10.9, +1.9, +1.9
+   * - base top, trial 4
+     - 29,827
+     - 1,720
+     - +8.1 / +14.7
+     - -77.4 / +6.2, -17.3, -17.3
+   * - base top, trial 5
+     - 29,876
+     - 1,769
+     - +28.8 / +14.7
+     - -77.0 / +10.5, -12.3, -12.3
+   * - depth-8 top, release 1.3
+     - 30,976
+     - 3,757
+     - +35.7 / +20.1
+     - -50.9 / +17.8, +0.8, +0.8
+   * - depth-8 top, trial 1 (stopped)
+     -
+     - 1,461 at the clock tree
+     -
+     - clock tree: hold -22.3
+   * - depth-8 top, trial 2
+     - 30,444
+     - 2,776
+     - +49.0 / +11.6
+     - -33.4 / +7.4, +3.0, +3.0
+   * - depth-8 top, trial 3
+     - 29,780
+     - 2,561
+     - +45.1 / +15.0
+     - -48.8 / +9.3, +0.9, +0.9
+   * - depth-8 top, trial 4
+     - 28,687
+     - 1,468
+     - +21.4 / +14.7
+     - -70.6 / +7.6, -11.3, -11.3
+   * - depth-8 top, trial 5
+     - 28,732
+     - 1,513
+     - +36.4 / +14.7
+     - -61.3 / +4.8, -10.9, -10.9
+
+Trial 2 cut the hold buffers by a quarter, but its nominal pass, which went
+first, took setup slack that the model's port paths do not have (the setup
+under the model fell from -47.5 to -74.0 ps in the base). Trial 3 put the
+pass under the model first. In the base that pass then had 1,869 of its
+repairs taken back at the clock tree, because the port paths' setup under
+the model was already negative, and the nominal pass and route took them
+over. The hold buffers (859 in the base's final layout, 861 at depth 8) cut
+the chains of several buffers on the SRAM, tile and port paths. Trial 4
+gave the pass under the model the credit of the timing-window sessions on
+both its hold checks and the setup checks that it keeps (417 delays in the
+three modes moved by 24 to 56 ps), and cut the hold buffers by another
+third. Its route reports, which are read without the credit, show the
+shift and capture port paths at -17.3 ps: these are the paths that the
+credit covers, and the windows' figures below are read with it.
+
+The timing-window sessions of trial 4 (``make crosstalk-windows-top.MODE.CORNER``
+after ``crosstalk-inputs`` and ``crosstalk-extract``, port credit added)
+found two faults. Func setup at the top fell to -8.6 ps in the base (3
+endpoints) and -10.9 ps at depth 8 (5 endpoints), against +7.6 and +1.0 ps
+in release 1.3. The failing paths run from ``m_axis_tready`` and
+``s_axis_tvalid`` into the stream FIFOs, and carry 100 to 130 ps of hold
+buffers at SS, which the nominal pass put in with no setup margin kept: the
+nominal pass cannot see the model's late push of about 55 ps on these paths.
+Trial 5 keeps the setup margin in the nominal pass. Shift and capture hold
+at the base top read -3.0 ps on one endpoint, ``u_tile_1/scan_in[1]`` from
+``scan_in[3]``, a port whose phase clocks no top register and so has no
+reference register and no credit, where the extraction reads 6 ps more
+early push than the global-route estimate of the repair.
+
+Timing windows of trial 5, from the same sessions with ``crosstalk-scale``
+and ``crosstalk-merge`` for the flat runs (worst slack in ps with the port
+credit, failing endpoints in brackets; release 1.3 beside it). The tile is
+unchanged and keeps +46.4 / +12.0 (base) and +42.3 / +11.8 (depth 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base, trial 5
+     - base, release 1.3
+     - depth 8, trial 5
+     - depth 8, release 1.3
+   * - top func setup (SS)
+     - -2.5 (2)
+     - +7.6
+     - -11.4 (6)
+     - +1.0
+   * - top func hold (FF)
+     - +10.2
+     - +17.5
+     - +9.8
+     - +18.1
+   * - top shift and capture hold (FF)
+     - -3.1 (1)
+     - +13.8
+     - +9.8
+     - +18.1
+   * - flat func setup (SS)
+     - -3.0 (3)
+     - -14.9 (1)
+     - -11.4 (6)
+     - +1.0
+   * - flat func hold (FF)
+     - +10.2
+     - +12.0
+     - +9.8
+     - +11.8
+   * - flat shift and capture hold (FF)
+     - -4.3 (1)
+     - +8.0
+     - +9.8
+     - +11.8
+
+Shift and capture setup keep over 900 ps at every level. The nominal
+figures of the same sessions are +32.1 ps func setup and +14.7 ps hold at
+the base top, +38.6 and +14.7 ps at depth 8, +13.6 and +12.8 ps of flat hold.
+The base's func setup misses are the ``m_axis_tready`` and ``s_axis_tvalid``
+paths of trial 4, now 2 ps short. The depth-8 misses are register paths
+from ``u_spine.lane_owner[2][0]`` into the lanes' ``in_credit`` flops
+(-11.4 ps) and the lane-0 stream ports: that flop is a scan-link twin
+(SDFHx2) with a fanout of 15 whose QN edge takes 182 ps under the model, and
+the path carries no hold buffer. The shift and capture hold miss is the
+``scan_in[3]`` link into ``u_tile_1`` of trial 4.
+
+Fix
+---
+
+The top's repair stages (``flow/top/cts.tcl``, ``flow/top/route.tcl``,
+settings in ``flow/top/settings.tcl``) now repair hold in two passes, with
+the kit's hold buffers HB2xp67 to HB4xp67 (RVT) offered to both:
+
+- Under the coupling model, to 3 ps, with every input port's delays moved
+  by the credit of the clock path that its reference register shares with
+  its capture registers. The credit is read at the last shared buffer below
+  the top's clock mux, late less early arrival, and the smallest over the
+  port's paths and the mode's two corners is taken. The setup checks that
+  this pass keeps carry the same credit.
+- Nominally, to 12 ps (the sign-off bar of 10 ps and the tile's guard of
+  2 ps), keeping the 20 ps setup margin.
+
+The scan-link twins keep the 20 ps margin of release 1.3, since a twin
+costs no cell. The credit could not come from the layout tool's own
+alignment of virtual clocks: the SDC times every port against a reference
+register (``at_mean_arrival``), not against a virtual clock, so the
+``align_virtual_clocks -stop`` of the coupling model's script changes
+nothing at the top, and ``tools/coupling_aim.tcl`` is unchanged.
+
+A tighter spine tree was not tried. Between registers it would gain little,
+since the net skew of the sampled register paths is a few ps and the model
+moves no clock arrival. On the port and tile chains it is the remaining
+cause: a stream input's early delay is 0 against the mean register arrival,
+and its capture registers sit 46 to 57 ps later than the mean, which the
+nominal pass has to buffer (the top's tree spans 252 to 515 ps of latency
+at the tree stage). Cloned or relocated launch flops were not tried, since
+no chain class hangs on one launching register.
+
+What is open
+------------
+
+- The base top keeps 1,769 hold buffers, over the target of 1,530; its
+  placed cells (29,876) meet theirs. The depth-8 top meets both (1,513 and
+  28,732). The best base figure is trial 4's 1,720, which failed the
+  windows by more. The remaining buffers are the port and tile chains,
+  which the nominal bar needs (capture registers later than the mean
+  arrival that the port budgets count from), and single buffers on spine
+  logic and flops whose early edge the model hastens by 10 to 15 ps. A
+  tighter spine tree is the next step for the first, and was not tried.
+- Timing windows fail at both tops after trial 5: func setup at -2.5 ps
+  (base) and -11.4 ps (depth 8), and one shift and capture hold endpoint at
+  the base (-3.1 ps at the top, -4.3 ps flat). These are listed in
+  ``signoff/pending``. Release 1.3 passed them at the top.
+- The sign-off command's timing run was not made on the new layouts. The
+  flow's final reports and ``make check-timing`` stand in for it (below).
+- The tile still repairs hold under the model with its 12 ps margin, which
+  is paid twice in the same way. The tile flow was left as it is.
+- The hold-chain trace was run on release 1.3's layouts and on trial 3's
+  base top, not on trial 5's.
