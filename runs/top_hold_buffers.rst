@@ -361,6 +361,14 @@ nominal pass has to buffer (the top's tree spans 252 to 515 ps of latency
 at the tree stage). Cloned or relocated launch flops were not tried, since
 no chain class hangs on one launching register.
 
+Flat timing of trial 5's layouts (``make check-timing`` and
+``make ctx8-check-timing``, run one mode and corner at a time with one
+thread each): func setup at SS +31.5 ps (base) and +38.1 ps (depth 8), func
+hold in every mode at FF +13.6 and +12.8 ps, shift and capture setup +567.1 and +588.7 ps,
+no TNS. The final stage's own reports give +28.8 and +36.4 ps of setup and
++14.7 ps of hold at both tops. SLVT stays at 0% (``make check-slvt``) and
+the routes have no DRC or antenna fault.
+
 What is open
 ------------
 
