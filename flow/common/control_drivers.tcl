@@ -71,6 +71,10 @@ proc size_control_drivers {start_nets} {
 # examined again, so a very long run gets a repeater every half span until none is longer than the limit.
 set control_split_length 35       ;# um from the driver's pin to the farthest load pin
 set control_split_loads 8         ;# more loads carry enough pin capacitance of their own
+# A repeater costs some 30 ps on the reset paths behind it, which are timed data. Loads with less setup
+# slack than this keep the unsplit net, since a repeater there left a reset path to a stream output port
+# short after the last repair.
+set control_split_slack 60        ;# ps
 
 proc pin_distance {first second} {
   lassign [lrange [$first getAvgXY] 1 2] x1 y1
@@ -98,7 +102,7 @@ proc repeater_location {macros x1 y1 x2 y2} {
 }
 
 proc split_control_nets {start_nets} {
-  global control_driver_drive control_split_length control_split_loads
+  global control_driver_drive control_split_length control_split_loads control_split_slack
   set db [ord::get_db]
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -119,6 +123,7 @@ proc split_control_nets {start_nets} {
     }
   }
   set count 0
+  set short 0
   while {[llength $work]} {
     set net [lindex $work 0]
     set work [lrange $work 1 end]
@@ -136,6 +141,17 @@ proc split_control_nets {start_nets} {
     }
     set span [tcl::mathfunc::max {*}[lmap load $loads {pin_distance $driver $load}]]
     if {$span <= $limit} {
+      continue
+    }
+    set slack 1e30
+    foreach load $loads {
+      set value [get_property [get_pins [$load getName]] slack_max]
+      if {[string is double -strict $value]} {
+        set slack [expr {min($slack, $value)}]
+      }
+    }
+    if {$slack < $control_split_slack} {
+      incr short
       continue
     }
 
@@ -193,7 +209,7 @@ proc split_control_nets {start_nets} {
     incr count
     lappend work $split
   }
-  puts "control nets: $count repeaters on nets over $control_split_length um"
+  puts "control nets: $count repeaters on nets over $control_split_length um, $short nets left unsplit for setup slack"
 }
 
 # Nets where the top's reset, scan_en and scan_mode trees start

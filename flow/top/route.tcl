@@ -40,10 +40,16 @@ repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
 restore_ports $port_credit
 apply_coupling_model off
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-apply_coupling_model
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
+
+# CONTROL NETS
+# Long control runs get repeaters where the nominal setup slack behind them allows, and every driver on
+# them is sized to x8, ahead of the last setup pass so that it sees them. That pass can add buffers of its
+# own to these nets, so their drivers are sized again behind it.
 split_control_nets [top_control_starts]
+apply_coupling_model
+size_control_drivers [top_control_starts]
+repair_timing -setup -setup_margin $setup_margin
 size_control_drivers [top_control_starts]
 detailed_placement
 check_placement
