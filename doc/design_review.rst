@@ -447,7 +447,7 @@ the following.
        factor named for sign-off, with the other factors neutral, and times
        the three sign-off modes at both corners in place of the flow SDC.
        The analysis with timing windows is the crosstalk criterion, and the
-       bound stays in the record as the outer figure.
+       bound stays in the record as a figure (row 44).
      - ``make crosstalk`` (``crosstalk-windows``), ``runs/crosstalk_fixes.rst``,
        ``runs/release_1_3.rst``
    * - 38
@@ -497,3 +497,95 @@ the following.
      - ``make ctx8-handoff ctx8-handoff-check``, ``make handoff-merge-check``,
        ``make handoff-merge-check-bad``, ``runs/ctx8_handoff.rst``,
        ``runs/release_1_3.rst``
+
+Review of release 1.3
+---------------------
+
+A reading of release 1.3 found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 35 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - The hand-off SDC files of ``shift`` and ``capture`` gave the virtual
+       clocks of scan phases 1 to 3 no latency, because those phases clock
+       no register of the top. An integrator timing the block in test mode
+       read ``scan_in`` hold into the tiles at -316.6 ps (base) and
+       -328.3 ps (depth 8) at SS, which the block does not have. The
+       readback compared ``func`` only.
+     - high
+     - In test modes the phase-0 ports refer to the reference register
+       that the mode's own SDC picks, and phases 1 to 3 keep their own
+       generated clocks. The readback covers ``shift`` and ``capture`` at
+       SS and FF, within 10 ps of the block's own timing, and fails on the
+       old files.
+     - ``make handoff-check``, ``make handoff-check-bad``,
+       ``runs/handoff_readback.rst``
+   * - 43
+     - Under the coupling model the top kept its 20 ps hold margin, which
+       paid for early coupling twice, and its repairs gave the port paths
+       no credit for their shared clock path. The base top went from 922
+       to 4,699 hold buffers and 32,806 placed cells, past the bar of
+       31,570.
+     - medium
+     - Hold is repaired in a pass under the model to 3 ps, with the port
+       credit that the timing-window sessions give, and a nominal pass to
+       12 ps that keeps the setup margin. The hold passes may use the
+       kit's hold buffers. The derivative's top meets both targets; the
+       base's top meets the cell target and stays over the hold-buffer
+       target, which is pending with its cause.
+     - ``make hold-chains``, ``runs/top_hold_buffers.rst``, release 1.4
+   * - 44
+     - Two probes of the coupling model expected what its description does
+       not claim: no late push from a quiet aggressor, and no endpoint
+       worse than under the x2/x0 bound. The records called that bound
+       the outer figure, though on the early side the model is harsher.
+     - low
+     - Both probes stay in the record as run, with the reason. New probes
+       test each claim that the description makes (a quiet aggressor adds
+       nothing until it switches, a switching one adds some, silencing
+       adds nothing, the push falls as a window moves away, the early push
+       reads no window), and each fails once reversed. The bound is kept
+       as a figure only.
+     - ``make crosstalk-windows-probes``, ``make crosstalk-bad``,
+       ``runs/crosstalk_bound.rst``
+   * - 45
+     - Neither level's extraction sees the top's wires over or beside the
+       tiles' wires, and the amount was not known.
+     - low
+     - Measured on both designs. The tile's abstract blocks M1 to M7 over
+       its outline, so no top signal crosses a tile beyond the last
+       0.02 um of each pin landing. Top and tile wires facing each other
+       across the outline within the rules' coupling reach: none in the
+       base, 9.2 um and 0.23 fF at depth 8. No blockage or two-level
+       extraction is added.
+     - ``make crosstalk-over-tiles``, ``runs/crosstalk_bound.rst``
+   * - 46
+     - In ``func`` the top held ``scan_out`` to 40% of the period, and the
+       base's flat func setup with timing windows failed by 14.9 ps on
+       ``scan_out[4]``, while the interface specification defined
+       ``scan_out`` only in test modes.
+     - low
+     - The specification says that the SoC must not sample ``scan_out``
+       while ``scan_mode`` is low, and the SDC makes its setup from the
+       functional clocks false, with that reason. The func output delays
+       stay, so the ports keep a hold check. Shift and capture are
+       unchanged.
+     - ``signoff run --only timing``, ``make crosstalk``,
+       ``runs/scan_out_func.rst``
+   * - 47
+     - Three top control nets ended over their noise margin: two reset
+       runs on BUFx8 set by their wires, and a ``scan_mode`` driver that a
+       repair after the sizing had sized down to BUFx2.
+     - medium
+     - Control runs longer than 35 um with up to eight loads are split by
+       x8 repeaters where the setup slack behind them is at least 60 ps,
+       and every driver on the control trees is sized to x8 before and
+       after the last setup pass of the route stage.
+     - ``make crosstalk-noise``, ``runs/crosstalk_fixes.rst``
