@@ -353,6 +353,43 @@ moved their neighbours at legalization, and the routes with them. The base
 hold moved by 0.02 ps. The router left no DRC or antenna violation at either
 top.
 
+In the release flow
+~~~~~~~~~~~~~~~~~~~
+
+With the top's split hold repair (run record Hold buffers at the top), the
+repeaters behind the last repair put three BUFx8 on a reset path from the
+core reset synchronizer to ``m_axis_tvalid[3]``, about 30 ps each, and the
+base's final setup fell to -1.3 ps. Holding the control nets from a last
+setup pass behind them did not mend it (-1.6 ps). The release flow
+(``57c9eea``) therefore splits a control net only where the nominal setup
+slack at its loads is at least 60 ps, does so ahead of the last setup pass
+so that the pass sees the repeaters, and sizes the drivers to x8 before and
+after that pass. Three base nets stay unsplit for their slack. The screen
+on the layouts of ``57c9eea`` (``make crosstalk-extract crosstalk-noise``
+and the ``ctx8-`` targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - control nets over their margin
+     - worst top reset (mV, peak against margin)
+     - worst top ``scan_en`` and ``scan_mode``
+     - final setup / hold (ps)
+   * - base
+     - 0 of 1,358
+     - 133 against 232 (SS)
+     - 143 against 259, 102 against 255
+     - +31.3 / +12.6
+   * - depth 8
+     - 0 of 1,261
+     - 244 against 305 (FF)
+     - 151 against 259, 114 against 255
+     - +31.5 / +10.5
+
+The closest nets are the clock trunks (253 mV against 305 mV in the base
+and 262 against 291 at depth 8), which these steps do not touch.
+
 What was tried and is not in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -369,12 +369,64 @@ no TNS. The final stage's own reports give +28.8 and +36.4 ps of setup and
 +14.7 ps of hold at both tops. SLVT stays at 0% (``make check-slvt``) and
 the routes have no DRC or antenna fault.
 
+Integrated flow
+---------------
+
+The release flow carries trial 5 together with two changes that reach the
+top's route stage: the ``func`` setup of ``scan_out`` is false (run record
+``scan_out`` in func), and the long control runs get x8 repeaters with
+their drivers sized to x8 (Crosstalk fixes, Control-net noise after the
+repairs). With the repeaters behind the last setup pass, as first written,
+three of them sat on a reset path to ``m_axis_tvalid[3]`` and left the
+base's final setup at -1.3 ps. Holding the control nets from that pass left
+it at -1.6 ps. The flow now splits only where the nominal setup slack behind
+the net is at least 60 ps, ahead of the last setup pass (``57c9eea``), and
+three base nets stay unsplit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, run
+     - placed cells
+     - hold buffers
+     - final setup / hold (ps)
+   * - base, repeaters behind the last repair
+     -
+     -
+     - -1.3 / +12.6
+   * - base, control nets held in the last setup pass
+     -
+     -
+     - -1.6 / +12.6
+   * - base, ``57c9eea``
+     - 29,969
+     - 2,035
+     - +31.3 / +12.6
+   * - depth 8, repeaters behind the last repair
+     -
+     -
+     - +30.9 / +10.0
+   * - depth 8, control nets held in the last setup pass
+     -
+     -
+     - +1.0 / +10.5
+   * - depth 8, ``57c9eea``
+     - 29,050
+     - 1,505
+     - +31.5 / +10.5
+
+Counts come from ``scripts/cell_counts.py`` on the final DEFs and slack from
+the final stage's nominal reports. The base's hold buffers rose from 1,769
+in trial 5 to 2,035, and the derivative's fell from 1,513 to 1,505: the
+repairs after the SDC change took another course in the base, and the
+release run gives the sign-off figures of these layouts (Release 1.4).
+
 What is open
 ------------
 
-- The base top keeps 1,769 hold buffers, over the target of 1,530; its
-  placed cells (29,876) meet theirs. The depth-8 top meets both (1,513 and
-  28,732). The best base figure is trial 4's 1,720, which failed the
+- The base top keeps 2,035 hold buffers in the integrated flow (1,769 in
+  trial 5), over the target of 1,530; its placed cells (29,969) meet
+  theirs. The depth-8 top meets both (1,505 and 29,050). The best base figure is trial 4's 1,720, which failed the
   windows by more. The remaining buffers are the port and tile chains,
   which the nominal bar needs (capture registers later than the mean
   arrival that the port budgets count from), and single buffers on spine
