@@ -563,7 +563,7 @@ A reading of release 1.3 found the following.
        its outline, so no top signal crosses a tile beyond the last
        0.02 um of each pin landing. Top and tile wires facing each other
        across the outline within the rules' coupling reach: none in the
-       base, 9.2 um and 0.23 fF at depth 8. No blockage or two-level
+       base, 13.6 um and 0.33 fF at depth 8 (release 1.4's run). No blockage or two-level
        extraction is added.
      - ``make crosstalk-over-tiles``, ``runs/crosstalk_bound.rst``
    * - 46

@@ -888,7 +888,7 @@ register instead, so the ``func`` files read inputs up to 31 ps better and
 outputs up to 31 ps worse than sign-off at SS. Test-mode timing runs on the
 netlist, which holds the register, so the ``shift`` and ``capture`` files name
 it and give the block's own timing. The reference registers of phase 0 are
-these (``make handoff`` and ``make ctx8-handoff`` at ``79cdb04``):
+these (release 1.4's run, ``make handoff`` and ``make ctx8-handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -898,13 +898,13 @@ these (``make handoff`` and ``make ctx8-handoff`` at ``79cdb04``):
      - TT
      - FF
    * - base
-     - ``u_spine.g_hop[0].g_east.hop_east[0]$_SDFFE_PP0P_/CLK``
-     - ``u_spine.g_hop[0].hop_near[18]$_SDFFE_PP0P_/CLK``
-     - ``u_spine.g_hop[0].hop_near[18]$_SDFFE_PP0P_/CLK``
+     - ``gen_bank[3].u_bist.fail_addr[0]$_SDFFE_PP0P_/CLK``
+     - ``gen_bank[2].u_bist.fail_addr[1]$_SDFFE_PP0P_/CLK``
+     - ``gen_bank[2].u_bist.fail_addr[1]$_SDFFE_PP0P_/CLK``
    * - derivative
-     - ``u_spine.g_hop[2].g_east.hop_east[15]$_SDFFE_PP0P_/CLK``
-     - ``u_spine.region_steps[2][29]$_SDFFE_PP0P_/CLK``
-     - ``u_spine.g_hop[2].g_east.hop_east[10]$_SDFFE_PP0P_/CLK``
+     - ``u_spine.g_hop[3].hop_near[23]$_SDFFE_PP0P_/CLK``
+     - ``gen_bank[0].u_load_channel.cycles[7]$_SDFFE_PP0P_/CLK``
+     - ``gen_bank[0].u_load_channel.cycles[7]$_SDFFE_PP0P_/CLK``
 
 The register can change with every layout. Each file names its own, and the
 shift and capture files of one corner name the same one. ``make
@@ -914,9 +914,9 @@ It reads the ``shift`` and ``capture`` files on the hand-off database, SPEF
 and tile views at SS and FF and holds every port group, the scan ports of
 each phase included, to the same 10 ps against the block's timing with its
 own SDC (run record Hand-off views read back). The derivative's SDC files
-hold its own mean arrivals, which at SS are 407.3 ps for ``clk_core`` and
-422.8 ps for ``clk_axi`` in ``func`` (``make ctx8-handoff``, run record
-Derivative hand-off views and ECO proof).
+hold its own mean arrivals, which at SS are 410.1 ps for ``clk_core`` and
+413.3 ps for ``clk_axi`` in ``func``, against 409.6 ps and 422.8 ps in the
+base (release 1.4's run).
 
 Not checked
 -----------

@@ -589,3 +589,30 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 29,827, 28,687
+   * - ``release_flow_1_4``
+     - ``57c9eea``
+     - top, both designs
+     - GDS: the split hold repair with the scan_out exception and the
+       control-net split where the setup slack behind it is 60 ps or more;
+       0 control nets over their noise margin in either design
+     - +31.3 top, +31.5 at depth 8 (flow's final report)
+     - 0
+     - +12.6, +10.5 (flow's final report)
+     - 
+     - 0
+     - 
+     - 29,969, 29,050
+   * - ``release_1_4``
+     - ``2c39b63``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check, every project check, hand-off readback in three modes and ECO
+       proof passed in both designs; func setup with timing windows fails at
+       the top and flat
+     - +67.3 tile, +34.5 top, +65.7 and +35.2 at depth 8
+     - 0
+     - +13.1, +12.6, +12.6, +16.5
+     - 
+     - 0
+     - 
+     - 16,776, 29,969, 15,952, 29,050

@@ -15,18 +15,18 @@ planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both designs are release 1.3, which repairs timing under the layout tool's
-coupling model with timing windows, sizes the drivers of the reset,
-`scan_en` and `scan_mode` nets against coupled noise, and adds the
-derivative's hand-off views and ECO proof. It changes no function,
-constraint, outline, margin or target. One `make signoff` from a clean
-checkout of commit `8c65e82`, with the lock files beside it, ran both
-designs: all four levels gave SIGNOFF PASS with the release bars and the
-lock check, every project check of `make checks` passed in both, and so did
-the hand-off readback and merge check and the ECO proof
-(`runs/release_1_3.rst`). The figures below come from that run. The
-crosstalk analysis of the same run failed on one flat path, three control
-nets and its own probes, so crosstalk stays open (Status).
+Both designs are release 1.4, which fixes the hand-off's test-mode SDC
+files, repairs the tops' hold without paying for crosstalk twice, makes the
+setup of `scan_out` false in `func`, and splits long control runs at the
+top against coupled noise. The tiles are unchanged. One `make signoff` from
+a clean checkout of commit `2c39b63`, with the lock files beside it, ran
+both designs: all four levels gave SIGNOFF PASS with the release bars and
+the lock check, every project check of `make checks` passed in both, and so
+did the hand-off readback in all three modes, the merge check and the ECO
+proof (`runs/release_1_4.rst`). The figures below come from that run. The
+crosstalk analysis of the same run fails on func setup with timing windows
+at the top and flat in both designs, and the base top stays over its
+hold-buffer target, so both stay open (Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -34,26 +34,26 @@ nets and its own probes, so crosstalk stays open (Status).
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_3` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_3` |
-| top setup and hold, every mode, SS and FF | no negative slack | +28.3 ps setup, +22.9 ps hold | `release_1_3` |
-| flat timing across both levels, every mode | no negative slack | +27.0 ps setup, +13.6 ps hold | `release_1_3` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.214% + 1.601% = 1.815% | `release_1_3` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.063% + 0.757% = 0.820% | `release_1_3` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_3` |
-| shift skew within a phase, flat | at most 100 ps | 69.8 ps (phase 0), 21.7, 20.8, 22.8 ps | `release_1_3` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_3` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_3` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_3` |
-| placed cells | estimate 222,000 | tile 16,776, top 32,806, 8 x 16,776 + 32,806 = 167,014 | `release_1_3` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | tile and top pass, flat func setup -14.9 ps on one endpoint | `release_1_3` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 1 of 1,334 nets over (a top reset net, 293 mV against 247 mV) | `release_1_3` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_4` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_4` |
+| top setup and hold, every mode, SS and FF | no negative slack | +34.5 ps setup, +12.6 ps hold | `release_1_4` |
+| flat timing across both levels, every mode | no negative slack | +31.4 ps setup, +12.6 ps hold | `release_1_4` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.214% + 1.616% = 1.830% | `release_1_4` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.063% + 0.759% = 0.822% | `release_1_4` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_4` |
+| shift skew within a phase, flat | at most 100 ps | 59.3 ps (phase 0), 21.4, 20.2, 20.5 ps | `release_1_4` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_4` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_4` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_4` |
+| placed cells | estimate 222,000 | tile 16,776, top 29,969, 8 x 16,776 + 29,969 = 164,177 | `release_1_4` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | tile passes; top and flat func setup -36.4 ps on 97 endpoints, every hold +8.3 ps or more | `release_1_4` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,358 nets over (worst top reset net 133 mV against 232 mV) | `release_1_4` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.996 mW per tile and 95.84 mW for the block, and
-66.92 mW in scan shift, where each tile counts at its functional
+each cycle. Power is 5.996 mW per tile and 95.65 mW for the block, and
+66.79 mW in scan shift, where each tile counts at its functional
 peak. The SRAM has a typical timing view only, so paths through it, and the
 SRAMs' share of power and IR drop, are estimates. The scan flush through all
 18 chains (31,621 bits) and the BIST simulation ran on the final netlists,
@@ -79,8 +79,8 @@ to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
 differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
 derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
 are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
-modes and budgets, and the locked outline goals of its own. Release 1.3's
-run signed it off beside the base (`runs/release_1_3.rst`).
+modes and budgets, and the locked outline goals of its own. Release 1.4's
+run signed it off beside the base (`runs/release_1_4.rst`).
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -88,22 +88,22 @@ run signed it off beside the base (`runs/release_1_3.rst`).
 | image load into one tile | context words + 8 = 40 cycles | 36 cycles |
 | context depth reported by the bench | 8 | 8 |
 | tile setup and hold, every mode, SS and FF | no negative slack | +65.7 ps setup, +12.6 ps hold |
-| top setup and hold, every mode, SS and FF | no negative slack | +38.2 ps setup, +23.2 ps hold |
-| flat timing across both levels, every mode | no negative slack | +38.3 ps setup, +12.8 ps hold |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.220% + 1.836% = 2.056% |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.046% + 0.844% = 0.890% |
+| top setup and hold, every mode, SS and FF | no negative slack | +35.2 ps setup, +16.5 ps hold |
+| flat timing across both levels, every mode | no negative slack | +34.8 ps setup, +12.8 ps hold |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.220% + 1.833% = 2.053% |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.046% + 0.841% = 0.887% |
 | SLVT share, each level | at most 32% | 0%, 0% |
-| shift skew within a phase, flat | at most 100 ps | 58.8 ps (phase 0), 13.5, 11.6, 12.1 ps |
+| shift skew within a phase, flat | at most 100 ps | 64.9 ps (phase 0), 11.8, 13.7, 14.4 ps |
 | tile utilization and aspect | about 54%, about 1.6:1 | 55.8% with spares (55.3% without), 1.51:1 |
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
-| placed cells | estimate 222,000 | tile 15,952, top 30,976, 8 x 15,952 + 30,976 = 158,592 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | every level passes, worst +1.0 ps (top and flat func setup) |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 2 of 1,198 nets over (a top reset net, 278 mV against 270 mV, and a `scan_mode` net, 387 mV against 334 mV) |
+| placed cells | estimate 222,000 | tile 15,952, top 29,050, 8 x 15,952 + 29,050 = 156,666 |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | tile passes; top func setup -47.3 ps and flat -46.8 ps on 29 endpoints, every hold +11.2 ps or more |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,261 nets over (worst top reset net 244 mV against 305 mV) |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
-tile and 95.61 mW for the block (66.79 mW in scan shift). The top's IR drop
+tile and 95.37 mW for the block (66.64 mW in scan shift). The top's IR drop
 is higher than the base's at the same power, since its shorter die holds 21
 bumps against 24. The scan flush went through all 18 chains (27,461 bits).
 The IR maps and layout pictures are in `doc/images/ctx8/`.
@@ -143,55 +143,78 @@ on under the layout tool's coupling model with timing windows, on the three
 sign-off modes at both corners, and sizes every buffer and inverter of the
 reset, `scan_en` and `scan_mode` nets to x8 (`runs/crosstalk_fixes.rst`).
 That took the placed cells to 167,014 and the hold buffers to 820 per tile
-and 4,699 at the top, past the 31,570 top cells of release 1.2's bar; the
-cause is hold under the model on the spine's logic and the stream inputs,
-whose port paths get no credit for their shared clock trunk in the repairs.
+and 4,699 at the top. Release 1.4's split hold repair brought the top back
+to 29,969 placed cells and 2,035 hold buffers, 164,177 cells in all
+(`runs/top_hold_buffers.rst`).
 
 Closed for the derivative at depth 8: its design files, sign-off
 configurations and make targets on the same sources, its frozen outlines
 and their locked goals, its bench in CI, its hand-off views under its own
 names with their readback and the merge check against the base's
-(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.3's
-sign-off beside the base.
+(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.4's
+sign-off beside the base, with its top at 29,050 placed cells and 1,505 hold
+buffers, under both targets.
+
+Release 1.4 closes the hand-off's test-mode timing and repairs the tops'
+hold under the coupling model without paying for crosstalk twice. The
+hand-off SDC files of `shift` and `capture` name the block's own reference
+register for phase 0 and keep phases 1 to 3 on their own edges, and `make
+handoff-check` reads them back at SS and FF within 10 ps of the block's own
+timing, as it does `func` (`runs/handoff_readback.rst`, Test modes). The
+tops repair hold in a pass under the model to 3 ps, with the credit for the
+clock path that a port's reference register shares with its capture
+register, and in a nominal pass to 12 ps. The hold passes may use the kit's
+hold buffers, and scan links keep the 20 ps margin of their twins
+(`runs/top_hold_buffers.rst`). The interface specification now says that
+the SoC must not sample `scan_out` in `func`, and its setup from the
+functional clocks is a false path (`runs/scan_out_func.rst`). The top's
+route stage splits long control runs with x8 repeaters where their setup
+slack allows, and sizes every driver on them to x8 around its last setup
+pass (`runs/crosstalk_fixes.rst`, Control-net noise after the repairs).
 
 Crosstalk is analysed with the layout tool's timing-window model at the
 factor that it names for sign-off, with port paths credited with the common
 part of their clock paths where the tool gives no credit (`make crosstalk`,
-`runs/crosstalk_bound.rst`, Timing windows). Its criterion is no negative
-slack in every level, mode and corner and flat. The noise of every clock,
-reset, `scan_en` and `scan_mode` net is screened by the peak of a lumped RC
-victim with its holding driver against the first-stage margin of its
-receivers (same record, Noise on the control nets). Both ran in release
-1.3's run. Release 1.3 left three top control nets over their noise margin.
-The top's route stage now splits every long control run with an x8
-repeater and sizes those nets' drivers to x8 again behind its last repair,
-and no control net of either design is over its margin (Trials of fixes
-against the crosstalk bound, Control-net noise after the repairs).
+`runs/crosstalk_bound.rst`). Its criterion is no negative slack in every
+level, mode and corner and flat. The noise of every clock, reset, `scan_en`
+and `scan_mode` net is screened by the peak of a lumped RC victim with its
+holding driver against the first-stage margin of its receivers. Probes test
+each claim that the model's description makes, and the coupling-share step
+lists the nets of the bound's failing paths, flat names included. The tile's
+abstract blocks M1 to M7 over its outline, so no top signal wire crosses a
+tile (`make crosstalk-over-tiles`).
 
 Open, and listed in `signoff/pending` under the project's own keys:
 
-- Crosstalk with timing windows (`crosstalk_windows_flat`). Every level of
-  both designs passes in every mode and corner, and flat passes at depth 8,
-  but the base's flat func setup fails by 14.9 ps on one endpoint,
-  `scan_out[4]`, whose chain tail in `u_tile_2` also drives its MAC. The
-  SoC must not sample `scan_out` in func, whose setup is now a false path,
-  and on the layouts built before that change the flat func setup with
-  windows reads +7.6 ps (run record `scan_out` in func). The release run
-  has yet to confirm it.
-- Probes of the coupling model (`crosstalk_window_probes`). A quiet
-  aggressor's victim still gets coupling delay from its own coupled share,
-  70,106 endpoints at depth 8 read worse with windows than under the bound,
-  and on the base tile no victim for the quiet-aggressor probe exists.
-- The coupling-share step (`crosstalk_share`) stops on a flat net name, so
-  the bound's failing paths have no list of their nets in this release.
+- Hold buffers of the base top (`top_hold_buffers`). It keeps 2,035
+  against the target of 1,530, after four trials of the split repair and the
+  release flow, with 29,969 placed cells under their target of 31,570. Its
+  spine is 41.5 um longer than the derivative's, which costs it early
+  coupling in the pass under the model, and its port and tile chains are
+  needed nominally by 46 to 57 ps. A tighter spine tree is untried. The
+  derivative's top meets both targets.
+- Crosstalk with timing windows (`crosstalk_windows_top`). Every tile
+  passes, every hold passes (worst +8.3 ps in the base and +11.2 ps at
+  depth 8), and so does setup in shift and capture. Func setup fails at the
+  top and flat: -36.4 ps on 97 endpoints in the base and -47.3 ps on 29 at
+  depth 8 (flat -46.8 ps), against +64.9 and +53.1 ps nominal. The worst
+  paths run from the core reset synchronizer through the reset tree, whose
+  long runs now carry repeaters, to the FIFO entries of stream lane 3 at
+  the spine's east end. Why the route stage's last setup pass, which runs
+  under the model, left them was not traced, and release 1.3's top passed
+  (+7.6 and +1.0 ps). A margin there for the reset tree, or the split ahead
+  of the route stage's repairs, is untried.
+- The x2/x0 bound against the timing windows (`crosstalk_window_probes`).
+  The model's own claims pass their probes in both designs, but the bound
+  is no outer bound of it: 80,956 hold and 113 setup endpoint readings in
+  the base, and 76,386 and 49 at depth 8, are worse under the windows than
+  under the bound, by up to 47.8 ps on a register.
 
 Nothing else is pending, and nothing is open against a target of the
-specification. The crosstalk bound, with every coupling doubled on late
-arrivals and removed on early ones, stays in the record as the outer
-figure. On release 1.3's layouts it gives tile func setup +14.4 and -4.8 ps (base
-and depth 8), top func setup -6.8 and -20.6 ps, and flat func hold -21.2 and
--24.1 ps (`runs/release_1_3.rst`, Crosstalk). Known weaknesses:
-
+specification. The x2/x0 crosstalk bound, with every coupling doubled on
+late arrivals and removed on early ones, is kept as a figure only. It is no
+outer bound of the model with timing windows, in hold or in setup
+(`runs/crosstalk_bound.rst`, Release 1.4). Known weaknesses:
 
 - The DRC of each level reads a sample of its windows (36 of 60 in the
   tile, 148 of 738 at the top, and 36 of 54 and 134 of 666 at depth 8), as
@@ -210,34 +233,37 @@ and depth 8), top func setup -6.8 and -20.6 ps, and flat func hold -21.2 and
   command's own sessions do (`runs/registers_by_mode.rst`), and runs in
   OpenROAD rather than the layout tool, whose timer gives port paths no
   clock reconvergence credit (`tools/README.rst`).
-- The hand-off func SDC counts port delays from the mean clock arrival, so
-  it reads inputs up to 31 ps better and outputs up to 31 ps worse than the
-  block's sign-off at SS. The Liberty models cover the functional mode
-  only. The shift and capture SDC files name the block's own reference
-  register and leave phases 1 to 3 on their own edge, and they read back
-  with the block's own port timing at SS and FF in the layout tool's timer
-  only (run record Hand-off views read back, Test modes).
+- The hand-off `func` SDC counts port delays from the mean clock arrival,
+  so it reads inputs up to 31 ps better and outputs up to 31 ps worse than
+  the block's sign-off at SS. The Liberty models cover the functional mode
+  only. The test-mode check reads both sides in the layout tool's timer, so
+  it shows that the files reproduce the block's own constraints rather than
+  giving a second timer's reading, and the phase-0 reference register that
+  the files name changes with every layout.
 - A BIST engine that also wrote in its read cycles would pass unseen at the
   ports, and its mutant survives at the top (`doc/verification.rst`, known
   gaps). The BIST simulation with a stuck bit now compares the failing bank
   and address.
-- Neither extraction sees the coupling between the top's wires and the
-  tile's own wires under them, so no crosstalk or noise figure counts it.
-  The coupling model's early side ignores timing windows, and on some
-  endpoints it reads worse than the bound (probes). The noise screen's
-  margin is DC, and its model lumps the victim's RC.
-- The repairs give the top's port paths no credit for the clock trunk that
-  their reference register shares with the capture register, so under the
-  coupling model they add hold buffers on the stream inputs that cost the
-  same ports' setup. The analysis gives that credit, the repairs do not.
-- The x2 twins add 10 to 17 ps of clock-to-QN at SS on the 119 tile flops
-  and 3,665 top flops that took them in the base. A setup reserve of 20 ps over the margin
-  guards against it. The chain order was judged by trial at a 5 ps window
-  only (`runs/scan_link_hold.rst`).
+- Top and tile wires that face each other across a tile's outline are in
+  neither extraction: none within the rules' coupling reach in the base,
+  and 13.6 um (0.33 fF) at depth 8 in release 1.4's run. The coupling model's early side ignores
+  timing windows. The noise screen's margin is DC, and its model lumps the
+  victim's RC. The probe of a moving window (d2) was narrowed after its
+  first run to points clear of the victim's window on one side.
+- The port credit of the top's hold repair is taken below the top's clock
+  mux only, so paths into the tiles get none, and it moves input delays on
+  the assumption that each mode gives a port one clock.
+- The tile still repairs hold under the model with its 12 ps margin, which
+  pays for early coupling twice as the top's 20 ps did, and its control nets
+  keep the weak drivers that its repairs add (15 in the base tile, 17 at
+  depth 8), though every one is under its noise margin.
+- The x2 twins add 10 to 17 ps of clock-to-QN at SS on the flops that took
+  them. A setup reserve of 20 ps over the margin guards against it. The
+  chain order was judged by trial at a 5 ps window only
+  (`runs/scan_link_hold.rst`).
 - Most hold buffers sit on functional paths (the spine's logic, D pins
-  behind logic, the stream inputs and the SRAM inputs), and the top's design
-  repair holds 2,716 cells, mostly on SRAM data and the stream lanes, whose
-  wires need them.
+  behind logic, the stream inputs and the SRAM inputs), and no repair takes
+  out a hold buffer that a later step no longer needs.
 - Spares are known by their names alone, and a spare that an ECO puts to use
   keeps its name, so the counts still list it as a spare, and a used spare
   flop stops the scan flush and the register counts until they are told of
@@ -247,9 +273,16 @@ and depth 8), top func setup -6.8 and -20.6 ps, and flat func hold -21.2 and
 - The ECO stage's edits cannot reach a net on a port, so a port buffer
   cannot yet be added as an ECO. Its retry after a router stop on a pin
   without access has never run (`runs/eco_proof.rst`).
+- The crosstalk step of `make signoff` fails on a session, probe or check
+  that cannot run and on noise over a margin, but not on negative slack with
+  timing windows, which the record and `signoff/pending` judge instead.
 - The ECO variants of both designs were signed off with the logic, timing
   and decks groups and the routing check only, so their function, power and
   `levels` checks did not run.
+- The tops' rows of `runs/signoff.csv` come from a record run whose build
+  held no tile run, so its power left out the tiles. Their power rows keep
+  release 1.3's figures, and the release run's record check holds the
+  release's power to them.
 
 ## Use
 
@@ -261,9 +294,9 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement (the tile through its final views, which the top's placement
 reads) with their constraint and floorplan checks, equivalence checking and
-the early sign-off of both levels. On a clean clone of commit `8c65e82`,
-with an empty home folder, it passed all 8 steps in 937 s (15.6 minutes of
-wall time), on 15 cores that were also running release 1.3's sign-off.
+the early sign-off of both levels. On a clean clone of commit `2c39b63`,
+with an empty home folder, it passed all 8 steps in 970 s (16.2 minutes of
+wall time), on 15 cores that were also running release 1.4's sign-off.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
@@ -276,7 +309,7 @@ spare-clusters`), the layout pictures, the hand-off views with their
 readback (`make handoff handoff-check`), and the ECO proof of both levels
 (`make eco-tile-proof eco-top-proof eco-refusals`) with its sign-off. Once
 both designs are done it runs the merge check of their hand-off views
-(`make handoff-merge-check`). Release 1.3's run took 122 minutes on 15
+(`make handoff-merge-check`). Release 1.4's run took 133 minutes on 15
 cores. Run from a clone with the lock
 files beside it, as CI has them, its lock check compares the limits, the
 testbench and the reference model with their locked copies. The hand-off
