@@ -37,3 +37,4 @@ tools-check:
 XTALK_WINDOW_TIMER = laypnr -exit -no_init -no_splash -threads 4
 XTALK_WINDOW_SESSION = $(XTALK_WINDOW_TIMER) tools/coupling_windows.tcl
 XTALK_WINDOW_PROBE = $(XTALK_WINDOW_TIMER) tools/coupling_probes.tcl
+XTALK_TRACE_SESSION = $(XTALK_WINDOW_TIMER) tools/coupling_trace.tcl
