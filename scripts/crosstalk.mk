@@ -312,3 +312,35 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(CHECK_BAD)/crosstalk
 	$(call expect_failure,crosstalk-windows-probes-table,XTALK_PROBE_REVERSE=a1$(comma)b$(comma)d1$(comma)d2$(comma)d3 \
 	  XTALK_PROBE_OUT=$(CHECK_BAD)/crosstalk/probes.txt,probes: a1$(comma) b$(comma) d1$(comma) d2$(comma) d3 failed)
+
+# PATH TRACE
+# The worst endpoints of one level, mode and corner under the timing windows, stage by stage: routed length by
+# layer, nominal delay, push under the windows and the largest aggressors with their arrival windows. A first
+# session lists the paths, and a second gives the windows of their nets' aggressors. XTALK_TRACE_FROM limits
+# the startpoints (a pin pattern).
+XTALK_TRACE_COUNT ?= 20
+XTALK_TRACE_FROM ?=
+XTALK_TRACE_DIR ?= $(XTALK_WINDOWS)/trace
+XTALK_TRACE_TABLE = $(PYTHON) scripts/path_trace.py
+crosstalk-trace-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(XTALK_TRACE_DIR)
+	@level=$(word 1,$(subst ., ,$*)); mode=$(word 2,$(subst ., ,$*)); corner=$(word 3,$(subst ., ,$*)); \
+	  spef=$$( [ $$level = tile ] && echo $(XTALK_TILE_SPEF) || echo $(XTALK_TOP_SPEF) ); \
+	  def=$$( [ $$level = tile ] && echo $(XTALK_TILE_DEF) || echo $(XTALK_TOP_DEF) ); \
+	  for pass in paths windows; do \
+	    XTALK_LEVEL=$$level XTALK_MODE=$$mode XTALK_CORNER=$$corner XTALK_SDC_DIR=$(XTALK_SDC_DIR) \
+	    XTALK_SEQ_LIB_DIR=$(CHECK_LIB) XTALK_REPORT_DIR=$(XTALK_TRACE_DIR) XTALK_SDF_DIR=$(XTALK_TRACE_DIR) \
+	    XTALK_WINDOW_COUPLING=$(XTALK_WINDOW_COUPLING) XTALK_ENDPOINT_LIMIT=$(XTALK_ENDPOINT_LIMIT) \
+	    XTALK_TILE_DB=$(XTALK_TILE_DB) XTALK_TILE_SPEF=$(XTALK_TILE_SPEF) \
+	    XTALK_TILE_LIB=$(XTALK_TILE_LIB_$(word 3,$(subst ., ,$*))) XTALK_TOP_DB=$(XTALK_TOP_DB) XTALK_TOP_SPEF=$(XTALK_TOP_SPEF) \
+	    XTALK_TRACE_COUNT=$(XTALK_TRACE_COUNT) XTALK_TRACE_FROM='$(XTALK_TRACE_FROM)' \
+	    XTALK_TRACE_OUT=$(XTALK_TRACE_DIR)/$*.$$pass.txt \
+	    XTALK_TRACE_NETS=$$( [ $$pass = windows ] && echo $(XTALK_TRACE_DIR)/$*.aggressors.txt ) \
+	    $(XTALK_TRACE_SESSION) > $(XTALK_TRACE_DIR)/$*.$$pass.log 2>&1 \
+	    || { grep -h '^Error' $(XTALK_TRACE_DIR)/$*.$$pass.log; echo "crosstalk: trace session $* failed"; exit 1; }; \
+	    grep -h '^trace' $(XTALK_TRACE_DIR)/$*.$$pass.log; \
+	    [ $$pass = windows ] || $(XTALK_TRACE_TABLE) nets --trace $(XTALK_TRACE_DIR)/$*.paths.txt --spef $$spef \
+	      --count $(XTALK_TRACE_COUNT) --out $(XTALK_TRACE_DIR)/$*.aggressors.txt || exit 1; \
+	  done; \
+	  $(XTALK_TRACE_TABLE) report --trace $(XTALK_TRACE_DIR)/$*.windows.txt --spef $$spef --def $$def \
+	    --count $(XTALK_TRACE_COUNT) --title "$(DESIGN) $*" --out $(XTALK_TRACE_DIR)/$*.txt
