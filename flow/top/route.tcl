@@ -25,6 +25,10 @@ report_worst_slack -min
 # limit asks for, so it runs only where the global routes break a slew, capacitance or fanout limit. Hold
 # is repaired under the model and then nominally, as at the clock tree. Hold repair may spend setup slack
 # down to nothing, so setup is repaired once more behind it.
+# Setup passes under the model run with the ports' credit too. Without it the pass reads hold at the input
+# ports and tile pins 25 to 41 ps worse than the timing-window sessions do, counts its own moves as costing
+# that hold, and takes the whole repair back: in release 1.4 neither setup pass of this stage was kept,
+# and the reset paths to stream lane 3 ended 36 to 47 ps short under the windows.
 global_route -start_incremental
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
   + [sta::max_fanout_violation_count]}]
@@ -32,7 +36,9 @@ puts "limit violations on the global routes: $limit_violations"
 if {$limit_violations > 0} {
   repair_design
 }
+set setup_credit [concat [credit_ports min] [credit_ports max]]
 repair_timing -setup -setup_margin $setup_margin
+restore_ports $setup_credit
 size_short_links $link_hold_margin [expr {$setup_margin + $hold_twin_setup_reserve}] $hold_twin
 unset_dont_use $hold_cells
 set port_credit [concat [credit_ports min] [credit_ports max]]
@@ -49,7 +55,20 @@ set_dont_use $hold_cells
 split_control_nets [top_control_starts]
 apply_coupling_model
 size_control_drivers [top_control_starts]
+set setup_credit [concat [credit_ports min] [credit_ports max]]
 repair_timing -setup -setup_margin $setup_margin
+restore_ports $setup_credit
+
+# HOLD AFTER THE LAST SETUP PASS
+# The setup pass may take hold slack that the passes ahead of it left, so both hold passes run again.
+unset_dont_use $hold_cells
+set port_credit [concat [credit_ports min] [credit_ports max]]
+repair_timing -hold -hold_margin $window_hold_margin -setup_margin 0
+restore_ports $port_credit
+apply_coupling_model off
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+apply_coupling_model
+set_dont_use $hold_cells
 size_control_drivers [top_control_starts]
 detailed_placement
 check_placement
