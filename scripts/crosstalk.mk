@@ -51,11 +51,12 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
   crosstalk-noise-screen crosstalk-share crosstalk-bad crosstalk-windows crosstalk-windows-levels \
   crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes \
-  crosstalk-windows-probes-table crosstalk-over-tiles
+  crosstalk-windows-probes-table crosstalk-over-tiles crosstalk-verdict
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
-	  crosstalk-windows crosstalk-windows-probes crosstalk-noise crosstalk-share crosstalk-over-tiles; do \
+	  crosstalk-windows crosstalk-windows-probes crosstalk-noise crosstalk-share crosstalk-over-tiles \
+	  crosstalk-verdict; do \
 	  echo "== $$step"; $(CHECK_MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -134,6 +135,7 @@ crosstalk-timing-%: $(CHECK_SEQ_LIBS)
 # Peak noise on the clock, reset, scan_en and scan_mode nets with their holding drivers, against the DC
 # noise margin of the pins that they drive, at SS and at FF. Each level's session at each corner lists the
 # nets' drivers and slews and the control nets' receivers, and the kit's models give the receivers' margins.
+# A net over its margin does not fail the screen, crosstalk-verdict does.
 crosstalk-noise: crosstalk-noise-sessions crosstalk-noise-margin
 	@$(CHECK_MAKE) crosstalk-noise-screen
 
@@ -141,6 +143,7 @@ XTALK_NOISE_DIR ?= $(XTALK_BUILD)/noise
 XTALK_NOISE_LEVELS ?= tile=$(XTALK_TILE_SPEF) top=$(XTALK_TOP_SPEF)
 crosstalk-noise-screen:
 	@mkdir -p $(XTALK_BUILD)/noise
+	@rm -f $(XTALK_BUILD)/noise/control_noise.txt
 	@$(PYTHON) scripts/control_noise.py $(addprefix --spef ,$(XTALK_NOISE_LEVELS)) --sessions $(XTALK_NOISE_DIR) \
 	  --pins $(XTALK_NOISE_DIR)/receiver_margins.txt --inverters $(XTALK_NOISE_DIR)/inverter_margins.txt \
 	  --tile-instances '$(XTALK_TILE_INSTANCES)' --out $(XTALK_BUILD)/noise/control_noise.txt
@@ -216,6 +219,7 @@ crosstalk-windows-%: $(CHECK_SEQ_LIBS)
 
 # Nominal, timing windows and the bound side by side, by level, mode and check, from the sessions' logs
 crosstalk-windows-table:
+	@rm -f $(XTALK_WINDOWS)/results.txt $(XTALK_WINDOWS)/results.rst
 	@$(XTALK_WINDOW_TABLE) table --windows $(XTALK_WINDOWS) --bound $(XTALK_BUILD)/timing \
 	  --design $(DESIGN) --out $(XTALK_WINDOWS)/results.txt --rst $(XTALK_WINDOWS)/results.rst
 
@@ -283,6 +287,19 @@ crosstalk-share:
 
 XTALK_SHARE_NETS ?= $(XTALK_BUILD)/timing
 
+# VERDICT
+# Every slack with timing windows and the port credit, at every level, mode and check, must be zero or more, and
+# every control net under its margin. A miss passes only where signoff/pending lists it under its own key
+# (crosstalk_windows_LEVEL, crosstalk_noise_LEVEL, with _ctx8 at the end for the derivative), and is printed as
+# open. A table that is missing or cannot be read, or a run that is not in it, fails whatever the list holds.
+XTALK_PENDING ?= signoff/pending
+XTALK_VERDICT_DESIGN ?= $(DESIGN)
+XTALK_VERDICT_RESULTS ?= $(XTALK_WINDOWS)/results.txt
+XTALK_VERDICT_NOISE ?= $(XTALK_BUILD)/noise/control_noise.txt
+crosstalk-verdict:
+	@$(XTALK_WINDOW_TABLE) verdict --results $(XTALK_VERDICT_RESULTS) --noise $(XTALK_VERDICT_NOISE) \
+	  --pending $(XTALK_PENDING) --design $(XTALK_VERDICT_DESIGN)
+
 # BAD INPUTS
 # A SPEF without couplings, a missing layout, an early flat SPEF without u_tile_7 and a control net's SPEF
 # with a line that the noise screen cannot read must each stop the run with their own message, the timing
@@ -312,3 +329,4 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	@mkdir -p $(CHECK_BAD)/crosstalk
 	$(call expect_failure,crosstalk-windows-probes-table,XTALK_PROBE_REVERSE=a1$(comma)b$(comma)d1$(comma)d2$(comma)d3 \
 	  XTALK_PROBE_OUT=$(CHECK_BAD)/crosstalk/probes.txt,probes: a1$(comma) b$(comma) d1$(comma) d2$(comma) d3 failed)
+

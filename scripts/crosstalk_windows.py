@@ -8,9 +8,12 @@ victims  victims for the probes from the coupled SPEF: nets whose largest aggres
          mode, nets whose largest aggressor switches, and nets of narrow windows coupled to the constant nets
 probes   the verdicts of the probes: what the model claims of the late and early push, and how the windows
          compare with the bound, endpoint by endpoint
+verdict  the step's own pass or fail: every slack with timing windows at or above zero and every control net
+         under its noise margin, unless the miss is listed in signoff/pending under its key
 """
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -613,6 +616,178 @@ def trace(arguments):
     sys.stdout.write(lines)
 
 
+# VERDICT
+NOISE_ROW = re.compile(
+    r"^(tile|top)\s+(clock|reset|scan_en|scan_mode)\s+(SS|FF)\s+(\S+)\s+(.+?)\s+(-?\d+)\s+(-?\d+)\s+(-?[\d.]+)\s+"
+    r"(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+|-)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(pass|FAIL)(?:\s|$)")
+NOISE_LEVELS = ["tile", "top"]
+NOISE_CORNERS = ["SS", "FF"]
+
+
+def read_pending(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split(None, 1)
+            if len(fields) < 2 or not fields[1].strip():
+                raise Refusal(f"{path}:{number}: row {fields[0]} has no reason")
+            rows[fields[0]] = fields[1].strip()
+    return rows
+
+
+def read_results(path, design):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    wanted = ["design", "level", "mode", "check", "windows_wns", "windows_tns", "windows_failing"]
+    header, rows = None, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                missing = [name for name in wanted if name not in fields]
+                if missing:
+                    raise Refusal(f"{path}: no column {missing[0]} in the header")
+                header = fields
+                continue
+            if len(fields) != len(header):
+                raise Refusal(f"{path}:{number}: {len(fields)} fields against {len(header)} in the header")
+            row = dict(zip(header, fields))
+            if row["design"] != design:
+                raise Refusal(f"{path}:{number}: a row of design {row['design']}, not {design}")
+            key = (row["level"], row["mode"], row["check"])
+            if key in rows:
+                raise Refusal(f"{path}:{number}: a second row for {' '.join(key)}")
+            if row["windows_wns"] != "not_run":
+                try:
+                    row["windows_wns"] = float(row["windows_wns"])
+                    row["windows_tns"] = float(row["windows_tns"])
+                    row["windows_failing"] = int(row["windows_failing"])
+                except ValueError:
+                    raise Refusal(f"{path}:{number}: unparsed windows figure: {line.strip()}")
+                if not math.isfinite(row["windows_wns"]):
+                    raise Refusal(f"{path}:{number}: windows figure {row['windows_wns']}")
+            rows[key] = row
+    if header is None:
+        raise Refusal(f"{path} holds no header")
+    return rows
+
+
+def read_noise(path):
+    if not os.path.isfile(path):
+        raise Refusal(f"cannot read {path}")
+    rows, header, complete = [], False, False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("# aggressors that cannot switch"):
+                complete = True
+            if complete or line.startswith("#") or not line.strip():
+                continue
+            if not header:
+                if not line.split()[:1] == ["level"] or " result " not in line:
+                    raise Refusal(f"{path}:{number}: unparsed header: {line.strip()}")
+                header = True
+                continue
+            match = NOISE_ROW.match(line)
+            if not match:
+                raise Refusal(f"{path}:{number}: unparsed row: {line.strip()}")
+            rows.append(dict(level=match.group(1), kind=match.group(2), corner=match.group(3), net=match.group(4),
+                             peak=int(match.group(12)), margin=int(match.group(14)), result=match.group(16)))
+    if not header:
+        raise Refusal(f"{path} holds no header")
+    # The screen writes its quiet aggressors after every row, so a file without them was cut short.
+    if not complete:
+        raise Refusal(f"{path} ends before its list of quiet aggressors")
+    return rows
+
+
+def step_verdict(arguments):
+    suffix = "" if arguments.design == "base" else f"_{arguments.design}"
+    failures, opened = [], []
+    try:
+        pending = read_pending(arguments.pending)
+    except Refusal as refusal:
+        print(f"FAIL pending list: {refusal}")
+        sys.exit(1)
+    used = set()
+
+    def judge(key, text):
+        if key in pending:
+            used.add(key)
+            opened.append(key)
+            print(f"open {key}: {text}, listed in {arguments.pending}")
+        else:
+            failures.append(key)
+            print(f"FAIL {key}: {text}, not in {arguments.pending}")
+
+    # timing windows
+    try:
+        results = read_results(arguments.results, arguments.design)
+    except Refusal as refusal:
+        results = None
+        failures.append("windows table")
+        print(f"FAIL timing windows: {refusal}")
+    if results is not None:
+        worst = {}
+        for level in LEVELS:
+            key = f"crosstalk_windows_{level}{suffix}"
+            for mode in MODES:
+                for check in CHECKS:
+                    row = results.get((level, mode, check))
+                    # A run that is missing is never excused by the pending list.
+                    if row is None or row["windows_wns"] == "not_run":
+                        failures.append(key)
+                        print(f"FAIL {key}: {mode} {check} ({CORNERS[check]}) not run")
+                        continue
+                    slack = row["windows_wns"]
+                    worst[level] = min(worst.get(level, slack), slack)
+                    if slack < 0:
+                        judge(key, f"{mode} {check} {slack:.1f} ps ({row['windows_failing']})")
+        print("timing windows, worst slack: " + ", ".join(
+            f"{level} {worst[level]:+.1f} ps" if level in worst else f"{level} not run" for level in LEVELS))
+
+    # control net noise
+    try:
+        noise = read_noise(arguments.noise)
+    except Refusal as refusal:
+        noise = None
+        failures.append("noise table")
+        print(f"FAIL control net noise: {refusal}")
+    if noise is not None:
+        for level in NOISE_LEVELS:
+            key = f"crosstalk_noise_{level}{suffix}"
+            rows = [row for row in noise if row["level"] == level]
+            for corner in NOISE_CORNERS:
+                if not any(row["corner"] == corner for row in rows):
+                    failures.append(key)
+                    print(f"FAIL {key}: no control net screened at {corner}")
+            for row in rows:
+                if row["result"] == "FAIL":
+                    judge(key, f"{row['kind']} net {row['net']} at {row['corner']}, {row['peak']} mV against "
+                               f"{row['margin']} mV")
+        print("control net noise, nets over their margin: " + ", ".join(
+            f"{level} {len({row['net'] for row in noise if row['level'] == level and row['result'] == 'FAIL'})} of "
+            f"{len({row['net'] for row in noise if row['level'] == level})}" for level in NOISE_LEVELS))
+
+    read = [("windows", LEVELS)] * (results is not None) + [("noise", NOISE_LEVELS)] * (noise is not None)
+    for kind, levels in read:
+        for level in levels:
+            key = f"crosstalk_{kind}_{level}{suffix}"
+            if key in pending and key not in used:
+                print(f"note: nothing fails under {key} in {arguments.pending}, so the row can go")
+    if failures:
+        count = len(failures)
+        print(f"crosstalk verdict: fail, {count} {'miss' if count == 1 else 'misses'} not excused "
+              f"({', '.join(sorted(set(failures)))}), {len(opened)} open")
+        sys.exit(1)
+    print(f"crosstalk verdict: pass, {len(opened)} open" + (f" ({', '.join(sorted(set(opened)))})" if opened else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -651,9 +826,15 @@ def main():
     command.add_argument("--top", required=True)
     command.add_argument("--endpoints", required=True, help="the flat run's endpoint slacks, for the startpoints")
     command.add_argument("--out", required=True)
+    command = commands.add_parser("verdict")
+    command.add_argument("--results", required=True, help="the windows table, results.txt")
+    command.add_argument("--noise", required=True, help="the noise screen's table, control_noise.txt")
+    command.add_argument("--pending", required=True)
+    command.add_argument("--design", required=True, help="base, or the derivative whose name ends its keys")
     arguments = parser.parse_args()
     try:
-        {"table": table, "victims": victims, "probes": probes, "trace": trace}[arguments.command](arguments)
+        {"table": table, "victims": victims, "probes": probes, "trace": trace,
+         "verdict": step_verdict}[arguments.command](arguments)
     except Refusal as refusal:
         print(f"crosstalk windows: {refusal}", file=sys.stderr)
         sys.exit(1)
