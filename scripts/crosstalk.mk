@@ -51,7 +51,7 @@ XTALK_CONSTANT_RUNS := $(foreach level,tile top,$(foreach mode,$(XTALK_MODES),$(
   crosstalk-merge crosstalk-timing crosstalk-noise crosstalk-noise-sessions crosstalk-noise-margin \
   crosstalk-noise-screen crosstalk-share crosstalk-bad crosstalk-windows crosstalk-windows-levels \
   crosstalk-windows-flat crosstalk-windows-table crosstalk-windows-probes \
-  crosstalk-windows-probes-table crosstalk-over-tiles crosstalk-verdict
+  crosstalk-windows-probes-table crosstalk-over-tiles crosstalk-verdict crosstalk-verdict-bad
 
 crosstalk:
 	@failed=""; for step in crosstalk-inputs crosstalk-extract crosstalk-scale crosstalk-merge crosstalk-timing \
@@ -308,6 +308,7 @@ crosstalk-verdict:
 # holds. Each claim probed of the coupling model must fail once its expectation is turned round. The early flat
 # case, the shares and the probes need this build's outputs of crosstalk-scale and of the probe sessions.
 crosstalk-bad: $(CHECK_SEQ_LIBS)
+	@$(CHECK_MAKE) crosstalk-verdict-bad
 	$(call expect_failure,crosstalk-noise-screen,XTALK_NOISE_DIR=tests/cases/crosstalk/noise \
 	  XTALK_NOISE_LEVELS=tile=tests/cases/crosstalk/noise/bad_resistor.spef XTALK_BUILD=$(CHECK_BAD)/crosstalk,unparsed resistance line)
 	$(call expect_failure,crosstalk-extract-tile,XTALK_TILE_DB=$(CHECK_BAD)/missing.odb XTALK_BUILD=$(CHECK_BAD)/crosstalk,cannot read)
@@ -330,3 +331,22 @@ crosstalk-bad: $(CHECK_SEQ_LIBS)
 	$(call expect_failure,crosstalk-windows-probes-table,XTALK_PROBE_REVERSE=a1$(comma)b$(comma)d1$(comma)d2$(comma)d3 \
 	  XTALK_PROBE_OUT=$(CHECK_BAD)/crosstalk/probes.txt,probes: a1$(comma) b$(comma) d1$(comma) d2$(comma) d3 failed)
 
+# The verdict on hand-written tables of the base: a negative windows figure at the top must fail while the
+# pending list lacks its row and pass as open with it, and a run missing from the table fails with every row.
+XTALK_VERDICT_CASE := XTALK_VERDICT_RESULTS=tests/cases/crosstalk/verdict/results.txt \
+  XTALK_VERDICT_NOISE=tests/cases/crosstalk/verdict/control_noise.txt XTALK_VERDICT_DESIGN=base
+crosstalk-verdict-bad:
+	@mkdir -p $(CHECK_BAD)/crosstalk
+	@grep -v '^crosstalk_windows_top ' tests/cases/crosstalk/verdict/pending > $(CHECK_BAD)/crosstalk/pending
+	$(call expect_failure,crosstalk-verdict,$(XTALK_VERDICT_CASE) XTALK_PENDING=$(CHECK_BAD)/crosstalk/pending,FAIL crosstalk_windows_top: func setup -12.5 ps (3))
+	@if $(CHECK_MAKE) crosstalk-verdict $(XTALK_VERDICT_CASE) XTALK_PENDING=tests/cases/crosstalk/verdict/pending \
+	  > $(CHECK_BAD)/crosstalk/verdict_open.log 2>&1 \
+	  && grep -q '^open crosstalk_windows_top: func setup -12.5 ps' $(CHECK_BAD)/crosstalk/verdict_open.log; then \
+	  echo "crosstalk-verdict: passes with the row: $$(grep -m 1 '^open crosstalk_windows_top' $(CHECK_BAD)/crosstalk/verdict_open.log)"; \
+	else \
+	  tail -n 5 $(CHECK_BAD)/crosstalk/verdict_open.log; echo "crosstalk-verdict: did not pass as open with the row"; exit 1; \
+	fi
+	@awk -F'\t' '!($$2 == "flat" && $$3 == "shift" && $$4 == "hold")' tests/cases/crosstalk/verdict/results.txt \
+	  > $(CHECK_BAD)/crosstalk/results_short.txt
+	$(call expect_failure,crosstalk-verdict,$(XTALK_VERDICT_CASE) XTALK_VERDICT_RESULTS=$(CHECK_BAD)/crosstalk/results_short.txt \
+	  XTALK_PENDING=tests/cases/crosstalk/verdict/pending,FAIL crosstalk_windows_flat: shift hold (FF) not run)
