@@ -184,6 +184,14 @@ lists the nets of the bound's failing paths, flat names included. The tile's
 abstract blocks M1 to M7 over its outline, so no top signal wire crosses a
 tile (`make crosstalk-over-tiles`).
 
+`make crosstalk` ends with `make crosstalk-verdict`, which fails on any
+negative slack with timing windows and the port credit, and on any control
+net over its noise margin, unless `signoff/pending` lists the miss under its
+key. The keys are `crosstalk_windows_tile`, `crosstalk_windows_top`,
+`crosstalk_windows_flat`, `crosstalk_noise_tile` and `crosstalk_noise_top`,
+with `_ctx8` added for the derivative. A listed miss is printed as open, and
+a missing table or a run missing from it fails whatever the list holds.
+
 Open, and listed in `signoff/pending` under the project's own keys:
 
 - Hold buffers of the base top (`top_hold_buffers`). It keeps 2,035
@@ -193,7 +201,8 @@ Open, and listed in `signoff/pending` under the project's own keys:
   coupling in the pass under the model, and its port and tile chains are
   needed nominally by 46 to 57 ps. A tighter spine tree is untried. The
   derivative's top meets both targets.
-- Crosstalk with timing windows (`crosstalk_windows_top`). Every tile
+- Crosstalk with timing windows (`crosstalk_windows_top` and
+  `crosstalk_windows_flat`, with their `_ctx8` twins). Every tile
   passes, every hold passes (worst +8.3 ps in the base and +11.2 ps at
   depth 8), and so does setup in shift and capture. Func setup fails at the
   top and flat: -36.4 ps on 97 endpoints in the base and -47.3 ps on 29 at
@@ -273,9 +282,8 @@ outer bound of the model with timing windows, in hold or in setup
 - The ECO stage's edits cannot reach a net on a port, so a port buffer
   cannot yet be added as an ECO. Its retry after a router stop on a pin
   without access has never run (`runs/eco_proof.rst`).
-- The crosstalk step of `make signoff` fails on a session, probe or check
-  that cannot run and on noise over a margin, but not on negative slack with
-  timing windows, which the record and `signoff/pending` judge instead.
+- A row of `signoff/pending` excuses every crosstalk miss under its key,
+  whatever its figure, so a listed miss that grows still passes as open.
 - The ECO variants of both designs were signed off with the logic, timing
   and decks groups and the routing check only, so their function, power and
   `levels` checks did not run.
@@ -342,8 +350,9 @@ written without their own names),
 before and after the second stitch), `make repair-buffers` (the top's
 repair cells by the nets that they serve), and `make crosstalk` and
 `make crosstalk-bad` (on the final layouts, the crosstalk bound, the
-timing-window analysis with its probes and the noise screen of the control
-nets, and their refusal of bad inputs).
+timing-window analysis with its probes, the noise screen of the control
+nets and the verdict against the pending list, and their refusal of bad
+inputs).
 
 ## Tools
 
