@@ -105,8 +105,6 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set early_capture_inputs {s_axis_tdata* m_axis_tready* axil_awaddr* axil_wdata* axil_wstrb* axil_araddr*}
-set early_capture_latency -25     ;# ps against the rest of the tree
 set delay_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 8
 

@@ -21,44 +21,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SCAN PHASE SOURCES
-# Placement repair left data buffers on the phase counter's outputs, a BUFx2 among them, and the tree
-# builder takes the phase cells to their sinks, so the phase clocks' source path crossed the spine through
-# those buffers (135 ps at FF from the counter to phase 0's cell). Every shift path pays that in derate.
-# They are removed, so that the tree builder drives the run with its own cells.
-set phase_buffers {}
-set nets [lmap flop [get_cells -filter "ref_name =~ DFF*" u_scan_phase.*] {[[$block findInst [get_full_name $flop]] findITerm QN] getNet}]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && [$inst getSourceType] eq "TIMING" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend phase_buffers [$inst getName]
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-puts "scan phase sources: [llength $phase_buffers] buffers removed"
-remove_buffers [get_cells $phase_buffers]
-
-# EARLY CAPTURE REGISTERS
-# The stream and AXI-Lite data buses are captured straight into storage registers (the input FIFOs'
-# entries and the AXI-Lite request registers). Their port delays count from the mean register arrival, and
-# the timer gives port paths no credit for the shared clock path, so at FF these registers needed 25 to
-# 45 ps of hold buffers, most of them in shift. The tree builds them early by the latency set here, and
-# removes that latency once the tree stands.
-set capture_pins {}
-foreach pin [get_fanout -from [get_ports $early_capture_inputs] -endpoints_only] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {[string match */D [get_full_name $pin]] && ![get_property $cell is_macro]} {
-    lappend capture_pins [get_pins -of_objects $cell -filter "is_clock"]
-  }
-}
-set_clock_latency $early_capture_latency $capture_pins
-puts "early capture registers: [llength $capture_pins]"
-
 # TREES
-clock_tree_synthesis -latency_as_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
 
 # SRAMS ON THE REGISTER TREE
@@ -88,23 +52,6 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# The net that feeds the buffer driving a clock net, or NULL at the top of the tree or behind a gate
-proc tree_parent_net {net} {
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set inst [$term getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-        return NULL
-      }
-      return [[$inst findITerm A] getNet]
-    }
-  }
-  return NULL
-}
-
 foreach entry $srams {
   lassign $entry inst root
   set pin [$inst findITerm clk]
@@ -128,18 +75,10 @@ foreach entry $srams {
     [expr {double($best_distance) / $dbu}]]
 
   # The SRAM's clock pin is 25 fF. Hung straight on a leaf, it took that leaf's flops to 81 ps of clock
-  # slew at TT, so each SRAM gets a buffer of its own. That buffer is fed from the net above the leaf, so
-  # that it stands level with the leaf buffer and the SRAM is clocked with the flops around it, not one
-  # buffer after them.
+  # slew at TT, so each SRAM gets a buffer of its own on the leaf.
   regexp {u_ctx_sram_([0-9]+)} [$inst getName] -> bank
-  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
-    -buffer_name clkbuf_sram_$bank -net_name clknet_sram_$bank]
-  set above [tree_parent_net $best]
-  if {$above ne "NULL"} {
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    $input disconnect
-    $input connect $above
-  }
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -buffer_name clkbuf_sram_$bank -net_name clknet_sram_$bank
 }
 
 # TILE BRANCHES
