@@ -616,3 +616,17 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 16,776, 29,969, 15,952, 29,050
+   * - ``top_hold_skewed_tree``
+     - ``e35fc03``
+     - base and depth-8 tops
+     - GDS: capture registers of the data inputs and ``m_axis_tready``
+       built 25 ps early, SRAM clock buffers level with the leaves, phase
+       counter's repair buffers removed; 1,063 and 741 hold buffers at the
+       clock tree, 2,042 and 1,875 final, taken out again (``f07a16f``)
+     - +18.9, +37.7 (flow's final report)
+     - 0
+     - +13.8, +17.7 (flow's final report)
+     - 
+     - 
+     - 
+     - 30,232, 29,574

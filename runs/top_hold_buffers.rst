@@ -442,3 +442,177 @@ What is open
   is paid twice in the same way. The tile flow was left as it is.
 - The hold-chain trace was run on release 1.3's layouts and on trial 3's
   base top, not on trial 5's.
+
+Third attempt: a skewed spine tree
+----------------------------------
+
+Release 1.4's layouts were rebuilt from ``302d179`` (build of that commit,
+copied whole), and trial 5's flow (the ``flow/top`` files and SDC of
+``24205d3``) was run again on the same stitched top. The counts come from
+``scripts/cell_counts.py`` on each stage's DEF, and the passes from the
+``Inserted N hold buffers`` lines of the stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - clock tree: setup pass / model pass / nominal pass
+     - after the clock tree
+     - route: model pass / nominal pass
+     - after route, final
+   * - trial 5 (``24205d3``)
+     - 333 / 792 / 141
+     - 1,266
+     - 300 / 206
+     - 1,772
+   * - release (``302d179``)
+     - 436 / 307 / 574
+     - 1,317
+     - 543 / 175
+     - 2,035
+
+The route stage added 212 of the 263 extra buffers, and the clock tree
+stage 51. The control-net split adds none. The setup pass behind it is
+taken back whole, because it cost hold slack, together with the 908 hold
+buffers that it had put in, so the route DEF holds exactly the two hold
+passes. The cause is the ``scan_out`` exception. In trial 5's SDC the worst
+setup path of the clock-tree stage was ``scan_out[17]`` at -613 ps, which no
+hold buffer could make worse. Without it the worst setup path under the
+model is a real one (-74.9 ps). The release's pass under the model moved
+cells to make room for its buffers, which took that path to -77.2 ps, and
+the repair took back the buffers of the 677 endpoints whose setup slack it
+could not win back.
+
+The nominal pass then took 574 buffers at its 12 ps margin, and the route
+stage's pass under the model made up the rest (543 against 300).
+
+Where the buffers sit
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed the worst hold path through each hold buffer of the release's
+clock-tree stage over the fast scenes of the three modes. 879 of the 1,317
+buffers are on paths from input ports into top registers, and 850 of these
+are worst in shift. The rest go into the SRAMs (251), between registers
+(156) and into the tiles (31). The port paths end on the input FIFOs'
+entries (460 buffers), the output FIFOs' entries behind ``m_axis_tready``
+(403) and the AXI-Lite request registers. Before any repair the stitched top
+has no register-to-register path under the 15 ps bar at FF in func; its
+misses are 545 port and 45 SRAM endpoints, and 660 port endpoints in shift
+(median -32.5 ps).
+
+On such a path the reference register and the capture register sit within
+a few ps of each other on the tree, and the need comes from the derates,
+which the timer applies over the whole clock path of a port path because it
+gives ports no common-path credit. At FF that is about 31 ps in func (latency
+about 310 ps) and 45 ps in shift, where phase 0 reaches the top's registers
+at about 450 ps. Part of that shift latency is the phase counter's source
+path: placement repair left a BUFx2 and two BUFx3 on the counter outputs,
+and the tree builder moves the phase cells to their sinks at the west end,
+so the run from the counter (x = 296 um) to phase 0's cell took 135 ps at FF.
+
+Tree
+~~~~
+
+The tree stage was changed in three places (``e35fc03``):
+
+- The capture registers of ``s_axis_tdata``, ``m_axis_tready`` and the
+  AXI-Lite address, data and strobe inputs (2,148 registers, found with
+  a fanout query from the ports) get a clock latency of -25 ps ahead of the
+  tree, which the tree builder builds as skew and then removes.
+- Each SRAM's clock buffer is fed from the net above its leaf, so that the
+  SRAM is clocked with its neighbours rather than one buffer after them.
+- The placement repair buffers on the phase counter's outputs are removed
+  ahead of the tree, which then drives that run with its own cells. Phase 0's
+  target fell from 768 to 700 ps at SS.
+
+A first try of hand-made leaf buffers on the net two levels above each leaf
+(run 1 below) hung taps on the AXI clock gate's output and slowed its x1
+gate by 55 ps, and loaded the upper nets so that the other registers spread
+to 40 ps at FF, so the tree builder's own skew was used instead. Run 2 had
+the ports without ``m_axis_tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, run
+     - placed cells
+     - hold buffers, clock tree / final
+     - clock tree under the model: setup / hold WNS (TNS) (ps)
+     - final setup / hold (ps)
+   * - base, release flow
+     - 29,969
+     - 1,317 / 2,035
+     - -110.2 (-19,636) / -23.4 (-3,854)
+     - +31.3 / +12.6
+   * - base, trial 5 flow
+     - 29,640
+     - 1,266 / 1,772
+     - -62.0 (-27,712) / -19.8 (-1,648)
+     - +34.3 / +12.6
+   * - base, run 1, hand-made taps
+     -
+     - 1,397 / not run
+     - -63.2 (-10,919) / -26.8 (-1,125)
+     -
+   * - base, run 2
+     - 30,054
+     - 1,107 / 2,020
+     - -61.3 (-12,630) / -19.0 (-654)
+     - +33.5 / +16.1
+   * - base, run 3 (``e35fc03``)
+     - 30,232
+     - 1,063 / 2,042
+     - -57.4 (-7,348) / -14.3 (-490)
+     - +18.9 / +13.8
+   * - depth 8, release flow
+     - 29,050
+     - 1,132 / 1,505
+     - -40.5 (-4,211) / -16.5 (-3,251)
+     - +31.5 / +10.5
+   * - depth 8, run 3 (``e35fc03``)
+     - 29,574
+     - 741 / 1,875
+     - -48.2 (-2,926) / -9.8 (-412)
+     - +37.7 / +17.7
+
+At the clock tree the skewed tree worked as intended. The base's hold TNS
+under the model at the start of the pass under the model fell from -14.3 ns
+to -3.8 ns (run 2), the input FIFOs' buffers from 460 to 181, and the stage
+ended 254 buffers under the release's. The route stage gave all of it back.
+Once the tree carries skew on purpose, the layout tool repairs hold again
+inside each setup pass, and a hold pass that finds no miss pads the
+endpoints that meet its margin narrowly, for up to 3% of the area against
+0.6% without skew. Its log names a hold margin just under 0 as the way to
+leave the padding out.
+
+In run 3 the route stage's pass under the model found no violation and put
+in 720 buffers of padding, and the repeat inside the first setup pass 161
+more. Trial 5's flow pads too (305 endpoints, 300 buffers at route), within
+the 0.6% that applies without skew. The release's route pass found real
+misses and padded nothing. The derivative, whose release tree met its target
+by 25, ended 345 over it. The change was therefore taken out again
+(``f07a16f``), and the flow is release 1.4's.
+
+The changed layouts are kept in ``/var/cache/hold-build/v3/top`` (base,
+run 3), ``/var/cache/hold-build/v2/top`` (run 2) and
+``/var/cache/hold-build/ctx8/top`` (depth 8, run 3), and trial 5's flow in
+``/var/cache/hold-build/t5/top``. These are build folders outside the
+repository and will not last.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Both designs end over the target with the skewed tree (2,042 and 1,875
+  hold buffers), and the base's final setup fell to +18.9 ps. The base stays
+  at 2,035 with release 1.4's flow.
+- The padding of the pass under the model is the next cause to remove. A
+  hold margin just under 0 in that pass turns it off, at the cost of the
+  3 ps guard that the pass keeps for the windows. With the skew the padding
+  budget is five times larger, so the skew only pays with the padding off.
+  Neither run was made.
+- The sign-off hold at FF, the shift skew within the phase, SLVT share
+  (none in either final DEF) and the timing windows were not run on the new
+  layouts through the sign-off command. The flow's final reports stand in
+  for the sign-off figures in the table.
+- The classification of buffers by their worst path was made on the clock
+  tree stage's placement estimates only.
