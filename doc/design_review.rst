@@ -589,3 +589,43 @@ A reading of release 1.3 found the following.
        and every driver on the control trees is sized to x8 before and
        after the last setup pass of the route stage.
      - ``make crosstalk-noise``, ``runs/crosstalk_fixes.rst``
+   * - 48
+     - Func setup with timing windows failed at both tops and flat in
+       release 1.4 (-36.4 and -47.3 ps) on reset paths to stream lane 3,
+       because both setup passes of the route stage under the coupling
+       model were taken back whole: without the ports' credit they read
+       hold misses that the windows do not, and their hold repairs cost
+       the setup they had won.
+     - high
+     - The setup passes run with the ports' credit, and the hold passes
+       run again after the last one. Top func setup with windows reads
+       +19.6 and +60.6 ps on the new layouts. Flat, hold and the test
+       modes with windows are not yet run on them.
+     - ``make crosstalk-trace-top.func.slow``, ``make crosstalk``,
+       ``runs/reset_tree_windows.rst``
+   * - 49
+     - The crosstalk step passed whatever the slack with timing windows,
+       so release 1.4 went out with a 47 ps setup miss under a passing
+       step.
+     - high
+     - ``make crosstalk`` ends with a verdict that fails on any negative
+       slack with windows or any control net over its margin unless
+       ``signoff/pending`` lists it under its own key. On release 1.4's
+       base layouts without the rows it failed on
+       ``crosstalk_windows_top`` and ``crosstalk_windows_flat``.
+     - ``make crosstalk-verdict``, ``make crosstalk-verdict-bad``
+   * - 50
+     - The base top kept 2,035 hold buffers against 1,530. The route
+       stage's pass under the model added 212 of the 263 over trial 5.
+     - medium
+     - A skewed spine tree cut the clock-tree stage to 1,063 but route
+       padded it back to 2,042, so it was taken out. Third attempt
+       recorded, and the row stays pending.
+     - ``runs/top_hold_buffers.rst``
+   * - 51
+     - The power rows of ``runs/signoff.csv`` were release 1.3's, from a
+       record run without the tile run in its build.
+     - low
+     - Not fixed: no record run of the tops was made on new layouts. The
+       tiles' record runs were made again and gave the same rows.
+     - open

@@ -630,3 +630,17 @@ The records beside this file give the paths and the reasoning.
      - 
      - 
      - 30,232, 29,574
+   * - ``reset_tree_windows``
+     - ``b9d9eb3``
+     - base and depth-8 tops, route and final on release 1.4's tiles
+     - GDS: route-stage setup passes under the model with the ports'
+       credit and hold repeated after the last one; top func setup with
+       timing windows +19.6 and +60.6 ps (release 1.4: -36.4 and -47.3);
+       flat, hold and test modes with windows not run
+     - +28.3, +61.8 (flow's final report)
+     - 0
+     - +14.4, +7.6 (flow's final report)
+     - 
+     - 
+     - 
+     - 30,755, 29,915

@@ -28,6 +28,16 @@ crosstalk analysis of the same run fails on func setup with timing windows
 at the top and flat in both designs, and the base top stays over its
 hold-buffer target, so both stay open (Status).
 
+Release 1.5 is not made. The flow at the head of `main` carries its fix of
+the reset paths under timing windows (`runs/reset_tree_windows.rst`), and
+`make crosstalk` now fails on its own misses unless `signoff/pending`
+lists them. Both tops were routed again with that flow at `b9d9eb3` on
+release 1.4's tiles, and top func setup with timing windows went from
+-36.4 to +19.6 ps in the base and from -47.3 to +60.6 ps at depth 8. The
+rest of the crosstalk analysis, sign-off, the record of the tops and the
+release run were not made on those layouts, so the table below keeps
+release 1.4's figures and its layouts stay the released ones.
+
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | MACs per cycle, sustained | 32 | 32 | bench `workload` |
@@ -195,12 +205,14 @@ a missing table or a run missing from it fails whatever the list holds.
 Open, and listed in `signoff/pending` under the project's own keys:
 
 - Hold buffers of the base top (`top_hold_buffers`). It keeps 2,035
-  against the target of 1,530, after four trials of the split repair and the
-  release flow, with 29,969 placed cells under their target of 31,570. Its
-  spine is 41.5 um longer than the derivative's, which costs it early
-  coupling in the pass under the model, and its port and tile chains are
-  needed nominally by 46 to 57 ps. A tighter spine tree is untried. The
-  derivative's top meets both targets.
+  against the target of 1,530 in release 1.4, with 29,969 placed cells
+  under their target of 31,570. The route stage's pass under the model
+  added 212 of the 263 buffers over trial 5. The third attempt, a skewed
+  spine tree, cut the clock-tree stage from 1,317 to 1,063 buffers, but the
+  route stage padded the tree back to 2,042, so it was taken out
+  (`runs/top_hold_buffers.rst`). The flow at `b9d9eb3` repeats the hold
+  passes after the last setup pass and gives 2,233 in the base and 1,629
+  at depth 8, which puts the derivative over its target too.
 - Crosstalk with timing windows (`crosstalk_windows_top` and
   `crosstalk_windows_flat`, with their `_ctx8` twins). Every tile
   passes, every hold passes (worst +8.3 ps in the base and +11.2 ps at
@@ -209,10 +221,14 @@ Open, and listed in `signoff/pending` under the project's own keys:
   depth 8 (flat -46.8 ps), against +64.9 and +53.1 ps nominal. The worst
   paths run from the core reset synchronizer through the reset tree, whose
   long runs now carry repeaters, to the FIFO entries of stream lane 3 at
-  the spine's east end. Why the route stage's last setup pass, which runs
-  under the model, left them was not traced, and release 1.3's top passed
-  (+7.6 and +1.0 ps). A margin there for the reset tree, or the split ahead
-  of the route stage's repairs, is untried.
+  the spine's east end. The trace shows that both setup passes of the
+  route stage under the model were taken back whole, because without the
+  ports' credit they counted hold misses that the windows do not read. With
+  the credit (`b9d9eb3`) top func setup with windows is +19.6 and +60.6 ps.
+  Flat, hold and the test modes with windows, and the release run, are not
+  yet made on those layouts, and the derivative's final nominal hold there
+  reads +7.6 ps in the flow's report, under the sign-off bar of +10 ps if
+  sign-off reads it the same (`runs/reset_tree_windows.rst`).
 - The x2/x0 bound against the timing windows (`crosstalk_window_probes`).
   The model's own claims pass their probes in both designs, but the bound
   is no outer bound of it: 80,956 hold and 113 setup endpoint readings in
