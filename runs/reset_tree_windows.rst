@@ -188,13 +188,20 @@ The windows figures carry the port credit, as the crosstalk step judges
 them. Without it the base's port paths read -11.4 ps (29 endpoints) and the
 derivative's +27.1 ps.
 
+Top hold with the windows at FF (``make crosstalk-windows-top.func.fast``
+and ``top.shift.fast``) reads +9.6 ps in both modes in the base and +12.1 ps
+in both at depth 8, with the port credit. The same sessions read nominal
+hold at +14.4 ps in the base and +14.4 (func) and +9.7 ps (shift) at depth 8.
+
 What is open
 ------------
 
-- Only top func setup at SS ran with the windows on the new layouts. Flat,
-  hold and the test modes with windows, the noise screen, sign-off's own
-  timing and the release run were not run, so release 1.4 stays the
-  released layout and the pending rows stay.
+- Top func setup at SS and top func and shift hold at FF ran with the
+  windows on the new layouts. Flat, capture, shift setup, the noise screen,
+  sign-off's own timing and the release run were not run, so release 1.4
+  stays the released layout and the pending rows stay.
+- At depth 8 the session's nominal shift hold at FF is +9.7 ps, 0.3 ps
+  under the sign-off bar of +10 ps if sign-off reads it the same.
 - The derivative's final nominal hold is +7.6 ps at FF (``scan_in[1]`` into
   ``u_tile_0`` in shift), under the sign-off bar of +10 ps if sign-off reads
   it the same; release 1.4's flow report read +10.5 ps where sign-off gave
