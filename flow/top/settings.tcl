@@ -117,14 +117,17 @@ set hold_twin_setup_reserve 20    ;# slow-corner setup slack over the margin tha
 
 # REPAIR
 # Hold is repaired twice. Under the coupling model, which already hastens the early edges, the aim is the
-# windows' own bar of 0 with a small guard, because a margin kept for crosstalk would be paid again on top of
-# the model. With the model off, the aim is the sign-off bar of 10 ps with the tile's guard of 2 ps. The pass
-# under the model goes first, so that its setup check keeps the setup slack that the model's paths need, and
-# the nominal pass keeps the setup margin, because it cannot see the late push of the model. With none kept,
-# its buffers on the stream ports' paths left func setup with timing windows at -8.6 ps (base) and -10.9 ps.
+# windows' own bar of 0, because a margin kept for crosstalk would be paid again on top of the model. The
+# margin there stands just under 0, because at 0 or more the pass also pads every endpoint that meets hold
+# only narrowly: at 3 ps the route stage gave 277 buffers at depth 8 to endpoints that all met hold, and the
+# tops ended at 2,233 and 1,629 buffers against 1,540 and 1,216 at -0.1 ps. With the model off, the aim is
+# the sign-off bar of 10 ps with the tile's guard of 2 ps. The pass under the model goes first, so that its
+# setup check keeps the setup slack that the model's paths need, and the nominal pass keeps the setup margin,
+# because it cannot see the late push of the model. With none kept, its buffers on the stream ports' paths
+# left func setup with timing windows at -8.6 ps (base) and -10.9 ps.
 set setup_margin 20
 set hold_margin 12
-set window_hold_margin 3
+set window_hold_margin -0.1
 # A twin costs no cell, so scan links take it up to the margin that release 1.3 gave them. Held to the hold
 # margin, 166 links took the twin in place of 3,612, and their hold repairs took setup slack that the
 # model's port paths lack, so most were taken back.
