@@ -644,3 +644,18 @@ The records beside this file give the paths and the reasoning.
      - 
      - 
      - 30,755, 29,915
+   * - ``top_hold_window_margin``
+     - ``e82081b``
+     - base and depth-8 tops, clock tree to final on release 1.4's tiles
+     - GDS and record runs, SIGNOFF PASS at both tops: hold repair under
+       the model aimed at -0.1 ps, which stops it padding endpoints that
+       meet hold; 1,540 and 1,216 hold buffers (2,233 and 1,629 before);
+       windows func setup +28.9 and +47.6 ps, func and shift hold at FF
+       +7.4 ps or more
+     - +49.0, +71.7
+     - 0
+     - +12.5, +12.3
+     - 
+     - 0
+     - 
+     - 30,057, 29,297

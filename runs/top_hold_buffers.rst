@@ -616,3 +616,113 @@ What failed or went unchecked
   for the sign-off figures in the table.
 - The classification of buffers by their worst path was made on the clock
   tree stage's placement estimates only.
+
+Fourth attempt: no padding under the model
+------------------------------------------
+
+The third attempt named the padding of the pass under the model as the next
+cause. The route stage of ``b9d9eb3`` (the ports' credit on its setup passes,
+both hold passes repeated after the last one) showed it plainly: at depth 8
+its first pass under the model found no hold miss at all and still put in
+277 buffers on 529 endpoints that met hold narrowly, and the repeat after the
+last setup pass 37 more. The layout tool pads those endpoints at any margin
+of 0 or more, and leaves them alone just under 0. The nominal pass behind it
+keeps its 12 ps margin, so the padding bought nothing that the sign-off bar
+needs.
+
+The flow of ``e82081b`` sets the margin of both passes under the model to
+-0.1 ps, at the clock tree and at route. Both tops were rebuilt from their
+stitched databases on release 1.4's tiles. The counts come from
+``scripts/cell_counts.py`` on each stage's DEF, and the passes from the
+stage logs (inserted buffers, in the order of the stage script).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, flow
+     - clock tree: setup / model / nominal
+     - after the clock tree
+     - route: setup 1 / model / nominal / setup 2 / model / nominal
+     - final
+   * - base, ``b9d9eb3``
+     - 436 / 307 / 574
+     - 1,317
+     - 68 / 800 / 129 / 34 / 163 / 40
+     - 2,233
+   * - base, ``e82081b``
+     - 436 / 795 / 178
+     - 1,409
+     - 81 / 0 / 237 / 17 / 0 / 83
+     - 1,540
+   * - depth 8, ``b9d9eb3``
+     - 102 / 781 / 249
+     - 1,132
+     - 13 / 277 / 225 / 7 / 37 / 60
+     - 1,629
+   * - depth 8, ``e82081b``
+     - 102 / 739 / 180
+     - 1,021
+     - 9 / 0 / 236 / 1 / 0 / 66
+     - 1,216
+
+In the base the clock-tree stage now keeps its pass under the model (795
+buffers), where at 3 ps the repair had taken back part of it for the setup
+it cost; the nominal pass behind it then needs 178 in place of 574. At route
+neither pass under the model finds a miss, so the stage adds 418 buffers in
+place of 1,234.
+
+Timing on the final layouts, from the record runs of the sign-off command
+(``signoff run ... --record`` on each top, with the tile's run in the same
+build) and from the timing-window sessions (``make crosstalk-extract-top
+crosstalk-windows-top.func.slow crosstalk-windows-top.func.fast
+crosstalk-windows-top.shift.fast`` and the ``ctx8-`` twin), with the ports'
+credit as the crosstalk step judges them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, flow
+     - sign-off setup / hold (ps)
+     - windows func setup (ps)
+     - windows func / shift hold at FF (ps)
+     - placed cells
+     - hold buffers
+   * - base, ``b9d9eb3``
+     - +30.2 / +14.3
+     - +19.6
+     - +9.6 / +9.6
+     - 30,755
+     - 2,233
+   * - base, ``e82081b``
+     - +49.0 / +12.5
+     - +28.9
+     - +7.9 / +7.4
+     - 30,057
+     - 1,540
+   * - depth 8, ``b9d9eb3``
+     - +66.2 / +13.6
+     - +60.6
+     - +12.1 / +12.1
+     - 29,915
+     - 1,629
+   * - depth 8, ``e82081b``
+     - +71.7 / +12.3
+     - +47.6
+     - +8.6 / +8.6
+     - 29,297
+     - 1,216
+
+Fewer buffers left more setup slack in the base, and hold with the windows
+keeps 7 ps or more, without the 3 ps guard. Both record runs gave SIGNOFF
+PASS. The derivative meets the target with 314 buffers to spare. The base
+ends 10 buffers over it.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The base top ends at 1,540 hold buffers against 1,530. The remaining
+  buffers sit on the port and tile chains that the nominal 12 ps margin
+  needs; the count by load was not repeated on these layouts.
+- The windows sessions above cover func setup at SS and func and shift hold
+  at FF at the top. Flat timing, capture and the noise screen on these
+  layouts come from the release run (``runs/release_1_5.rst``).
