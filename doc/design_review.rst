@@ -598,11 +598,12 @@ A reading of release 1.3 found the following.
        the setup they had won.
      - high
      - The setup passes run with the ports' credit, and the hold passes
-       run again after the last one. Top func setup with windows reads
-       +19.6 and +60.6 ps on the new layouts. Flat, hold and the test
-       modes with windows are not yet run on them.
+       run again after the last one. In release 1.5 every slack with
+       windows is positive at every level, mode and corner and flat in
+       both designs: top func setup +28.9 and +47.6 ps, worst overall
+       flat shift hold +4.4 ps in the base.
      - ``make crosstalk-trace-top.func.slow``, ``make crosstalk``,
-       ``runs/reset_tree_windows.rst``
+       ``runs/reset_tree_windows.rst``, ``runs/release_1_5.rst``
    * - 49
      - The crosstalk step passed whatever the slack with timing windows,
        so release 1.4 went out with a 47 ps setup miss under a passing
@@ -619,13 +620,26 @@ A reading of release 1.3 found the following.
        stage's pass under the model added 212 of the 263 over trial 5.
      - medium
      - A skewed spine tree cut the clock-tree stage to 1,063 but route
-       padded it back to 2,042, so it was taken out. Third attempt
-       recorded, and the row stays pending.
+       padded it back to 2,042, so it was taken out. The padding itself
+       was then removed (row 52), which leaves the base at 1,540, 10 over
+       the target, and the row stays pending.
      - ``runs/top_hold_buffers.rst``
    * - 51
      - The power rows of ``runs/signoff.csv`` were release 1.3's, from a
        record run without the tile run in its build.
      - low
-     - Not fixed: no record run of the tops was made on new layouts. The
-       tiles' record runs were made again and gave the same rows.
-     - open
+     - The tops' record runs were made on release 1.5's layouts with each
+       tile's own run in the same build, and the release run's record
+       check passed against them (95.76 and 95.47 mW).
+     - ``make signoff-record``, ``runs/release_1_5.rst``
+   * - 52
+     - The tops' hold repair under the coupling model padded endpoints
+       that already met hold: at depth 8 the route stage's pass found no
+       miss and put in 277 buffers, which took the derivative to 1,629
+       hold buffers, over its target of 1,530.
+     - medium
+     - The pass aims at -0.1 ps, just under the windows' bar, where the
+       padding stops, and the nominal pass keeps its 12 ps margin. The tops
+       went to 1,540 and 1,216 hold buffers, with hold under the windows
+       at +4.4 ps or more and sign-off hold at +12.3 ps or more.
+     - ``runs/top_hold_buffers.rst``, ``runs/release_1_5.rst``

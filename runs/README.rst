@@ -659,3 +659,17 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 30,057, 29,297
+   * - ``release_1_5``
+     - ``7022c12``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check, every project check, hand-off readback in three modes, ECO
+       proof and the crosstalk verdict passed in both designs; every slack
+       with timing windows positive
+     - +67.3 tile, +49.0 top, +65.7 and +71.7 at depth 8
+     - 0
+     - +13.1, +12.5, +12.6, +12.3
+     - 
+     - 0
+     - 
+     - 16,776, 30,057, 15,952, 29,297

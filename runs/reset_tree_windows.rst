@@ -193,18 +193,58 @@ and ``top.shift.fast``) reads +9.6 ps in both modes in the base and +12.1 ps
 in both at depth 8, with the port credit. The same sessions read nominal
 hold at +14.4 ps in the base and +14.4 (func) and +9.7 ps (shift) at depth 8.
 
-What is open
+Release
+-------
+
+The release flow adds one change behind this fix: the hold pass under the
+model aims at -0.1 ps, so that it no longer pads endpoints that meet hold
+(``e82081b``, Hold buffers at the top, Fourth attempt). Release 1.5's run
+read every level, mode and corner and flat with the windows on those
+layouts (``runs/release_1_5.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - top func setup, windows (ps)
+     - flat func setup, windows (ps)
+     - worst hold, windows (ps)
+     - top setup / hold, sign-off (ps)
+   * - base, release 1.4
+     - -36.4 (97)
+     - -36.4 (97)
+     - +8.3
+     - +34.5 / +12.6
+   * - base, release 1.5
+     - +28.9
+     - +19.7
+     - +4.4 (flat shift)
+     - +49.0 / +12.5
+   * - depth 8, release 1.4
+     - -47.3 (29)
+     - -46.8 (29)
+     - +11.2
+     - +35.2 / +16.5
+   * - depth 8, release 1.5
+     - +47.6
+     - +44.8
+     - +8.6
+     - +71.7 / +12.3
+
+No control net is over its noise margin in either design, SLVT stays at 0%,
+and the tops hold 30,057 and 29,297 placed cells. The crosstalk verdict
+passed with nothing open, and the ``crosstalk_windows`` rows were taken out
+of ``signoff/pending``.
+
+What is left
 ------------
 
-- Top func setup at SS and top func and shift hold at FF ran with the
-  windows on the new layouts. Flat, capture, shift setup, the noise screen,
-  sign-off's own timing and the release run were not run, so release 1.4
-  stays the released layout and the pending rows stay.
-- At depth 8 the session's nominal shift hold at FF is +9.7 ps, 0.3 ps
-  under the sign-off bar of +10 ps if sign-off reads it the same.
-- The derivative's final nominal hold is +7.6 ps at FF (``scan_in[1]`` into
-  ``u_tile_0`` in shift), under the sign-off bar of +10 ps if sign-off reads
-  it the same; release 1.4's flow report read +10.5 ps where sign-off gave
-  +16.5 ps.
-- The repeated hold passes cost hold buffers: the derivative goes from 1,505
-  to 1,629, over its target of 1,530, and the base from 2,035 to 2,233.
+- The worst hold with the windows is +4.4 ps, flat in shift and capture in
+  the base, on a port path that the top alone reads at +7.4 ps.
+- The session's own nominal reading without the port credit puts the
+  derivative's shift hold at +7.7 ps (top) and +7.4 ps (flat) on
+  ``scan_in`` paths into ``u_tile_0``. Sign-off and the flat check, which
+  count port budgets from the clock tree, read +16.4 and +12.8 ps there.
+- The other candidates (an own timed reset tree, the synchronizer's output
+  stage duplicated per lane in RTL, a setup margin for the reset tree) were
+  not tried, since the fix at the cause closed the miss.

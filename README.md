@@ -15,28 +15,17 @@ planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both designs are release 1.4, which fixes the hand-off's test-mode SDC
-files, repairs the tops' hold without paying for crosstalk twice, makes the
-setup of `scan_out` false in `func`, and splits long control runs at the
-top against coupled noise. The tiles are unchanged. One `make signoff` from
-a clean checkout of commit `2c39b63`, with the lock files beside it, ran
-both designs: all four levels gave SIGNOFF PASS with the release bars and
-the lock check, every project check of `make checks` passed in both, and so
-did the hand-off readback in all three modes, the merge check and the ECO
-proof (`runs/release_1_4.rst`). The figures below come from that run. The
-crosstalk analysis of the same run fails on func setup with timing windows
-at the top and flat in both designs, and the base top stays over its
-hold-buffer target, so both stay open (Status).
-
-Release 1.5 is not made. The flow at the head of `main` carries its fix of
-the reset paths under timing windows (`runs/reset_tree_windows.rst`), and
-`make crosstalk` now fails on its own misses unless `signoff/pending`
-lists them. Both tops were routed again with that flow at `b9d9eb3` on
-release 1.4's tiles, and top func setup with timing windows went from
--36.4 to +19.6 ps in the base and from -47.3 to +60.6 ps at depth 8. The
-rest of the crosstalk analysis, sign-off, the record of the tops and the
-release run were not made on those layouts, so the table below keeps
-release 1.4's figures and its layouts stay the released ones.
+Both designs are release 1.5, which closes the top's reset paths under
+crosstalk with timing windows, cuts the tops' hold buffers, and makes the
+crosstalk step fail on its own misses. The tiles are unchanged. One `make
+signoff` from a clean checkout of commit `7022c12`, with the lock files
+beside it, ran both designs: all four levels gave SIGNOFF PASS with the
+release bars and the lock check, every project check of `make checks`
+passed in both, and so did the hand-off readback in all three modes, the
+merge check, the ECO proof and the crosstalk step, with every slack under
+timing windows positive at every level, mode and corner and flat
+(`runs/release_1_5.rst`). The figures below come from that run. The base
+top stays 10 buffers over its hold-buffer target (Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -44,26 +33,26 @@ release 1.4's figures and its layouts stay the released ones.
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_4` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_4` |
-| top setup and hold, every mode, SS and FF | no negative slack | +34.5 ps setup, +12.6 ps hold | `release_1_4` |
-| flat timing across both levels, every mode | no negative slack | +31.4 ps setup, +12.6 ps hold | `release_1_4` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.214% + 1.616% = 1.830% | `release_1_4` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.063% + 0.759% = 0.822% | `release_1_4` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_4` |
-| shift skew within a phase, flat | at most 100 ps | 59.3 ps (phase 0), 21.4, 20.2, 20.5 ps | `release_1_4` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_4` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_4` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_4` |
-| placed cells | estimate 222,000 | tile 16,776, top 29,969, 8 x 16,776 + 29,969 = 164,177 | `release_1_4` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | tile passes; top and flat func setup -36.4 ps on 97 endpoints, every hold +8.3 ps or more | `release_1_4` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,358 nets over (worst top reset net 133 mV against 232 mV) | `release_1_4` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_5` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_5` |
+| top setup and hold, every mode, SS and FF | no negative slack | +49.0 ps setup, +12.5 ps hold | `release_1_5` |
+| flat timing across both levels, every mode | no negative slack | +50.1 ps setup, +12.7 ps hold | `release_1_5` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.214% + 1.617% = 1.831% | `release_1_5` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.063% + 0.760% = 0.823% | `release_1_5` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_5` |
+| shift skew within a phase, flat | at most 100 ps | 61.4 ps (phase 0), 20.9, 20.3, 20.0 ps | `release_1_5` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_5` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_5` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_5` |
+| placed cells | estimate 222,000 | tile 16,776, top 30,057, 8 x 16,776 + 30,057 = 164,265 | `release_1_5` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +28.9 ps, flat func setup +19.7 ps, worst hold +4.4 ps (flat shift) | `release_1_5` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,407 nets over (worst top reset net 158 mV against 245 mV) | `release_1_5` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.996 mW per tile and 95.65 mW for the block, and
-66.79 mW in scan shift, where each tile counts at its functional
+each cycle. Power is 5.996 mW per tile and 95.76 mW for the block, and
+66.85 mW in scan shift, where each tile counts at its functional
 peak. The SRAM has a typical timing view only, so paths through it, and the
 SRAMs' share of power and IR drop, are estimates. The scan flush through all
 18 chains (31,621 bits) and the BIST simulation ran on the final netlists,
@@ -89,8 +78,8 @@ to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
 differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
 derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
 are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
-modes and budgets, and the locked outline goals of its own. Release 1.4's
-run signed it off beside the base (`runs/release_1_4.rst`).
+modes and budgets, and the locked outline goals of its own. Release 1.5's
+run signed it off beside the base (`runs/release_1_5.rst`).
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -98,22 +87,22 @@ run signed it off beside the base (`runs/release_1_4.rst`).
 | image load into one tile | context words + 8 = 40 cycles | 36 cycles |
 | context depth reported by the bench | 8 | 8 |
 | tile setup and hold, every mode, SS and FF | no negative slack | +65.7 ps setup, +12.6 ps hold |
-| top setup and hold, every mode, SS and FF | no negative slack | +35.2 ps setup, +16.5 ps hold |
-| flat timing across both levels, every mode | no negative slack | +34.8 ps setup, +12.8 ps hold |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.220% + 1.833% = 2.053% |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.046% + 0.841% = 0.887% |
+| top setup and hold, every mode, SS and FF | no negative slack | +71.7 ps setup, +12.3 ps hold |
+| flat timing across both levels, every mode | no negative slack | +60.7 ps setup, +12.8 ps hold |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.220% + 1.835% = 2.055% |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.046% + 0.842% = 0.888% |
 | SLVT share, each level | at most 32% | 0%, 0% |
-| shift skew within a phase, flat | at most 100 ps | 64.9 ps (phase 0), 11.8, 13.7, 14.4 ps |
+| shift skew within a phase, flat | at most 100 ps | 66.0 ps (phase 0), 13.5, 13.9, 14.0 ps |
 | tile utilization and aspect | about 54%, about 1.6:1 | 55.8% with spares (55.3% without), 1.51:1 |
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
-| placed cells | estimate 222,000 | tile 15,952, top 29,050, 8 x 15,952 + 29,050 = 156,666 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | tile passes; top func setup -47.3 ps and flat -46.8 ps on 29 endpoints, every hold +11.2 ps or more |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,261 nets over (worst top reset net 244 mV against 305 mV) |
+| placed cells | estimate 222,000 | tile 15,952, top 29,297, 8 x 15,952 + 29,297 = 156,913 |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +47.6 ps, flat func setup +44.8 ps, worst hold +8.6 ps |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,309 nets over (worst top reset net 268 mV against 334 mV) |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
-tile and 95.37 mW for the block (66.64 mW in scan shift). The top's IR drop
+tile and 95.47 mW for the block (66.67 mW in scan shift). The top's IR drop
 is higher than the base's at the same power, since its shorter die holds 21
 bumps against 24. The scan flush went through all 18 chains (27,461 bits).
 The IR maps and layout pictures are in `doc/images/ctx8/`.
@@ -121,7 +110,7 @@ The IR maps and layout pictures are in `doc/images/ctx8/`.
 The derivative's hand-off views are written under its own level names,
 `finkel_top_ctx8` and `finkel_tile_ctx8`, so that an SoC can hold both
 designs in one library (integration notes, Hand-off views). Read back, its
-models meet the block's own port timing within 0.6 ps at SS and FF, and
+models meet the block's own port timing within 1.3 ps at SS and FF, and
 the merge check finds no shared name between the two designs' views apart
 from the kit's cells and the SRAM. The ECO proof passed on both derivative
 levels, with the same sign-off groups as the base's and no change to the
@@ -136,7 +125,7 @@ at both levels, and in control logic 100% at the tile and 95% at the top),
 the constraints of both levels by mode, both layout flows to GDS with spare
 cells and decap, the sign-off of both levels with the outline goals and
 the release bars, the project's own checks, the hand-off views
-(`make handoff`), read back within 0.6 ps of the block's own port timing
+(`make handoff`), read back within 0.7 ps of the block's own port timing
 (`runs/handoff_readback.rst`), and the metal-only ECO stage, proven once on
 each level with the base layers frozen (`runs/eco_proof.rst`). Synthesized
 cells are 14,346 per tile and 21,451 at the top. Release 1.2 stitches the
@@ -161,8 +150,8 @@ Closed for the derivative at depth 8: its design files, sign-off
 configurations and make targets on the same sources, its frozen outlines
 and their locked goals, its bench in CI, its hand-off views under its own
 names with their readback and the merge check against the base's
-(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.4's
-sign-off beside the base, with its top at 29,050 placed cells and 1,505 hold
+(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.5's
+sign-off beside the base, with its top at 29,297 placed cells and 1,216 hold
 buffers, under both targets.
 
 Release 1.4 closes the hand-off's test-mode timing and repairs the tops'
@@ -171,7 +160,7 @@ hand-off SDC files of `shift` and `capture` name the block's own reference
 register for phase 0 and keep phases 1 to 3 on their own edges, and `make
 handoff-check` reads them back at SS and FF within 10 ps of the block's own
 timing, as it does `func` (`runs/handoff_readback.rst`, Test modes). The
-tops repair hold in a pass under the model to 3 ps, with the credit for the
+tops repair hold in a pass under the model, with the credit for the
 clock path that a port's reference register shares with its capture
 register, and in a nominal pass to 12 ps. The hold passes may use the kit's
 hold buffers, and scan links keep the 20 ps margin of their twins
@@ -181,6 +170,18 @@ functional clocks is a false path (`runs/scan_out_func.rst`). The top's
 route stage splits long control runs with x8 repeaters where their setup
 slack allows, and sizes every driver on them to x8 around its last setup
 pass (`runs/crosstalk_fixes.rst`, Control-net noise after the repairs).
+
+Release 1.5 closes the top's reset paths under timing windows. In
+release 1.4 both setup passes of the route stage under the coupling model
+were taken back whole, because without the ports' credit they read hold
+misses that the windows do not, and the reset paths to stream lane 3 ended
+36 to 47 ps short. Those passes now run with the credit, and both hold
+passes run again behind the last one (`runs/reset_tree_windows.rst`). The
+hold pass under the model aims at -0.1 ps, just under the windows' bar, so
+that it no longer pads endpoints that meet hold, which took the tops from
+2,233 and 1,629 hold buffers to 1,540 and 1,216 (`runs/top_hold_buffers.rst`,
+Fourth attempt). The tops' rows of `runs/signoff.csv` now come from record
+runs whose builds hold the tiles' runs, so their power counts the tiles.
 
 Crosstalk is analysed with the layout tool's timing-window model at the
 factor that it names for sign-off, with port paths credited with the common
@@ -204,36 +205,20 @@ a missing table or a run missing from it fails whatever the list holds.
 
 Open, and listed in `signoff/pending` under the project's own keys:
 
-- Hold buffers of the base top (`top_hold_buffers`). It keeps 2,035
-  against the target of 1,530 in release 1.4, with 29,969 placed cells
-  under their target of 31,570. The route stage's pass under the model
-  added 212 of the 263 buffers over trial 5. The third attempt, a skewed
-  spine tree, cut the clock-tree stage from 1,317 to 1,063 buffers, but the
-  route stage padded the tree back to 2,042, so it was taken out
-  (`runs/top_hold_buffers.rst`). The flow at `b9d9eb3` repeats the hold
-  passes after the last setup pass and gives 2,233 in the base and 1,629
-  at depth 8, which puts the derivative over its target too.
-- Crosstalk with timing windows (`crosstalk_windows_top` and
-  `crosstalk_windows_flat`, with their `_ctx8` twins). Every tile
-  passes, every hold passes (worst +8.3 ps in the base and +11.2 ps at
-  depth 8), and so does setup in shift and capture. Func setup fails at the
-  top and flat: -36.4 ps on 97 endpoints in the base and -47.3 ps on 29 at
-  depth 8 (flat -46.8 ps), against +64.9 and +53.1 ps nominal. The worst
-  paths run from the core reset synchronizer through the reset tree, whose
-  long runs now carry repeaters, to the FIFO entries of stream lane 3 at
-  the spine's east end. The trace shows that both setup passes of the
-  route stage under the model were taken back whole, because without the
-  ports' credit they counted hold misses that the windows do not read. With
-  the credit (`b9d9eb3`) top func setup with windows is +19.6 and +60.6 ps.
-  Flat, hold and the test modes with windows, and the release run, are not
-  yet made on those layouts, and the derivative's final nominal hold there
-  reads +7.6 ps in the flow's report, under the sign-off bar of +10 ps if
-  sign-off reads it the same (`runs/reset_tree_windows.rst`).
+- Hold buffers of the base top (`top_hold_buffers`). It keeps 1,540
+  against the target of 1,530 in release 1.5, with 30,057 placed cells
+  under their target of 31,570. Four attempts were made: the split hold
+  repair (2,035), a skewed spine tree (2,042, taken out), the ports' credit
+  on the route stage's setup passes (2,233) and the hold pass under the
+  model aimed just under 0 (1,540). The remaining buffers sit on the port
+  and tile chains that the nominal 12 ps margin needs
+  (`runs/top_hold_buffers.rst`).
 - The x2/x0 bound against the timing windows (`crosstalk_window_probes`).
   The model's own claims pass their probes in both designs, but the bound
-  is no outer bound of it: 80,956 hold and 113 setup endpoint readings in
-  the base, and 76,386 and 49 at depth 8, are worse under the windows than
-  under the bound, by up to 47.8 ps on a register.
+  is no outer bound of it: in release 1.5's run 72,911 hold and 29 setup
+  endpoint readings in the base, and 76,702 and 19 at depth 8, are worse
+  under the windows than under the bound, by up to 49.0 ps on a register
+  and 53.3 ps on a port.
 
 Nothing else is pending, and nothing is open against a target of the
 specification. The x2/x0 crosstalk bound, with every coupling doubled on
@@ -303,10 +288,6 @@ outer bound of the model with timing windows, in hold or in setup
 - The ECO variants of both designs were signed off with the logic, timing
   and decks groups and the routing check only, so their function, power and
   `levels` checks did not run.
-- The tops' rows of `runs/signoff.csv` come from a record run whose build
-  held no tile run, so its power left out the tiles. Their power rows keep
-  release 1.3's figures, and the release run's record check holds the
-  release's power to them.
 
 ## Use
 
@@ -318,9 +299,11 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement (the tile through its final views, which the top's placement
 reads) with their constraint and floorplan checks, equivalence checking and
-the early sign-off of both levels. On a clean clone of commit `2c39b63`,
-with an empty home folder, it passed all 8 steps in 970 s (16.2 minutes of
-wall time), on 15 cores that were also running release 1.4's sign-off.
+the early sign-off of both levels. On a clean clone of commit `07bf6d4`,
+with an empty home folder, it passed all 8 steps in 968 s (16.1 minutes of
+wall time), on 15 cores that were also running release 1.5's sign-off. The
+commits after it change only records, documents, pictures and
+`signoff/pending`.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
@@ -333,7 +316,7 @@ spare-clusters`), the layout pictures, the hand-off views with their
 readback (`make handoff handoff-check`), and the ECO proof of both levels
 (`make eco-tile-proof eco-top-proof eco-refusals`) with its sign-off. Once
 both designs are done it runs the merge check of their hand-off views
-(`make handoff-merge-check`). Release 1.4's run took 133 minutes on 15
+(`make handoff-merge-check`). Release 1.5's run took 128 minutes on 15
 cores. Run from a clone with the lock
 files beside it, as CI has them, its lock check compares the limits, the
 testbench and the reference model with their locked copies. The hand-off
