@@ -259,7 +259,9 @@ The verdict passed in both designs with nothing open:
 
 and at depth 8 with +11.8, +8.6 and +8.6 ps and 0 of 420 and 0 of 889
 nets. The four ``crosstalk_windows`` rows were taken out of
-``signoff/pending`` after the run.
+``signoff/pending`` after the run, and ``make crosstalk-verdict`` on the
+run's results with the new list passed again with nothing open in both
+designs.
 
 Not run or not judged
 ---------------------
