@@ -299,11 +299,9 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement (the tile through its final views, which the top's placement
 reads) with their constraint and floorplan checks, equivalence checking and
-the early sign-off of both levels. On a clean clone of commit `07bf6d4`,
-with an empty home folder, it passed all 8 steps in 968 s (16.1 minutes of
-wall time), on 15 cores that were also running release 1.5's sign-off. The
-commits after it change only records, documents, pictures and
-`signoff/pending`.
+the early sign-off of both levels. On a clean clone of commit `9d480be`,
+with an empty home folder, it passed all 8 steps in 982 s (16.4 minutes of
+wall time). The commit after it changes only a run record.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
