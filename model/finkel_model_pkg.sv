@@ -127,6 +127,8 @@ package finkel_model_pkg;
     logic [31:0] hop [TILES][3];        // indexed by receiving tile and side (west, east, near)
     logic [31:0] lane_reg [LANES];
     int unsigned steps [REGIONS];
+    int fetch_ptr [REGIONS];            // the spine's copy of the region's context pointer
+    int next_slot [REGIONS];            // index of the context word that the next step executes
 
     // REGION TABLE
     bit region_enable [REGIONS];
@@ -145,7 +147,7 @@ package finkel_model_pkg;
     int lane_drop [LANES];
     logic [DEPTH-1:0] pop_mask [LANES];
     logic [DEPTH-1:0] push_mask [LANES];
-    int drop_left [LANES];
+    int drop_seen [LANES];              // pushes since the owner's last restart or the core reset, up to 255
     int unsigned pushed_count [LANES];
     int unsigned popped_count [LANES];
 
@@ -177,6 +179,8 @@ package finkel_model_pkg;
         height_field[r] = 0;
         ii_field[r] = 0;
         steps[r] = 0;
+        fetch_ptr[r] = 0;
+        next_slot[r] = 0;
       end
       for (int k = 0; k < LANES; k++) begin
         lane_reg[k] = 32'd0;
@@ -187,7 +191,7 @@ package finkel_model_pkg;
         lane_drop[k] = 0;
         pop_mask[k] = '0;
         push_mask[k] = '0;
-        drop_left[k] = 0;
+        drop_seen[k] = 0;
         pushed_count[k] = 0;
         popped_count[k] = 0;
       end
@@ -258,6 +262,7 @@ package finkel_model_pkg;
           end
           default: ;
         endcase
+        clear_free_hops();
       end else if (addr >= 16'h0200 && addr < 16'h0240) begin
         index = (addr - 16'h0200) / 16;
         case (addr[3:0])
@@ -365,6 +370,14 @@ package finkel_model_pkg;
       foreach (sram[b][a]) sram[b][a] = 34'd0;
     endfunction
 
+    // A hop register whose receiving tile is in no region holds zero
+    function void clear_free_hops();
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_region(t) >= 0) continue;
+        for (int s = 0; s < 3; s++) hop[t][s] = 32'd0;
+      end
+    endfunction
+
     // RESTART
     function void restart(int r);
       for (int t = 0; t < TILES; t++) begin
@@ -375,9 +388,11 @@ package finkel_model_pkg;
       for (int k = 0; k < LANES; k++) begin
         if (lane_owner[k] != r) continue;
         lane_reg[k] = 32'd0;
-        drop_left[k] = lane_drop[k];
+        drop_seen[k] = 0;
       end
       steps[r] = 0;
+      fetch_ptr[r] = 0;
+      next_slot[r] = 0;
     endfunction
 
     // PE DATAPATH
@@ -484,10 +499,9 @@ package finkel_model_pkg;
     // STEP
     // Performs one step of region r; returns 0 without change if a lane would stall it.
     function bit step(int r);
-      int ii = region_ii(r);
       int n = steps[r];
       bit has_slot = (n >= 1);
-      int slot = has_slot ? (n - 1) % ii : 0;
+      int slot = has_slot ? next_slot[r] : 0;
       bit member [TILES];
       logic [15:0] next_in [TILES][PES][4];
       logic [31:0] next_hop [TILES][3];
@@ -518,10 +532,10 @@ package finkel_model_pkg;
         if (lane_owner[k] != r) continue;
         if (lane_out_enable[k] && has_slot && push_mask[k][slot]) begin
           logic [31:0] word = tile_out(k + 4 * lane_row[k], SIDE_FAR);
+          bit discard = drop_seen[k] < lane_drop[k];
           if (!member[k + 4 * lane_row[k]]) word = 32'd0;
-          if (drop_left[k] > 0) begin
-            drop_left[k]--;
-          end else begin
+          if (drop_seen[k] < 255) drop_seen[k]++;
+          if (!discard) begin
             out_words[k].push_back(word);
             pushed_count[k]++;
           end
@@ -541,10 +555,12 @@ package finkel_model_pkg;
           instr[t][p] = ctx[t][p][ptr[t]];
           for (int s = 0; s < 4; s++) in_reg[t][p][s] = next_in[t][p][s];
         end
-        ptr[t] = (ptr[t] == ii_field[r]) ? 0 : ptr[t] + 1;
+        ptr[t] = (ptr[t] == ii_field[r] || ptr[t] == DEPTH - 1) ? 0 : ptr[t] + 1;
         for (int s = 0; s < 3; s++) hop[t][s] = next_hop[t][s];
       end
       for (int k = 0; k < LANES; k++) lane_reg[k] = next_lane[k];
+      next_slot[r] = fetch_ptr[r];
+      fetch_ptr[r] = (fetch_ptr[r] == ii_field[r] || fetch_ptr[r] == DEPTH - 1) ? 0 : fetch_ptr[r] + 1;
       steps[r]++;
       return 1;
     endfunction
