@@ -58,11 +58,19 @@ module finkel_axil_slave
 
   // ACCEPTANCE
   // Ready is registered, so an access is judged in IDLE and its handshake
-  // completes in ACCEPT while valid and the payload are still held.
+  // completes in ACCEPT while valid and the payload are still held. A master
+  // in reset may drop its valids before that edge, and the access is then
+  // dropped as well. A read waits only for a write that is taken with it.
   assign core_free  = !core_in_reset && !core_active;
   assign take_write = axil_awvalid && axil_wvalid && (axil_awaddr[15:8] == 8'h00 || core_free);
-  assign take_read  = axil_arvalid && !axil_awvalid && (axil_araddr[15:8] == 8'h00 || core_free);
+  assign take_read  = axil_arvalid && !take_write && (axil_araddr[15:8] == 8'h00 || core_free);
   assign req_core   = req_addr[15:8] != 8'h00;
+
+  // Handshake at the ACCEPT edge. It is read inside the clocked blocks because the
+  // simulator did not update a continuous assignment of these valids from the testbench.
+  function automatic logic handshake(logic write, logic awvalid, logic wvalid, logic arvalid);
+    return write ? awvalid && wvalid : arvalid;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -102,7 +110,12 @@ module finkel_axil_slave
           strobe_ok    <= 1'b1;
         end
       end else if (state == ACCEPT) begin
-        state <= req_core && strobe_ok ? FORWARD : RESPOND;
+        if (!handshake(req_write, axil_awvalid, axil_wvalid, axil_arvalid))
+          state <= IDLE;
+        else if (req_core && strobe_ok)
+          state <= FORWARD;
+        else
+          state <= RESPOND;
       end else if (state == FORWARD) begin
         if (core_in_reset || core_ack)
           state <= RESPOND;
@@ -117,7 +130,7 @@ module finkel_axil_slave
     if (!rst_n)
       req <= 1'b0;
     else if (state == ACCEPT)
-      req <= req_core && strobe_ok;
+      req <= handshake(req_write, axil_awvalid, axil_wvalid, axil_arvalid) && req_core && strobe_ok;
     else if (state == FORWARD && (core_in_reset || core_ack))
       req <= 1'b0;
   end
@@ -136,7 +149,7 @@ module finkel_axil_slave
       if (axil_rvalid && axil_rready)
         axil_rvalid <= 1'b0;
 
-      if (state == ACCEPT && !(req_core && strobe_ok)) begin
+      if (state == ACCEPT && handshake(req_write, axil_awvalid, axil_wvalid, axil_arvalid) && !(req_core && strobe_ok)) begin
         axil_bvalid <= req_write;
         axil_rvalid <= !req_write;
         if (!strobe_ok)

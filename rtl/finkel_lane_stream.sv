@@ -36,7 +36,7 @@ module finkel_lane_stream
 
   logic [CREDIT_WIDTH-1:0] in_credit;    // queued words not yet claimed by a step
   logic [CREDIT_WIDTH-1:0] out_credit;   // free entries not yet claimed by a step
-  logic [7:0]              dropped;       // pushes discarded since restart
+  logic [7:0]              pushes_seen;   // pushes since restart, discarded ones included
 
   logic        dropping;
   logic        pop_claim;
@@ -61,7 +61,7 @@ module finkel_lane_stream
   // STEP ADMISSION
   // Claims are taken two cycles ahead of the step, so the credits count
   // words and entries that no committed step has spoken for yet.
-  assign dropping   = dropped < drop_count;
+  assign dropping   = pushes_seen < drop_count;
   assign can_step   = (!in_enable || !pop_slot || in_credit != '0)
                    && (!out_enable || !push_slot || dropping || out_credit != '0);
   assign pop_claim  = step_taken && in_enable && pop_slot;
@@ -75,14 +75,14 @@ module finkel_lane_stream
     if (!rst_n) begin
       in_credit  <= '0;
       out_credit <= CREDIT_WIDTH'(FIFO_DEPTH);
-      dropped    <= '0;
+      pushes_seen <= '0;
     end else begin
       in_credit  <= in_credit + CREDIT_WIDTH'(in_write) - CREDIT_WIDTH'(pop_claim);
       out_credit <= out_credit + CREDIT_WIDTH'(out_read) - CREDIT_WIDTH'(push_keep);
       if (restart_taken) begin
-        dropped <= '0;
-      end else if (push_claim && dropping) begin
-        dropped <= dropped + 8'd1;
+        pushes_seen <= '0;
+      end else if (push_claim && pushes_seen != 8'hFF) begin
+        pushes_seen <= pushes_seen + 8'd1;
       end
     end
   end

@@ -73,7 +73,8 @@ module finkel_spine
   // REGION STEPPING
   logic [REGIONS-1:0]   region_enable_q;           // in step with tile_member
   logic [REGIONS-1:0]   next_first;                // next step is step 0
-  logic [SLOT_WIDTH-1:0] next_slot    [REGIONS];
+  logic [SLOT_WIDTH-1:0] fetch_ptr    [REGIONS];   // copy of the tiles' context pointer
+  logic [SLOT_WIDTH-1:0] next_slot    [REGIONS];   // word that the next step executes
   logic [REGIONS-1:0]   lanes_ready;
   logic [REGIONS-1:0]   step_decide;
   logic [REGIONS-1:0]   step_cfg;
@@ -294,24 +295,30 @@ module finkel_spine
     end
 
     assign lanes_ready[r] = &(~owned | lane_can_step);
-    // A write of run and restart together must not step once more on the old slot
-    assign step_decide[r] = region_enable_q[r] && region_run[r] && !restart_wait[r]
-                         && !restart_issue[r] && lanes_ready[r];
+    // A write of run and restart together must not step once more on the old slot.
+    // The current enable is required as well, so that no step is decided after the
+    // enable falls and every decided step runs on the membership it was decided on.
+    assign step_decide[r] = region_enable[r] && region_enable_q[r] && region_run[r]
+                         && !restart_wait[r] && !restart_issue[r] && lanes_ready[r];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         next_first[r]   <= 1'b1;
+        fetch_ptr[r]    <= '0;
         next_slot[r]    <= '0;
         region_steps[r] <= '0;
       end else begin
+        // The copy wraps as the tile's pointer does, at the II of the step and at
+        // the last word, so that it stays equal after an II change while stopped.
         if (restart_issue[r]) begin
           next_first[r] <= 1'b1;
+          fetch_ptr[r]  <= '0;
           next_slot[r]  <= '0;
         end else if (step_decide[r]) begin
           next_first[r] <= 1'b0;
-          if (!next_first[r]) begin
-            next_slot[r] <= (next_slot[r] == region_ii[r]) ? '0 : next_slot[r] + 1'b1;
-          end
+          fetch_ptr[r]  <= (fetch_ptr[r] == region_ii[r] || fetch_ptr[r] == LAST_SLOT) ? '0
+                                                                                      : fetch_ptr[r] + 1'b1;
+          next_slot[r]  <= fetch_ptr[r];
         end
 
         if (restart_now[r]) begin
