@@ -127,7 +127,9 @@ for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
 # of the die. Left on the reset net, these gates end up at the leaves of the tree that repair builds for
 # several thousand reset loads and miss the output budget. Their reset pins are taken back to the
 # reset's inverter, and each end gets its own buffer beside it, so that repair can only add repeaters
-# along the two branches.
+# along the two branches. Synthesis may instead map a gate as a NOR of the inverted operands, whose reset
+# pin then hangs on a second inverter. Such a pin takes the synchronizer's QN through a buffer of its
+# own at that end.
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -175,6 +177,7 @@ puts "core reset synchronizer: [$reset_stage getName], [$reset_flop getName]"
 set reset_source [[$reset_flop findITerm QN] getNet]
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set gate_pins {west {} east {}}
+set high_pins {west {} east {}}
 set reset_root ""
 foreach port [$block getBTerms] {
   if {![string match {m_axis_tvalid*} [$port getName]] && ![string match {s_axis_tready*} [$port getName]]} {
@@ -188,8 +191,19 @@ foreach port [$block getBTerms] {
     }
     set root [behind_buffers [$term getNet]]
     set root_driver [net_driver $root]
-    if {![string match INV* [[$root_driver getMaster] getName]]
-        || [[$root_driver findITerm A] getNet] ne $reset_source} {
+    if {![string match INV* [[$root_driver getMaster] getName]]} {
+      continue
+    }
+    if {[[$root_driver findITerm A] getNet] ne $reset_source} {
+      set inverted [behind_buffers [[$root_driver findITerm A] getNet]]
+      set inverted_driver [net_driver $inverted]
+      if {![string match INV* [[$inverted_driver getMaster] getName]]
+          || [[$inverted_driver findITerm A] getNet] ne $reset_source} {
+        continue
+      }
+      lassign [$gate getLocation] x y
+      dict lappend high_pins [expr {$x < $die_middle ? "west" : "east"}] $term
+      incr found
       continue
     }
     if {$reset_root ne "" && $root ne $reset_root} {
@@ -228,6 +242,33 @@ foreach side {west east} {
     -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
     -buffer_name stream_reset_$side -net_name stream_reset_$side
   puts "stream reset $side: [llength $names] gates behind [[[net_driver $reset_root] getMaster] getName]"
+}
+
+lassign [[net_driver $reset_source] getLocation] driver_x driver_y
+foreach side {west east} {
+  set names {}
+  foreach term [dict get $high_pins $side] {
+    set unread [$term getNet]
+    $term disconnect
+    $term connect $reset_source
+    lappend names [$term getName]
+
+    # Inverters that fed only the gate go.
+    while {$unread ne $reset_source && [llength [$unread getITerms]] == 1 && [llength [$unread getBTerms]] == 0} {
+      set inverter [net_driver $unread]
+      set upstream [[$inverter findITerm A] getNet]
+      odb::dbInst_destroy $inverter
+      odb::dbNet_destroy $unread
+      set unread $upstream
+    }
+  }
+  if {$names eq ""} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $names] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name stream_reset_high_$side -net_name stream_reset_high_$side
+  puts "stream reset $side: [llength $names] NOR gates behind the synchronizer's QN"
 }
 
 # SCAN ENABLE TREE
