@@ -66,8 +66,8 @@ module finkel_axil_slave
   assign take_read  = axil_arvalid && !take_write && (axil_araddr[15:8] == 8'h00 || core_free);
   assign req_core   = req_addr[15:8] != 8'h00;
 
-  // Handshake at the ACCEPT edge. It is read inside the clocked blocks because the
-  // simulator did not update a continuous assignment of these valids from the testbench.
+  // Handshake at the ACCEPT edge, taken by the clocked blocks below at the
+  // edge itself
   function automatic logic handshake(logic write, logic awvalid, logic wvalid, logic arvalid);
     return write ? awvalid && wvalid : arvalid;
   endfunction
