@@ -71,18 +71,33 @@ for sign-off and in the four-state simulator for our own checks.
        bad word and reports its address, and the words before it are loaded.
    * - ``stalls``
      - Heavy random gaps and back-pressure on every lane. Output words and
-       step counts match the model, and the drop counts hold.
+       step counts match the model, and so do the discarded pushes. Then pauses:
+       a stopped region takes no step when its ``enable`` and ``run`` bits
+       are rewritten, and two one-tile regions paused by ``enable``, by
+       ``run``, by both or by ``run`` and then ``enable``, for 0 to 20
+       cycles, give the same words as without the pauses.
    * - ``ii``
      - II from 1 to D, several pops and pushes per pass, the slot rule for
-       step 0, and an II field above D-1 clamped to D-1.
+       step 0, and an II field above D-1 clamped to D-1. Then II changes
+       while a region is stopped, with no restart: raised from 3 to 5 after
+       the pointer has wrapped, lowered from D to 3 with the pointer above
+       the new II, and twelve random changes. Every output word carries a
+       tag of the context word that made it, so a pop or push on the wrong
+       slot shows.
    * - ``restart``
      - Restart of a running and of a stopped region. Register files and
        context stores are kept, everything else in the region is cleared,
-       and the drop counts are reloaded.
+       and the push counts of its lanes start again from zero. Then the
+       drop field of a lane is changed after the restart: raised below the
+       push count while words flow, raised above it while the region waits
+       for input, set to 255 once the count has reached its limit, and
+       raised while the owner is stopped before the lane is handed to
+       another stopped region.
    * - ``core_reset``
      - Core reset alone in mid traffic. The streams stop, an accepted access
-       ends with ``SLVERR``, ``ID`` and ``AXI_STATUS`` stay readable, a
-       stopped tile is cleared, and an access in the first cycle after the
+       ends with ``SLVERR``, ``ID`` and ``AXI_STATUS`` stay readable and
+       are answered before the reset ends while a core-domain write waits,
+       a stopped tile is cleared, and an access in the first cycle after the
        reset ends is served. Then every PE of tile 0 fills its register
        file, one entry by an ``LDC`` with bit 24 clear, and its accumulator.
        Two readback images show every register file entry and ``mac_q`` on
@@ -90,9 +105,13 @@ for sign-off and in the four-state simulator for our own checks.
        in between, when they must all read zero.
    * - ``axi_reset``
      - AXI reset alone in mid traffic. The array keeps streaming, the answer
-       in flight is discarded, a write that reached the core domain takes
+       in flight is discarded, a write whose handshakes took place takes
        effect, and an access in the first cycle after the reset ends is
-       served.
+       served. Then accesses withdrawn by the reset after the slave raised
+       its ready but before the handshake: writes of ``REGION_SHAPE``,
+       ``LOAD_CMD`` (from a word with bad parity) and ``BIST_CMD`` and a read
+       of ``LOAD_STATUS`` with its refused flag set. None may take effect,
+       and no response may come out of the reset.
    * - ``scan_shift``
      - Random patterns in ``shift`` mode following the test procedure of the
        integration notes, then a core reset and a workload. SRAM contents
@@ -287,6 +306,22 @@ read the RTL with the same define. Its hand-off views are read back by
 Known gaps
 ----------
 
+- Pauses are checked on one-tile regions only. A region paused by
+  ``enable`` leaves its tiles in no region, so its hop registers are held
+  at zero, and in a wider region the words after the pause depend on the
+  step at which it came. The model has no cycle timing and cannot predict
+  them.
+- The AXI handshakes have no model. The withdrawn accesses and the reads
+  during a core reset are checked at the ports, and a withdrawn access
+  needs a slave that raises its ready after it has seen the valids. If the
+  ready is already high when the valids rise, the case cannot be made and
+  the run fails.
+- The DUT's AXI4-Lite inputs are copies of the master's signals, taken 1 ps
+  after every edge of the core clock, the sample tick and the scan clock,
+  because the simulator did not re-evaluate logic whose operands the
+  bench's class writes through its interface (``tools/README.rst``,
+  Simulation). A change that the class made at another time would reach
+  the DUT late.
 - The BIST fail flag and failing address need a faulty memory, which the
   testbench cannot make, so the testbench simulates only passing banks.
   They are checked by the BIST simulation, on one planted fault.

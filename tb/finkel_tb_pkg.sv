@@ -450,8 +450,58 @@ package finkel_tb_pkg;
       write_expect(region_ctrl_addr(r), 32'h7, 4'hF, RESP_OKAY);
     endtask
 
+    // Runs a region on from where it stopped, with no restart.
+    task resume_region(int r, int limit = 200000);
+      model.write_reg(region_ctrl_addr(r), 32'h3);
+      void'(model.run(r, limit));
+      write_expect(region_ctrl_addr(r), 32'h3, 4'hF, RESP_OKAY);
+    endtask
+
     task check_steps(int r);
       check_model_reg(region_steps_addr(r), $sformatf("REGION_STEPS[%0d]", r));
+    endtask
+
+    // Stops a region and returns its step count once two reads agree.
+    task stop_region(int r, output logic [31:0] count);
+      logic [31:0] again;
+      region_ctrl(r, 1, 0, 0);
+      read(region_steps_addr(r), count);
+      for (int i = 0; i < 8; i++) begin
+        read(region_steps_addr(r), again);
+        if (again === count) return;
+        count = again;
+      end
+      fail($sformatf("region %0d: step count still moving after the stop", r));
+    endtask
+
+    // Runs a region that owns no lane from a restart for at least count steps, then stops it and
+    // steps the model as far as the region went.
+    task run_unfed(int r, int count);
+      logic [31:0] steps_taken;
+      write(region_ctrl_addr(r), 32'h7);
+      wait_steps(r, count);
+      stop_region(r, steps_taken);
+      void'(model.run(r, steps_taken));
+    endtask
+
+    // Queues input words that count up from value.
+    task queue_count(int lane, int count, ref int value);
+      for (int i = 0; i < count; i++) begin
+        model.in_words[lane].push_back(value);
+        value++;
+      end
+    endtask
+
+    // Polls until a lane has given count output words.
+    task wait_received(int lane, int count, int timeout);
+      int waited = 0;
+      while (receive_index[lane] < count) begin
+        cycles(1);
+        if (++waited > timeout) begin
+          fail($sformatf("lane %0d: %0d words received, waiting for %0d", lane, receive_index[lane], count));
+          return;
+        end
+      end
     endtask
 
     // KERNELS
@@ -1185,6 +1235,15 @@ package finkel_tb_pkg;
       if (status[2] !== 1'b0) fail($sformatf("LOAD_STATUS[1] 0x%08h: error not cleared", status));
     endtask
 
+    // Far PEs show their far input register on the far out-link in word 0, and every other
+    // select is zero.
+    function void pass_far_image(output logic [31:0] image [WORDS]);
+      logic [31:0] quiet = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6, 3'd6);
+      for (int i = 0; i < WORDS; i++) image[i] = quiet;
+      image[2 * CONTEXT_DEPTH] = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6, OUT_FAR);
+      image[3 * CONTEXT_DEPTH] = image[2 * CONTEXT_DEPTH];
+    endfunction
+
     task test_stalls();
       random_columns(0);
       start_columns(0, 3, 500, 30000);
@@ -1224,6 +1283,75 @@ package finkel_tb_pkg;
         check_steps(k);
         check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d]", k));
       end
+
+      check_pauses();
+    endtask
+
+    // Pauses by enable and by run. A stopped region takes no step when its control word is
+    // rewritten, and a region paused between two steps gives the words it would have given
+    // without the pause. Regions 2 and 4 are one tile each, so no hop register feeds them.
+    task check_pauses();
+      logic [31:0] image [WORDS];
+      int paused [2] = '{2, 4};
+      int lanes [2] = '{2, 3};
+      logic [31:0] writes [] = '{2, 0, 1, 0, 2, 1, 5, 2, 0, 5, 1, 2};
+      int value = 1;
+
+      clear_regions();
+      for (int k = 0; k < LANES; k++) begin
+        in_hold_percent[k] = 0;
+        out_hold_percent[k] = 0;
+      end
+      pass_far_image(image);
+      write_image(2, 128, image);
+      write_image(7, 128, image);
+      set_region(0, 1, 1, 1, 1, 0);
+      set_region(2, 0, 2, 1, 1, 0);
+      set_region(4, 1, 3, 1, 1, 0);
+      region_ctrl(0, 1, 0, 0);
+      region_ctrl(2, 1, 0, 0);
+      region_ctrl(4, 1, 0, 0);
+      set_lane(0, 7, 0, 0, 0, 0, '0, '0);
+      set_lane(1, 7, 0, 0, 0, 0, '0, '0);
+      set_lane(2, 2, 1, 1, 0, 4, 1, 1);
+      set_lane(3, 4, 1, 1, 1, 4, 1, 1);
+      load_tile(2, 128);
+      load_tile(7, 128);
+
+      // control writes to a stopped region on tile 5
+      run_unfed(0, 20);
+      check_steps(0);
+      foreach (writes[i]) begin
+        write(region_ctrl_addr(0), writes[i]);
+        check_steps(0);
+      end
+
+      // pauses of 0 to 20 cycles while the words flow
+      foreach (lanes[i]) queue_count(lanes[i], 3000, value);
+      foreach (paused[i]) start_region(paused[i]);
+      cycles(30);
+      for (int pause = 0; pause < 16; pause++) begin
+        foreach (paused[i]) begin
+          case (pause % 4)
+            0: write(region_ctrl_addr(paused[i]), 32'h2);
+            1: write(region_ctrl_addr(paused[i]), 32'h1);
+            2: write(region_ctrl_addr(paused[i]), 32'h0);
+            default: begin
+              write(region_ctrl_addr(paused[i]), 32'h1);
+              write(region_ctrl_addr(paused[i]), 32'h2);
+            end
+          endcase
+        end
+        cycles((pause * 7) % 21);
+        foreach (paused[i]) write(region_ctrl_addr(paused[i]), 32'h3);
+        cycles(20);
+        foreach (lanes[i])
+          if (send_index[lanes[i]] + 100 > model.in_words[lanes[i]].size())
+            fail($sformatf("lane %0d ran dry during the pauses", lanes[i]));
+      end
+      wait_drained(20000, "pauses");
+      foreach (paused[i]) check_steps(paused[i]);
+      foreach (lanes[i]) check_model_reg(lane_count_addr(lanes[i]), $sformatf("LANE_COUNT[%0d]", lanes[i]));
     endtask
 
     task test_ii();
@@ -1252,6 +1380,91 @@ package finkel_tb_pkg;
       for (int k = 0; k < 4; k++) check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d]", k));
 
       test_kernels(40);
+      check_ii_changes();
+    endtask
+
+    // PE 2 fills rf[0..7] by LDI at II 8.
+    function void slot_rf_image(output logic [31:0] image [WORDS]);
+      for (int i = 0; i < WORDS; i++) image[i] = 32'd0;
+      for (int w = 0; w < RF_DEPTH; w++) image[2 * CONTEXT_DEPTH + w] = encode_ldi(3'(w), 16'h0100 * (w + 1));
+    endfunction
+
+    // Word w of PE 2 adds rf[w] to the far input and shows the sum on the far out-link, so that
+    // every output word names the word that made it. From word 8 on it subtracts rf[w - 8].
+    function void slot_tag_image(output logic [31:0] image [WORDS]);
+      logic [31:0] quiet = encode(OP_NOP, 3'd0, 1'b0, SRC_ZERO, SRC_ZERO, SRC_ZERO, 3'd6, 3'd6, 3'd6, 3'd6);
+      for (int i = 0; i < WORDS; i++) image[i] = quiet;
+      for (int w = 0; w < CONTEXT_DEPTH; w++)
+        image[2 * CONTEXT_DEPTH + w] = encode((w < RF_DEPTH) ? OP_ADD : OP_SUB, 3'(w % RF_DEPTH), 1'b0, SRC_FAR,
+                                              SRC_RF, SRC_ZERO, 3'd6, 3'd6, 3'd6, OUT_ALU);
+    endfunction
+
+    // II changes while region 1 (tile 1) is stopped, with no restart after them. The tile's
+    // pointer runs on under the new II and wraps at it or at D-1, and every pop and push must
+    // follow the word that executes. Each run stops where lane 1 has no word for a pop.
+    task check_ii_changes();
+      logic [31:0] image [WORDS];
+
+      clear_regions();
+      for (int k = 0; k < LANES; k++) if (k != 1) set_lane(k, 7, 0, 0, 0, 0, '0, '0);
+      slot_rf_image(image);
+      write_image(1, 128, image);
+      slot_tag_image(image);
+      write_image(1, 176, image);
+      set_region(1, 0, 1, 1, 1, RF_DEPTH - 1);
+      set_lane(1, 1, 0, 0, 0, 0, '0, '0);
+      region_ctrl(1, 1, 0, 0);
+      load_tile(1, 128);
+      run_unfed(1, 12);
+      load_tile(1, 176);
+
+      // II 3 to 5 with the pointer wrapped: the stop comes before word 2
+      set_region(1, 0, 1, 1, 1, 2);
+      set_lane(1, 1, 1, 1, 0, 0, 'b101, '1);
+      queue_words(1, 41, 30000);
+      start_region(1);
+      wait_drained(4000, "II 3 before the change");
+      region_ctrl(1, 1, 0, 0);
+      check_steps(1);
+      if (model.steps[1] % 3 != 0) fail($sformatf("II 3 run stopped after %0d steps", model.steps[1]));
+      set_region(1, 0, 1, 1, 1, 4);
+      queue_words(1, 41, 30000);
+      resume_region(1);
+      wait_drained(4000, "II raised from 3 to 5");
+      check_steps(1);
+
+      // II D to 3 with the pointer at 6, above the new II
+      region_ctrl(1, 1, 0, 0);
+      set_region(1, 0, 1, 1, 1, CONTEXT_DEPTH - 1);
+      set_lane(1, 1, 1, 1, 0, 0, 'b100010, '1);
+      queue_words(1, 41, 30000);
+      start_region(1);
+      wait_drained(4000, "II D before the change");
+      region_ctrl(1, 1, 0, 0);
+      check_steps(1);
+      if ((model.steps[1] - 1) % CONTEXT_DEPTH != 5)
+        fail($sformatf("II %0d run stopped after %0d steps", CONTEXT_DEPTH, model.steps[1]));
+      set_region(1, 0, 1, 1, 1, 2);
+      queue_words(1, 41, 30000);
+      resume_region(1);
+      wait_drained(4000, "II lowered from D to 3");
+      check_steps(1);
+
+      // random II and pop slots at each stop
+      for (int change = 0; change < 12; change++) begin
+        int ii_field = $urandom_range(CONTEXT_DEPTH - 1);
+        logic [DEPTH-1:0] pop = $urandom();
+        pop[$urandom_range(ii_field)] = 1'b1;
+        region_ctrl(1, 1, 0, 0);
+        set_region(1, 0, 1, 1, 1, ii_field);
+        set_lane(1, 1, 1, 1, 0, 0, pop, '1);
+        queue_words(1, $urandom_range(1, 30), 30000);
+        resume_region(1);
+        wait_drained(4000, $sformatf("II changed to %0d", ii_field + 1));
+      end
+      check_steps(1);
+      check_model_reg(lane_count_addr(1), "LANE_COUNT[1]");
+      region_ctrl(1, 1, 0, 0);
     endtask
 
     // Accumulate-in-place kernel on tile 0: PE 2 sums squares in acc, PE 3 keeps a running sum in rf[1].
@@ -1314,6 +1527,68 @@ package finkel_tb_pkg;
         for (int k = 0; k < 2; k++) check_model_reg(lane_count_addr(k), $sformatf("LANE_COUNT[%0d]", k));
         flush_streams();
       end
+
+      check_drop_changes();
+    endtask
+
+    // Lane 2 counts its pushes from the owner's restart, discarded ones included, up to 255, and
+    // discards while the count is below the drop field as it stands. Tiles 2 and 6 pass the lane on.
+    task check_drop_changes();
+      logic [31:0] image [WORDS];
+      logic [31:0] steps_taken;
+      int value = 1;
+      int raised;
+
+      pass_far_image(image);
+      write_image(2, 128, image);
+      write_image(6, 128, image);
+      set_region(2, 0, 2, 1, 1, 0);
+      set_region(6, 1, 2, 1, 1, 0);
+      region_ctrl(2, 1, 0, 0);
+      region_ctrl(6, 1, 0, 0);
+      set_lane(2, 2, 1, 1, 0, 2, 1, 1);
+      load_tile(2, 128);
+      load_tile(6, 128);
+
+      // raised to 9 about 40 pushes after the restart, while the words flow
+      queue_count(2, 150, value);
+      start_region(2);
+      wait_received(2, 40, 2000);
+      write(lane_ctrl_addr(2), 32'h0000_0932);
+      wait_drained(4000, "drop field raised under the count");
+
+      // raised above the count while the region waits for input, so that the difference is dropped
+      raised = model.drop_seen[2] + 6;
+      write(lane_ctrl_addr(2), 32'h0000_0032 | (raised << 8));
+      queue_count(2, 150, value);
+      void'(model.run(2, 200000));
+      wait_drained(4000, "drop field raised over the count");
+
+      // the count stops at 255, so a field of 255 discards nothing more
+      write(lane_ctrl_addr(2), 32'h0000_FF32);
+      queue_count(2, 40, value);
+      void'(model.run(2, 200000));
+      wait_drained(4000, "drop field at 255");
+      check_steps(2);
+
+      // raised while the owner is stopped, then handed to stopped region 6; both go on unrestarted
+      region_ctrl(2, 1, 0, 0);
+      write(lane_ctrl_addr(2), 32'h0000_0232);
+      queue_count(2, 40, value);
+      start_region(2);
+      wait_drained(4000, "drop count before the hand-over");
+      region_ctrl(2, 1, 0, 0);
+      write(lane_ctrl_addr(2), 32'h0000_0932);
+      write(lane_ctrl_addr(2), 32'h0000_0976);
+      queue_count(2, 60, value);
+      resume_region(6);
+      region_ctrl(2, 1, 1, 0);
+      wait_drained(4000, "drop count after the hand-over");
+      stop_region(2, steps_taken);
+      void'(model.run(2, steps_taken - model.steps[2]));
+      check_steps(2);
+      check_steps(6);
+      check_model_reg(lane_count_addr(2), "LANE_COUNT[2]");
     endtask
 
     // PE REGISTERS THROUGH A CORE RESET
@@ -1415,10 +1690,23 @@ package finkel_tb_pkg;
       pe_readback(north_base, "north readback after the reset");
     endtask
 
+    // Reads an AXI-domain register while the core domain is in reset and a write waits.
+    task check_read_in_reset(logic [15:0] addr, logic [31:0] expected, string what);
+      logic [31:0] data;
+      logic [1:0] resp;
+      axi_read(addr, data, resp);
+      if (vif.rst_core_n !== 1'b0)
+        fail($sformatf("%s answered only after the core reset, with a write waiting", what));
+      else if (resp !== RESP_OKAY || data !== expected)
+        fail($sformatf("%s in core reset with a write waiting: %s 0x%08h, expected 0x%08h", what, resp_name(resp),
+                       data, expected));
+    endtask
+
     task test_core_reset();
       logic [31:0] image [WORDS];
       logic [31:0] read_value, pending_value;
       logic [1:0] read_resp, pending_resp, write_resp;
+      bit domain_reads_done = 0;
 
       // region 2 runs a short stream and stops with state left in its tiles
       random_columns(0);
@@ -1457,7 +1745,12 @@ package finkel_tb_pkg;
           model.write_reg(region_shape_addr(6), 32'h0003_1102);
         end
         begin
-          cycles(20);
+          cycles(4);
+          if (vif.axil_awvalid !== 1'b1) fail("no write waiting in the core reset");
+          check_read_in_reset(ADDR_AXI_STATUS, 32'd1, "AXI_STATUS");
+          check_read_in_reset(ADDR_ID, 32'h464B0000 | CONTEXT_DEPTH, "ID");
+          domain_reads_done = 1;
+          cycles(10);
           axi_read(lane_ctrl_addr(2), pending_value, pending_resp);
         end
         while (!vif.rst_core_n) begin
@@ -1467,7 +1760,10 @@ package finkel_tb_pkg;
             fail("core-domain access accepted in core reset");
         end
         begin
+          // the reset is held until the reads are answered, for 320 cycles at most
           cycles(40);
+          for (int i = 0; i < 320 && !domain_reads_done; i++) cycles(1);
+          cycles(30);
           expect_stream_idle = 0;
           model.core_reset();
           flush_streams();
@@ -1585,6 +1881,79 @@ package finkel_tb_pkg;
 
       wait_drained(20000, "through the AXI reset");
       for (int k = 0; k < 2; k++) check_steps(k);
+
+      check_withdrawn_accesses();
+    endtask
+
+    // Presents a write or a read and, once the slave shows a ready for it, pulls rst_axil_n low and
+    // takes the valids down before the next clk_axi edge, as a master does in reset. No handshake
+    // takes place. The slave must have seen the valids at one edge at least, or the case fails.
+    task withdraw_access(bit is_write, logic [15:0] addr, logic [31:0] data);
+      int edges = 0;
+      bit ready = 0;
+      axi_wait_edge();
+      @(negedge vif.clk_core);
+      if (is_write) begin
+        vif.axil_awaddr = addr;
+        vif.axil_wdata = data;
+        vif.axil_wstrb = 4'hF;
+        vif.axil_awvalid = 1;
+        vif.axil_wvalid = 1;
+      end else begin
+        vif.axil_araddr = addr;
+        vif.axil_arvalid = 1;
+      end
+      while (edges < 20) begin
+        axi_wait_edge();
+        ready = is_write ? (vif.axil_awready || vif.axil_wready) : vif.axil_arready;
+        if (ready) break;
+        edges++;
+        @(negedge vif.clk_core);
+      end
+      vif.rst_axil_n = 0;
+      vif.axil_awvalid = 0;
+      vif.axil_wvalid = 0;
+      vif.axil_arvalid = 0;
+      if (!ready || edges == 0)
+        fail($sformatf("access to 0x%04h: no ready after the valids were seen (%0d edges)", addr, edges));
+
+      // no response comes out of the reset
+      for (int i = 0; i < 20; i++) begin
+        @(posedge vif.sample_tick);
+        if (vif.axil_bvalid !== 1'b0 || vif.axil_rvalid !== 1'b0)
+          fail($sformatf("withdrawn access to 0x%04h: bvalid %b rvalid %b in the AXI reset", addr, vif.axil_bvalid,
+                         vif.axil_rvalid));
+      end
+      vif.rst_axil_n = 1;
+      cycles(4);
+    endtask
+
+    // Writes and a read withdrawn by the AXI reset before their handshake have no effect.
+    task check_withdrawn_accesses();
+      logic [31:0] status;
+
+      withdraw_access(1, region_shape_addr(6), 32'h0001_0312);
+      check_model_reg(region_shape_addr(6), "REGION_SHAPE[6] after a withdrawn write");
+
+      // a load from word 200, which fails parity, would show in the status
+      write(sram_parity_addr(3, 200), 32'h1357_9BDF);
+      read(load_status_addr(3), status);
+      withdraw_access(1, load_cmd_addr(3), 32'd200);
+      cycles(2 * WORDS);
+      check_read(load_status_addr(3), status, "LOAD_STATUS[3] after a withdrawn LOAD_CMD");
+
+      read(bist_status_addr(3), status);
+      withdraw_access(1, bist_cmd_addr(3), 32'd1);
+      cycles(20);
+      check_read(bist_status_addr(3), status, "BIST_STATUS[3] after a withdrawn BIST_CMD");
+      check_model_reg(sram_addr(3, 70), "SRAM[3][70] after a withdrawn BIST_CMD");
+
+      // region 0 runs, so its load command is refused, and only a read that is served clears the flag
+      read(load_status_addr(0), status);
+      write_expect(load_cmd_addr(0), 32'd0, 4'hF, RESP_OKAY);
+      withdraw_access(0, load_status_addr(0), 32'd0);
+      check_read(load_status_addr(0), status | 32'h8, "LOAD_STATUS[0] after a withdrawn read");
+      check_read(load_status_addr(0), status, "LOAD_STATUS[0] after a served read");
     endtask
 
     // SCAN CLOCK

@@ -6,6 +6,34 @@ module finkel_top_tb;
 
   finkel_tb_if bus ();
 
+  // AXI4-LITE MASTER TO THE DUT
+  // The bench's class writes these members through the virtual interface, and the simulator did not
+  // re-evaluate logic that reads only such members (an AND of the two write valids stayed 0). The DUT
+  // therefore reads copies that a module process takes 1 ps after every edge of the core clock, the
+  // sample tick and the scan clock, the times at which the class changes them.
+  logic axil_awvalid;
+  logic [15:0] axil_awaddr;
+  logic axil_wvalid;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_bready;
+  logic axil_arvalid;
+  logic [15:0] axil_araddr;
+  logic axil_rready;
+
+  always @(bus.clk_core or bus.sample_tick or bus.scan_clk) begin
+    #0.001;
+    axil_awvalid = bus.axil_awvalid;
+    axil_awaddr = bus.axil_awaddr;
+    axil_wvalid = bus.axil_wvalid;
+    axil_wdata = bus.axil_wdata;
+    axil_wstrb = bus.axil_wstrb;
+    axil_bready = bus.axil_bready;
+    axil_arvalid = bus.axil_arvalid;
+    axil_araddr = bus.axil_araddr;
+    axil_rready = bus.axil_rready;
+  end
+
   finkel_top dut (
     .clk_core(bus.clk_core),
     .clk_axi_en(bus.clk_axi_en),
@@ -22,21 +50,21 @@ module finkel_top_tb;
     .m_axis_tvalid(bus.m_axis_tvalid),
     .m_axis_tready(bus.m_axis_tready),
     .m_axis_tdata(bus.m_axis_tdata),
-    .axil_awvalid(bus.axil_awvalid),
+    .axil_awvalid(axil_awvalid),
     .axil_awready(bus.axil_awready),
-    .axil_awaddr(bus.axil_awaddr),
-    .axil_wvalid(bus.axil_wvalid),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
     .axil_wready(bus.axil_wready),
-    .axil_wdata(bus.axil_wdata),
-    .axil_wstrb(bus.axil_wstrb),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
     .axil_bvalid(bus.axil_bvalid),
-    .axil_bready(bus.axil_bready),
+    .axil_bready(axil_bready),
     .axil_bresp(bus.axil_bresp),
-    .axil_arvalid(bus.axil_arvalid),
+    .axil_arvalid(axil_arvalid),
     .axil_arready(bus.axil_arready),
-    .axil_araddr(bus.axil_araddr),
+    .axil_araddr(axil_araddr),
     .axil_rvalid(bus.axil_rvalid),
-    .axil_rready(bus.axil_rready),
+    .axil_rready(axil_rready),
     .axil_rdata(bus.axil_rdata),
     .axil_rresp(bus.axil_rresp)
   );
