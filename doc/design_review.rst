@@ -84,7 +84,8 @@ the verification plan).
        access.
      - high
      - The access ends with ``SLVERR``. After an AXI reset the old answer is
-       discarded, and a write that reached the core domain takes effect.
+       discarded. A write whose address and data handshakes both took place
+       takes effect, and one withdrawn before them has none (row 56).
      - ``core_reset``, ``axi_reset``
    * - 9
      - A synchronous reset cannot reach tile registers behind closed clock
@@ -114,7 +115,7 @@ the verification plan).
        accesses could hold a load past its limit.
      - medium
      - A BIST start is refused while a load or an AXI access to that bank
-       is in progress. Loads go before AXI, which waits. The core register
+       is in progress, or while its BIST runs. Loads go before AXI, which waits. The core register
        decoder serves one AXI access at a time, and BIST is started by an
        AXI write, so a start can never meet an AXI access to its bank.
      - ``bist``
@@ -643,3 +644,58 @@ A reading of release 1.3 found the following.
        went to 1,540 and 1,216 hold buffers, with hold under the windows
        at +4.4 ps or more and sign-off hold at +12.3 ps or more.
      - ``runs/top_hold_buffers.rst``, ``runs/release_1_5.rst``
+   * - 53
+     - A region was stepped on its enable of the cycle before, so a write of
+       ``REGION_CTRL`` = 2 to a region stopped by ``run`` took one more step,
+       and a pause by ``enable`` ran a decided step after the tile had left
+       the region, which pushed 0 in place of the lane word.
+     - high
+     - A step is decided only while the enable is set now and was set a
+       cycle before, so every decided step runs on the membership, isolation
+       and hop state that it was decided on.
+     - ``stalls``
+   * - 54
+     - A lane counted only its discarded pushes against the drop field, so
+       raising the field while the owner ran, or while it was stopped and
+       the lane changed hands, discarded pushes again long after the
+       restart.
+     - medium
+     - The lane counts every push since its owner's restart or the core
+       reset, up to 255, and discards while that count is below the field.
+     - ``restart``
+   * - 55
+     - The spine's slot copy advanced against the II of each step and
+       wrapped at II only, while the tile's pointer wraps at the II of the
+       step and at D-1 when the word is fetched. After an II change while
+       stopped, the lanes popped and pushed on the wrong words until the
+       next restart.
+     - high
+     - The spine keeps a copy of the fetch pointer that wraps as the tile's
+       does, and each step takes the value of the fetch before it.
+     - ``ii``
+   * - 56
+     - The AXI4-Lite slave committed an access in its accept state without
+       checking that the valids were still high at the handshake edge. A
+       master that dropped them in an AXI reset still had its write, load
+       or BIST start carried out.
+     - high
+     - An access takes effect only if its handshake took place. A withdrawn
+       access returns the slave to idle with no request and no response.
+     - ``axi_reset``
+   * - 57
+     - Any write on the address channel blocked reads, so during a core
+       reset a write that had to wait held off reads of ``ID`` and
+       ``AXI_STATUS`` until the reset ended.
+     - medium
+     - A read gives way only to a write that is taken in the same cycle.
+     - ``core_reset``
+   * - 58
+     - A capture runs the SRAMs with the scanned-in address, data and
+       enables, so it can write any bank, and a word with correct parity
+       would then load and run without an error. The exit from test mode
+       asked only for both resets and a load of every tile.
+     - high
+     - Leaving test mode also writes every SRAM image again over
+       AXI4-Lite before the tiles are loaded (interface specification,
+       Modes; integration notes, Entering and leaving test).
+     - the exit procedure, which no run makes after a capture

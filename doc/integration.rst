@@ -383,7 +383,8 @@ next clock edge. The tester follows this sequence:
    again, which unloads the captured data.
 6. To leave test, stop ``scan_clk`` and ``clk_core`` low, set both pins
    low, wait the settle time, start ``clk_core`` with ``clk_axi_en``
-   toggling, and apply both resets.
+   toggling, and apply both resets. After the resets, write every SRAM
+   image again over AXI4-Lite, then load every tile.
 
 The project's ``scan_en`` check times that network on its own from the pin,
 at SS with the late derates. In ``release_1_2`` it reported a worst
@@ -400,7 +401,10 @@ low would give tiles 2, 3, 6 and 7 a rising edge, so their first unload
 would not hold the functional state. Leaving test, both resets clear what
 the switch may have disturbed. Both are needed, because the AXI slave's
 flops are on chains 16 and 17 and the core reset keeps the AXI domain. The
-context stores then hold scan data and must be loaded again.
+context stores then hold scan data. A capture can also have written any SRAM
+bank, and such a word may carry correct parity, so a load would pass it
+without an error. This is why step 6 writes every image again before the
+tiles are loaded.
 
 Capture order
 ~~~~~~~~~~~~~
@@ -459,9 +463,9 @@ register map):
 
 Software writes ``BIST_CMD[b]`` and reads ``BIST_STATUS[b]`` until done is
 set. The bank passed if fail is clear, and otherwise bits 15:8 give the first
-failing address. A start is refused while the bank's load runs or an
-AXI access to the bank is in progress, and then only the refused flag is
-set, which any read of the status clears. Done and
+failing address. A start is refused while the bank's load runs, an AXI
+access to the bank is in progress, or its BIST runs, and then only the
+refused flag is set, which any read of the status clears. Done and
 fail are sticky until the next start that is taken. The eight banks can be
 started one after another and run together. While a bank's BIST runs, its
 loads are refused and AXI accesses to its SRAM window end with ``SLVERR``.

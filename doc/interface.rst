@@ -18,9 +18,10 @@ Conventions
 
 - Bit 0 is the least significant bit. Signed values are two's complement.
 - A *step* of a region is a core clock cycle in which the region's tiles are
-  enabled. All region state (context pointers, PE registers, spine hop
-  registers, lane registers) changes only at steps, so a region's results do
-  not depend on when it stalls.
+  enabled. Apart from resets, restarts and the hop registers of a tile that
+  leaves its region, all region state (context pointers, PE registers, spine
+  hop registers, lane registers) changes only at steps, so a region's results
+  do not depend on when it stalls.
 - Array coordinates: PE row 0 is the north edge and PE column 0 the west edge.
   Tile ``t`` sits at tile row ``t / 4`` and tile column ``t % 4``.
 
@@ -146,7 +147,9 @@ Access rules across resets:
   effect is undefined.
 - After an AXI reset alone, the slave accepts no core-domain access until the
   core side has finished and answered the access that was in flight. That
-  answer is discarded. A write that reached the core domain takes effect.
+  answer is discarded. A write whose address and data handshakes both took
+  place takes effect, and one withdrawn before them has none. A read
+  withdrawn before its handshake has no effect either.
 - The first access after either reset ends is served normally.
 
 Modes
@@ -175,8 +178,9 @@ Modes
 ``scan_mode`` and ``scan_en`` are static. They may change only while
 ``scan_clk`` and ``clk_core`` are stopped, and must then settle for the time
 given in the integration notes before a clock edge. Every flop, the context
-stores included, holds test data after scan, so leaving test mode must be
-followed by a core reset, an AXI4-Lite reset and a load of every tile. The
+stores included, holds test data after scan, and a capture can write the
+SRAMs, so leaving test mode must be followed by a core reset, an AXI4-Lite
+reset, every SRAM image written again, and a load of every tile. The
 AXI4-Lite slave's registers sit on the top's chains, and only
 ``rst_axil_n`` clears them. A clock edge that the tile
 clock muxes make while ``scan_mode`` changes is harmless for the same reason.
@@ -322,11 +326,11 @@ Each PE has these registers:
 
 The tile's context pointer ``ptr`` (0 to D-1) is shared by its four PEs. It is
 cleared by reset and by restart, and at each step it becomes ``ptr + 1``, or 0
-when ``ptr`` equals ``cfg_ii``. At each step every PE loads ``instr`` from
-``ctx[ptr]``, so the word fetched at step ``n`` executes at step ``n+1``, and
-the instruction executed at step 0 after a restart is ``instr = 0`` (a NOP
-whose out-links all carry ``alu_q``). Load ``cfg_ii`` with a value below D; a
-larger value is clamped to D-1 by the region table.
+when ``ptr`` equals ``cfg_ii`` or D-1. At each step every PE loads ``instr``
+from ``ctx[ptr]``, so the word fetched at step ``n`` executes at step
+``n+1``, and the instruction executed at step 0 after a restart is
+``instr = 0`` (a NOP whose out-links all carry ``alu_q``). Load ``cfg_ii``
+with a value below D; a larger value is clamped to D-1 by the region table.
 
 Context word
 ~~~~~~~~~~~~
@@ -499,10 +503,10 @@ For each tile, the spine drives:
 - ``cfg_run``: high in the cycle before each step of the region.
 - ``cfg_restart``: one cycle, when software writes ``restart`` to the region.
 
-A region steps when it is enabled, its ``run`` bit is set, and every lane
-that it owns can take part in the step (see Stream lanes). Otherwise it
-stalls: its tiles' clocks are held off, and its hop registers, lane registers
-and pointer copies hold.
+An enabled region steps when its ``run`` bit is set and every lane that it
+owns can take part in the step (see Stream lanes). Otherwise it stalls. Its
+tiles' clocks are then held off, and its hop registers, lane registers and
+pointer copy hold.
 
 Stream lanes
 ------------
@@ -515,10 +519,11 @@ a core reset, which may still show the last word.
 
 The lane table gives for each lane an owner region, enables for its input and
 output halves, a pop mask and a push mask of D bits each, an output row
-select, and a drop count. The spine keeps a copy of each region's context
+select, and a drop field. The spine keeps a copy of each region's context
 pointer, which gives the *slot* of each step: the index of the context word
 that executes at that step. Step 0 after a restart has no slot, and step
-``n >= 1`` has slot ``(n - 1) mod II``.
+``n >= 1`` has slot ``(n - 1) mod II`` while II is unchanged since the
+restart.
 
 Input half. The lane register of lane ``k`` drives the ``far_in`` of tiles
 ``k`` and ``k+4`` when that tile is in the owner region (zero otherwise). At a
@@ -529,9 +534,11 @@ registers of the PEs after step ``n+1``.
 
 Output half. At a step of the owner region whose slot has its push bit set,
 the ``far_out`` of tile ``k`` (row select 0) or ``k+4`` (row select 1) as it
-stands during that step is pushed into the output FIFO. The first ``drop``
-pushes after each restart are discarded. Such a step waits until the output
-FIFO has room. Words leave in push order.
+stands during that step is pushed into the output FIFO. Such a step waits
+until the output FIFO has room. A lane counts its pushes, discarded ones
+included, from zero at each restart of its owner region and at a core reset,
+up to 255, and discards a push while that count is below the drop field as it
+stands. A discarded push does not wait for room. Words leave in push order.
 
 A lane whose owner region is not enabled, or whose half is disabled, neither
 pops nor pushes and stalls nothing. A disabled input half keeps its FIFO
@@ -540,9 +547,11 @@ contents, and a core reset empties every FIFO.
 Restart. Writing ``restart`` to a region clears, in one cycle that is not a
 step, the pointers and PE state of its tiles (as the PE table gives), its hop
 registers, the lane registers of the lanes it owns, the spine's copy of its
-pointer and its step counter, and reloads the drop counts of its lanes. The
-register files, the context stores and the FIFOs are kept. If the region is
-running it steps again from step 0 after the restart.
+pointer and its step counter. It also clears the push counts of its lanes.
+The register files, the context stores and the FIFOs are kept. If the region is
+running it steps again from step 0 after the restart. A write that sets
+``enable`` and ``restart`` together restarts the tiles that the region then
+holds.
 
 Context SRAMs and parity
 ------------------------
@@ -551,7 +560,8 @@ Bank ``b`` (0 to 7) is a 256 x 34 single-port SRAM that serves tile ``b``.
 Each word holds 32 data bits and two even-parity bits: bit 32 covers bits 15:0
 and bit 33 covers bits 31:16. A word written over AXI gets correct parity,
 unless written through the parity-invert window. SRAM contents survive every
-reset. The SRAMs are disabled (chip enable low) while ``scan_en`` is high.
+reset. The SRAMs are disabled (chip enable low) while ``scan_en`` is high. A
+capture can write them.
 
 Each bank serves one requester at a time, in this priority: BIST, load, AXI.
 An AXI access to a bank whose load is running waits for the load to end.
@@ -577,9 +587,11 @@ is busy, when the bank's BIST is running, or when the tile's region is enabled
 with its ``run`` bit set. A load of one tile takes at most ``4 D + 8`` cycles
 from the cycle in which the command is taken to the cycle in which the last
 word is written, and the channel reports the count in ``LOAD_STATUS``. A word
-with a parity error is not sent: the channel stops, sets the error flag and
-records the word's address. Words before it have been written. The loads of
-different banks run in parallel.
+with a parity error is not sent, and the channel stops there. Words before it
+have been written. The load then ends with busy clear and done and error set.
+``LOAD_STATUS`` bits 15:8 hold the SRAM address of the last word that failed,
+and bits 31:16 the cycles to the stop. The loads of different banks run in
+parallel.
 
 Memory BIST
 -----------
@@ -587,20 +599,25 @@ Memory BIST
 Each bank has a March C- engine: ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1)
 down(r1,w0) up(r0)`` over all 256 words and all 34 bits, one operation per
 cycle. A start is refused (refused flag, no effect) while the bank's load
-channel is busy or an AXI access to the bank is in progress. While BIST runs,
-load commands for the bank are refused and AXI accesses to its SRAM window
-end with ``SLVERR``. BIST leaves the bank all zeros. The status gives done,
-pass or fail, and the first failing address, which is the address of the
-first read in March order that returns a wrong value in any bit. A bit that
-reads wrong at one word only therefore gives that word's address.
+channel is busy, an AXI access to the bank is in progress, or its BIST runs.
+While BIST runs, load commands for the bank are refused and AXI accesses to
+its SRAM window end with ``SLVERR``. BIST leaves the bank all zeros. The
+status gives done, pass or fail, and the first failing address, which is the
+address of the first read in March order that returns a wrong value in any
+bit. A bit that reads wrong at one word only therefore gives that word's
+address.
+``BIST_STATUS`` bits 15:8 read 0 after a pass.
 
 AXI4-Lite register map
 ----------------------
 
-Byte addresses, 32-bit registers, word aligned. A write must have
-``wstrb = 4'hF``, or it ends with ``SLVERR`` and has no effect. An address in
-no window ends with ``DECERR``. Reserved bits read 0. Registers not
-listed as AXI domain are in the core domain.
+Byte addresses, 32-bit registers, word aligned. Every address that the table
+does not list ends with ``DECERR``, the unused words of each register block
+included. A write to a read-only register ends with ``OKAY`` and has no
+effect. A read of ``LOAD_CMD`` or ``BIST_CMD`` returns 0 with ``OKAY``. A
+``wstrb`` other than ``4'hF`` ends with ``SLVERR`` at every address, and the
+write then has no effect. Reserved bits read 0. Registers not listed as AXI
+domain are in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +652,7 @@ listed as AXI domain are in the core domain.
      - ``LANE_CTRL[k]``
      - RW
      - bits 2:0 owner region, bit 4 input enable, bit 5 output enable, bit 6
-       output row, bits 15:8 drop count
+       output row, bits 15:8 drop field
    * - ``0x0204 + 16 k``
      - ``LANE_MASKS[k]``
      - RW
@@ -670,14 +687,18 @@ listed as AXI domain are in the core domain.
    * - ``0x8004 + 2048 b + 8 w``
      - ``SRAM_PARITY[b][w]``
      - RW
-     - read: bits 1:0 the stored parity; write: data with both parity bits
-       inverted, for tests
+     - read: bit 0 the stored parity of bits 15:0 (SRAM bit 32), bit 1 that
+       of bits 31:16 (bit 33); write: data with both parity bits inverted, for
+       tests
 
 The done, error and refused flags are sticky. A new command that is taken
 clears done and error, and any read of the status register clears refused.
-Writing a region's ``enable`` or ``run`` to 0 stops it after the current
-step; its state is kept. Changing a region's shape, or a lane's owner, while
-the region runs gives undefined results.
+Writing a region's ``run`` to 0 stops it after the current step, and its
+state is kept. Writing its ``enable`` to 0 does the same, except that its
+tiles then belong to no region, so their hop registers hold zero. Changing a
+region's shape, or a lane's owner, while the region runs gives undefined
+results. A tile keeps its pointer when it joins or leaves a region, and only
+a restart aligns the pointers of a region's tiles with the spine's copy.
 
 Requests that meet
 ------------------
@@ -689,7 +710,8 @@ Requests that meet
      - outcome
    * - load command while the bank's BIST runs
      - refused
-   * - BIST start while the bank's load or an AXI access to it is in progress
+   * - BIST start while the bank's load or an AXI access to it is in progress,
+       or its BIST runs
      - refused
    * - AXI access to a bank while its load runs
      - waits for the load to end
@@ -697,11 +719,14 @@ Requests that meet
      - ``SLVERR``, no effect
    * - load command for a tile whose region runs
      - refused
+   * - ``run`` set while a load of one of the region's tiles is busy
+     - not allowed, because the region would run on a partly written context
+       store
    * - load of one region while other regions run
      - allowed; other regions are not disturbed
    * - two regions naming one lane
      - only the lane's owner uses it
    * - a region's tile in the row that a lane's output row does not select
      - its ``far_out`` is not pushed
-   * - simultaneous AXI read and write
-     - the write is served first
+   * - a read and a write presented at the same ``clk_axi`` edge
+     - the write is taken first, unless it must wait for the core domain

@@ -80,8 +80,9 @@ Q) per lane per cycle. Input lane ``k`` feeds the ``far_in`` links of tiles
 them. Each lane has an 8-word FIFO at each port, which covers the stall round
 trip so a region keeps one word per cycle. Pop and push masks of
 ``CONTEXT_DEPTH`` bits select the slots at which a lane moves a word, and a
-drop count discards the pushes made while a kernel's pipeline fills. Lanes 0
-and 1 enter at the west end of the spine and lanes 2 and 3 at the east end.
+drop field sets how many pushes after a restart are discarded while a
+kernel's pipeline fills. Lanes 0 and 1 enter at the west end of the spine and
+lanes 2 and 3 at the east end.
 
 Load engine
 ~~~~~~~~~~~
