@@ -673,3 +673,19 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 16,776, 30,057, 15,952, 29,297
+   * - ``port_faults_record``
+     - ``66f54bd``
+     - base and depth-8 tops, full flow on the mended RTL, with release
+       1.5's tiles rebuilt unchanged
+     - GDS and record runs, SIGNOFF PASS at all four levels: five port
+       faults mended; the derivative's placement and port-buffer check
+       needed the NOR-mapped reset gate and the port buffer after the
+       second stitch (``f29ed89``, ``66f54bd``); hold buffers 1,242 and
+       1,207
+     - +31.4, +67.6
+     - 0
+     - +14.0, +14.0
+     - 
+     - 0
+     - 4,500.9, 4,443.9
+     - 29,640, 29,640
