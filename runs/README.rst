@@ -689,3 +689,17 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 4,500.9, 4,443.9
      - 29,640, 29,640
+   * - ``release_1_6``
+     - ``b490621``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check; every project check, IR maps, hand-off readback and ECO proof
+       passed in both designs; crosstalk step not ended at the time of the
+       record
+     - +67.3 tile, +31.4 top, +65.7 and +67.6 at depth 8
+     - 0
+     - +13.1, +14.0, +12.6, +14.0
+     - 
+     - 0
+     - 
+     - 16,776, 29,640, 15,952, 29,640

@@ -15,17 +15,16 @@ planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both designs are release 1.5, which closes the top's reset paths under
-crosstalk with timing windows, cuts the tops' hold buffers, and makes the
-crosstalk step fail on its own misses. The tiles are unchanged. One `make
-signoff` from a clean checkout of commit `7022c12`, with the lock files
-beside it, ran both designs: all four levels gave SIGNOFF PASS with the
-release bars and the lock check, every project check of `make checks`
-passed in both, and so did the hand-off readback in all three modes, the
-merge check, the ECO proof and the crosstalk step, with every slack under
-timing windows positive at every level, mode and corner and flat
-(`runs/release_1_5.rst`). The figures below come from that run. The base
-top stays 10 buffers over its hold-buffer target (Status).
+Both designs are release 1.6, which mends five faults at the ports of the
+top (region stepping, the drop count, the slot copy and two in the AXI4-Lite
+slave) and is laid out again. The tiles are unchanged. One `make signoff`
+from a clean checkout of commit `b490621`, with the lock files beside it,
+ran both designs: all four levels gave SIGNOFF PASS with the release bars
+and the lock check, and every project check of `make checks`, the IR maps,
+the hand-off readback and the ECO proof passed in both
+(`runs/release_1_6.rst`). The figures below come from that run. Its
+crosstalk step had not ended when this record was written, so the crosstalk
+rows still give release 1.5's layouts (Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -33,29 +32,29 @@ top stays 10 buffers over its hold-buffer target (Status).
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_5` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_5` |
-| top setup and hold, every mode, SS and FF | no negative slack | +49.0 ps setup, +12.5 ps hold | `release_1_5` |
-| flat timing across both levels, every mode | no negative slack | +50.1 ps setup, +12.7 ps hold | `release_1_5` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.214% + 1.617% = 1.831% | `release_1_5` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.063% + 0.760% = 0.823% | `release_1_5` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_5` |
-| shift skew within a phase, flat | at most 100 ps | 61.4 ps (phase 0), 20.9, 20.3, 20.0 ps | `release_1_5` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_5` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_5` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_5` |
-| placed cells | estimate 222,000 | tile 16,776, top 30,057, 8 x 16,776 + 30,057 = 164,265 | `release_1_5` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +28.9 ps, flat func setup +19.7 ps, worst hold +4.4 ps (flat shift) | `release_1_5` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,407 nets over (worst top reset net 158 mV against 245 mV) | `release_1_5` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_6` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_6` |
+| top setup and hold, every mode, SS and FF | no negative slack | +31.4 ps setup, +14.0 ps hold | `release_1_6` |
+| flat timing across both levels, every mode | no negative slack | +31.9 ps setup, +13.1 ps hold | `release_1_6` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.21% + 1.60% = 1.82% | `release_1_6` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.06% + 0.76% = 0.82% | `release_1_6` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_6` |
+| shift skew within a phase, flat | at most 100 ps | 67.4 ps (phase 0), 23.2, 22.1, 20.8 ps | `release_1_6` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_6` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_6` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_6` |
+| placed cells | estimate 222,000 | tile 16,776, top 29,640, 8 x 16,776 + 29,640 = 163,848 | `release_1_6` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | release 1.5's layouts: no negative slack, worst hold +4.4 ps (flat shift); not yet read on release 1.6's | `release_1_5` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | release 1.5's layouts: 0 of 1,407 nets over; not yet read on release 1.6's | `release_1_5` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.996 mW per tile and 95.76 mW for the block, and
-66.85 mW in scan shift, where each tile counts at its functional
+each cycle. Power is 5.996 mW per tile and 95.80 mW for the block, and
+66.82 mW in scan shift, where each tile counts at its functional
 peak. The SRAM has a typical timing view only, so paths through it, and the
 SRAMs' share of power and IR drop, are estimates. The scan flush through all
-18 chains (31,621 bits) and the BIST simulation ran on the final netlists,
+18 chains (31,653 bits) and the BIST simulation ran on the final netlists,
 and the IR maps of both levels and both workloads are in
 `doc/images/ir_*.png`, all from the same run.
 
@@ -78,8 +77,8 @@ to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
 differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
 derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
 are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
-modes and budgets, and the locked outline goals of its own. Release 1.5's
-run signed it off beside the base (`runs/release_1_5.rst`).
+modes and budgets, and the locked outline goals of its own. Release 1.6's
+run signed it off beside the base (`runs/release_1_6.rst`).
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -87,24 +86,24 @@ run signed it off beside the base (`runs/release_1_5.rst`).
 | image load into one tile | context words + 8 = 40 cycles | 36 cycles |
 | context depth reported by the bench | 8 | 8 |
 | tile setup and hold, every mode, SS and FF | no negative slack | +65.7 ps setup, +12.6 ps hold |
-| top setup and hold, every mode, SS and FF | no negative slack | +71.7 ps setup, +12.3 ps hold |
+| top setup and hold, every mode, SS and FF | no negative slack | +67.6 ps setup, +14.0 ps hold |
 | flat timing across both levels, every mode | no negative slack | +60.7 ps setup, +12.8 ps hold |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.220% + 1.835% = 2.055% |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.046% + 0.842% = 0.888% |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.22% + 1.84% = 2.06% |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.05% + 0.84% = 0.89% |
 | SLVT share, each level | at most 32% | 0%, 0% |
-| shift skew within a phase, flat | at most 100 ps | 66.0 ps (phase 0), 13.5, 13.9, 14.0 ps |
+| shift skew within a phase, flat | at most 100 ps | 58.3 ps (phase 0), 12.9, 11.1, 11.6 ps |
 | tile utilization and aspect | about 54%, about 1.6:1 | 55.8% with spares (55.3% without), 1.51:1 |
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
-| placed cells | estimate 222,000 | tile 15,952, top 29,297, 8 x 15,952 + 29,297 = 156,913 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +47.6 ps, flat func setup +44.8 ps, worst hold +8.6 ps |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,309 nets over (worst top reset net 268 mV against 334 mV) |
+| placed cells | estimate 222,000 | tile 15,952, top 29,640, 8 x 15,952 + 29,640 = 157,256 |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | release 1.5's layouts: no negative slack, worst hold +8.6 ps; not yet read on release 1.6's |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | release 1.5's layouts: 0 of 1,309 nets over; not yet read on release 1.6's |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
-tile and 95.47 mW for the block (66.67 mW in scan shift). The top's IR drop
+tile and 95.83 mW for the block (66.76 mW in scan shift). The top's IR drop
 is higher than the base's at the same power, since its shorter die holds 21
-bumps against 24. The scan flush went through all 18 chains (27,461 bits).
+bumps against 24. The scan flush went through all 18 chains (27,485 bits).
 The IR maps and layout pictures are in `doc/images/ctx8/`.
 
 The derivative's hand-off views are written under its own level names,
@@ -120,8 +119,8 @@ released slacks (run record Derivative hand-off views and ECO proof).
 
 Closed: the interface specification and the plan, the RTL of both levels at
 full size (`CONTEXT_DEPTH` 12), the reference model and the twelve-run
-testbench (top coverage 99.6% of lines and 99.2% of branches, mutants 100%
-at both levels, and in control logic 100% at the tile and 95% at the top),
+testbench (top coverage 99.6% of lines and 99.3% of branches, mutants 100%
+at both levels of the base, and in control logic 100% at the tile and 95% at the top, with two survivors at depth 8 that are open),
 the constraints of both levels by mode, both layout flows to GDS with spare
 cells and decap, the sign-off of both levels with the outline goals and
 the release bars, the project's own checks, the hand-off views
@@ -150,8 +149,8 @@ Closed for the derivative at depth 8: its design files, sign-off
 configurations and make targets on the same sources, its frozen outlines
 and their locked goals, its bench in CI, its hand-off views under its own
 names with their readback and the merge check against the base's
-(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.5's
-sign-off beside the base, with its top at 29,297 placed cells and 1,216 hold
+(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.6's
+sign-off beside the base, with its top at 29,640 placed cells and 1,207 hold
 buffers, under both targets.
 
 Release 1.4 closes the hand-off's test-mode timing and repairs the tops'
@@ -183,6 +182,24 @@ that it no longer pads endpoints that meet hold, which took the tops from
 Fourth attempt). The tops' rows of `runs/signoff.csv` now come from record
 runs whose builds hold the tiles' runs, so their power counts the tiles.
 
+Release 1.6 mends five faults at the ports, each against a rule of the
+interface specification: a step decided after a region's enable fell, a
+raised drop field that discarded later pushes, a slot copy that left the
+tile's pointer after an II change while stopped, an AXI4-Lite access that
+took effect after a master in reset had withdrawn it, and a waiting write
+that held off reads of `ID` and `AXI_STATUS` during a core reset. Each has a
+test in the testbench that fails on release 1.5's RTL (`runs/port_faults.rst`).
+The interface specification and the integration notes now state the exit
+from test mode, which writes every SRAM image again because a capture can
+write the SRAMs, and the outcomes that a reader of the ports had to guess.
+Both designs were laid out again from their sources rather than mended by an
+ECO, so no ECO script or patch belongs to this change, and the tiles'
+layouts came out as in release 1.5. The top's placement now also finds a
+stream handshake gate that synthesis maps as a NOR of inverted operands, and
+the top's stitch gives a `scan_out` port that shares its last flop's net
+with logic a buffer of its own. Both tops meet the hold-buffer target, with
+1,242 and 1,207 against 1,530.
+
 Crosstalk is analysed with the layout tool's timing-window model at the
 factor that it names for sign-off, with port paths credited with the common
 part of their clock paths where the tool gives no credit (`make crosstalk`,
@@ -205,14 +222,6 @@ a missing table or a run missing from it fails whatever the list holds.
 
 Open, and listed in `signoff/pending` under the project's own keys:
 
-- Hold buffers of the base top (`top_hold_buffers`). It keeps 1,540
-  against the target of 1,530 in release 1.5, with 30,057 placed cells
-  under their target of 31,570. Four attempts were made: the split hold
-  repair (2,035), a skewed spine tree (2,042, taken out), the ports' credit
-  on the route stage's setup passes (2,233) and the hold pass under the
-  model aimed just under 0 (1,540). The remaining buffers sit on the port
-  and tile chains that the nominal 12 ps margin needs
-  (`runs/top_hold_buffers.rst`).
 - The x2/x0 bound against the timing windows (`crosstalk_window_probes`).
   The model's own claims pass their probes in both designs, but the bound
   is no outer bound of it: in release 1.5's run 72,911 hold and 29 setup
@@ -220,8 +229,22 @@ Open, and listed in `signoff/pending` under the project's own keys:
   under the windows than under the bound, by up to 49.0 ps on a register
   and 53.3 ps on a port.
 
-Nothing else is pending, and nothing is open against a target of the
-specification. The x2/x0 crosstalk bound, with every coupling doubled on
+Open without a pending row:
+
+- The crosstalk step of release 1.6's run (timing windows, probes, noise
+  screen and verdict) had not ended when this record was written, so
+  release 1.6's layouts have no crosstalk or noise figure here, and the
+  design counts as signed off only once that step passes
+  (`runs/release_1_6.rst`).
+- Two mutants survive the depth-8 top's run in PE logic that the base's
+  draw did not hold: the `OP_LDI` constant with bit 2 inverted in the
+  link-select decode of `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the
+  register-file write of `u_tile_3` PE 3. The mutants check passes, but each
+  still needs a test that kills it.
+
+The base top's hold buffers, pending in release 1.5 at 1,540, are 1,242 in
+release 1.6, under the target of 1,530, and the row is taken out. Nothing
+else is open against a target of the specification. The x2/x0 crosstalk bound, with every coupling doubled on
 late arrivals and removed on early ones, is kept as a figure only. It is no
 outer bound of the model with timing windows, in hold or in setup
 (`runs/crosstalk_bound.rst`, Release 1.4). Known weaknesses:
@@ -274,6 +297,18 @@ outer bound of the model with timing windows, in hold or in setup
 - Most hold buffers sit on functional paths (the spine's logic, D pins
   behind logic, the stream inputs and the SRAM inputs), and no repair takes
   out a hold buffer that a later step no longer needs.
+- The testbench feeds the DUT's AXI4-Lite inputs from copies taken 1 ps
+  after every edge of the core clock, the sample tick and the scan clock,
+  because the simulator did not re-evaluate logic whose operands the
+  bench's class writes through its interface (`tools/README.rst`,
+  Simulation). Pauses are tested on one-tile regions only, and a withdrawn
+  access needs a slave that raises its ready after it has seen the valids
+  (`doc/verification.rst`, known gaps).
+- When placement splits the stream handshake gates' reset pins by end of
+  the die, all eight gates of the base top sit west of its middle (x = 135
+  to 156 um), so the east buffer gets no load and one buffer feeds the
+  gates of both ends. This was found by reading the placed layout and is
+  not changed.
 - Spares are known by their names alone, and a spare that an ECO puts to use
   keeps its name, so the counts still list it as a spare, and a used spare
   flop stops the scan flush and the register counts until they are told of
@@ -299,9 +334,11 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement (the tile through its final views, which the top's placement
 reads) with their constraint and floorplan checks, equivalence checking and
-the early sign-off of both levels. On a clean clone of commit `9d480be`,
-with an empty home folder, it passed all 8 steps in 982 s (16.4 minutes of
-wall time). The commit after it changes only a run record.
+the early sign-off of both levels. On a clean clone of commit `38a9cfb`, with an empty home folder, it passed
+all 8 steps in 1,864 s (31 minutes) while two layout runs shared the
+machine; the same steps took 982 s on an idle machine in release 1.5. The
+commits after it change the top's stitch stage, which CI does not reach,
+the sign-off record, run records and documents.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
