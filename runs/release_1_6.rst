@@ -40,10 +40,25 @@ Every step that had ended when this record was written passed:
    pass base eco-proof             pass ctx8 eco-proof
 
 The ECO proof's sign-off of each level, the crosstalk step of both designs
-and the merge check of the hand-off views were still running. Their results
-are not part of this record, so crosstalk and control-net noise have no
-figure on release 1.6's layouts, and the design counts as signed off only
-once the crosstalk step passes.
+and the merge check of the hand-off views were still running. The crosstalk
+step had finished its timing-window sessions, whose worst slacks with the
+port credit, in ps, were:
+
+::
+
+   base     tile  func  setup +46.4   hold +12.0 (every mode)
+   base     top   func  setup +11.5   func hold +5.8   shift and capture hold +5.0
+   base     flat  func  setup +11.5   func hold +5.8   shift and capture hold +3.9
+   depth 8  tile  func  setup +42.3   hold +11.8 (every mode)
+   depth 8  top   func  setup +28.6   hold +9.1 (every mode)
+   depth 8  flat  func  setup +23.5   hold +9.1 (every mode)
+
+Shift and capture setup keep more than 900 ps. Without the port credit the
+depth-8 top reads -7.4 ps of shift and capture hold (95 endpoints) and
+flat -8.9 ps (154), which the verdict does not take as its criterion.
+The probes, the noise screen and the verdict had not ended, so control-net
+noise has no figure on release 1.6's layouts, and the design counts as
+signed off only once the crosstalk step passes.
 
 Sign-off figures
 ----------------
@@ -159,7 +174,7 @@ of ``signoff/pending`` after the run. No check reads that row.
 What was not run or is open
 ---------------------------
 
-- The crosstalk analysis of release 1.6's layouts, the ECO variants'
+- The crosstalk step's probes, noise screen and verdict, the ECO variants'
   sign-off and the merge check had not ended.
 - The depth-8 top's mutants check passed with two survivors in PE logic
   (``runs/port_faults.rst``), which still need tests.

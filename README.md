@@ -23,8 +23,9 @@ ran both designs: all four levels gave SIGNOFF PASS with the release bars
 and the lock check, and every project check of `make checks`, the IR maps,
 the hand-off readback and the ECO proof passed in both
 (`runs/release_1_6.rst`). The figures below come from that run. Its
-crosstalk step had not ended when this record was written, so the crosstalk
-rows still give release 1.5's layouts (Status).
+crosstalk step had read every level, mode and corner and flat with timing
+windows, all positive, but its noise screen and verdict had not ended when
+this record was written (Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -44,8 +45,8 @@ rows still give release 1.5's layouts (Status).
 | tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_6` |
 | top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_6` |
 | placed cells | estimate 222,000 | tile 16,776, top 29,640, 8 x 16,776 + 29,640 = 163,848 | `release_1_6` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | release 1.5's layouts: no negative slack, worst hold +4.4 ps (flat shift); not yet read on release 1.6's | `release_1_5` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | release 1.5's layouts: 0 of 1,407 nets over; not yet read on release 1.6's | `release_1_5` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +11.5 ps, flat func setup +11.5 ps, worst hold +3.9 ps (flat shift) | `release_1_6` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | not read on release 1.6's layouts (release 1.5's: 0 of 1,407 nets over) | `release_1_5` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
@@ -96,8 +97,8 @@ run signed it off beside the base (`runs/release_1_6.rst`).
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
 | placed cells | estimate 222,000 | tile 15,952, top 29,640, 8 x 15,952 + 29,640 = 157,256 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | release 1.5's layouts: no negative slack, worst hold +8.6 ps; not yet read on release 1.6's |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | release 1.5's layouts: 0 of 1,309 nets over; not yet read on release 1.6's |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +28.6 ps, flat func setup +23.5 ps, worst hold +9.1 ps |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | not read on release 1.6's layouts (release 1.5's: 0 of 1,309 nets over) |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
@@ -231,11 +232,11 @@ Open, and listed in `signoff/pending` under the project's own keys:
 
 Open without a pending row:
 
-- The crosstalk step of release 1.6's run (timing windows, probes, noise
-  screen and verdict) had not ended when this record was written, so
-  release 1.6's layouts have no crosstalk or noise figure here, and the
-  design counts as signed off only once that step passes
-  (`runs/release_1_6.rst`).
+- The crosstalk step of release 1.6's run had read the timing windows, all
+  positive with the port credit, but its probes, noise screen and verdict
+  had not ended when this record was written, so the control nets' noise
+  has no figure on release 1.6's layouts, and the design counts as signed
+  off only once that step passes (`runs/release_1_6.rst`).
 - Two mutants survive the depth-8 top's run in PE logic that the base's
   draw did not hold: the `OP_LDI` constant with bit 2 inverted in the
   link-select decode of `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the
