@@ -56,9 +56,16 @@ port credit, in ps, were:
 Shift and capture setup keep more than 900 ps. Without the port credit the
 depth-8 top reads -7.4 ps of shift and capture hold (95 endpoints) and
 flat -8.9 ps (154), which the verdict does not take as its criterion.
-The probes, the noise screen and the verdict had not ended, so control-net
-noise has no figure on release 1.6's layouts, and the design counts as
-signed off only once the crosstalk step passes.
+At depth 8 the step then ended with its verdict:
+
+::
+
+   control net noise, nets over their margin: tile 0 of 420, top 0 of 845
+   crosstalk verdict: pass, 0 open
+
+In the base the noise screen and the verdict had not ended, so the base's
+control-net noise has no figure on release 1.6's layouts, and the base
+counts as signed off only once its crosstalk step passes.
 
 Sign-off figures
 ----------------
@@ -174,7 +181,8 @@ of ``signoff/pending`` after the run. No check reads that row.
 What was not run or is open
 ---------------------------
 
-- The crosstalk step's probes, noise screen and verdict, the ECO variants'
-  sign-off and the merge check had not ended.
+- The base's crosstalk noise screen and verdict, the base's ECO variants'
+  sign-off and the merge check had not ended. The depth-8 tile's ECO
+  variant passed its sign-off.
 - The depth-8 top's mutants check passed with two survivors in PE logic
   (``runs/port_faults.rst``), which still need tests.

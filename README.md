@@ -24,8 +24,9 @@ and the lock check, and every project check of `make checks`, the IR maps,
 the hand-off readback and the ECO proof passed in both
 (`runs/release_1_6.rst`). The figures below come from that run. Its
 crosstalk step had read every level, mode and corner and flat with timing
-windows, all positive, but its noise screen and verdict had not ended when
-this record was written (Status).
+windows, all positive, and passed its verdict at depth 8, but the base's
+noise screen and verdict had not ended when this record was written
+(Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -98,7 +99,7 @@ run signed it off beside the base (`runs/release_1_6.rst`).
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
 | placed cells | estimate 222,000 | tile 15,952, top 29,640, 8 x 15,952 + 29,640 = 157,256 |
 | crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +28.6 ps, flat func setup +23.5 ps, worst hold +9.1 ps |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | not read on release 1.6's layouts (release 1.5's: 0 of 1,309 nets over) |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,265 nets over |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
@@ -232,11 +233,13 @@ Open, and listed in `signoff/pending` under the project's own keys:
 
 Open without a pending row:
 
-- The crosstalk step of release 1.6's run had read the timing windows, all
-  positive with the port credit, but its probes, noise screen and verdict
-  had not ended when this record was written, so the control nets' noise
-  has no figure on release 1.6's layouts, and the design counts as signed
-  off only once that step passes (`runs/release_1_6.rst`).
+- The crosstalk step of release 1.6's run passed its verdict at depth 8
+  with nothing open (0 of 1,265 control nets over their margin). In the
+  base it had read the timing windows, all positive with the port credit,
+  but its noise screen and verdict had not ended when this record was
+  written, so the base's control-net noise has no figure on release 1.6's
+  layouts, and the base counts as signed off only once that step passes
+  (`runs/release_1_6.rst`).
 - Two mutants survive the depth-8 top's run in PE logic that the base's
   draw did not hold: the `OP_LDI` constant with bit 2 inverted in the
   link-select decode of `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the
