@@ -63,9 +63,18 @@ At depth 8 the step then ended with its verdict:
    control net noise, nets over their margin: tile 0 of 420, top 0 of 845
    crosstalk verdict: pass, 0 open
 
-In the base the noise screen and the verdict had not ended, so the base's
-control-net noise has no figure on release 1.6's layouts, and the base
-counts as signed off only once its crosstalk step passes.
+In the base the step failed its verdict on one clock net of the top:
+
+::
+
+   top   clock  FF  clknet_2_0__f_clk_core  BUFx12f_ASAP7_75t_L  Cc 15.76 fF  peak 307 mV  margin 305 mV  FAIL
+   control net noise, nets over their margin: tile 0 of 533, top 1 of 829
+   crosstalk verdict: fail, 1 miss not excused (crosstalk_noise_top), 0 open
+
+The miss is 2 mV on a core clock net whose holding driver is already x12.
+It was listed under ``crosstalk_noise_top`` in ``signoff/pending`` after the
+run, with no fix tried, and the base is not signed off until a run passes
+the step.
 
 Sign-off figures
 ----------------
@@ -181,8 +190,9 @@ of ``signoff/pending`` after the run. No check reads that row.
 What was not run or is open
 ---------------------------
 
-- The base's crosstalk noise screen and verdict, the base's ECO variants'
-  sign-off and the merge check had not ended. The depth-8 tile's ECO
+- The base's crosstalk verdict failed on one clock net (above). The base's
+  ECO variants' sign-off and the merge check had not ended when this record
+  was written. The depth-8 tile's ECO
   variant passed its sign-off.
 - The depth-8 top's mutants check passed with two survivors in PE logic
   (``runs/port_faults.rst``), which still need tests.

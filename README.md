@@ -24,9 +24,9 @@ and the lock check, and every project check of `make checks`, the IR maps,
 the hand-off readback and the ECO proof passed in both
 (`runs/release_1_6.rst`). The figures below come from that run. Its
 crosstalk step had read every level, mode and corner and flat with timing
-windows, all positive, and passed its verdict at depth 8, but the base's
-noise screen and verdict had not ended when this record was written
-(Status).
+windows, all positive, and passed its verdict at depth 8, but failed it
+in the base on one core clock net 2 mV over its noise margin, so the base is
+not signed off (Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -47,7 +47,7 @@ noise screen and verdict had not ended when this record was written
 | top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_6` |
 | placed cells | estimate 222,000 | tile 16,776, top 29,640, 8 x 16,776 + 29,640 = 163,848 | `release_1_6` |
 | crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +11.5 ps, flat func setup +11.5 ps, worst hold +3.9 ps (flat shift) | `release_1_6` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | not read on release 1.6's layouts (release 1.5's: 0 of 1,407 nets over) | `release_1_5` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | missed: 1 of 1,362 nets over, core clock net `clknet_2_0__f_clk_core` at FF, 307 mV against 305 mV | `release_1_6` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
@@ -233,13 +233,13 @@ Open, and listed in `signoff/pending` under the project's own keys:
 
 Open without a pending row:
 
-- The crosstalk step of release 1.6's run passed its verdict at depth 8
-  with nothing open (0 of 1,265 control nets over their margin). In the
-  base it had read the timing windows, all positive with the port credit,
-  but its noise screen and verdict had not ended when this record was
-  written, so the base's control-net noise has no figure on release 1.6's
-  layouts, and the base counts as signed off only once that step passes
-  (`runs/release_1_6.rst`).
+- Control-net noise in the base top (`crosstalk_noise_top`). Release
+  1.6's crosstalk step failed its verdict in the base: one of 829 top
+  control nets, the core clock net `clknet_2_0__f_clk_core`, peaks at
+  307 mV against its 305 mV margin at FF. Every timing-window slack is
+  positive, and the derivative's verdict passed with nothing open. The row
+  was listed after the run, so the base is not signed off until a run
+  passes this step (`runs/release_1_6.rst`).
 - Two mutants survive the depth-8 top's run in PE logic that the base's
   draw did not hold: the `OP_LDI` constant with bit 2 inverted in the
   link-select decode of `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the
