@@ -103,6 +103,10 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+# The core clock's few sinks, the tile clock muxes and the top's own, lie along the whole spine. A clock
+# wire there couples mostly to the signal wires that cross it, and its far end is held only through the
+# wire's own resistance, so no wire between two cells of a tree is longer than this (um).
+set cts_buffer_distance 60
 
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L

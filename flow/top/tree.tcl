@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 
 # TREES
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance
 
 # SRAMS ON THE REGISTER TREE
 proc leaf_nets {net} {
