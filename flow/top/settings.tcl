@@ -103,10 +103,12 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-# The core clock's few sinks, the tile clock muxes and the top's own, lie along the whole spine. A clock
-# wire there couples mostly to the signal wires that cross it, and its far end is held only through the
-# wire's own resistance, so no wire between two cells of a tree is longer than this (um).
-set cts_buffer_distance 60
+# The core clock's own tree reaches only the clock muxes of the tiles and of the top, spread along the
+# whole spine. Its wires drive little pin capacitance and couple mostly to the signal wires that cross
+# them, and a far end is held only through the wire's resistance, so a wire of that tree longer than
+# this (um) gets a repeater.
+set core_clock_wire_limit 60
+set core_clock_repeater BUFx12f_ASAP7_75t_L
 
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L

@@ -23,7 +23,88 @@ foreach inst [$block getInsts] {
 
 # TREES
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# CORE CLOCK REPEATERS
+# The register trees behind the clock muxes are left as built, because each level added there lengthens
+# the clock paths that part between launch and capture. Only the nets from the core clock's root buffer
+# down to the muxes are split. A repeater goes halfway to the farthest load and takes every load that is
+# nearer to it than to the driver, and both parts are examined again.
+proc pin_xy {term} {
+  return [lrange [$term getAvgXY] 1 2]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc core_clock_nets {net} {
+  set nets [list $net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[core_clock_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc split_core_clock {limit cell} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set work {}
+  foreach net [core_clock_nets [[$block findBTerm clk_core] getNet]] {
+    if {[llength [$net getBTerms]] == 0} {
+      lappend work $net
+    }
+  }
+  set count 0
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    set origin [pin_xy $driver]
+    set far [lindex [lsort -real -decreasing -index 0 [lmap load $loads {list [distance $origin [pin_xy $load]] $load}]] 0]
+    if {[lindex $far 0] <= $limit * $micron} {
+      continue
+    }
+    set end [pin_xy [lindex $far 1]]
+    set middle [list [expr {([lindex $origin 0] + [lindex $end 0]) / 2.0}] [expr {([lindex $origin 1] + [lindex $end 1]) / 2.0}]]
+    set taken {}
+    foreach load $loads {
+      set point [pin_xy $load]
+      if {[distance $middle $point] < [distance $origin $point]} {
+        lappend taken $load
+      }
+    }
+    set location [list [expr {[lindex $middle 0] / $micron}] [expr {[lindex $middle 1] / $micron}]]
+    set rule [$net getNonDefaultRule]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $taken {$load getName}]] -location $location \
+      -buffer_name clkbuf_core_repeater -net_name clknet_core_repeater
+    set split [[lindex $taken 0] getNet]
+    $split setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $split setNonDefaultRule $rule
+    }
+    incr count
+    lappend work $net $split
+  }
+  puts "core clock: $count repeaters on wires over $limit um"
+}
+
+split_core_clock $core_clock_wire_limit $core_clock_repeater
 
 # SRAMS ON THE REGISTER TREE
 proc leaf_nets {net} {
