@@ -155,6 +155,13 @@ phases of two tiles each. The top shifts on phase 0 through its own mux,
 which sits ahead of the AXI clock gate. Clock gates other than the AXI gate
 take ``scan_en`` on their test enable.
 
+At the top, ``clk_core`` itself reaches only these nine muxes, spread along
+the spine, so its tree is a few long wires with little pin load, and most
+of their capacitance couples to the signal wires that cross them. No wire of
+that tree runs more than 60 um between two of its cells, which keeps the
+glitch on it under its receivers' noise margin at FF
+(``runs/clock_tree_noise.rst``).
+
 AXI clock gate and strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
