@@ -18,6 +18,11 @@ proc top_mean_arrival {clock} {
     if {abs($early) > 1e20 || abs($late) > 1e20} {
       continue
     }
+    # A register behind a generated clock, such as the AXI4-Lite slave's behind its clock gate, has none of
+    # the master clock's arrival to take a port delay from.
+    if {$clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
+      continue
+    }
     set arrival [expr {($early + $late) / 2}]
     lappend all $arrival
     set instance [$pin instance]
