@@ -699,3 +699,15 @@ A reading of release 1.3 found the following.
        AXI4-Lite before the tiles are loaded (interface specification,
        Modes; integration notes, Entering and leaving test).
      - the exit procedure, which no run makes after a capture
+   * - 59
+     - The core clock reaches only the nine clock muxes, spread along the
+       spine, and its tree ran a wire of 158 um on M6 from one buffer to
+       two leaf buffers. Most of that wire's capacitance couples to the
+       signal wires that cross it, and its far end sat behind 1.36 kohm of
+       wire, so the glitch reached 307 mV against the receivers' 305 mV
+       noise margin at FF in the base.
+     - medium
+     - Every net of the core clock's own tree longer than 60 um gets a
+       repeater halfway to its farthest load, and the register trees
+       behind the muxes are left as built (``runs/clock_tree_noise.rst``).
+     - ``make crosstalk`` (noise screen and verdict) in the release run

@@ -694,8 +694,9 @@ The records beside this file give the paths and the reasoning.
      - all four levels
      - GDS, SIGNOFF PASS at each level with the release bars and the lock
        check; every project check, IR maps, hand-off readback and ECO proof
-       passed in both designs; crosstalk step not ended at the time of the
-       record
+       passed in both designs; the crosstalk verdict passed at depth 8 and
+       failed in the base on one top clock net (307 mV against 305 mV at
+       FF); the base's ECO variants' sign-off and the merge check did not end
      - +67.3 tile, +31.4 top, +65.7 and +67.6 at depth 8
      - 0
      - +13.1, +14.0, +12.6, +14.0
@@ -703,3 +704,35 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 16,776, 29,640, 15,952, 29,640
+   * - ``clock_tree_noise``
+     - ``347b181``
+     - base and depth-8 tops, from the tree stage on release 1.6's
+       placement and tiles
+     - GDS, noise screen, level sessions with timing windows and record
+       runs: five core clock repeaters in each design, 0 control nets over
+       their noise margin (``clknet_2_0__f_clk_core`` 307 to 206 mV in the
+       base); two earlier trials at ``4066db4`` and with the builder's limit
+       on the core clock's tree alone missed windows setup or port setup
+     - +31.1, +9.6
+     - 0
+     - +13.5, +14.9
+     - 
+     - 0
+     - 
+     - 30,067, 29,463
+   * - ``release_1_7``
+     - ``ab7f354``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check; every project check, IR maps, hand-off readback and ECO proof
+       passed in both designs; the derivative's crosstalk verdict failed on a
+       flat session with a wrong port reference (fixed at ``188a49b``); the
+       base's crosstalk step, the tops' ECO variants and the merge check did
+       not end before the run was stopped
+     - +67.3 tile, +31.1 top, +65.7 and +9.6 at depth 8
+     - 0
+     - +13.1, +13.5, +12.6, +14.9
+     - 
+     - 0
+     - 
+     - 16,776, 30,067, 15,952, 29,463

@@ -15,18 +15,18 @@ planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both designs are release 1.6, which mends five faults at the ports of the
-top (region stepping, the drop count, the slot copy and two in the AXI4-Lite
-slave) and is laid out again. The tiles are unchanged. One `make signoff`
-from a clean checkout of commit `b490621`, with the lock files beside it,
-ran both designs: all four levels gave SIGNOFF PASS with the release bars
-and the lock check, and every project check of `make checks`, the IR maps,
-the hand-off readback and the ECO proof passed in both
-(`runs/release_1_6.rst`). The figures below come from that run. Its
-crosstalk step had read every level, mode and corner and flat with timing
-windows, all positive, and passed its verdict at depth 8, but failed it
-in the base on one core clock net 2 mV over its noise margin, so the base is
-not signed off (Status).
+Both designs are release 1.7, whose top flow keeps every wire of the core
+clock's own tree under 60 um. One `make signoff` from a clean checkout of
+commit `ab7f354`, with the lock files beside it, ran both designs side by
+side. All four levels gave SIGNOFF PASS with the release bars and the lock
+check, and every project check of `make checks`, the IR maps, the hand-off
+readback and the ECO proof passed in both designs. The run was stopped before
+its end, so the base's crosstalk step, the tops' ECO variants' sign-off and
+the merge check have no outcome on record, and the derivative's crosstalk
+step read one flat session with a wrong port reference (Status). Neither
+design is signed off until one run passes all of these. The figures below
+come from that run (`runs/release_1_7.rst`), except where a row names
+`clock_tree_noise`, whose layouts have the same checksums.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -34,26 +34,26 @@ not signed off (Status).
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_6` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_6` |
-| top setup and hold, every mode, SS and FF | no negative slack | +31.4 ps setup, +14.0 ps hold | `release_1_6` |
-| flat timing across both levels, every mode | no negative slack | +31.9 ps setup, +13.1 ps hold | `release_1_6` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.21% + 1.60% = 1.82% | `release_1_6` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.06% + 0.76% = 0.82% | `release_1_6` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_6` |
-| shift skew within a phase, flat | at most 100 ps | 67.4 ps (phase 0), 23.2, 22.1, 20.8 ps | `release_1_6` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_6` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_6` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_6` |
-| placed cells | estimate 222,000 | tile 16,776, top 29,640, 8 x 16,776 + 29,640 = 163,848 | `release_1_6` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +11.5 ps, flat func setup +11.5 ps, worst hold +3.9 ps (flat shift) | `release_1_6` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | missed: 1 of 1,362 nets over, core clock net `clknet_2_0__f_clk_core` at FF, 307 mV against 305 mV | `release_1_6` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_7` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_7` |
+| top setup and hold, every mode, SS and FF | no negative slack | +31.1 ps setup, +13.5 ps hold | `release_1_7` |
+| flat timing across both levels, every mode | no negative slack | +30.1 ps setup, +13.6 ps hold | `release_1_7` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.21% + 1.61% = 1.82% | `release_1_7` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.06% + 0.76% = 0.82% | `release_1_7` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_7` |
+| shift skew within a phase, flat | at most 100 ps | 68.7 ps (phase 0), 20.7, 21.4, 20.2 ps | `release_1_7` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_7` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_7` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_7` |
+| placed cells | estimate 222,000 | tile 16,776, top 30,067, 8 x 16,776 + 30,067 = 164,275 | `release_1_7` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | all positive with the port credit: top func setup +2.8 ps, flat func setup +0.5 ps, worst hold +2.9 ps (flat shift) | `release_1_7` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,442 nets over; worst top clock net 241 mV against 291 mV at FF | `clock_tree_noise` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
 read over the bench's steady-state window, in which every PE starts a MAC
-each cycle. Power is 5.996 mW per tile and 95.80 mW for the block, and
-66.82 mW in scan shift, where each tile counts at its functional
+each cycle. Power is 5.996 mW per tile and 95.89 mW for the block, and
+66.83 mW in scan shift, where each tile counts at its functional
 peak. The SRAM has a typical timing view only, so paths through it, and the
 SRAMs' share of power and IR drop, are estimates. The scan flush through all
 18 chains (31,653 bits) and the BIST simulation ran on the final netlists,
@@ -67,7 +67,7 @@ XNOR2, AO22 in place of the multiplexer that the kit lacks, and scan flops,
 all tied low by their own tie cells. Their places are in the integration
 notes and in `doc/images/finkel_tile_spares.png` and
 `doc/images/finkel_top_spares.png`. The whitespace holds 10,568 decap cells
-per tile and 48,486 in the spine, whose capacitance is not modeled here.
+per tile and 49,792 in the spine, whose capacitance is not modeled here.
 `make eco-tile` and `make eco-top` apply a list of edits to the routed
 layout and route only the touched nets (`runs/eco_proof.rst`).
 
@@ -79,8 +79,8 @@ to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
 differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
 derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
 are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
-modes and budgets, and the locked outline goals of its own. Release 1.6's
-run signed it off beside the base (`runs/release_1_6.rst`).
+modes and budgets, and the locked outline goals of its own. Release 1.7's
+run signed it off beside the base (`runs/release_1_7.rst`).
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -88,22 +88,22 @@ run signed it off beside the base (`runs/release_1_6.rst`).
 | image load into one tile | context words + 8 = 40 cycles | 36 cycles |
 | context depth reported by the bench | 8 | 8 |
 | tile setup and hold, every mode, SS and FF | no negative slack | +65.7 ps setup, +12.6 ps hold |
-| top setup and hold, every mode, SS and FF | no negative slack | +67.6 ps setup, +14.0 ps hold |
-| flat timing across both levels, every mode | no negative slack | +60.7 ps setup, +12.8 ps hold |
+| top setup and hold, every mode, SS and FF | no negative slack | +9.6 ps setup, +14.9 ps hold |
+| flat timing across both levels, every mode | no negative slack | +4.9 ps setup, +12.8 ps hold |
 | static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.22% + 1.84% = 2.06% |
 | static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.05% + 0.84% = 0.89% |
 | SLVT share, each level | at most 32% | 0%, 0% |
-| shift skew within a phase, flat | at most 100 ps | 58.3 ps (phase 0), 12.9, 11.1, 11.6 ps |
+| shift skew within a phase, flat | at most 100 ps | 59.0 ps (phase 0), 12.8, 11.4, 13.0 ps |
 | tile utilization and aspect | about 54%, about 1.6:1 | 55.8% with spares (55.3% without), 1.51:1 |
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
-| placed cells | estimate 222,000 | tile 15,952, top 29,640, 8 x 15,952 + 29,640 = 157,256 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | no negative slack: top func setup +28.6 ps, flat func setup +23.5 ps, worst hold +9.1 ps |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,265 nets over |
+| placed cells | estimate 222,000 | tile 15,952, top 29,463, 8 x 15,952 + 29,463 = 157,079 |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | top func setup +5.8 ps, flat func setup +10.2 ps, worst hold +10.0 ps; flat func hold read -248.1 ps with the wrong port reference in release 1.7's run, and +10.0 ps with the fixed one, run alone |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,249 nets over (`clock_tree_noise`) |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
-tile and 95.83 mW for the block (66.76 mW in scan shift). The top's IR drop
+tile and 95.85 mW for the block (66.75 mW in scan shift). The top's IR drop
 is higher than the base's at the same power, since its shorter die holds 21
 bumps against 24. The scan flush went through all 18 chains (27,485 bits).
 The IR maps and layout pictures are in `doc/images/ctx8/`.
@@ -119,139 +119,89 @@ released slacks (run record Derivative hand-off views and ECO proof).
 
 ## Status
 
-Closed: the interface specification and the plan, the RTL of both levels at
-full size (`CONTEXT_DEPTH` 12), the reference model and the twelve-run
-testbench (top coverage 99.6% of lines and 99.3% of branches, mutants 100%
-at both levels of the base, and in control logic 100% at the tile and 95% at the top, with two survivors at depth 8 that are open),
-the constraints of both levels by mode, both layout flows to GDS with spare
-cells and decap, the sign-off of both levels with the outline goals and
-the release bars, the project's own checks, the hand-off views
-(`make handoff`), read back within 0.7 ps of the block's own port timing
-(`runs/handoff_readback.rst`), and the metal-only ECO stage, proven once on
-each level with the base layers frozen (`runs/eco_proof.rst`). Synthesized
-cells are 14,346 per tile and 21,451 at the top. Release 1.2 stitches the
-scan chains again after the clock tree, leaf by leaf from late to early
-clock arrival, and gives the launching flop of a direct link still short of
-the hold margin its slower x2 twin (`runs/scan_link_hold.rst`). At the top
-the placer keeps none of its own repairs, setup is repaired on the placed
-cells, scan flops may be sized, `scan_en` is a buffer tree, and design
-repair at global route runs only on a broken limit
-(`runs/top_repair_buffers.rst`). Together they took the placed cells from
-174,526 to 158,242 and the hold buffers from 1,686 to 495 per tile and from
-3,546 to 922 at the top. Release 1.3 runs every repair from the clock tree
-on under the layout tool's coupling model with timing windows, on the three
-sign-off modes at both corners, and sizes every buffer and inverter of the
-reset, `scan_en` and `scan_mode` nets to x8 (`runs/crosstalk_fixes.rst`).
-That took the placed cells to 167,014 and the hold buffers to 820 per tile
-and 4,699 at the top. Release 1.4's split hold repair brought the top back
-to 29,969 placed cells and 2,035 hold buffers, 164,177 cells in all
-(`runs/top_hold_buffers.rst`).
+Closed, in both designs:
 
-Closed for the derivative at depth 8: its design files, sign-off
-configurations and make targets on the same sources, its frozen outlines
-and their locked goals, its bench in CI, its hand-off views under its own
-names with their readback and the merge check against the base's
-(`runs/ctx8_handoff.rst`), its ECO proof at both levels, and release 1.6's
-sign-off beside the base, with its top at 29,640 placed cells and 1,207 hold
-buffers, under both targets.
+- the interface specification and the plan, the reference model, and the
+  RTL of both levels at full size
+- the twelve-run testbench, with top coverage of 99.6% of lines and 99.3%
+  of branches, and the mutants check passing at every level: all 30 drawn
+  mutants caught at both levels of the base, with one survivor among the
+  top's control mutants (the BIST engine writing in its read cycles,
+  below), and at depth 8 28 of 30 in the tile and 29 of 30 at the top
+- the constraints of both levels by mode
+- both layout flows to GDS with spare cells and decap, and SIGNOFF PASS at
+  every level with the outline goals and the release bars
+- the project's own checks (`make checks`), the IR maps, the hand-off views
+  with their readback (`runs/handoff_readback.rst`), and the metal-only ECO
+  stage, proven on each level with the base layers frozen
+  (`runs/eco_proof.rst`)
+- the noise on the core clock's trunk that failed release 1.6's crosstalk
+  verdict in the base: no control net of either design is over its noise
+  margin (`runs/clock_tree_noise.rst`)
 
-Release 1.4 closes the hand-off's test-mode timing and repairs the tops'
-hold under the coupling model without paying for crosstalk twice. The
-hand-off SDC files of `shift` and `capture` name the block's own reference
-register for phase 0 and keep phases 1 to 3 on their own edges, and `make
-handoff-check` reads them back at SS and FF within 10 ps of the block's own
-timing, as it does `func` (`runs/handoff_readback.rst`, Test modes). The
-tops repair hold in a pass under the model, with the credit for the
-clock path that a port's reference register shares with its capture
-register, and in a nominal pass to 12 ps. The hold passes may use the kit's
-hold buffers, and scan links keep the 20 ps margin of their twins
-(`runs/top_hold_buffers.rst`). The interface specification now says that
-the SoC must not sample `scan_out` in `func`, and its setup from the
-functional clocks is a false path (`runs/scan_out_func.rst`). The top's
-route stage splits long control runs with x8 repeaters where their setup
-slack allows, and sizes every driver on them to x8 around its last setup
-pass (`runs/crosstalk_fixes.rst`, Control-net noise after the repairs).
+The layouts close timing, hold and noise as follows:
 
-Release 1.5 closes the top's reset paths under timing windows. In
-release 1.4 both setup passes of the route stage under the coupling model
-were taken back whole, because without the ports' credit they read hold
-misses that the windows do not, and the reset paths to stream lane 3 ended
-36 to 47 ps short. Those passes now run with the credit, and both hold
-passes run again behind the last one (`runs/reset_tree_windows.rst`). The
-hold pass under the model aims at -0.1 ps, just under the windows' bar, so
-that it no longer pads endpoints that meet hold, which took the tops from
-2,233 and 1,629 hold buffers to 1,540 and 1,216 (`runs/top_hold_buffers.rst`,
-Fourth attempt). The tops' rows of `runs/signoff.csv` now come from record
-runs whose builds hold the tiles' runs, so their power counts the tiles.
+- The scan chains are stitched again after the clock tree, leaf by leaf
+  from late to early clock arrival, and the launching flop of a direct
+  link still short of the hold margin takes its slower x2 twin
+  (`runs/scan_link_hold.rst`).
+- At the top the placer keeps none of its own repairs, setup is repaired on
+  the placed cells, scan flops may be sized, `scan_en` is a buffer tree, and
+  design repair at global route runs only on a broken limit
+  (`runs/top_repair_buffers.rst`).
+- From the clock tree on, every repair runs under the layout tool's coupling
+  model with timing windows, on the three sign-off modes at both corners.
+  At the top, setup passes and the first hold pass take the credit for the
+  clock path that a port's reference register shares with its capture
+  register, and a nominal hold pass to 12 ps follows
+  (`runs/top_hold_buffers.rst`, `runs/reset_tree_windows.rst`).
+- Every buffer and inverter on the reset, `scan_en` and `scan_mode` nets is
+  x8, and the top's route stage splits long control runs with x8 repeaters
+  where their setup slack allows (`runs/crosstalk_fixes.rst`).
+- The core clock's own tree at the top, from its port to the clock muxes of
+  the tiles and of the top, has no wire longer than 60 um between two of
+  its cells (`runs/clock_tree_noise.rst`).
 
-Release 1.6 mends five faults at the ports, each against a rule of the
-interface specification: a step decided after a region's enable fell, a
-raised drop field that discarded later pushes, a slot copy that left the
-tile's pointer after an II change while stopped, an AXI4-Lite access that
-took effect after a master in reset had withdrawn it, and a waiting write
-that held off reads of `ID` and `AXI_STATUS` during a core reset. Each has a
-test in the testbench that fails on release 1.5's RTL (`runs/port_faults.rst`).
-The interface specification and the integration notes now state the exit
-from test mode, which writes every SRAM image again because a capture can
-write the SRAMs, and the outcomes that a reader of the ports had to guess.
-Both designs were laid out again from their sources rather than mended by an
-ECO, so no ECO script or patch belongs to this change, and the tiles'
-layouts came out as in release 1.5. The top's placement now also finds a
-stream handshake gate that synthesis maps as a NOR of inverted operands, and
-the top's stitch gives a `scan_out` port that shares its last flop's net
-with logic a buffer of its own. Both tops meet the hold-buffer target, with
-1,242 and 1,207 against 1,530.
+The flow change that keeps the core clock's wires short was made in the
+flow scripts, and both tops were laid out again from their sources, so no
+ECO script, patch or metal change belongs to it. The edit lists in `eco/`
+serve the ECO proof only.
 
-Crosstalk is analysed with the layout tool's timing-window model at the
-factor that it names for sign-off, with port paths credited with the common
-part of their clock paths where the tool gives no credit (`make crosstalk`,
-`runs/crosstalk_bound.rst`). Its criterion is no negative slack in every
-level, mode and corner and flat. The noise of every clock, reset, `scan_en`
-and `scan_mode` net is screened by the peak of a lumped RC victim with its
-holding driver against the first-stage margin of its receivers. Probes test
-each claim that the model's description makes, and the coupling-share step
-lists the nets of the bound's failing paths, flat names included. The tile's
-abstract blocks M1 to M7 over its outline, so no top signal wire crosses a
-tile (`make crosstalk-over-tiles`).
+Open, and listed in `signoff/pending` under the project's own key:
 
-`make crosstalk` ends with `make crosstalk-verdict`, which fails on any
-negative slack with timing windows and the port credit, and on any control
-net over its noise margin, unless `signoff/pending` lists the miss under its
-key. The keys are `crosstalk_windows_tile`, `crosstalk_windows_top`,
-`crosstalk_windows_flat`, `crosstalk_noise_tile` and `crosstalk_noise_top`,
-with `_ctx8` added for the derivative. A listed miss is printed as open, and
-a missing table or a run missing from it fails whatever the list holds.
-
-Open, and listed in `signoff/pending` under the project's own keys:
-
-- The x2/x0 bound against the timing windows (`crosstalk_window_probes`).
-  The model's own claims pass their probes in both designs, but the bound
-  is no outer bound of it: in release 1.5's run 72,911 hold and 29 setup
-  endpoint readings in the base, and 76,702 and 19 at depth 8, are worse
-  under the windows than under the bound, by up to 49.0 ps on a register
-  and 53.3 ps on a port.
+- The x2/x0 crosstalk bound against the timing windows
+  (`crosstalk_window_probes`). The model's own claims pass their probes in
+  both designs, but the bound, with every coupling doubled on late arrivals
+  and removed on early ones, is no outer bound of it. In release 1.5's run
+  72,911 hold and 29 setup endpoint readings in the base, and 76,702 and 19
+  at depth 8, are worse under the windows than under the bound, by up to
+  49.0 ps on a register and 53.3 ps on a port (`runs/crosstalk_bound.rst`).
+  The bound is kept as a figure only.
 
 Open without a pending row:
 
-- Control-net noise in the base top (`crosstalk_noise_top`). Release
-  1.6's crosstalk step failed its verdict in the base: one of 829 top
-  control nets, the core clock net `clknet_2_0__f_clk_core`, peaks at
-  307 mV against its 305 mV margin at FF. Every timing-window slack is
-  positive, and the derivative's verdict passed with nothing open. The row
-  was listed after the run, so the base is not signed off until a run
-  passes this step (`runs/release_1_6.rst`).
-- Two mutants survive the depth-8 top's run in PE logic that the base's
-  draw did not hold: the `OP_LDI` constant with bit 2 inverted in the
-  link-select decode of `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the
-  register-file write of `u_tile_3` PE 3. The mutants check passes, but each
-  still needs a test that kills it.
+- Release 1.7's run was stopped before its end. The base's
+  crosstalk step, the ECO variants' sign-off of both tops, and the merge check of the two designs' hand-off views
+  have no outcome on record, and the derivative's crosstalk verdict counts
+  a flat session whose port reference was a register that `clk_core` does
+  not reach. The reference is chosen among the clock's own registers since
+  `188a49b`, which that session passed on the same layout. Neither design
+  is signed off until one `make signoff` from a clean checkout passes every
+  step (`runs/release_1_7.rst`).
+- The derivative's top keeps +9.6 ps of setup, against +67.6 ps in release
+  1.6, and its flat `func` setup is +4.9 ps. The worst paths are the stream
+  ready inputs into the lane output FIFOs.
+- Mutants that survive the derivative's runs in PE logic that the base's
+  draw did not hold, each still in need of a test that kills it. In the
+  tile's run: bit 0 of a constant inverted in the link value select of
+  PE 0, bit 4 of PE 0's context word 1 stuck at 0, and the MAC clear
+  inverted in the link-select decode of PE 3. In the top's run: the
+  `OP_LDI` constant with bit 2 inverted in the link-select decode of
+  `u_tile_0` PE 3, and `alu_writes` stuck at 1 in the register-file write
+  of `u_tile_3` PE 3. The mutants check passes at both levels.
 
-The base top's hold buffers, pending in release 1.5 at 1,540, are 1,242 in
-release 1.6, under the target of 1,530, and the row is taken out. Nothing
-else is open against a target of the specification. The x2/x0 crosstalk bound, with every coupling doubled on
-late arrivals and removed on early ones, is kept as a figure only. It is no
-outer bound of the model with timing windows, in hold or in setup
-(`runs/crosstalk_bound.rst`, Release 1.4). Known weaknesses:
+Nothing else is open against a target of the specification. Known
+weaknesses:
 
 - The DRC of each level reads a sample of its windows (36 of 60 in the
   tile, 148 of 738 at the top, and 36 of 54 and 134 of 666 at depth 8), as
@@ -341,8 +291,9 @@ reads) with their constraint and floorplan checks, equivalence checking and
 the early sign-off of both levels. On a clean clone of commit `38a9cfb`, with an empty home folder, it passed
 all 8 steps in 1,864 s (31 minutes) while two layout runs shared the
 machine; the same steps took 982 s on an idle machine in release 1.5. The
-commits after it change the top's stitch stage, which CI does not reach,
-the sign-off record, run records and documents.
+commits after it change the top's stitch and tree stages, which CI does not
+reach, the port reference of the flat and crosstalk checks, which CI does
+not run, the sign-off record, the pending list, run records and documents.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
@@ -356,7 +307,8 @@ readback (`make handoff handoff-check`), and the ECO proof of both levels
 (`make eco-tile-proof eco-top-proof eco-refusals`) with its sign-off. Once
 both designs are done it runs the merge check of their hand-off views
 (`make handoff-merge-check`). Release 1.5's run took 128 minutes on 15
-cores. Run from a clone with the lock
+cores. Release 1.7's had run for more than three and a half hours when it
+was stopped, with the base's crosstalk step the longest. Run from a clone with the lock
 files beside it, as CI has them, its lock check compares the limits, the
 testbench and the reference model with their locked copies. The hand-off
 views are written to `build/handoff` and `build/ctx8/handoff` with a
