@@ -727,8 +727,8 @@ The records beside this file give the paths and the reasoning.
        check; every project check, IR maps, hand-off readback and ECO proof
        passed in both designs; the derivative's crosstalk verdict failed on a
        flat session with a wrong port reference (fixed at ``188a49b``); the
-       base's crosstalk step, the tops' ECO variants and the merge check did
-       not end before the run was stopped
+       base's crosstalk verdict passed; the base top's ECO variant and the
+       merge check did not end before the run was stopped
      - +67.3 tile, +31.1 top, +65.7 and +9.6 at depth 8
      - 0
      - +13.1, +13.5, +12.6, +14.9

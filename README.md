@@ -20,11 +20,11 @@ clock's own tree under 60 um. One `make signoff` from a clean checkout of
 commit `ab7f354`, with the lock files beside it, ran both designs side by
 side. All four levels gave SIGNOFF PASS with the release bars and the lock
 check, and every project check of `make checks`, the IR maps, the hand-off
-readback and the ECO proof passed in both designs. The run was stopped before
-its end, so the base's crosstalk step, the tops' ECO variants' sign-off and
-the merge check have no outcome on record, and the derivative's crosstalk
-step read one flat session with a wrong port reference (Status). Neither
-design is signed off until one run passes all of these. The figures below
+readback and the ECO proof passed in both designs. The base's crosstalk verdict
+passed with nothing open, and the derivative's failed on one flat session
+with a wrong port reference (Status). The run was stopped before the base
+top's ECO variant and the merge check had ended, so neither design is
+signed off until one run passes every step. The figures below
 come from that run (`runs/release_1_7.rst`), except where a row names
 `clock_tree_noise`, whose layouts have the same checksums.
 
@@ -47,7 +47,7 @@ come from that run (`runs/release_1_7.rst`), except where a row names
 | top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_7` |
 | placed cells | estimate 222,000 | tile 16,776, top 30,067, 8 x 16,776 + 30,067 = 164,275 | `release_1_7` |
 | crosstalk with timing windows, every level, mode and corner | no negative slack | all positive with the port credit: top func setup +2.8 ps, flat func setup +0.5 ps, worst hold +2.9 ps (flat shift) | `release_1_7` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,442 nets over; worst top clock net 241 mV against 291 mV at FF | `clock_tree_noise` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,442 nets over; worst top clock net 241 mV against 291 mV at FF | `release_1_7` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
@@ -180,10 +180,10 @@ Open, and listed in `signoff/pending` under the project's own key:
 
 Open without a pending row:
 
-- Release 1.7's run was stopped before its end. The base's
-  crosstalk step, the ECO variants' sign-off of both tops, and the merge check of the two designs' hand-off views
-  have no outcome on record, and the derivative's crosstalk verdict counts
-  a flat session whose port reference was a register that `clk_core` does
+- Release 1.7's run was stopped before its end. The base top's ECO
+  variant and the merge check of the two designs' hand-off views have no
+  outcome on record, and the derivative's crosstalk verdict failed on a
+  flat session whose port reference was a register that `clk_core` does
   not reach. The reference is chosen among the clock's own registers since
   `188a49b`, which that session passed on the same layout. Neither design
   is signed off until one `make signoff` from a clean checkout passes every
