@@ -736,3 +736,18 @@ The records beside this file give the paths and the reasoning.
      - 0
      - 
      - 16,776, 30,067, 15,952, 29,463
+   * - ``release_1_8``
+     - ``c1be3ca``
+     - all four levels
+     - GDS, SIGNOFF PASS at each level with the release bars and the lock
+       check; every step passed in the derivative, both crosstalk verdicts
+       and the merge check passed; the base top's ECO variant failed func
+       setup by 14.6 ps on a proof net that synthesis had renumbered (lists
+       chosen again at ``15fc2fc``)
+     - +67.3 tile, +31.1 top, +65.7 and +9.6 at depth 8
+     - 0
+     - +13.1, +13.5, +12.6, +14.9
+     - 
+     - 0
+     - 
+     - 16,776, 30,067, 15,952, 29,463

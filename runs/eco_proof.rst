@@ -38,6 +38,67 @@ proof after a rebuild of the level could start from a stale layout. A copy
 of the tile's final layout with one line added to its DEF was taken afresh,
 and a second run with no change copied nothing.
 
+Release 1.8
+-----------
+
+Release 1.8's run (``runs/release_1_8.rst``) failed the base top's
+variant on one slack item:
+
+::
+
+   fail setup/func/SS: -0.014599 ns (at least 0), u_core_reset_sync.rst_out_n$_DFF_P_/QN
+   to gen_bank[4].u_load_channel.load_data[6]$_SDFFE_PP0P_/D; 1 of 12524 endpoints miss
+
+The edit lists name nets by the numbers that synthesis gives, and the
+top's RTL changed in release 1.6, so ``_15801_`` had become another net:
+``_32244_/Y`` to ``gen_bank[4].u_load_channel.load_data[6]``, 87 um from
+cluster 4's first inverter, with +236.9 ps of setup before the edit. The
+x1 spare inverters drove that wire with 0.20 and 0.22 ns of slew. At depth
+8, ``_15500_`` had become a net with five loads 43 um away, which passed
+with +451.8 ps before the edit. The tiles' lists still name the nets that
+their comments describe.
+
+We chose both tops' nets again on the release's final layouts, by the
+rules below (Edits), at ``15fc2fc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - edit
+     - net
+     - path through the net
+     - setup SS, hold FF, before the edit
+   * - base
+     - ``insert_pair _21553_ spare_c4_inv1_0 spare_c4_inv1_1``
+     - ``_37972_/Y`` to ``_37973_/B``, about 6 um from the inverters
+     - ``u_spine.g_lane[0].u_lane.in_credit[2]`` to itself
+     - +730.8 ps, +56.1 ps
+   * - depth 8
+     - ``insert_pair _15495_ spare_c4_inv1_0 spare_c4_inv1_1``
+     - ``_31799_/Y`` to ``_31800_/B1``, about 4 um from the inverters
+     - ``gen_bank[5].u_load_channel.read_pe[1]`` to ``load_addr[5]``
+     - +779.4 ps, +39.1 ps
+
+Both variants were then built (``make eco-top-proof`` and ``make
+ctx8-eco-top-proof``) on release 1.8's build folder and signed off with
+the same ``--only logic,timing,decks,routing -j 4``, each with an ``--out``
+folder of its own, side by side. Both passed every included check, with
+the released tops' worst slacks:
+
+::
+
+   figures: ... setup_slack_ns=0.031118 hold_slack_ns=0.013492 ...
+   SIGNOFF PARTIAL finkel_top_eco (not signed off): 17 passed; not run: lock, design, bench, ...
+   figures: ... setup_slack_ns=0.009555 hold_slack_ns=0.014937 ...
+   SIGNOFF PARTIAL finkel_top_ctx8_eco (not signed off): 17 passed; not run: lock, design, bench, ...
+
+Each variant had ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0, ``nets_rerouted`` at 4 and no router or DRC
+violation. The slacks through the edited nets after the edit were not
+measured. These runs are not a release run, so the next ``make signoff``
+signs off both new variants.
+
 Edits
 -----
 

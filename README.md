@@ -15,18 +15,14 @@ planned depth of 8 (`make DESIGN=ctx8`, or `make ctx8-TARGET`).
 
 ![Routed top level](doc/images/finkel_top.png)
 
-Both designs are release 1.7, whose top flow keeps every wire of the core
-clock's own tree under 60 um. One `make signoff` from a clean checkout of
-commit `ab7f354`, with the lock files beside it, ran both designs side by
-side. All four levels gave SIGNOFF PASS with the release bars and the lock
-check, and every project check of `make checks`, the IR maps, the hand-off
-readback and the ECO proof passed in both designs. The base's crosstalk verdict
-passed with nothing open, and the derivative's failed on one flat session
-with a wrong port reference (Status). The run was stopped before the base
-top's ECO variant and the merge check had ended, so neither design is
-signed off until one run passes every step. The figures below
-come from that run (`runs/release_1_7.rst`), except where a row names
-`clock_tree_noise`, whose layouts have the same checksums.
+Both designs are at release 1.8, whose layouts are release 1.7's. One `make
+signoff` from a clean checkout of commit `c1be3ca`, with the lock files
+beside it, ran both designs side by side. All four levels gave SIGNOFF PASS
+with the release bars and the lock check. Every other step passed in both
+designs, the crosstalk verdicts and the merge check of the hand-off views
+among them, except the sign-off of the base top's ECO variant. So that run
+signs off the derivative, and the base is not signed off (Status). The
+figures below come from that run (`runs/release_1_8.rst`).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -34,20 +30,20 @@ come from that run (`runs/release_1_7.rst`), except where a row names
 | image load into one tile | context words + 8 = 56 cycles | 52 cycles | bench `load` |
 | PE-to-neighbor hop | 1 cycle | 1 cycle | bench `regions` against the model |
 | tile-to-tile hop through the spine | at most 2 cycles | 2 cycles | bench `regions` against the model |
-| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_7` |
-| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_7` |
-| top setup and hold, every mode, SS and FF | no negative slack | +31.1 ps setup, +13.5 ps hold | `release_1_7` |
-| flat timing across both levels, every mode | no negative slack | +30.1 ps setup, +13.6 ps hold | `release_1_7` |
-| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.21% + 1.61% = 1.82% | `release_1_7` |
-| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.06% + 0.76% = 0.82% | `release_1_7` |
-| SLVT share, each level | at most 32% | 0%, 0% | `release_1_7` |
-| shift skew within a phase, flat | at most 100 ps | 68.7 ps (phase 0), 20.7, 21.4, 20.2 ps | `release_1_7` |
-| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_7` |
-| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_7` |
-| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_7` |
-| placed cells | estimate 222,000 | tile 16,776, top 30,067, 8 x 16,776 + 30,067 = 164,275 | `release_1_7` |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | all positive with the port credit: top func setup +2.8 ps, flat func setup +0.5 ps, worst hold +2.9 ps (flat shift) | `release_1_7` |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,442 nets over; worst top clock net 241 mV against 291 mV at FF | `release_1_7` |
+| relocation add inside the SRAM read cycle | same cycle | same cycle, timed at sign-off (estimate, typical SRAM view) | `release_1_8` |
+| tile setup and hold, every mode, SS and FF | no negative slack | +67.3 ps setup, +13.1 ps hold | `release_1_8` |
+| top setup and hold, every mode, SS and FF | no negative slack | +31.1 ps setup, +13.5 ps hold | `release_1_8` |
+| flat timing across both levels, every mode | no negative slack | +31.3 ps setup, +13.6 ps hold | `release_1_8` |
+| static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.21% + 1.61% = 1.82% | `release_1_8` |
+| static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.06% + 0.76% = 0.82% | `release_1_8` |
+| SLVT share, each level | at most 32% | 0%, 0% | `release_1_8` |
+| shift skew within a phase, flat | at most 100 ps | 68.7 ps (phase 0), 20.7, 21.4, 20.2 ps | `release_1_8` |
+| tile utilization and aspect | about 54%, about 1.6:1 | 54.4% with spares (53.9% without), 1.69:1 | `release_1_8` |
+| tile outline | at most 5,337.5 um2 | 95.04 x 56.16 um, 5,337.4 um2 | `release_1_8` |
+| top outline | at most 71,748 um2 | 402.624 x 178.2 um, 71,748 um2 | `release_1_8` |
+| placed cells | estimate 222,000 | tile 16,776, top 30,067, 8 x 16,776 + 30,067 = 164,275 | `release_1_8` |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | all positive with the port credit: top and flat func setup +2.8 ps, worst hold +2.9 ps (flat shift) | `release_1_8` |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,442 nets over; worst top clock net 241 mV against 291 mV at FF | `release_1_8` |
 
 The IR limits are 3% per rail at 1.25 times each workload's power, so 2.4%
 at its power, split 0.4% to the tile and 2.0% to the top. The workload is
@@ -79,8 +75,8 @@ to the RTL as the define `FINKEL_CONTEXT_DEPTH`, and what follows from it
 differ: the tile's outline, frozen at 84.672 x 56.16 um, and the top's,
 derived from it at 361.152 x 178.2 um (`runs/ctx8_outline.rst`). Its levels
 are `finkel_tile_ctx8` and `finkel_top_ctx8`, with the base's limits,
-modes and budgets, and the locked outline goals of its own. Release 1.7's
-run signed it off beside the base (`runs/release_1_7.rst`).
+modes and budgets, and the locked outline goals of its own. Release 1.8's
+run signed it off beside the base (`runs/release_1_8.rst`).
 
 | target | limit | measured |
 | --- | --- | --- |
@@ -89,7 +85,7 @@ run signed it off beside the base (`runs/release_1_7.rst`).
 | context depth reported by the bench | 8 | 8 |
 | tile setup and hold, every mode, SS and FF | no negative slack | +65.7 ps setup, +12.6 ps hold |
 | top setup and hold, every mode, SS and FF | no negative slack | +9.6 ps setup, +14.9 ps hold |
-| flat timing across both levels, every mode | no negative slack | +4.9 ps setup, +12.8 ps hold |
+| flat timing across both levels, every mode | no negative slack | +5.1 ps setup, +12.8 ps hold |
 | static IR drop, workload peak, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.22% + 1.84% = 2.06% |
 | static IR drop, scan shift, at 1x | tile 0.4%, top 2.0%, sum 2.4% | 0.05% + 0.84% = 0.89% |
 | SLVT share, each level | at most 32% | 0%, 0% |
@@ -98,8 +94,8 @@ run signed it off beside the base (`runs/release_1_7.rst`).
 | tile outline | at most 4,755.5 um2 | 84.672 x 56.16 um, 4,755.2 um2 |
 | top outline | at most 64,357.5 um2 | 361.152 x 178.2 um, 64,357.3 um2 |
 | placed cells | estimate 222,000 | tile 15,952, top 29,463, 8 x 15,952 + 29,463 = 157,079 |
-| crosstalk with timing windows, every level, mode and corner | no negative slack | top func setup +5.8 ps, flat func setup +10.2 ps, worst hold +10.0 ps; flat func hold read -248.1 ps with the wrong port reference in release 1.7's run, and +10.0 ps with the fixed one, run alone |
-| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,249 nets over (`clock_tree_noise`) |
+| crosstalk with timing windows, every level, mode and corner | no negative slack | all positive with the port credit: top and flat func setup +5.8 ps, worst hold +10.0 ps |
+| noise on the clock, reset and scan control nets | peak under the receivers' margin | 0 of 1,249 nets over; worst top clock net 185 mV against 259 mV at SS |
 
 The aspect is 1.51:1 because the tile's height moves in steps of 16 rows,
 which allow 1.51:1 or 1.80:1 near 54% utilization. Power is 5.993 mW per
@@ -138,6 +134,8 @@ Closed, in both designs:
 - the noise on the core clock's trunk that failed release 1.6's crosstalk
   verdict in the base: no control net of either design is over its noise
   margin (`runs/clock_tree_noise.rst`)
+- the derivative's sign-off: every step of release 1.8's run of `c1be3ca`
+  passed for it, with the merge check
 
 The layouts close timing, hold and noise as follows:
 
@@ -180,16 +178,17 @@ Open, and listed in `signoff/pending` under the project's own key:
 
 Open without a pending row:
 
-- Release 1.7's run was stopped before its end. The base top's ECO
-  variant and the merge check of the two designs' hand-off views have no
-  outcome on record, and the derivative's crosstalk verdict failed on a
-  flat session whose port reference was a register that `clk_core` does
-  not reach. The reference is chosen among the clock's own registers since
-  `188a49b`, which that session passed on the same layout. Neither design
-  is signed off until one `make signoff` from a clean checkout passes every
-  step (`runs/release_1_7.rst`).
+- The base is not signed off. In release 1.8's run its top's ECO variant
+  failed func setup at SS by 14.6 ps, because the proof's edit list named a
+  net by a number that synthesis had given to another net, 87 um from the
+  spare inverters, since the top's RTL changed in release 1.6. Both tops'
+  proof nets were chosen again by the proof's rules at `15fc2fc`, and both
+  variants then passed their sign-off on the release's layouts, outside a
+  release run (`runs/eco_proof.rst`, Release 1.8). One `make signoff` from
+  a clean checkout of a commit that holds it is still to run, and it also
+  signs off the derivative's new proof variant.
 - The derivative's top keeps +9.6 ps of setup, against +67.6 ps in release
-  1.6, and its flat `func` setup is +4.9 ps. The worst paths are the stream
+  1.6, and its flat `func` setup is +5.1 ps. The worst paths are the stream
   ready inputs into the lane output FIFOs.
 - Mutants that survive the derivative's runs in PE logic that the base's
   draw did not hold, each still in need of a test that kills it. In the
@@ -269,6 +268,10 @@ weaknesses:
   it. The top's floorplan check does not trace the chains through the
   layout, and the two tile utilization figures differ by the taps' area
   (`doc/verification.rst`, known gaps).
+- The ECO proof's edit lists name nets by the numbers that synthesis gives
+  them, which change with the RTL, and nothing checks that a list's net is
+  still the one its comment describes. They must be chosen again after
+  every change of a level's RTL.
 - The ECO stage's edits cannot reach a net on a port, so a port buffer
   cannot yet be added as an ECO. Its retry after a router stop on a pin
   without access has never run (`runs/eco_proof.rst`).
@@ -292,8 +295,8 @@ the early sign-off of both levels. On a clean clone of commit `38a9cfb`, with an
 all 8 steps in 1,864 s (31 minutes) while two layout runs shared the
 machine; the same steps took 982 s on an idle machine in release 1.5. The
 commits after it change the top's stitch and tree stages, which CI does not
-reach, the port reference of the flat and crosstalk checks, which CI does
-not run, the sign-off record, the pending list, run records and documents.
+reach, the port reference of the flat and crosstalk checks and the ECO
+proof's edit lists, which CI does not run, the sign-off record, the pending list, run records and documents.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
@@ -306,10 +309,9 @@ spare-clusters`), the layout pictures, the hand-off views with their
 readback (`make handoff handoff-check`), and the ECO proof of both levels
 (`make eco-tile-proof eco-top-proof eco-refusals`) with its sign-off. Once
 both designs are done it runs the merge check of their hand-off views
-(`make handoff-merge-check`). Release 1.5's run took 128 minutes on 15
-cores. Release 1.7's had run for more than three and a half hours when it
-was stopped, with the base's crosstalk step the longest. Run from a clone with the lock
-files beside it, as CI has them, its lock check compares the limits, the
+(`make handoff-merge-check`). Release 1.8's run took 3 h 53 min on 15
+cores, with the base's crosstalk step the longest. Run from a clone with
+the lock files beside it, as CI has them, its lock check compares the limits, the
 testbench and the reference model with their locked copies. The hand-off
 views are written to `build/handoff` and `build/ctx8/handoff` with a
 manifest each, and the integration notes (`doc/integration.rst`) describe
