@@ -115,6 +115,10 @@ released slacks (run record Derivative hand-off views and ECO proof).
 
 ## Status
 
+The derivative is signed off: every step of release 1.8's run of
+`c1be3ca` passed for it, and so did the merge check. The base is not
+signed off (below).
+
 Closed, in both designs:
 
 - the interface specification and the plan, the reference model, and the
@@ -134,8 +138,6 @@ Closed, in both designs:
 - the noise on the core clock's trunk that failed release 1.6's crosstalk
   verdict in the base: no control net of either design is over its noise
   margin (`runs/clock_tree_noise.rst`)
-- the derivative's sign-off: every step of release 1.8's run of `c1be3ca`
-  passed for it, with the merge check
 
 The layouts close timing, hold and noise as follows:
 
