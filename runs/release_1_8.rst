@@ -90,7 +90,7 @@ Sign-off figures
 From the sign-off command's reports and the project's checks in the same
 run. Slack is the worst over the three modes, setup at SS and hold at SS
 and FF. Flat timing is ``make check-timing`` over both levels. Every figure
-equals release 1.7's except flat ``func`` setup, which ``188a49b`` moved,
+below equals release 1.7's except flat ``func`` setup, which ``188a49b`` moved,
 because the port delays of ``clk_core`` now count from the mean arrival of
 that clock's own registers.
 
