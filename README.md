@@ -293,12 +293,9 @@ It calls `make ci`: the sign-off bench, coverage and mutant checks, the
 derivative's bench at depth 8, both layout flows of the base through
 placement (the tile through its final views, which the top's placement
 reads) with their constraint and floorplan checks, equivalence checking and
-the early sign-off of both levels. On a clean clone of commit `38a9cfb`, with an empty home folder, it passed
-all 8 steps in 1,864 s (31 minutes) while two layout runs shared the
-machine; the same steps took 982 s on an idle machine in release 1.5. The
-commits after it change the top's stitch and tree stages, which CI does not
-reach, the port reference of the flat and crosstalk checks and the ECO
-proof's edit lists, which CI does not run, the sign-off record, the pending list, run records and documents.
+the early sign-off of both levels. On a clean clone of commit `2a271f7`, with an empty home folder, it passed
+all 8 steps in 1,284 s (21 minutes) on an otherwise idle machine. The
+commits after it change documents only.
 
 `make signoff` signs off both designs side by side, each in its own build
 folder and log. For each it rebuilds both levels to GDS, runs the sign-off
